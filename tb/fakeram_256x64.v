@@ -1,0 +1,56 @@
+// ============================================================================
+// fakeram_256x64.v : coefficient memory model with an injectable fault
+// ============================================================================
+// The plusarg +sram_fault=TEXT makes every instance whose hierarchical name
+// contains TEXT read bit 5 of word 17 as 1. Names are compared with every
+// character other than letters and digits removed, so that the same text
+// finds the instance in the RTL and in a flattened netlist.
+module fakeram_256x64 (
+    input  wire        clk,
+    input  wire        ce_in,
+    input  wire        we_in,
+    input  wire [7:0]  addr_in,
+    input  wire [63:0] wd_in,
+    output reg  [63:0] rd_out
+);
+
+    reg [63:0] mem [0:255];
+    reg        faulty;
+    string     wanted;
+
+    function automatic string squeeze(input string text);
+        string result;
+        result = "";
+        for (int i = 0; i < text.len(); i++) begin
+            if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "A" && text[i] <= "Z") || (text[i] >= "0" && text[i] <= "9"))
+                result = {result, text.substr(i, i)};
+        end
+        return result;
+    endfunction
+
+    function automatic bit contains(input string text, input string part);
+        if (part.len() == 0 || part.len() > text.len())
+            return 1'b0;
+        for (int i = 0; i + part.len() <= text.len(); i++) begin
+            if (text.substr(i, i + part.len() - 1) == part)
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    initial begin
+        faulty = 1'b0;
+        if ($value$plusargs("sram_fault=%s", wanted))
+            faulty = contains(squeeze($sformatf("%m")), squeeze(wanted));
+    end
+
+    // Write replaces the word
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            rd_out <= (faulty && addr_in == 8'd17) ? (mem[addr_in] | 64'h20) : mem[addr_in];
+        end
+    end
+
+endmodule
