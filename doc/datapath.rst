@@ -103,6 +103,11 @@ again stands for the LSB interval above it, so the sin table is fitted at
 ``a + 1/2`` LSB. The result is negative when ``s`` XOR ``q[1]`` is set.
 Operands of magnitude ``2^23`` or more are integers and give +0.
 
+Note that the absolute target leaves small operands with a poor relative
+error. Below about ``2^-26`` turns the truncated position gives a result
+of about ``2^-24.4`` instead of ``2 pi x``, which is still within
+``2^-22`` of the exact value.
+
 3. Word map
 ===========
 
