@@ -1,0 +1,175 @@
+# ============================================================================
+# config.tcl : layout settings of sfu, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and files
+# ----------------------------------------------------------------------------
+set design_top      sfu
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set netlist_file    [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/sfu/synth/sfu_synth.v"}]
+set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/sfu_impl.sdc"}]
+set results_dir     [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/sfu/pnr"}]
+set reports_dir     [expr {[info exists ::env(FLOW_REPORTS)] ? $::env(FLOW_REPORTS) : "build/sfu/reports"}]
+set final_dir       [expr {[info exists ::env(FLOW_FINAL)] ? $::env(FLOW_FINAL) : "build/sfu/final"}]
+set thread_count    8
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_master    fakeram_256x64
+set macro_lef       $platform_dir/lef/$macro_master.lef
+set macro_lib       $platform_dir/lib/NLDM/$macro_master.lib
+set vt_flavours     {L SL R}
+set cell_lefs       {}
+foreach vt $vt_flavours {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Two timing corners: SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold
+set corner_names    {slow fast}
+set corner_code     {slow SS fast FF}
+set lib_dir         $platform_dir/lib/NLDM
+proc corner_libs {corner} {
+    global lib_dir vt_flavours corner_code macro_lib
+    set code [dict get $corner_code $corner]
+    set libs {}
+    foreach vt $vt_flavours {
+        set tag [expr {$vt eq "L" ? "LVT" : $vt eq "SL" ? "SLVT" : "RVT"}]
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend libs $lib_dir/asap7sc7p5t_${group}_${tag}_${code}_nldm_${release}.lib.gz
+        }
+        lappend libs $lib_dir/asap7sc7p5t_SEQ_${tag}_${code}_nldm_220123.lib
+    }
+    lappend libs $macro_lib
+    return $libs
+}
+
+# Sub-half-pitch cells congest the pins, and DFFHQx4 has no scan twin
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# Wire values above M7, which the platform leaves at zero
+set upper_layer_rc  {M8 8.4e-3 M9 8.9e-3}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site_name       asap7sc7p5t
+set target_util     0.54
+set aspect_ratio    1.5
+set core_margin     1.08
+set row_height      0.27
+set site_width      0.054
+
+# Macro row: a pair of tables above each lane column
+set lane_count      4
+set channel_width   9.0
+set min_west_band   6.0
+set macro_x_step    0.432
+set macro_y_step    0.048
+set macro_halo      1.08
+
+# Soft keep-out at each channel mouth, below the macros' lower edge
+set mouth_depth     4.32
+
+# Tap cells
+set tap_master      TAPCELL_ASAP7_75t_L
+set tap_distance    25
+
+# Pins
+set pin_layer_hor   M4
+set pin_layer_ver   M5
+set pin_min_tracks  3
+
+# Routing layers: signals and clocks stop at M7, M8 and M9 carry the supply
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set top_signal      M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width      0.018
+set m5_width        0.12
+set m5_spacing      0.072
+set m5_pitch        1.35
+set m5_offset       0.3
+set m6_width        0.288
+set m6_spacing      0.096
+set m6_pitch        5.4
+set m6_offset       0.513
+set m7_width        0.544
+set m7_spacing      0.544
+set m7_pitch        3.6
+set m7_offset       2.0
+set m8_width        1.5
+set m8_spacing      1.0
+set m9_width        1.5
+set m9_spacing      1.0
+# M8 and M9 read 0.36 ohm a square, so they form a mesh at a tenth of the
+# bump pitch with one pair of straps centred under each bump. Straps over
+# 1 um wide need 1 um of space. At 377 mW (the default activity of an early
+# netlist) this grid read 11% of drop, against 22% with pairs every 10 um and
+# M5 and M7 at twice the pitch.
+set upper_pitch     5.0
+
+# Bump array over the block: 50 um pitch, VDD and VSS alternating as on a
+# checkerboard, first bump half a pitch in from the core corner, pad 16 um
+set bump_pitch      50.0
+set bump_pad        16.0
+set supply_volts    0.63
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains     16
+set scan_flop_map   {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master   DLLx1_ASAP7_75t_L
+set scan_clock_port clk
+# Left off the chains: the two reset synchronizers, and the TAP (tck) by its clock
+set scan_skip_names {u_shader_reset.* u_tap_reset.*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.62
+set place_seed      1
+set detail_max_disp {40 8}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_wire_layer M5
+set clock_buffers   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buf  BUFx12_ASAP7_75t_L
+set clock_max_skew  60
+set early_tap_buf   BUFx12_ASAP7_75t_L
+set early_tap_count 4
+# Two buffers ahead of the tree widen the early tap's lead at the fast corner
+set clock_root_delay {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set setup_margin    0
+# fakeram inputs need about 50 ps of hold, which the library's check gives;
+# the margin covers the derate between corners
+set hold_margin     10
+set max_util_pct    75
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+set grt_adjustment  {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set drt_iterations  64
+# Fillers of every flavour, since each Vt has its own implant
+set fill_cells      {}
+foreach vt $vt_flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set rcx_rules       $platform_dir/rcx_patterns.rules
+set klayout_tech    $platform_dir/KLayout/asap7.lyt
+set cell_gds        [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]

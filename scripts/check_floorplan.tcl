@@ -1,0 +1,370 @@
+# ============================================================================
+# check_floorplan.tcl : layout against the floorplan and scan targets
+# ============================================================================
+
+set script_dir [file dirname [info script]]
+source [file join $script_dir .. flow config.tcl]
+source [file join $script_dir design_query.tcl]
+source [file join $script_dir scan.tcl]
+
+set failures 0
+set results {}
+proc record {name passed detail} {
+    global failures results
+    lappend results [list $name [expr {$passed ? "pass" : "FAIL"}] $detail]
+    if {!$passed} {
+        incr failures
+    }
+}
+
+proc give_up {message} {
+    puts "floorplan check: $message"
+    exit 1
+}
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc near {value target tolerance} {
+    return [expr {abs($value - $target) <= $tolerance}]
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
+    give_up "cannot read the layout ([expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : {CHECK_DEF unset}}])"
+}
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {floorplan placed}} {
+    give_up "unknown stage $stage"
+}
+foreach lef [concat [list $tech_lef] $cell_lefs [list $macro_lef]] {
+    if {[catch {read_lef $lef} message]} {
+        give_up "cannot read $lef: $message"
+    }
+}
+if {[catch {read_def $::env(CHECK_DEF)} message]} {
+    give_up "cannot read $::env(CHECK_DEF): $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+    give_up "no design in $::env(CHECK_DEF)"
+}
+# A test case alters the design here, to show that the checks catch it
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
+
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set core_left   [um [$core xMin]]
+set core_right  [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top    [um [$core yMax]]
+set die_width   [um [$die dx]]
+set die_height  [um [$die dy]]
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+set ratio [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
+record outline_ratio [near $ratio $aspect_ratio 0.02] [format "core %.3f x %.3f um, ratio %.3f" \
+    [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $ratio]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+# A netlist too small for the macro row at the target gets the narrowest
+# core that holds the row, and the check says so
+if {$stage eq "floorplan"} {
+    set table_width [um [[[ord::get_db] findMaster $macro_master] getWidth]]
+    set row_width [expr {$lane_count * (2 * $table_width + $channel_width + $macro_x_step) + $min_west_band}]
+    set widened [expr {$utilization < $target_util && $core_right - $core_left <= $row_width + $macro_x_step}]
+    record start_utilization [expr {[near $utilization $target_util 0.01] || $widened}] \
+        [format "%.2f%% of the core, target %.0f%%%s" [expr {100 * $utilization}] [expr {100 * $target_util}] \
+            [expr {$widened ? ", core widened to hold the macro row" : ""}]]
+} else {
+    record placed_utilization [expr {$utilization <= $max_util_pct / 100.0}] \
+        [format "%.2f%% of the core, limit %d%%" [expr {100 * $utilization}] $max_util_pct]
+}
+
+# ----------------------------------------------------------------------------
+# Macro row
+# ----------------------------------------------------------------------------
+if {[catch {find_tables $block $macro_master} tables]} {
+    record macros 0 $tables
+    set tables {}
+}
+set columns {}
+set row_faults {}
+set lane_count_found [dict size $tables]
+if {$lane_count_found != $lane_count} {
+    lappend row_faults "$lane_count_found lanes of tables"
+}
+for {set lane 0} {$lane < $lane_count_found} {incr lane} {
+    foreach table {a b} {
+        if {![dict exists $tables $lane $table]} {
+            lappend row_faults "lane $lane has no table $table"
+            continue
+        }
+        set inst [dict get $tables $lane $table]
+        set box [$inst getBBox]
+        set orient [$inst getOrient]
+        set expected [expr {$table eq "a" ? "MY" : "R0"}]
+        if {$orient ne $expected} {
+            lappend row_faults "lane $lane table $table is $orient, not $expected"
+        }
+        if {![near [um [$box yMax]] $core_top $macro_y_step]} {
+            lappend row_faults "lane $lane table $table ends [format %.3f [expr {$core_top - [um [$box yMax]]}]] um below the core"
+        }
+        if {[$box yMin] % round($macro_y_step * [$block getDbUnitsPerMicron]) != 0} {
+            lappend row_faults "lane $lane table $table is off the M4 track step"
+        }
+        if {![$inst isFixed]} {
+            lappend row_faults "lane $lane table $table is not fixed"
+        }
+    }
+    if {[dict exists $tables $lane a] && [dict exists $tables $lane b]} {
+        set a_box [[dict get $tables $lane a] getBBox]
+        set b_box [[dict get $tables $lane b] getBBox]
+        set channel [expr {[um [$b_box xMin]] - [um [$a_box xMax]]}]
+        if {![near $channel $channel_width 1.0]} {
+            lappend row_faults "lane $lane channel is [format %.3f $channel] um"
+        }
+        dict set columns $lane [list [um [$a_box xMin]] [um [$b_box xMax]] [um [$a_box xMax]] [um [$b_box xMin]]]
+        if {$lane > 0 && [dict exists $columns [expr {$lane - 1}]]} {
+            set gap [expr {[um [$a_box xMin]] - [lindex [dict get $columns [expr {$lane - 1}]] 1]}]
+            if {$gap < 0 || $gap > $macro_x_step} {
+                lappend row_faults "lanes [expr {$lane - 1}] and $lane stand [format %.3f $gap] um apart"
+            }
+        }
+    }
+}
+record macro_row [expr {[llength $row_faults] == 0}] \
+    [expr {[llength $row_faults] ? [join $row_faults {; }] : "$lane_count_found lanes, A mirrored, B R0, flush north"}]
+
+# Each table's clock gate stands at the north end of its channel
+set gate_faults {}
+dict for {lane pair} $tables {
+    dict for {table macro} $pair {
+        set gate [macro_clock_driver $macro]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            lappend gate_faults "lane $lane table $table has no clock gate of its own"
+            continue
+        }
+        set pin_y [um [lindex [[$macro findITerm clk] getAvgXY] 2]]
+        set gate_y [um [lindex [$gate getLocation] 1]]
+        if {abs($pin_y - $gate_y) > 5.0} {
+            lappend gate_faults "lane $lane table $table gate [format %.1f [expr {abs($pin_y - $gate_y)}]] um from the clock pin"
+        }
+    }
+}
+record table_clock_gates [expr {[llength $gate_faults] == 0}] \
+    [expr {[llength $gate_faults] ? [join $gate_faults {; }] : "each within 5 um of its table's clock pin"}]
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(($macro_halo - 0.01) * $dbu)}]
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict for {lane pair} $tables {
+        dict for {table macro} $pair {
+            set macro_box [$macro getBBox]
+            if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo &&
+                [$box yMax] > [$macro_box yMin] - $halo && [$box yMin] < [$macro_box yMax] + $halo} {
+                lappend intruders [$inst getName]
+            }
+        }
+    }
+}
+record macro_halo [expr {[llength $intruders] == 0}] \
+    [expr {[llength $intruders] ? "[llength $intruders] cells, first [lindex $intruders 0]" : "[format %.2f $macro_halo] um kept free around each table"}]
+
+set mouths 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr mouths
+    }
+}
+record channel_mouths [expr {$mouths >= $lane_count}] "$mouths soft blockages"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc pin_side {bterm} {
+    global die_width die_height
+    set box [$bterm getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    set distances [list [list left $x] [list right [expr {$die_width - $x}]] \
+        [list bottom $y] [list top [expr {$die_height - $y}]]]
+    return [list [lindex [lsort -real -index 1 $distances] 0 0] $x $y]
+}
+
+set west_band_right [expr {[dict exists $columns 0] ? [lindex [dict get $columns 0] 0] : $core_left}]
+set pin_faults {}
+set layer_faults {}
+set top_level [[[$block getDataBase] getTech] findLayer $top_signal]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    if {[llength [$bterm getBPins]] == 0} {
+        lappend pin_faults "$name has no pin"
+        continue
+    }
+    lassign [pin_side $bterm] side x y
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > [$top_level getRoutingLevel]} {
+                lappend layer_faults "$name on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+    set expected ""
+    set where 1
+    if {[regexp {^rd_data\[(\d+)\]$} $name -> bit]} {
+        set expected bottom
+        set lane [expr {($bit % 128) / 32}]
+    } elseif {[regexp {^wb_data\[(\d+)\]$} $name -> bit]} {
+        set expected bottom
+        set lane [expr {$bit / 32}]
+    } else {
+        set lane ""
+    }
+    if {$lane ne "" && [dict exists $columns $lane]} {
+        lassign [dict get $columns $lane] left right
+        set where [expr {$x >= $left && $x <= $right}]
+    } elseif {[regexp {^(rd_grant|rd_reg|rd_quad|wb_valid|wb_reg|wb_quad)} $name]} {
+        set expected bottom
+        set where [expr {$x <= $west_band_right}]
+    } elseif {$name eq "clk"} {
+        set expected left
+        set where [near $y [expr {$die_height / 2}] 2.0]
+    } elseif {[regexp {^usage_mask} $name]} {
+        set expected left
+        set where [expr {$y <= $die_height / 4}]
+    } elseif {[regexp {^(op_valid|op_data|op_ready|rst_n)} $name]} {
+        set expected left
+    } elseif {[regexp {^(scan_|tck|trst_n|tms|tdi|tdo)} $name]} {
+        set expected top
+    }
+    if {$expected eq ""} {
+        lappend pin_faults "$name has no planned side"
+    } elseif {$side ne $expected || !$where} {
+        lappend pin_faults [format "%s on %s at (%.2f, %.2f)" $name $side $x $y]
+    }
+}
+record pin_sides [expr {[llength $pin_faults] == 0}] \
+    [expr {[llength $pin_faults] ? "[llength $pin_faults] misplaced, first [lindex $pin_faults 0]" : "every port on its planned edge and stretch"}]
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set tech [[$block getDataBase] getTech]
+set configured_top [lindex [split $signal_layers -] 1]
+set clock_top [lindex [split $clock_layers -] 1]
+foreach layer_name [list $configured_top $clock_top] {
+    if {[[$tech findLayer $layer_name] getRoutingLevel] > [$top_level getRoutingLevel]} {
+        lappend layer_faults "the flow routes up to $layer_name"
+    }
+}
+set block_top [$block getMaxRoutingLayer]
+if {$block_top > 0 && $block_top > [$top_level getRoutingLevel]} {
+    lappend layer_faults "the layout allows routing up to level $block_top"
+}
+# Signal wiring above the top layer, read from the DEF's NETS section
+set high_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [$top_level getRoutingLevel]} {
+        lappend high_layers [$layer getName]
+    }
+}
+set high_wires 0
+set channel [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+        break
+    } elseif {$in_nets && [regexp {(?:ROUTED|NEW)\s+(\S+)} $line -> layer] && $layer in $high_layers} {
+        incr high_wires
+    }
+}
+close $channel
+if {$high_wires > 0} {
+    lappend layer_faults "$high_wires signal wires routed above $top_signal"
+}
+record routing_layers [expr {[llength $layer_faults] == 0}] \
+    [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] {; }] : "signals, clocks and pins on $top_signal or below"}]
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+if {$stage eq "placed"} {
+    set chains [trace_scan_chains $block $scan_chains]
+    set lengths {}
+    set chain_faults {}
+    foreach entry $chains {
+        lassign $entry chain ended cells
+        set registers [llength [lsearch -all -index 1 $cells flop]]
+        lappend lengths $registers
+        if {!$ended} {
+            lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+            continue
+        }
+        set last [lindex $cells end]
+        for {set index [expr {[llength $cells] - 1}]} {$index >= 0} {incr index -1} {
+            if {[lindex $cells $index 1] ni {buffer inverter}} {
+                set last [lindex $cells $index]
+                break
+            }
+        }
+        if {[lindex $last 1] ne "lockup"} {
+            lappend chain_faults "chain $chain has no lockup latch before scan_out"
+        }
+        set final_flop [lindex $cells [lindex [lsearch -all -index 1 $cells flop] end]]
+        set final_inst [$block findInst [lindex $final_flop 0]]
+        if {$final_inst ne "NULL" && [synchronizer_first_stage $final_inst $scan_clock_port]} {
+            lappend chain_faults "chain $chain ends on a synchronizer's first stage"
+        }
+    }
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set balanced [expr {$longest - $shortest <= max(1, floor(0.02 * $longest))}]
+    record scan_chain_count [expr {[llength $chains] == $scan_chains && $shortest > 0}] \
+        "[llength $chains] chains, [expr {[tcl::mathfunc::min {*}$lengths] > 0 ? {none empty} : {some empty}}]"
+    record scan_chain_lengths $balanced "registers $shortest to $longest"
+    record scan_chain_ends [expr {[llength $chain_faults] == 0}] \
+        [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {; }] : "each ends on a lockup latch at scan_out"}]
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+puts [format "%-22s %-5s %s" check result detail]
+foreach entry $results {
+    puts [format "%-22s %-5s %s" {*}$entry]
+}
+puts "floorplan check ($stage, [file tail $::env(CHECK_DEF)]): [expr {[llength $results] - $failures}] passed, $failures failed"
+exit [expr {$failures > 0 ? 1 : 0}]

@@ -1,0 +1,135 @@
+# ============================================================================
+# clock_report.tcl : insertion delay and skew at register and macro pins
+# ============================================================================
+
+# Latest arrival (slow corner, late derate) and earliest arrival (fast corner,
+# early derate) of the rising edge at each register and macro clock pin of a
+# clock, with the pins in an offset list left out
+proc clock_arrivals {clock_name skip_patterns} {
+    set late {}
+    set early {}
+    foreach pin [get_pins -hierarchical */*] {
+        if {![get_property $pin is_register_clock]} {
+            continue
+        }
+        if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock_name] < 0} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set skipped 0
+        foreach pattern $skip_patterns {
+            if {[string match $pattern $name]} {
+                set skipped 1
+            }
+        }
+        if {$skipped} {
+            continue
+        }
+        set maximum [get_property $pin arrival_max_rise]
+        set minimum [get_property $pin arrival_min_rise]
+        if {$maximum eq "" || $minimum eq ""} {
+            continue
+        }
+        lappend late [list $name $maximum]
+        lappend early [list $name $minimum]
+    }
+    return [list $late $early]
+}
+
+proc spread {pairs} {
+    set values [lsort -real [lmap pair $pairs {lindex $pair 1}]]
+    set total 0.0
+    foreach value $values {
+        set total [expr {$total + $value}]
+    }
+    return [list [lindex $values 0] [lindex $values end] [expr {$total / max(1, [llength $values])}] [llength $values]]
+}
+
+# Clock pins of the registers next to the data ports, reached through up to
+# eight gates; clock, reset, scan and TAP ports left out
+proc port_register_pins {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^(clk|tck|rst_n|trst_n|tms|tdi|tdo|scan_)} [$bterm getName]]} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set frontier [list $net]
+        for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+                    if {$inward == [$iterm isOutputSignal]} {
+                        continue
+                    }
+                    if {[$inst findITerm CLK] ne "NULL"} {
+                        lappend registers [$inst getName]
+                    } elseif {![[$inst getMaster] isBlock]} {
+                        foreach other [$inst getITerms] {
+                            if {[$other getSigType] in {POWER GROUND} || [$other isOutputSignal] != $inward} {
+                                continue
+                            }
+                            if {[$other getNet] ne "NULL"} {
+                                lappend next [$other getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    set pins {}
+    foreach name [lsort -unique $registers] {
+        lappend pins "[string map {\\ {}} $name]/CLK"
+    }
+    return $pins
+}
+
+# Writes the figures and returns them as {insertion skew_late skew_early mean}
+proc report_clock_tree {clock_name skip_patterns file} {
+    lassign [clock_arrivals $clock_name $skip_patterns] late early
+    if {[llength $late] == 0} {
+        error "clock_report: no register clock pins on $clock_name"
+    }
+    lassign [spread $late] late_min late_max late_mean count
+    lassign [spread $early] early_min early_max early_mean
+    set channel [open $file w]
+    puts $channel [format "clock %s, %d register and macro pins" $clock_name $count]
+    puts $channel [format "%-34s %8s %8s %8s %8s" figure min max mean skew]
+    puts $channel [format "%-34s %8.1f %8.1f %8.1f %8.1f" "late arrival, slow corner (ps)" \
+        $late_min $late_max $late_mean [expr {$late_max - $late_min}]]
+    puts $channel [format "%-34s %8.1f %8.1f %8.1f %8.1f" "early arrival, fast corner (ps)" \
+        $early_min $early_max $early_mean [expr {$early_max - $early_min}]]
+    set port_pins [port_register_pins]
+    set port_late {}
+    foreach pair $late {
+        if {[lindex $pair 0] in $port_pins} {
+            lappend port_late $pair
+        }
+    }
+    if {[llength $port_late] > 0} {
+        lassign [spread $port_late] port_min port_max port_mean port_count
+        puts $channel [format "%-34s %8.1f %8.1f %8.1f %8.1f" "port registers ($port_count), slow (ps)" \
+            $port_min $port_max $port_mean [expr {$port_max - $port_min}]]
+        puts $channel [format "%-34s %8.1f %8.1f" "port registers from the mean (ps)" \
+            [expr {$port_min - $late_mean}] [expr {$port_max - $late_mean}]]
+    }
+    puts $channel "\nlatest pins"
+    foreach pair [lrange [lsort -real -decreasing -index 1 $late] 0 9] {
+        puts $channel [format "  %8.1f %s" [lindex $pair 1] [lindex $pair 0]]
+    }
+    puts $channel "earliest pins"
+    foreach pair [lrange [lsort -real -index 1 $late] 0 9] {
+        puts $channel [format "  %8.1f %s" [lindex $pair 1] [lindex $pair 0]]
+    }
+    close $channel
+    return [list $late_max [expr {$late_max - $late_min}] [expr {$early_max - $early_min}] $late_mean]
+}
