@@ -1,0 +1,51 @@
+{
+  "top": "sfu",
+  "files": [
+    "rtl/sfu_clock_gate.v",
+    "rtl/sfu_sync.v",
+    "rtl/sfu_reset_sync.v",
+    "rtl/sfu_sram.v",
+    "rtl/sfu_table.v",
+    "rtl/sfu_lane.v",
+    "rtl/sfu_intake.v",
+    "rtl/sfu_config.v",
+    "rtl/sfu_scheduler.v",
+    "rtl/sfu_operand.v",
+    "rtl/sfu_writeback.v",
+    "rtl/sfu_mbist.v",
+    "rtl/sfu_tap.v",
+    "rtl/sfu.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.066667, "target_ns": 1.066667},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "sfu_tb",
+    "files": ["tb/sfu_tb.sv"],
+    "inc": ["."],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload",
+                 "+test=functions",
+                 "+test=pairs",
+                 "+test=config",
+                 "+test=stall",
+                 "+test=reset",
+                 "+test=mbist",
+                 "+test=mbist_fault +sram_fault=genlane2ulaneutablea +fault_macro=4",
+                 "+test=mbist_fault +sram_fault=genlane1ulaneutableb +fault_macro=3",
+                 "+test=mbist_reset"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/Makefile",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/sfu_impl.sdc"]},
+  "goal": {"figure": "bench_instruction_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Floating Point High Performance Low Area SFU"]}
+}
