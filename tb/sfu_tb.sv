@@ -1,0 +1,1346 @@
+// ============================================================================
+// sfu_tb.sv : self-checking testbench of the transcendental slot
+// ============================================================================
+`timescale 1ns/1ps
+
+module sfu_tb;
+
+    localparam int MAX_INST    = 4096;
+    localparam int MAX_CONFIG  = 16384;
+    localparam int MAX_VECTORS = 65536;
+    localparam int LATENCY     = 9;
+    localparam int RF_LATENCY  = 2;
+
+    // Loops over threads, functions and tables take these variable bounds,
+    // which keep Verilator from unrolling them into a very large build.
+    int threads   = 64;
+    int functions = 5;
+    int tables    = 2;
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+    logic         clk        = 1'b0;
+    logic         rst_n      = 1'b1;
+    logic         op_valid   = 1'b0;
+    logic [47:0]  op_data    = '0;
+    wire          op_ready;
+    logic [3:0]   usage_mask = 4'h0;
+    logic [511:0] rd_data    = '0;
+    wire  [3:0]   rd_grant;
+    wire  [9:0]   rd_reg;
+    wire  [3:0]   rd_quad;
+    wire          wb_valid;
+    wire  [9:0]   wb_reg;
+    wire  [3:0]   wb_quad;
+    wire  [127:0] wb_data;
+    logic         scan_en    = 1'b0;
+    logic [15:0]  scan_in    = '0;
+    wire  [15:0]  scan_out;
+    logic         tck        = 1'b0;
+    logic         trst_n     = 1'b1;
+    logic         tms        = 1'b1;
+    logic         tdi        = 1'b0;
+    wire          tdo;
+
+    sfu dut (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .op_valid   (op_valid),
+        .op_data    (op_data),
+        .op_ready   (op_ready),
+        .usage_mask (usage_mask),
+        .rd_data    (rd_data),
+        .rd_grant   (rd_grant),
+        .rd_reg     (rd_reg),
+        .rd_quad    (rd_quad),
+        .wb_valid   (wb_valid),
+        .wb_reg     (wb_reg),
+        .wb_quad    (wb_quad),
+        .wb_data    (wb_data),
+        .scan_en    (scan_en),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out),
+        .tck        (tck),
+        .trst_n     (trst_n),
+        .tms        (tms),
+        .tdi        (tdi),
+        .tdo        (tdo)
+    );
+
+    // ------------------------------------------------------------------------
+    // Verdict
+    // ------------------------------------------------------------------------
+    int    error_count = 0;
+    int    cycle       = 0;
+    string test_name   = "workload";
+
+    int    fail_limit  = 40;
+
+    function automatic void fail(input string message);
+        error_count++;
+        if (error_count <= fail_limit)
+            $display("BENCH FAIL [%s] cycle %0d (%0t): %s", test_name, cycle, $realtime, message);
+        else if (error_count == fail_limit + 1)
+            $display("BENCH FAIL [%s] further failures not shown", test_name);
+    endfunction
+
+    function automatic void note(input string message);
+        $display("[%s] cycle %0d: %s", test_name, cycle, message);
+    endfunction
+
+    `include "tb/sfu_tb_float.svh"
+    `include "tb/sfu_tb_tap.svh"
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+    // The window around each rising edge of clk is the only time at which
+    // the registered outputs may change.
+    real period_ns          = 1.066667;
+    bit  edge_window        = 1'b1;
+    bit  reset_at_next_edge = 1'b0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever begin
+            #(period_ns * 0.45) edge_window = 1'b1;
+            #(period_ns * 0.05);
+            clk = 1'b1;
+            if (reset_at_next_edge) begin
+                rst_n              = 1'b0;
+                reset_at_next_edge = 1'b0;
+            end
+            #(period_ns * 0.05) edge_window = 1'b0;
+            #(period_ns * 0.45) clk = 1'b0;
+        end
+    end
+
+    initial forever #10 tck = ~tck;
+
+    // ------------------------------------------------------------------------
+    // Edge sampling
+    // ------------------------------------------------------------------------
+    logic [3:0] sampled_mask = 4'hF;
+    int         high_edges   = 0;
+    bit         armed        = 1'b0;
+    bit         reset_event  = 1'b0;
+
+    always @(posedge clk) begin
+        cycle++;
+        sampled_mask = usage_mask;
+        if (rst_n === 1'b1)
+            high_edges = (high_edges < 1000) ? high_edges + 1 : high_edges;
+        else
+            high_edges = 0;
+    end
+
+    // Outputs must be low from the moment rst_n falls
+    always @(negedge rst_n) begin
+        reset_event = 1'b1;
+        armed       = 1'b1;
+        high_edges  = 0;
+        #0.01;
+        if (rst_n === 1'b0)
+            check_quiet("in the cycle in which rst_n fell");
+    end
+
+    function automatic void check_quiet(input string when);
+        if (op_ready !== 1'b0)
+            fail($sformatf("op_ready is %b %s", op_ready, when));
+        if (rd_grant !== 4'h0)
+            fail($sformatf("rd_grant is %b %s", rd_grant, when));
+        if (wb_valid !== 1'b0)
+            fail($sformatf("wb_valid is %b %s", wb_valid, when));
+    endfunction
+
+    // Registered outputs change only at a rising edge of clk or when rst_n falls
+    always @(op_ready or rd_grant or wb_valid) begin
+        if (armed && rst_n === 1'b1 && !edge_window)
+            fail($sformatf("op_ready/rd_grant/wb_valid changed between clock edges (%b %b %b)",
+                           op_ready, rd_grant, wb_valid));
+    end
+
+    always @(rd_reg or rd_quad) begin
+        if (armed && rst_n === 1'b1 && !edge_window && rd_grant !== 4'h0)
+            fail("rd_reg/rd_quad changed between clock edges during a grant");
+    end
+
+    always @(wb_reg or wb_quad or wb_data) begin
+        if (armed && rst_n === 1'b1 && !edge_window && wb_valid === 1'b1)
+            fail("write-back fields changed between clock edges during a beat");
+    end
+
+    // ------------------------------------------------------------------------
+    // Configuration files and golden tables
+    // ------------------------------------------------------------------------
+    // Memories carry a marker bit above the data, so entries that the file
+    // does not fill are recognised.
+    string       case_folder = "tests/cases";
+    logic [48:0] config_file [MAX_CONFIG];
+    int          config_count = 0;
+
+    logic [63:0] golden_table [4][2][256];
+    bit          golden_known [4][2][256];
+    logic [31:0] golden_mode  [256];
+    bit          golden_mode_set [256];
+
+    logic [32:0] vector_raw [2 * MAX_VECTORS];
+    logic [31:0] vector_operand [10][$];
+    logic [31:0] vector_result  [10][$];
+
+    function automatic bit file_readable(input string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0)
+            return 1'b0;
+        $fclose(handle);
+        return 1'b1;
+    endfunction
+
+    task automatic load_config_file();
+        logic [31:0] holding [4];
+        string       path;
+        path = {case_folder, "/config_packets.hex"};
+        if (!file_readable(path)) begin
+            fail($sformatf("cannot read %s", path));
+            return;
+        end
+        for (int i = 0; i < MAX_CONFIG; i++)
+            config_file[i] = {1'b1, 48'd0};
+        $readmemh(path, config_file);
+        config_count = 0;
+        while (config_count < MAX_CONFIG && config_file[config_count][48] === 1'b0)
+            config_count++;
+        if (config_count == 0)
+            fail("no configuration packets in the file");
+
+        for (int l = 0; l < 4; l++) begin
+            holding[l] = '0;
+            for (int t = 0; t < tables; t++)
+                for (int a = 0; a < 256; a++)
+                    golden_known[l][t][a] = 1'b0;
+        end
+        for (int i = 0; i < 256; i++)
+            golden_mode_set[i] = 1'b0;
+
+        for (int i = 0; i < config_count; i++) begin
+            logic [47:0] packet;
+            packet = config_file[i][47:0];
+            case (packet[47:46])
+                2'b01: begin
+                    for (int l = 0; l < 4; l++) begin
+                        if (packet[45] || packet[44:42] == 3'(l)) begin
+                            if (!packet[40])
+                                holding[l] = packet[31:0];
+                            else begin
+                                golden_table[l][packet[41]][packet[39:32]] = {packet[31:0], holding[l]};
+                                golden_known[l][packet[41]][packet[39:32]] = 1'b1;
+                            end
+                        end
+                    end
+                end
+                2'b10: begin
+                    golden_mode[packet[39:32]]     = packet[31:0];
+                    golden_mode_set[packet[39:32]] = 1'b1;
+                end
+                default: fail($sformatf("configuration file entry %0d is not a table or mode write", i));
+            endcase
+        end
+        note($sformatf("%0d configuration packets", config_count));
+    endtask
+
+    // Set 0 holds the vectors with the flush bit clear, set 1 with it set
+    task automatic load_vector_file(input logic [2:0] func, input bit flush);
+        string path;
+        int    count;
+        int    set;
+        set  = 5 * flush + func;
+        path = {case_folder, "/vectors_", func_name(func).tolower()};
+        if (flush)
+            path = {path, "_ftz"};
+        path = {path, ".hex"};
+        vector_operand[set].delete();
+        vector_result[set].delete();
+        if (!file_readable(path)) begin
+            fail($sformatf("cannot read %s", path));
+            return;
+        end
+        for (int i = 0; i < 2 * MAX_VECTORS; i++)
+            vector_raw[i] = {1'b1, 32'd0};
+        $readmemh(path, vector_raw);
+        count = 0;
+        while (count + 1 < 2 * MAX_VECTORS && vector_raw[count][32] === 1'b0 && vector_raw[count + 1][32] === 1'b0) begin
+            vector_operand[set].push_back(vector_raw[count][31:0]);
+            vector_result[set].push_back(vector_raw[count + 1][31:0]);
+            count += 2;
+        end
+        if (count == 0)
+            fail($sformatf("no vectors in %s", path));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Configuration state as the specification defines it
+    // ------------------------------------------------------------------------
+    logic [63:0] table_shadow [4][2][256];
+    bit          table_match  [4][2][256];
+    logic [31:0] holding_shadow [4];
+    logic [31:0] mode_shadow  [256];
+    int          table_mismatches = 4 * 2 * 256;
+    int          mode_mismatches  = 0;
+    bit          flush_shadow     = 1'b0;
+    bit          intended_flush   = 1'b0;
+
+    function automatic void set_table_word(input int lane, input int which, input int address, input logic [63:0] word);
+        bit match;
+        table_shadow[lane][which][address] = word;
+        match = golden_known[lane][which][address] && word === golden_table[lane][which][address];
+        if (match && !table_match[lane][which][address])
+            table_mismatches--;
+        else if (!match && table_match[lane][which][address])
+            table_mismatches++;
+        table_match[lane][which][address] = match;
+    endfunction
+
+    function automatic void forget_tables();
+        for (int l = 0; l < 4; l++)
+            for (int t = 0; t < tables; t++)
+                for (int a = 0; a < 256; a++)
+                    table_match[l][t][a] = 1'b0;
+        table_mismatches = 4 * 2 * 256;
+    endfunction
+
+    function automatic void recount_modes();
+        mode_mismatches = 0;
+        for (int i = 1; i < 256; i++)
+            if (golden_mode_set[i] && mode_shadow[i] !== golden_mode[i])
+                mode_mismatches++;
+    endfunction
+
+    function automatic void reset_configuration();
+        for (int l = 0; l < 4; l++)
+            holding_shadow[l] = '0;
+        for (int i = 0; i < 256; i++)
+            mode_shadow[i] = '0;
+        flush_shadow   = 1'b0;
+        intended_flush = 1'b0;
+        recount_modes();
+    endfunction
+
+    // Applies a configuration packet in acceptance order
+    function automatic void shadow_packet(input logic [47:0] packet);
+        case (packet[47:46])
+            2'b01: begin
+                for (int l = 0; l < 4; l++) begin
+                    if (packet[45] || packet[44:42] == 3'(l)) begin
+                        if (!packet[40])
+                            holding_shadow[l] = packet[31:0];
+                        else
+                            set_table_word(l, packet[41], packet[39:32], {packet[31:0], holding_shadow[l]});
+                    end
+                end
+            end
+            2'b10: begin
+                if (packet[39:32] == 8'd0) begin
+                    mode_shadow[0] = {31'd0, packet[0]};
+                    flush_shadow   = packet[0];
+                end
+                else if (golden_mode_set[packet[39:32]])
+                    mode_shadow[packet[39:32]] = packet[31:0];
+                recount_modes();
+            end
+            default: ;
+        endcase
+    endfunction
+
+    function automatic bit configuration_good();
+        return table_mismatches == 0 && mode_mismatches == 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Packets
+    // ------------------------------------------------------------------------
+    function automatic logic [47:0] instruction_packet(input logic [2:0] func, input logic [9:0] source,
+                                                        input logic [9:0] destination);
+        logic [47:0] packet;
+        packet        = {$urandom, $urandom};
+        packet[47:46] = 2'b00;
+        packet[45:43] = func;
+        packet[39:30] = source;
+        packet[29:20] = destination;
+        return packet;
+    endfunction
+
+    function automatic logic [47:0] table_packet(input bit broadcast, input logic [2:0] lane, input bit which,
+                                                  input bit high, input logic [7:0] address, input logic [31:0] data);
+        return {2'b01, broadcast, lane, which, high, address, data};
+    endfunction
+
+    function automatic logic [47:0] mode_packet(input logic [7:0] index, input logic [31:0] data);
+        logic [47:0] packet;
+        packet        = {$urandom, $urandom};
+        packet[47:46] = 2'b10;
+        packet[39:32] = index;
+        packet[31:0]  = data;
+        return packet;
+    endfunction
+
+    function automatic logic [47:0] reserved_packet();
+        logic [47:0] packet;
+        packet        = {$urandom, $urandom};
+        packet[47:46] = 2'b11;
+        return packet;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Instructions and register file
+    // ------------------------------------------------------------------------
+    localparam int INST_CREATED   = 0;
+    localparam int INST_ACCEPTED  = 1;
+    localparam int INST_DONE      = 2;
+    localparam int INST_DROPPED   = 3;
+
+    logic [2:0]  inst_func        [MAX_INST];
+    logic [9:0]  inst_src         [MAX_INST];
+    logic [9:0]  inst_dst         [MAX_INST];
+    int          inst_state       [MAX_INST];
+    bit          inst_flush       [MAX_INST];
+    bit          inst_expect_flush[MAX_INST];
+    bit          inst_check_real  [MAX_INST];
+    bit   [63:0] inst_check_exact [MAX_INST];
+    int          inst_granted     [MAX_INST];
+    int          inst_written     [MAX_INST];
+    int          inst_first_grant [MAX_INST];
+    int          inst_last_grant  [MAX_INST];
+    int          inst_last_wb     [MAX_INST];
+    int          inst_accepted_at [MAX_INST];
+    logic [31:0] inst_operand     [MAX_INST][64];
+    logic [31:0] inst_expect      [MAX_INST][64];
+    logic [31:0] inst_result      [MAX_INST][64];
+
+    logic [31:0] register_file [1024][64];
+
+    logic [31:0] build_operand [64];
+    logic [31:0] build_expect  [64];
+    bit   [63:0] build_has_expect;
+    bit          build_flush;
+
+    int          next_id     = 0;
+    int          last_instruction = -1;
+    int          next_source = 0;
+    int          accepted_instructions = 0;
+
+    typedef struct packed {
+        logic [47:0] data;
+        int          id;
+    } packet_t;
+
+    packet_t send_queue [$];
+
+    task automatic send_packet(input logic [47:0] data);
+        packet_t packet;
+        packet.data = data;
+        packet.id   = -1;
+        send_queue.push_back(packet);
+    endtask
+
+    // Queues an instruction on the operands in build_operand
+    function automatic int make_instruction(input logic [2:0] func);
+        int      id;
+        packet_t packet;
+        id = next_id % MAX_INST;
+        if (next_id >= MAX_INST && inst_state[id] == INST_ACCEPTED)
+            fail("instruction record reused while still in flight");
+        next_id++;
+        last_instruction      = id;
+        inst_func[id]         = func;
+        inst_src[id]          = 10'(next_source);
+        inst_dst[id]          = 10'($urandom_range(0, 1023));
+        inst_state[id]        = INST_CREATED;
+        inst_expect_flush[id] = build_flush;
+        inst_check_exact[id]  = build_has_expect;
+        inst_granted[id]      = 0;
+        inst_written[id]      = 0;
+        inst_first_grant[id]  = -1;
+        inst_last_grant[id]   = -1;
+        inst_last_wb[id]      = -1;
+        for (int t = 0; t < threads; t++) begin
+            inst_operand[id][t] = build_operand[t];
+            inst_expect[id][t]  = build_expect[t];
+            inst_result[id][t]  = 'x;
+            register_file[next_source][t] = build_operand[t];
+        end
+        next_source = (next_source + 389) % 1024;
+        packet.data = instruction_packet(func, inst_src[id], inst_dst[id]);
+        packet.id   = id;
+        send_queue.push_back(packet);
+        return id;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Operands
+    // ------------------------------------------------------------------------
+    function automatic logic [31:0] special_operand();
+        case ($urandom_range(0, 7))
+            0: return {1'b0, 8'hFF, 1'b1, 22'($urandom)};
+            1: return {1'b1, 8'hFF, 1'b0, 22'($urandom) | 22'd1};
+            2: return F32_POS_INF;
+            3: return F32_NEG_INF;
+            4: return F32_POS_ZERO;
+            5: return F32_NEG_ZERO;
+            default: return {1'($urandom), 8'd0, 23'($urandom) | 23'd1};
+        endcase
+    endfunction
+
+    function automatic logic [31:0] random_operand(input logic [2:0] func);
+        logic [31:0] word;
+        int          pick;
+        word = $urandom;
+        pick = $urandom_range(0, 99);
+        if (pick < 4)
+            return special_operand();
+        case (func)
+            FUNC_RCP:  word[30:23] = 8'($urandom_range(1, 254));
+            FUNC_RSQ: begin
+                word[31]    = (pick < 8);
+                word[30:23] = 8'($urandom_range(1, 254));
+            end
+            FUNC_LOG2: begin
+                // A third of the operands fall in [0.98, 1.07]
+                if (pick < 20)
+                    return {9'h07E, 23'($urandom_range(23'h7AE148, 23'h7FFFFF))};
+                if (pick < 35)
+                    return {9'h07F, 23'($urandom_range(0, 23'h08F5C2))};
+                word[31]    = (pick < 8);
+                word[30:23] = 8'($urandom_range(1, 254));
+            end
+            FUNC_EXP2: word[30:23] = 8'($urandom_range(96, 134));
+            FUNC_SIN:  word[30:23] = 8'($urandom_range(96, 140));
+            default: ;
+        endcase
+        return word;
+    endfunction
+
+    function automatic void build_random(input logic [2:0] func);
+        build_has_expect = '0;
+        build_flush      = intended_flush;
+        for (int t = 0; t < threads; t++) begin
+            build_operand[t] = random_operand(func);
+            build_expect[t]  = 'x;
+        end
+    endfunction
+
+    function automatic int vector_count(input logic [2:0] func, input bit flush);
+        return vector_operand[5 * flush + func].size();
+    endfunction
+
+    // Takes 64 vectors of a set from position first on, wrapping at the end
+    function automatic void build_vectors(input logic [2:0] func, input int first, input bit flush);
+        int count;
+        int set;
+        set              = 5 * flush + func;
+        count            = vector_operand[set].size();
+        build_has_expect = '0;
+        build_flush      = flush;
+        if (count == 0)
+            return;
+        for (int t = 0; t < threads; t++) begin
+            build_operand[t]    = vector_operand[set][(first + t) % count];
+            build_expect[t]     = vector_result[set][(first + t) % count];
+            build_has_expect[t] = 1'b1;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Queue model, beats in flight and read-port schedule
+    // ------------------------------------------------------------------------
+    typedef struct packed {
+        logic is_instruction;
+        logic is_table;
+        int   id;
+        int   accepted;
+        int   head_since;
+    } entry_t;
+
+    typedef struct packed {
+        int id;
+        int quad;
+        int granted;
+    } beat_t;
+
+    entry_t model_queue [$];
+    beat_t  in_flight [$];
+    int     flight_empty_since = 0;
+
+    bit        pending_valid = 1'b0;
+    packet_t   pending_packet;
+
+    bit        schedule_valid [4];
+    int        schedule_cycle [4];
+    int        schedule_port  [4];
+    logic [9:0] schedule_reg  [4];
+    logic [3:0] schedule_quad [4];
+
+    // Sequencer and mask controls
+    localparam int MASK_FREE      = 0;
+    localparam int MASK_SOME_FREE = 1;
+    localparam int MASK_RANDOM    = 2;
+    localparam int MASK_BUSY      = 3;
+
+    int  mask_mode        = MASK_FREE;
+    int  mask_busy_cycles = 0;
+    int  stall_id         = -1;
+    int  stall_quad       = -1;
+    int  stall_length     = 0;
+    int  gap_percent      = 0;
+    bit  decoys           = 1'b0;
+    bit  glitch_inputs    = 1'b0;
+    bit  garbage_unknown  = 1'b0;
+    bit  ready_exact      = 1'b1;
+    bit  offers_enabled   = 1'b1;
+    bit  offer_only_ready = 1'b0;
+    int  decoy_dst        = -1;
+
+    // Figures
+    int  max_latency      = 0;
+    int  last_writeback_cycle = 0;
+    int  beats_total      = 0;
+    int  exact_checks     = 0;
+    int  accuracy_checks  = 0;
+    int  grants_total     = 0;
+    int  measured_cycles  = 0;
+    int  measured_count   = 0;
+
+    // op_ready history
+    int  ready_low_run    = 0;
+    int  ready_rise_cycle = -1;
+    int  ready_low_longest = 0;
+    bit  previous_ready   = 1'b0;
+
+    event cycle_done;
+
+    function automatic void drop_models();
+        for (int i = 0; i < model_queue.size(); i++)
+            if (model_queue[i].is_instruction)
+                inst_state[model_queue[i].id] = INST_DROPPED;
+            else if (model_queue[i].is_table)
+                forget_tables();
+        for (int i = 0; i < in_flight.size(); i++)
+            inst_state[in_flight[i].id] = INST_DROPPED;
+        if (pending_valid) begin
+            if (pending_packet.id >= 0)
+                inst_state[pending_packet.id] = INST_DROPPED;
+            pending_valid = 1'b0;
+        end
+        model_queue.delete();
+        in_flight.delete();
+        flight_empty_since = cycle;
+        for (int i = 0; i < 4; i++)
+            schedule_valid[i] = 1'b0;
+        reset_configuration();
+    endfunction
+
+    function automatic void accept(input packet_t packet, input int now);
+        entry_t entry;
+        entry.is_instruction = (packet.data[47:46] == 2'b00);
+        entry.is_table       = (packet.data[47:46] == 2'b01);
+        entry.id             = packet.id;
+        entry.accepted       = now;
+        entry.head_since     = now;
+        if (entry.is_instruction) begin
+            if (packet.id < 0) begin
+                fail("decoy packet accepted");
+                return;
+            end
+            inst_state[packet.id]       = INST_ACCEPTED;
+            inst_flush[packet.id]       = flush_shadow;
+            inst_check_real[packet.id]  = configuration_good();
+            inst_accepted_at[packet.id] = now;
+            if (!configuration_good() || flush_shadow != inst_expect_flush[packet.id])
+                inst_check_exact[packet.id] = '0;
+            accepted_instructions++;
+        end
+        else
+            shadow_packet(packet.data);
+        model_queue.push_back(entry);
+        if (model_queue.size() > 2)
+            fail("a third packet was accepted into the two-entry queue");
+    endfunction
+
+    function automatic void retire_head(input int now);
+        void'(model_queue.pop_front());
+        if (model_queue.size() > 0)
+            model_queue[0].head_since = now + 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Write-back port
+    // ------------------------------------------------------------------------
+    function automatic void check_thread(input int id, input int thread, input logic [31:0] result);
+        logic [31:0] operand;
+        string       fault;
+        operand = inst_operand[id][thread];
+        inst_result[id][thread] = result;
+        exact_checks += inst_check_exact[id][thread];
+        accuracy_checks += inst_check_real[id];
+        if (inst_check_exact[id][thread] && result !== inst_expect[id][thread])
+            fail($sformatf("%s(%08h) thread %0d of instruction %0d: result %08h, model %08h (flush %b)",
+                           func_name(inst_func[id]), operand, thread, id, result, inst_expect[id][thread],
+                           inst_flush[id]));
+        if (inst_check_real[id]) begin
+            fault = accuracy_fault(inst_func[id], inst_flush[id], operand, result);
+            if (fault != "")
+                fail($sformatf("%s(%08h) thread %0d of instruction %0d: result %08h, %s (flush %b)",
+                               func_name(inst_func[id]), operand, thread, id, result, fault, inst_flush[id]));
+        end
+    endfunction
+
+    function automatic void observe_writeback(input int now);
+        beat_t beat;
+        int    latency;
+        if ($isunknown(wb_valid)) begin
+            fail("wb_valid unknown");
+            return;
+        end
+        if (wb_valid) begin
+            if (in_flight.size() == 0)
+                fail($sformatf("write-back of register %0d quad %0d with no beat outstanding", wb_reg, wb_quad));
+            else begin
+                beat    = in_flight.pop_front();
+                latency = now - beat.granted;
+                if (latency > max_latency)
+                    max_latency = latency;
+                if (latency != LATENCY)
+                    fail($sformatf("beat of instruction %0d quad %0d written back %0d cycles after its grant",
+                                   beat.id, beat.quad, latency));
+                if (wb_reg !== inst_dst[beat.id] || wb_quad !== 4'(beat.quad))
+                    fail($sformatf("write-back to register %0d quad %0d, expected register %0d quad %0d",
+                                   wb_reg, wb_quad, inst_dst[beat.id], beat.quad));
+                for (int j = 0; j < 4; j++)
+                    check_thread(beat.id, 4 * beat.quad + j, wb_data[32 * j +: 32]);
+                inst_written[beat.id]++;
+                inst_last_wb[beat.id] = now;
+                last_writeback_cycle  = now;
+                if (inst_written[beat.id] == 16)
+                    inst_state[beat.id] = INST_DONE;
+                beats_total++;
+                if (in_flight.size() == 0)
+                    flight_empty_since = now;
+            end
+        end
+        if (in_flight.size() > 0 && now == in_flight[0].granted + LATENCY && !wb_valid)
+            fail($sformatf("no write-back %0d cycles after the grant of instruction %0d quad %0d",
+                           LATENCY, in_flight[0].id, in_flight[0].quad));
+        while (in_flight.size() > 0 && now > in_flight[0].granted + 16) begin
+            beat = in_flight.pop_front();
+            fail($sformatf("beat of instruction %0d quad %0d never written back", beat.id, beat.quad));
+            inst_written[beat.id]++;
+            if (inst_written[beat.id] == 16)
+                inst_state[beat.id] = INST_DONE;
+            if (in_flight.size() == 0)
+                flight_empty_since = now;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Read-port grant
+    // ------------------------------------------------------------------------
+    bit head_leaves;
+
+    function automatic int waiting_position();
+        for (int i = 0; i < model_queue.size(); i++)
+            if (model_queue[i].is_instruction && inst_granted[model_queue[i].id] < 16)
+                return i;
+        return -1;
+    endfunction
+
+    function automatic void observe_grant(input int now);
+        logic [3:0] grant;
+        int         position;
+        int         port;
+        int         free_port;
+        int         id;
+        int         slot;
+        grant       = rd_grant;
+        head_leaves = 1'b0;
+        position    = waiting_position();
+        if ($isunknown(grant)) begin
+            fail($sformatf("rd_grant unknown: %b", grant));
+            return;
+        end
+
+        if (grant == 4'h0) begin
+            if (position == 0 && sampled_mask != 4'hF)
+                fail($sformatf("no grant although port mask %b has a free port and instruction %0d waits",
+                               sampled_mask, model_queue[0].id));
+            else if (position > 0 && sampled_mask != 4'hF && in_flight.size() == 0 &&
+                     now > flight_empty_since + 2 * position + 6 &&
+                     now > model_queue[position - 1].accepted + 2 * position + 6)
+                fail($sformatf("instruction %0d behind %0d configuration packets not started after the drain",
+                               model_queue[position].id, position));
+            return;
+        end
+
+        grants_total++;
+        if (!$onehot(grant))
+            fail($sformatf("rd_grant %b is not one-hot", grant));
+        port = 0;
+        while (!grant[port])
+            port++;
+        free_port = 0;
+        while (free_port < 4 && sampled_mask[free_port])
+            free_port++;
+        if (sampled_mask[port])
+            fail($sformatf("grant of port %0d, which the sampled mask %b marks busy", port, sampled_mask));
+        else if (port != free_port)
+            fail($sformatf("grant of port %0d, but port %0d is the lowest free one (mask %b)", port, free_port, sampled_mask));
+
+        if (position < 0) begin
+            fail($sformatf("grant of register %0d quad %0d with no instruction waiting", rd_reg, rd_quad));
+            return;
+        end
+        if (position > 0) begin
+            if (in_flight.size() != 0 || flight_empty_since >= now)
+                fail($sformatf("instruction %0d granted before the configuration packet ahead of it could apply",
+                               model_queue[position].id));
+            for (int i = 0; i < position; i++)
+                retire_head(now - 1);
+        end
+
+        id = model_queue[0].id;
+        if (rd_reg !== inst_src[id] || rd_quad !== 4'(inst_granted[id]))
+            fail($sformatf("grant reads register %0d quad %0d, expected register %0d quad %0d",
+                           rd_reg, rd_quad, inst_src[id], inst_granted[id]));
+        if (inst_granted[id] == 0)
+            inst_first_grant[id] = now;
+        inst_last_grant[id] = now;
+        in_flight.push_back('{id: id, quad: inst_granted[id], granted: now});
+        inst_granted[id]++;
+        head_leaves = (inst_granted[id] == 16);
+
+        if (id == stall_id && inst_granted[id] == stall_quad + 1)
+            mask_busy_cycles = stall_length;
+
+        slot = (now + RF_LATENCY) % 4;
+        schedule_valid[slot] = !$isunknown(rd_reg) && !$isunknown(rd_quad);
+        schedule_cycle[slot] = now + RF_LATENCY;
+        schedule_port[slot]  = port;
+        schedule_reg[slot]   = rd_reg;
+        schedule_quad[slot]  = rd_quad;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Operation port readiness
+    // ------------------------------------------------------------------------
+    function automatic void observe_ready(input int now);
+        bit expected;
+        bit config_left;
+        config_left = 1'b0;
+        if ($isunknown(op_ready)) begin
+            fail("op_ready unknown");
+            return;
+        end
+        if (op_ready && !previous_ready)
+            ready_rise_cycle = now;
+        ready_low_run  = op_ready ? 0 : ready_low_run + 1;
+        previous_ready = op_ready;
+
+        if (high_edges < 3) begin
+            if (op_ready)
+                fail($sformatf("op_ready high at edge %0d after the release of rst_n, expected from the third", high_edges));
+            return;
+        end
+        if (!ready_exact)
+            return;
+
+        if (model_queue.size() < 2)
+            expected = 1'b1;
+        else if (model_queue[0].is_instruction)
+            expected = head_leaves;
+        else begin
+            // The packet at the head is configuration: op_ready shows when it applies
+            if (op_ready) begin
+                if (in_flight.size() != 0)
+                    fail($sformatf("configuration packet left the queue with %0d beats not yet written back",
+                                   in_flight.size()));
+                config_left = 1'b1;
+            end
+            else if (in_flight.size() == 0 && model_queue[0].head_since + 8 < now && flight_empty_since + 8 < now)
+                fail("configuration packet not applied 8 cycles after the slot drained");
+            expected = op_ready;
+        end
+        if (op_ready !== expected)
+            fail($sformatf("op_ready %b, expected %b with %0d packets queued", op_ready, expected, model_queue.size()));
+        if (config_left)
+            retire_head(now);
+    endfunction
+
+    // Retires configuration packets that have had ample time after the drain
+    function automatic void age_configuration(input int now);
+        if (model_queue.size() == 1 && !model_queue[0].is_instruction && in_flight.size() == 0 &&
+            model_queue[0].head_since + 16 < now && flight_empty_since + 16 < now)
+            retire_head(now);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Inputs
+    // ------------------------------------------------------------------------
+    function automatic logic [127:0] garbage();
+        if (garbage_unknown)
+            return 'x;
+        return {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    function automatic logic [3:0] next_mask();
+        logic [3:0] mask;
+        if (mask_busy_cycles > 0) begin
+            mask_busy_cycles--;
+            return 4'hF;
+        end
+        case (mask_mode)
+            MASK_FREE:      mask = 4'h0;
+            MASK_SOME_FREE: begin
+                mask = 4'($urandom);
+                if (mask == 4'hF)
+                    mask[$urandom_range(0, 3)] = 1'b0;
+            end
+            MASK_RANDOM:    mask = ($urandom_range(0, 3) == 0) ? 4'hF : 4'($urandom);
+            default:        mask = 4'hF;
+        endcase
+        return mask;
+    endfunction
+
+    function automatic void drive_inputs(input int now);
+        int slot;
+        usage_mask = next_mask();
+
+        for (int k = 0; k < 4; k++)
+            rd_data[128 * k +: 128] = garbage();
+        slot = now % 4;
+        if (schedule_valid[slot] && schedule_cycle[slot] == now) begin
+            for (int j = 0; j < 4; j++)
+                rd_data[128 * schedule_port[slot] + 32 * j +: 32] =
+                    register_file[schedule_reg[slot]][4 * schedule_quad[slot] + j];
+            schedule_valid[slot] = 1'b0;
+        end
+
+        if (offers_enabled && send_queue.size() > 0 && $urandom_range(0, 99) >= gap_percent &&
+            (!offer_only_ready || op_ready === 1'b1)) begin
+            op_valid = 1'b1;
+            op_data  = send_queue[0].data;
+            if (op_ready === 1'b1 && rst_n === 1'b1) begin
+                pending_packet = send_queue.pop_front();
+                pending_valid  = 1'b1;
+            end
+        end
+        else if (decoys && op_ready === 1'b0) begin
+            // Offered only while op_ready is low, so it must never be taken
+            op_valid = 1'b1;
+            op_data  = instruction_packet(3'($urandom_range(0, 4)), 10'($urandom), 10'(decoy_dst));
+        end
+        else begin
+            op_valid = 1'b0;
+            op_data  = {$urandom, $urandom};
+        end
+    endfunction
+
+    // Inputs take random values early in a cycle, after the DUT sampled
+    // them, to expose outputs that depend on them combinationally.
+    always @(posedge clk) begin
+        if (glitch_inputs) begin
+            #(period_ns * 0.3);
+            op_valid   = 1'($urandom);
+            op_data    = {$urandom, $urandom};
+            usage_mask = 4'($urandom);
+            for (int k = 0; k < 4; k++)
+                rd_data[128 * k +: 128] = {$urandom, $urandom, $urandom, $urandom};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Cycle
+    // ------------------------------------------------------------------------
+    always @(negedge clk) begin
+        process_cycle(cycle);
+        -> cycle_done;
+    end
+
+    function automatic void process_cycle(input int now);
+        if (reset_event) begin
+            reset_event = 1'b0;
+            drop_models();
+        end
+        if (rst_n !== 1'b1) begin
+            if (armed)
+                check_quiet("while rst_n is low");
+            ready_low_run++;
+            previous_ready = 1'b0;
+            drive_inputs(now);
+            return;
+        end
+        if (!armed) begin
+            drive_inputs(now);
+            return;
+        end
+
+        if (pending_valid) begin
+            pending_valid = 1'b0;
+            accept(pending_packet, now);
+        end
+        observe_writeback(now);
+        observe_grant(now);
+        observe_ready(now);
+        if (head_leaves)
+            retire_head(now);
+        age_configuration(now);
+        if (ready_low_run > ready_low_longest)
+            ready_low_longest = ready_low_run;
+        drive_inputs(now);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Test helpers
+    // ------------------------------------------------------------------------
+    task automatic wait_cycles(input int count);
+        repeat (count) @(cycle_done);
+    endtask
+
+    function automatic bit traffic_idle();
+        return send_queue.size() == 0 && !pending_valid && model_queue.size() == 0 && in_flight.size() == 0;
+    endfunction
+
+    task automatic drain_traffic(input int limit);
+        int start;
+        start = cycle;
+        while (!traffic_idle()) begin
+            @(cycle_done);
+            if (cycle - start > limit) begin
+                fail($sformatf("traffic not drained after %0d cycles (%0d to send, %0d queued, %0d in flight)",
+                               limit, send_queue.size(), model_queue.size(), in_flight.size()));
+                send_queue.delete();
+                return;
+            end
+        end
+        wait_cycles(2);
+    endtask
+
+    // Withdraws every packet not yet accepted
+    task automatic withdraw_all();
+        for (int i = 0; i < send_queue.size(); i++)
+            if (send_queue[i].id >= 0)
+                inst_state[send_queue[i].id] = INST_DROPPED;
+        send_queue.delete();
+    endtask
+
+    task automatic load_tables_direct();
+        for (int i = 0; i < config_count; i++)
+            send_packet(config_file[i][47:0]);
+        drain_traffic(50000);
+        if (!configuration_good())
+            fail($sformatf("tables not as loaded: %0d words and %0d mode registers differ",
+                           table_mismatches, mode_mismatches));
+    endtask
+
+    task automatic set_flush(input bit flush);
+        intended_flush = flush;
+        send_packet(mode_packet(8'd0, {31'd0, flush}));
+    endtask
+
+    function automatic int instruction_span(input int first, input int count);
+        int last;
+        last = (first + count - 1) % MAX_INST;
+        return inst_last_grant[last] + 1 - inst_first_grant[first];
+    endfunction
+
+    // Back-to-back instructions with a free port every cycle
+    task automatic sustained_burst_direct(input int count, input bit use_vectors);
+        int first;
+        int saved_mode;
+        saved_mode = mask_mode;
+        mask_mode  = MASK_SOME_FREE;
+        first      = next_id % MAX_INST;
+        for (int i = 0; i < count; i++) begin
+            logic [2:0] func;
+            func = 3'(i % 5);
+            if (use_vectors)
+                build_vectors(func, $urandom_range(0, 4095), intended_flush);
+            else
+                build_random(func);
+            void'(make_instruction(func));
+        end
+        drain_traffic(50000);
+        measured_cycles += instruction_span(first, count);
+        measured_count  += count;
+        mask_mode = saved_mode;
+    endtask
+
+    function automatic void instructions_on_vectors_direct(input logic [2:0] func, input bit flush);
+        int count;
+        count = vector_count(func, flush);
+        for (int first = 0; first < count; first += 64) begin
+            build_vectors(func, first, flush);
+            void'(make_instruction(func));
+        end
+    endfunction
+
+    task automatic check_completion();
+        for (int id = 0; id < MAX_INST && id < next_id; id++)
+            if (inst_state[id] == INST_ACCEPTED)
+                fail($sformatf("instruction %0d accepted but wrote back %0d of 16 beats", id, inst_written[id]));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    task automatic power_up();
+        #1;
+        rst_n  = 1'b0;
+        trst_n = 1'b0;
+        tms    = 1'b1;
+        #40;
+        trst_n = 1'b1;
+        tap_idle(1);
+        @(cycle_done);
+        #(period_ns * 0.2);
+        rst_n = 1'b1;
+        wait_cycles(4);
+    endtask
+
+    // rst_n falls between edges and rises low_cycles negative edges later
+    task automatic shader_reset(input int low_cycles);
+        @(cycle_done);
+        #(period_ns * 0.2);
+        rst_n = 1'b0;
+        wait_cycles(low_cycles);
+        #(period_ns * 0.2);
+        rst_n = 1'b1;
+    endtask
+
+    // rst_n falls together with a rising edge of clk
+    task automatic shader_reset_at_edge(input int low_cycles);
+        @(cycle_done);
+        reset_at_next_edge = 1'b1;
+        wait_cycles(low_cycles);
+        #(period_ns * 0.2);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic wait_ready(input int limit = 100);
+        int start;
+        start = cycle;
+        while (op_ready !== 1'b1) begin
+            @(cycle_done);
+            if (cycle - start > limit) begin
+                fail("op_ready did not return");
+                return;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Services
+    // ------------------------------------------------------------------------
+    // Helpers that the tests call often run in two server processes, so the
+    // compiled testbench holds one copy of each rather than one per call.
+    localparam int SERVE_WAIT_IDLE   = 0;
+    localparam int SERVE_LOAD_TABLES = 1;
+    localparam int SERVE_LOAD_FILES  = 2;
+    localparam int SERVE_MIXED       = 3;
+    localparam int SERVE_SUBNORMAL   = 4;
+    localparam int SERVE_VECTORS     = 5;
+    localparam int SERVE_BURST       = 6;
+    localparam int SERVE_MBIST_WAIT  = 7;
+
+    localparam int TAP_SHIFT         = 0;
+    localparam int TAP_RESET_TMS     = 1;
+    localparam int TAP_RESET_PIN     = 2;
+
+    int          serve_code;
+    int          serve_argument [3];
+    logic [63:0] serve_result;
+    bit          serve_busy = 1'b0;
+    event        serve_start;
+
+    int          tap_code;
+    int          tap_argument [2];
+    logic [63:0] tap_in;
+    logic [63:0] tap_out;
+    bit          tap_busy = 1'b0;
+    event        tap_start;
+
+    task automatic serve(input int code, input int first, input int second, output logic [63:0] result);
+        serve_code        = code;
+        serve_argument[0] = first;
+        serve_argument[1] = second;
+        serve_busy        = 1'b1;
+        // One picosecond per call keeps long runs of calls that take no
+        // time from piling up in a single time step
+        #0.001;
+        -> serve_start;
+        wait (!serve_busy);
+        result = serve_result;
+    endtask
+
+    task automatic tap_serve(input int code, input int first, input int second, input logic [63:0] data_in,
+                             output logic [63:0] data_out);
+        tap_code        = code;
+        tap_argument[0] = first;
+        tap_argument[1] = second;
+        tap_in          = data_in;
+        tap_busy        = 1'b1;
+        -> tap_start;
+        wait (!tap_busy);
+        data_out = tap_out;
+    endtask
+
+    `include "tb/sfu_tb_tests.svh"
+
+    initial forever begin
+        @(serve_start);
+        serve_result = '0;
+        case (serve_code)
+            SERVE_WAIT_IDLE:   drain_traffic(serve_argument[0]);
+            SERVE_LOAD_TABLES: load_tables_direct();
+            SERVE_LOAD_FILES:  load_all_files_direct();
+            SERVE_MIXED:       mixed_instruction_direct(3'(serve_argument[0]));
+            SERVE_SUBNORMAL:   subnormal_instruction_direct(3'(serve_argument[0]));
+            SERVE_VECTORS:     instructions_on_vectors_direct(3'(serve_argument[0]), serve_argument[1][0]);
+            SERVE_BURST:       sustained_burst_direct(serve_argument[0], serve_argument[1][0]);
+            SERVE_MBIST_WAIT:  mbist_wait_direct(serve_result[11:0], serve_argument[0]);
+            default:           fail($sformatf("unknown service %0d", serve_code));
+        endcase
+        serve_busy = 1'b0;
+    end
+
+    initial forever begin
+        @(tap_start);
+        tap_out = '0;
+        case (tap_code)
+            TAP_SHIFT:     tap_shift_direct(tap_argument[0][0], tap_argument[1], tap_in, tap_out);
+            TAP_RESET_TMS: tap_reset_by_tms_direct();
+            default:       tap_reset_by_pin_direct();
+        endcase
+        tap_busy = 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Service calls
+    // ------------------------------------------------------------------------
+    task automatic wait_idle(input int limit = 50000);
+        logic [63:0] unused;
+        serve(SERVE_WAIT_IDLE, limit, 0, unused);
+    endtask
+
+    task automatic load_tables();
+        logic [63:0] unused;
+        serve(SERVE_LOAD_TABLES, 0, 0, unused);
+    endtask
+
+    task automatic load_all_files();
+        logic [63:0] unused;
+        serve(SERVE_LOAD_FILES, 0, 0, unused);
+    endtask
+
+    task automatic mixed_instruction(input logic [2:0] func);
+        logic [63:0] unused;
+        serve(SERVE_MIXED, int'(func), 0, unused);
+    endtask
+
+    task automatic subnormal_instruction(input logic [2:0] func);
+        logic [63:0] unused;
+        serve(SERVE_SUBNORMAL, int'(func), 0, unused);
+    endtask
+
+    task automatic instructions_on_vectors(input logic [2:0] func, input bit flush);
+        logic [63:0] unused;
+        serve(SERVE_VECTORS, int'(func), int'(flush), unused);
+    endtask
+
+    task automatic sustained_burst(input int count, input bit use_vectors);
+        logic [63:0] unused;
+        serve(SERVE_BURST, count, int'(use_vectors), unused);
+    endtask
+
+    task automatic mbist_wait(output logic [11:0] status, input int reads = 400);
+        logic [63:0] result;
+        serve(SERVE_MBIST_WAIT, reads, 0, result);
+        status = result[11:0];
+    endtask
+
+    task automatic tap_shift(input bit instruction, input int length, input logic [63:0] data_in,
+                             output logic [63:0] data_out);
+        tap_serve(TAP_SHIFT, int'(instruction), length, data_in, data_out);
+    endtask
+
+    task automatic tap_reset_by_tms();
+        logic [63:0] unused;
+        tap_serve(TAP_RESET_TMS, 0, 0, '0, unused);
+    endtask
+
+    task automatic tap_reset_by_pin();
+        logic [63:0] unused;
+        tap_serve(TAP_RESET_PIN, 0, 0, '0, unused);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+    real watchdog_us = 200.0;
+
+    task automatic finish_run();
+        if (beats_total > 0) begin
+            if (measured_count > 0)
+                $display("FIGURE instruction_cycles %0.3f", real'(measured_cycles) / real'(measured_count));
+            else
+                fail("no sustained burst measured in a run that moved data");
+            $display("FIGURE result_latency %0d", max_latency);
+        end
+        note($sformatf("%0d instructions accepted, %0d grants, %0d beats written back",
+                       accepted_instructions, grants_total, beats_total));
+        note($sformatf("%0d results compared with the model, %0d checked for accuracy",
+                       exact_checks, accuracy_checks));
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %0d errors", error_count);
+        $finish;
+    endtask
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("watchdog_us=%f", watchdog_us));
+        void'($value$plusargs("fail_limit=%d", fail_limit));
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog expired after %0.1f us", watchdog_us));
+        finish_run();
+    end
+
+    initial begin
+        for (int i = 0; i < 4; i++)
+            schedule_valid[i] = 1'b0;
+        for (int i = 0; i < MAX_INST; i++)
+            inst_state[i] = INST_DONE;
+        forget_tables();
+        reset_configuration();
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("cases=%s", case_folder));
+
+        power_up();
+        case (test_name)
+            "workload":     test_workload();
+            "functions":    test_functions();
+            "pairs":        test_pairs();
+            "config":       test_config();
+            "stall":        test_stall();
+            "reset":        test_reset();
+            "mbist":        test_mbist();
+            "mbist_fault":  test_mbist_fault();
+            "mbist_reset":  test_mbist_reset();
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+        wait_idle();
+        check_completion();
+        finish_run();
+    end
+
+endmodule
