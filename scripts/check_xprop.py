@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_xprop.py : control outputs known after reset, in four states
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from sim_netlist import FOUND, CheckError, Netlist, bench_verdict, give_up, simulate
+
+TAG = "xprop check"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--cells", required=True)
+    parser.add_argument("--macro-model", default="tb/fakeram_256x64.v")
+    parser.add_argument("--bench", default="tb/netlist/sfu_nl_tb.sv")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--case", default="")
+    parser.add_argument("--timeout", type=int, default=600)
+    arguments = parser.parse_args()
+
+    try:
+        netlist = Netlist(arguments.netlist)
+        if arguments.case:
+            netlist.apply_edits(arguments.case)
+        copy = os.path.join(arguments.work, "netlist.v")
+        netlist.write(copy)
+        log = os.path.join(arguments.work, "reset.log")
+        status, output = simulate("sfu_nl_tb", [arguments.bench, arguments.cells, arguments.macro_model, copy],
+                                  ["+test=reset"], log, arguments.timeout)
+        passed = bench_verdict("sfu_nl_tb", status, output, log)
+        samples = re.search(r"control outputs known at (\d+) clk samples", output)
+        if passed and not samples:
+            raise CheckError(f"the bench passed without reporting its samples (log {log})")
+    except CheckError as error:
+        give_up(TAG, error)
+
+    notes = re.findall(r"^nl \[\w+\].*$", output, re.M)
+    faults = re.findall(r"^NL FAIL \[\w+\].*$", output, re.M)
+    for line in notes + faults[:8]:
+        print(f"    {line}")
+    if len(faults) > 8:
+        print(f"    ... {len(faults) - 8} more in {log}")
+    if not passed:
+        print(f"{TAG}: FAIL a control output was unknown after reset, or was not low during it (log {log})")
+        sys.exit(FOUND)
+    print(f"{TAG}: PASS op_ready, rd_grant, wb_valid and tdo known over {samples.group(1)} clk samples "
+          f"after rst_n and trst_n")
+
+
+if __name__ == "__main__":
+    main()
