@@ -1,0 +1,158 @@
+# ============================================================================
+# sim.mk : netlist simulations and own checks of the final layout
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+NL_FINAL     ?= build/sfu/final
+NL_NETLIST   ?= $(NL_FINAL)/sfu_final.v
+NL_DEF       ?= $(NL_FINAL)/sfu_final.def
+NL_CHAINS    ?= $(NL_FINAL)/sfu_scan_chains.txt
+NL_WORK      ?= build/nl
+NL_THREADS   ?= 3
+NL_CELLS     := $(NL_WORK)/cells/asap7_cells.v
+
+# The sign-off's extracted parasitics when it has run, else an own extraction
+NL_SPEF      ?= $(firstword $(sort $(wildcard build/signoff/sfu/*.spef build/signoff/sfu/*/*.spef)))
+# spef, extract, or estimate for a placed layout while developing
+NL_PARASITICS ?= $(if $(NL_SPEF),spef,extract)
+NL_SDC       ?= constraints/sfu_func.sdc
+
+# The scripts fill in {top}, {files} and {plusargs}
+NL_SIMULATOR  = poppy sim -nospecify --threads $(NL_THREADS) --seed 1 --top {top} {files} {plusargs}
+NL_OPENROAD   = openroad -no_init -threads $(NL_THREADS) -exit
+NL_TIMEOUT   ?= 900
+
+NL_RUN   = NL_SIMULATOR='$(NL_SIMULATOR)' python3
+# $(1) DEF, $(2) folder for reports and the extraction
+NL_CLOCK = FLOW_HOME=$(FLOW_HOME) NL_DEF=$(1) NL_SDC=$(NL_SDC) NL_WORK=$(2) \
+           timeout $(NL_TIMEOUT) $(NL_OPENROAD) scripts/check_clock.tcl
+
+CHECK_SCAN  = $(NL_RUN) scripts/check_scan.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) --cells $(NL_CELLS) \
+              --timeout $(NL_TIMEOUT)
+CHECK_MBIST = $(NL_RUN) scripts/check_mbist.py --netlist $(NL_NETLIST) --cells $(NL_CELLS) --timeout $(NL_TIMEOUT)
+CHECK_XPROP = $(NL_RUN) scripts/check_xprop.py --netlist $(NL_NETLIST) --cells $(NL_CELLS) --timeout $(NL_TIMEOUT)
+CHECK_SLVT  = python3 scripts/check_slvt.py
+
+NL_CHECKS = check-scan check-mbist check-xprop check-slvt check-clock
+NL_CASES  = check-scan-cases check-mbist-cases check-xprop-cases check-slvt-cases check-clock-cases
+
+.PHONY: check-own check-own-cases nl-stitched $(NL_CHECKS) $(NL_CASES)
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+$(NL_CELLS): scripts/sim_cells.py $(wildcard tb/cells/*.v)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/sim_cells.py $@
+
+# A stage's layout as a netlist, for work before the final one exists:
+#   make nl-stitched NL_STAGE_DEF=build/sfu/pnr/6_detail_place.def
+NL_STAGE_DEF ?= build/sfu/pnr/6_detail_place.def
+nl-stitched:
+	@mkdir -p $(NL_WORK)
+	FLOW_HOME=$(FLOW_HOME) NL_DEF=$(NL_STAGE_DEF) NL_VERILOG=$(NL_WORK)/stitched/sfu.v \
+	    timeout $(NL_TIMEOUT) $(NL_OPENROAD) scripts/sim_write_netlist.tcl > $(NL_WORK)/stitched.log 2>&1 \
+	    || { tail -5 $(NL_WORK)/stitched.log; exit 1; }
+	@tail -1 $(NL_WORK)/stitched.log
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-own:
+	@failed=""; \
+	for target in $(NL_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-own: FAIL$$failed"; exit 1; fi; \
+	echo "check-own: PASS $(NL_CHECKS)"
+
+check-scan: $(NL_CELLS)
+	$(CHECK_SCAN) --work $(NL_WORK)/scan
+
+check-mbist: $(NL_CELLS)
+	$(CHECK_MBIST) --work $(NL_WORK)/mbist
+
+check-xprop: $(NL_CELLS)
+	$(CHECK_XPROP) --work $(NL_WORK)/xprop
+
+check-slvt:
+	$(CHECK_SLVT) --def $(NL_DEF) --netlist $(NL_NETLIST)
+
+# The fast corner reuses the slow corner's own extraction
+check-clock:
+	@mkdir -p $(NL_WORK)/clock
+	@NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) NL_SPEF=$(NL_SPEF) \
+	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/clock) > $(NL_WORK)/clock/slow.log 2>&1; \
+	status=$$?; sed -n '/^clock check: corner/,$$p' $(NL_WORK)/clock/slow.log; \
+	[ $$status -eq 0 ] || { grep -m3 "cannot run\|ERROR" $(NL_WORK)/clock/slow.log; exit 1; }
+	@if [ "$(NL_PARASITICS)" = extract ]; then parasitics=spef; spef=$(NL_WORK)/clock/sfu_slow.spef; \
+	else parasitics=$(NL_PARASITICS); spef=$(NL_SPEF); fi; \
+	NL_CORNER=fast NL_PARASITICS=$$parasitics NL_SPEF=$$spef \
+	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/clock) > $(NL_WORK)/clock/fast.log 2>&1; \
+	status=$$?; sed -n '/^clock check: corner/,$$p' $(NL_WORK)/clock/fast.log; \
+	[ $$status -eq 0 ] || { grep -m3 "cannot run\|ERROR" $(NL_WORK)/clock/fast.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each case must make its check find a fault (exit 1) whose report line names
+# the word on the case's 'expect:' line. A missing input must stop the check
+# as unable to run.
+# $(1) case file, $(2) command
+define expect_fault
+	@mkdir -p $(NL_WORK)/cases
+	@word=$$(sed -n 's/^# expect: //p' $(1)); log=$(NL_WORK)/cases/$(notdir $(1)).log; \
+	$(2) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && [ -n "$$word" ] && grep -q ": FAIL.*$$word" $$log; then \
+	    echo "$(1): fails as it should: $$(grep -m1 ": FAIL.*$$word" $$log)"; \
+	else echo "$(1): exit $$status, expected a fault naming '$$word' (log $$log)"; tail -5 $$log; exit 1; fi
+endef
+
+# $(1) name, $(2) command
+define expect_no_run
+	@mkdir -p $(NL_WORK)/cases
+	@log=$(NL_WORK)/cases/$(1).log; $(2) > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "cannot run" $$log; then \
+	    echo "$(1): stops as it should: $$(grep -m1 "cannot run" $$log)"; \
+	else echo "$(1): exit $$status on a missing input (log $$log)"; tail -5 $$log; exit 1; fi
+endef
+
+NL_MISSING = $(NL_WORK)/cases/missing
+
+check-own-cases: $(NL_CASES)
+
+check-scan-cases: $(NL_CELLS)
+	$(call expect_fault,tests/cases/bad_scan_enable_held.txt,$(CHECK_SCAN) --work $(NL_WORK)/cases/scan \
+	    --case tests/cases/bad_scan_enable_held.txt)
+	$(call expect_fault,tests/cases/bad_scan_chains.txt,$(NL_RUN) scripts/check_scan.py --netlist $(NL_NETLIST) \
+	    --chains tests/cases/bad_scan_chains.txt --cells $(NL_CELLS) --work $(NL_WORK)/cases/scan)
+	$(call expect_no_run,scan_unread_line,$(NL_RUN) scripts/check_scan.py --netlist $(NL_NETLIST) \
+	    --chains tests/cases/bad_slvt.def --cells $(NL_CELLS) --work $(NL_WORK)/cases/scan)
+	$(call expect_no_run,scan_missing_netlist,$(NL_RUN) scripts/check_scan.py --netlist $(NL_MISSING).v \
+	    --chains $(NL_CHAINS) --cells $(NL_CELLS) --work $(NL_WORK)/cases/scan)
+
+check-mbist-cases: $(NL_CELLS)
+	$(call expect_fault,tests/cases/bad_mbist_stuck_read.txt,$(CHECK_MBIST) --work $(NL_WORK)/cases/mbist \
+	    --case tests/cases/bad_mbist_stuck_read.txt)
+	$(call expect_no_run,mbist_missing_netlist,$(NL_RUN) scripts/check_mbist.py --netlist $(NL_MISSING).v \
+	    --cells $(NL_CELLS) --work $(NL_WORK)/cases/mbist)
+
+check-xprop-cases: $(NL_CELLS)
+	$(call expect_fault,tests/cases/bad_xprop_reset.txt,$(CHECK_XPROP) --work $(NL_WORK)/cases/xprop \
+	    --case tests/cases/bad_xprop_reset.txt)
+	$(call expect_no_run,xprop_missing_netlist,$(NL_RUN) scripts/check_xprop.py --netlist $(NL_MISSING).v \
+	    --cells $(NL_CELLS) --work $(NL_WORK)/cases/xprop)
+	$(call expect_no_run,xprop_time_out,$(CHECK_XPROP) --work $(NL_WORK)/cases/xprop --timeout 0)
+	$(call expect_no_run,xprop_missing_simulator,NL_SIMULATOR='$(NL_MISSING)/simulator {top} {files}' \
+	    python3 scripts/check_xprop.py --netlist $(NL_NETLIST) --cells $(NL_CELLS) --work $(NL_WORK)/cases/xprop)
+
+check-slvt-cases:
+	$(call expect_fault,tests/cases/bad_slvt.def,$(CHECK_SLVT) --def tests/cases/bad_slvt.def)
+	$(call expect_no_run,slvt_missing_def,$(CHECK_SLVT) --def $(NL_MISSING).def)
+
+# The weak leaf buffer shows most at the slow corner
+check-clock-cases:
+	$(call expect_fault,tests/cases/bad_clock_late_branch.tcl,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) \
+	    NL_SPEF=$(NL_SPEF) NL_CASE=tests/cases/bad_clock_late_branch.tcl \
+	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
+	$(call expect_no_run,clock_missing_def,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) NL_SPEF=$(NL_SPEF) \
+	    $(call NL_CLOCK,$(NL_MISSING).def,$(NL_WORK)/cases/clock))
