@@ -86,14 +86,14 @@ taken, and may be withdrawn.
 
 Bits 47:46 give the kind of packet.
 
-=========  ====================  ==============================================
-Bits 47:46 Kind                  Effect
-=========  ====================  ==============================================
-00         instruction           evaluates a function on 64 threads
-01         table write           writes one half of a coefficient table word
-10         mode write            writes one mode register
-11         reserved              no effect, but is queued and applied in order
-=========  ====================  ==============================================
+==========  ====================  ==============================================
+Bits 47:46  Kind                  Effect
+==========  ====================  ==============================================
+00          instruction           evaluates a function on 64 threads
+01          table write           writes one half of a coefficient table word
+10          mode write            writes one mode register
+11          reserved              no effect, but is queued and applied in order
+==========  ====================  ==============================================
 
 The instruction packet has these fields. Bits not listed are ignored.
 

@@ -36,20 +36,23 @@ MBIST for its eight macros.
 The units are listed below in data-flow order. Each is one module in
 ``rtl/``.
 
-=====================  =============  =========================================================
-Unit                   Module         Function
-=====================  =============  =========================================================
-op intake              sfu_intake     two-entry in-order queue, decode, drain rule, op_ready
-configuration          sfu_config     low-half holding registers, table and mode writes
-port scheduler         sfu_scheduler  usage register, free-port select, grant, delay line
-operand stage          sfu_operand    granted port select, lane operands
-evaluator lane (x4)    sfu_lane       range reduction, tables, polynomial, normalization
-coefficient table      sfu_table      macro, MBIST input mux, read register, comparator
-write-back             sfu_writeback  beat tags, write-back output registers
-MBIST                  sfu_mbist      March C- controller, request handshake, status
-TAP                    sfu_tap        1149.1 state machine, IDCODE, BYPASS, MBIST register
-wrappers               sfu_sram, sfu_clock_gate, sfu_sync, sfu_reset_sync
-=====================  =============  =========================================================
+=====================  ===============  =========================================================
+Unit                   Module           Function
+=====================  ===============  =========================================================
+op intake              sfu_intake       two-entry in-order queue, decode, drain rule, op_ready
+configuration          sfu_config       low-half holding registers, table and mode writes
+port scheduler         sfu_scheduler    usage register, free-port select, grant, delay line
+operand stage          sfu_operand      granted port select, lane operands
+evaluator lane (x4)    sfu_lane         range reduction, tables, polynomial, normalization
+coefficient table      sfu_table        macro, MBIST input mux, read register, comparator
+write-back             sfu_writeback    beat tags, write-back output registers
+MBIST                  sfu_mbist        March C- controller, request handshake, status
+TAP                    sfu_tap          1149.1 state machine, IDCODE, BYPASS, MBIST register
+macro wrapper          sfu_sram         fakeram_256x64 coefficient macro
+clock gate wrapper     sfu_clock_gate   ICG cell with scan test enable
+synchronizers          sfu_sync         two-stage level synchronizer
+reset synchronizers    sfu_reset_sync   asynchronous assert, synchronous release
+=====================  ===============  =========================================================
 
 3. Pipeline
 ===========
