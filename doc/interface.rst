@@ -317,14 +317,14 @@ MBIST status to zero, which also gives the status its value at power-up.
 9.1 Modes
 ---------
 
-==========  ========  ===========================================================
-Mode        clk       Conditions
-==========  ========  ===========================================================
-func        937.5 MHz scan_en low, no MBIST run
-shift       100 MHz   scan_en high, rst_n high
-capture     937.5 MHz scan_en low, rst_n high
-mbist       937.5 MHz an MBIST run in progress, started through the TAP
-==========  ========  ===========================================================
+==========  =========  ===========================================================
+Mode        clk        Conditions
+==========  =========  ===========================================================
+func        937.5 MHz  scan_en low, no MBIST run
+shift       100 MHz    scan_en high, rst_n high
+capture     937.5 MHz  scan_en low, rst_n high
+mbist       937.5 MHz  an MBIST run in progress, started through the TAP
+==========  =========  ===========================================================
 
 9.2 Scan
 --------
