@@ -6,6 +6,15 @@
     "rtl/sfu_reset_sync.v",
     "rtl/sfu_sram.v",
     "rtl/sfu_table.v",
+    "rtl/sfu_lane_lzc.v",
+    "rtl/sfu_lane_booth.v",
+    "rtl/sfu_lane_csa.v",
+    "rtl/sfu_lane_square.v",
+    "rtl/sfu_lane_reduce.v",
+    "rtl/sfu_lane_poly.v",
+    "rtl/sfu_lane_merge.v",
+    "rtl/sfu_lane_norm.v",
+    "rtl/sfu_lane_round.v",
     "rtl/sfu_lane.v",
     "rtl/sfu_intake.v",
     "rtl/sfu_config.v",
@@ -18,34 +27,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.066667, "target_ns": 1.066667},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.066667,
+      "target_ns": 1.066667
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sfu_tb",
-    "files": ["tb/sfu_tb.sv"],
-    "inc": ["."],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/sfu_tb.sv"
+    ],
+    "inc": [
+      "."
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload",
-                 "+test=functions",
-                 "+test=pairs",
-                 "+test=config",
-                 "+test=stall",
-                 "+test=reset",
-                 "+test=mbist",
-                 "+test=mbist_fault +sram_fault=genlane2ulaneutablea +fault_macro=4",
-                 "+test=mbist_fault +sram_fault=genlane1ulaneutableb +fault_macro=3",
-                 "+test=mbist_reset"]
+    "plusargs": [
+      "+test=workload",
+      "+test=functions",
+      "+test=pairs",
+      "+test=config",
+      "+test=stall",
+      "+test=reset",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=genlane2ulaneutablea +fault_macro=4",
+      "+test=mbist_fault +sram_fault=genlane1ulaneutableb +fault_macro=3",
+      "+test=mbist_reset"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/Makefile",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/sfu_impl.sdc"]},
-  "goal": {"figure": "bench_instruction_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Floating Point High Performance Low Area SFU"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/sfu_impl.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_instruction_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Floating Point High Performance Low Area SFU"
+    ]
+  }
 }
