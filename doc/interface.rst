@@ -309,7 +309,8 @@ selected. The TAP also enters Test-Logic-Reset after five rising edges of
 untouched and never starts an MBIST run. A run in progress finishes and
 sets its status. When no run is pending or running, a TAP reset clears the
 MBIST status to zero, which also gives the status its value at power-up.
-``trst_n`` must be asserted at power-up.
+``trst_n`` must be asserted at power-up, with at least one rising edge of
+``clk`` while it is low, so that the MBIST status starts cleared.
 
 9. Test
 =======
