@@ -255,7 +255,7 @@ module sfu_tb;
         string path;
         int    count;
         int    set;
-        set  = 5 * flush + func;
+        set  = 5 * int'(flush) + int'(func);
         path = {case_folder, "/vectors_", func_name(func).tolower()};
         if (flush)
             path = {path, "_ftz"};
@@ -336,7 +336,7 @@ module sfu_tb;
                         if (!packet[40])
                             holding_shadow[l] = packet[31:0];
                         else
-                            set_table_word(l, packet[41], packet[39:32], {packet[31:0], holding_shadow[l]});
+                            set_table_word(l, int'(packet[41]), int'(packet[39:32]), {packet[31:0], holding_shadow[l]});
                     end
                 end
             end
@@ -363,7 +363,7 @@ module sfu_tb;
     function automatic logic [47:0] instruction_packet(input logic [2:0] func, input logic [9:0] source,
                                                         input logic [9:0] destination);
         logic [47:0] packet;
-        packet        = {$urandom, $urandom};
+        packet        = 48'({$urandom, $urandom});
         packet[47:46] = 2'b00;
         packet[45:43] = func;
         packet[39:30] = source;
@@ -378,7 +378,7 @@ module sfu_tb;
 
     function automatic logic [47:0] mode_packet(input logic [7:0] index, input logic [31:0] data);
         logic [47:0] packet;
-        packet        = {$urandom, $urandom};
+        packet        = 48'({$urandom, $urandom});
         packet[47:46] = 2'b10;
         packet[39:32] = index;
         packet[31:0]  = data;
@@ -387,7 +387,7 @@ module sfu_tb;
 
     function automatic logic [47:0] reserved_packet();
         logic [47:0] packet;
-        packet        = {$urandom, $urandom};
+        packet        = 48'({$urandom, $urandom});
         packet[47:46] = 2'b11;
         return packet;
     endfunction
@@ -412,8 +412,6 @@ module sfu_tb;
     int          inst_written     [MAX_INST];
     int          inst_first_grant [MAX_INST];
     int          inst_last_grant  [MAX_INST];
-    int          inst_last_wb     [MAX_INST];
-    int          inst_accepted_at [MAX_INST];
     logic [31:0] inst_operand     [MAX_INST][64];
     logic [31:0] inst_expect      [MAX_INST][64];
     logic [31:0] inst_result      [MAX_INST][64];
@@ -463,7 +461,6 @@ module sfu_tb;
         inst_written[id]      = 0;
         inst_first_grant[id]  = -1;
         inst_last_grant[id]   = -1;
-        inst_last_wb[id]      = -1;
         for (int t = 0; t < threads; t++) begin
             inst_operand[id][t] = build_operand[t];
             inst_expect[id][t]  = build_expect[t];
@@ -531,14 +528,14 @@ module sfu_tb;
     endfunction
 
     function automatic int vector_count(input logic [2:0] func, input bit flush);
-        return vector_operand[5 * flush + func].size();
+        return vector_operand[5 * int'(flush) + int'(func)].size();
     endfunction
 
     // Takes 64 vectors of a set from position first on, wrapping at the end
     function automatic void build_vectors(input logic [2:0] func, input int first, input bit flush);
         int count;
         int set;
-        set              = 5 * flush + func;
+        set              = 5 * int'(flush) + int'(func);
         count            = vector_operand[set].size();
         build_has_expect = '0;
         build_flush      = flush;
@@ -597,25 +594,23 @@ module sfu_tb;
     bit  glitch_inputs    = 1'b0;
     bit  garbage_unknown  = 1'b0;
     bit  ready_exact      = 1'b1;
-    bit  offers_enabled   = 1'b1;
     bit  offer_only_ready = 1'b0;
-    int  decoy_dst        = -1;
 
-    // Figures
-    int  max_latency      = 0;
+    // Figures and counts
+    int  max_latency          = 0;
     int  last_writeback_cycle = 0;
-    int  beats_total      = 0;
-    int  exact_checks     = 0;
-    int  accuracy_checks  = 0;
-    int  grants_total     = 0;
-    int  measured_cycles  = 0;
-    int  measured_count   = 0;
+    int  beats_total          = 0;
+    int  exact_checks         = 0;
+    int  accuracy_checks      = 0;
+    int  grants_total         = 0;
+    int  measured_cycles      = 0;
+    int  measured_count       = 0;
 
     // op_ready history
-    int  ready_low_run    = 0;
-    int  ready_rise_cycle = -1;
-    int  ready_low_longest = 0;
-    bit  previous_ready   = 1'b0;
+    int  ready_low_run        = 0;
+    int  ready_rise_cycle     = -1;
+    int  ready_low_longest    = 0;
+    bit  previous_ready       = 1'b0;
 
     event cycle_done;
 
@@ -648,14 +643,9 @@ module sfu_tb;
         entry.accepted       = now;
         entry.head_since     = now;
         if (entry.is_instruction) begin
-            if (packet.id < 0) begin
-                fail("decoy packet accepted");
-                return;
-            end
-            inst_state[packet.id]       = INST_ACCEPTED;
-            inst_flush[packet.id]       = flush_shadow;
-            inst_check_real[packet.id]  = configuration_good();
-            inst_accepted_at[packet.id] = now;
+            inst_state[packet.id]      = INST_ACCEPTED;
+            inst_flush[packet.id]      = flush_shadow;
+            inst_check_real[packet.id] = configuration_good();
             if (!configuration_good() || flush_shadow != inst_expect_flush[packet.id])
                 inst_check_exact[packet.id] = '0;
             accepted_instructions++;
@@ -719,8 +709,7 @@ module sfu_tb;
                 for (int j = 0; j < 4; j++)
                     check_thread(beat.id, 4 * beat.quad + j, wb_data[32 * j +: 32]);
                 inst_written[beat.id]++;
-                inst_last_wb[beat.id] = now;
-                last_writeback_cycle  = now;
+                last_writeback_cycle = now;
                 if (inst_written[beat.id] == 16)
                     inst_state[beat.id] = INST_DONE;
                 beats_total++;
@@ -924,7 +913,7 @@ module sfu_tb;
             schedule_valid[slot] = 1'b0;
         end
 
-        if (offers_enabled && send_queue.size() > 0 && $urandom_range(0, 99) >= gap_percent &&
+        if (send_queue.size() > 0 && $urandom_range(0, 99) >= gap_percent &&
             (!offer_only_ready || op_ready === 1'b1)) begin
             op_valid = 1'b1;
             op_data  = send_queue[0].data;
@@ -936,11 +925,11 @@ module sfu_tb;
         else if (decoys && op_ready === 1'b0) begin
             // Offered only while op_ready is low, so it must never be taken
             op_valid = 1'b1;
-            op_data  = instruction_packet(3'($urandom_range(0, 4)), 10'($urandom), 10'(decoy_dst));
+            op_data  = instruction_packet(3'($urandom_range(0, 4)), 10'($urandom), 10'($urandom));
         end
         else begin
             op_valid = 1'b0;
-            op_data  = {$urandom, $urandom};
+            op_data  = 48'({$urandom, $urandom});
         end
     endfunction
 
@@ -950,7 +939,7 @@ module sfu_tb;
         if (glitch_inputs) begin
             #(period_ns * 0.3);
             op_valid   = 1'($urandom);
-            op_data    = {$urandom, $urandom};
+            op_data    = 48'({$urandom, $urandom});
             usage_mask = 4'($urandom);
             for (int k = 0; k < 4; k++)
                 rd_data[128 * k +: 128] = {$urandom, $urandom, $urandom, $urandom};
@@ -1074,10 +1063,13 @@ module sfu_tb;
         mask_mode = saved_mode;
     endtask
 
-    function automatic void instructions_on_vectors_direct(input logic [2:0] func, input bit flush);
+    // Every vector of a set, starting rotation vectors in, so that a set
+    // given with rotations 0 to 3 reaches every lane with every vector
+    function automatic void instructions_on_vectors_direct(input logic [2:0] func, input bit flush,
+                                                           input int rotation);
         int count;
         count = vector_count(func, flush);
-        for (int first = 0; first < count; first += 64) begin
+        for (int first = rotation; first < count + rotation; first += 64) begin
             build_vectors(func, first, flush);
             void'(make_instruction(func));
         end
@@ -1104,6 +1096,10 @@ module sfu_tb;
         #(period_ns * 0.2);
         rst_n = 1'b1;
         wait_cycles(4);
+
+        // A second TAP reset, with the shader domain out of reset, clears an
+        // MBIST status that a random power-up state may have left
+        tap_reset_by_pin();
     endtask
 
     // rst_n falls between edges and rises low_cycles negative edges later
@@ -1154,6 +1150,7 @@ module sfu_tb;
     localparam int TAP_SHIFT         = 0;
     localparam int TAP_RESET_TMS     = 1;
     localparam int TAP_RESET_PIN     = 2;
+    localparam int TAP_WALK          = 3;
 
     int          serve_code;
     int          serve_argument [3];
@@ -1168,10 +1165,12 @@ module sfu_tb;
     bit          tap_busy = 1'b0;
     event        tap_start;
 
-    task automatic serve(input int code, input int first, input int second, output logic [63:0] result);
+    task automatic serve(input int code, input int first, input int second, output logic [63:0] result,
+                         input int third = 0);
         serve_code        = code;
         serve_argument[0] = first;
         serve_argument[1] = second;
+        serve_argument[2] = third;
         serve_busy        = 1'b1;
         // One picosecond per call keeps long runs of calls that take no
         // time from piling up in a single time step
@@ -1204,7 +1203,8 @@ module sfu_tb;
             SERVE_LOAD_FILES:  load_all_files_direct();
             SERVE_MIXED:       mixed_instruction_direct(3'(serve_argument[0]));
             SERVE_SUBNORMAL:   subnormal_instruction_direct(3'(serve_argument[0]));
-            SERVE_VECTORS:     instructions_on_vectors_direct(3'(serve_argument[0]), serve_argument[1][0]);
+            SERVE_VECTORS:     instructions_on_vectors_direct(3'(serve_argument[0]), serve_argument[1][0],
+                                                          serve_argument[2]);
             SERVE_BURST:       sustained_burst_direct(serve_argument[0], serve_argument[1][0]);
             SERVE_MBIST_WAIT:  mbist_wait_direct(serve_result[11:0], serve_argument[0]);
             default:           fail($sformatf("unknown service %0d", serve_code));
@@ -1218,6 +1218,7 @@ module sfu_tb;
         case (tap_code)
             TAP_SHIFT:     tap_shift_direct(tap_argument[0][0], tap_argument[1], tap_in, tap_out);
             TAP_RESET_TMS: tap_reset_by_tms_direct();
+            TAP_WALK:      tap_walk_direct();
             default:       tap_reset_by_pin_direct();
         endcase
         tap_busy = 1'b0;
@@ -1251,9 +1252,9 @@ module sfu_tb;
         serve(SERVE_SUBNORMAL, int'(func), 0, unused);
     endtask
 
-    task automatic instructions_on_vectors(input logic [2:0] func, input bit flush);
+    task automatic instructions_on_vectors(input logic [2:0] func, input bit flush, input int rotation = 0);
         logic [63:0] unused;
-        serve(SERVE_VECTORS, int'(func), int'(flush), unused);
+        serve(SERVE_VECTORS, int'(func), int'(flush), unused, rotation);
     endtask
 
     task automatic sustained_burst(input int count, input bit use_vectors);
@@ -1280,6 +1281,11 @@ module sfu_tb;
     task automatic tap_reset_by_pin();
         logic [63:0] unused;
         tap_serve(TAP_RESET_PIN, 0, 0, '0, unused);
+    endtask
+
+    task automatic tap_walk();
+        logic [63:0] unused;
+        tap_serve(TAP_WALK, 0, 0, '0, unused);
     endtask
 
     // ------------------------------------------------------------------------

@@ -164,3 +164,95 @@ function automatic string mbist_text(input logic [11:0] status);
                      status[MBIST_PENDING], status[MBIST_BUSY], status[MBIST_DONE],
                      status[MBIST_ABORTED], status[11:4]);
 endfunction
+
+// ----------------------------------------------------------------------------
+// Walk through the pause states and the direct paths between scans
+// ----------------------------------------------------------------------------
+// Passes Capture-DR without a shift, captures the instruction register
+// through Pause-IR, reads IDCODE in two halves around Pause-DR, goes from
+// Update-DR straight to a second IDCODE scan, then through Select-IR to a
+// BYPASS scan, and returns to Run-Test/Idle. The walk starts in
+// Run-Test/Idle with IDCODE selected.
+task automatic tap_walk_direct();
+    logic        bit_out;
+    logic [3:0]  captured_ir;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    logic [8:0]  bypass_read;
+    logic [7:0]  pattern;
+    pattern = 8'($urandom);
+
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+        tap_cycle(i == 3, IR_IDCODE[i], bit_out);
+        captured_ir[i] = bit_out;
+    end
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 16; i++) begin
+        tap_cycle(i == 15, 1'b0, bit_out);
+        first_read[i] = bit_out;
+    end
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int i = 16; i < 32; i++) begin
+        tap_cycle(i == 31, 1'b0, bit_out);
+        first_read[i] = bit_out;
+    end
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 32; i++) begin
+        tap_cycle(i == 31, 1'b0, bit_out);
+        second_read[i] = bit_out;
+    end
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++)
+        tap_cycle(i == 3, IR_BYPASS[i], bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 9; i++) begin
+        tap_cycle(i == 8, (i < 8) ? pattern[i] : 1'b1, bit_out);
+        bypass_read[i] = bit_out;
+    end
+    tap_cycle(1'b1, 1'b0, bit_out);
+    tap_cycle(1'b0, 1'b0, bit_out);
+    tap_ir_code = IR_BYPASS;
+
+    if (captured_ir !== IR_CAPTURE)
+        fail($sformatf("instruction register captured %b through Pause-IR", captured_ir));
+    if (first_read !== IDCODE)
+        fail($sformatf("IDCODE read around Pause-DR gave %08h", first_read));
+    if (second_read !== IDCODE)
+        fail($sformatf("IDCODE scan straight after Update-DR gave %08h", second_read));
+    if (bypass_read !== {pattern, 1'b0})
+        fail($sformatf("bypass after Update-DR and Select-IR shifted %b out for %b in", bypass_read, pattern));
+endtask

@@ -33,7 +33,7 @@ function automatic void subnormal_instruction_direct(input logic [2:0] func);
     void'(make_instruction(func));
 endfunction
 
-// Operands near 1.0 and from the design review, for every function
+// Known worst cases and operands near 1.0, for every function
 task automatic review_instructions();
     logic [31:0] review [4];
     review = '{32'h3F83_FFF5, 32'h3F82_603D, 32'h3F82_8F5C, 32'h3F84_7AE1};
@@ -50,8 +50,49 @@ task automatic review_instructions();
             build_expect[t] = 'x;
         end
         void'(make_instruction(3'(f)));
+        band_instructions(3'(f));
     end
 endtask
+
+// Operands across the LOG2 near-one band, each given to all four lanes. For
+// every position of the leading one of |x - 1|, from 2^-24 to 1/16, the
+// bits below it are all zeros, all ones and random.
+function automatic void band_instructions(input logic [2:0] func);
+    logic [31:0] band [128];
+    for (int i = 0; i < 128; i++) begin
+        int     position;
+        int     pattern;
+        logic [63:0] distance;
+        if (i < 57) begin
+            position = i % 19;
+            pattern  = i / 19;
+        end
+        else if (i < 117) begin
+            position = (i - 57) % 20;
+            pattern  = (i - 57) / 20;
+        end
+        distance = 64'd1 << position;
+        if (pattern == 1)
+            distance = (distance << 1) - 1;
+        else if (pattern == 2)
+            distance = distance | (64'($urandom) & (distance - 1));
+        if (i < 57)
+            band[i] = {9'h07F, 23'(distance)};
+        else if (i < 117)
+            band[i] = {9'h07E, 23'(64'h80_0000 - distance)};
+        else
+            band[i] = ($urandom_range(0, 1) == 1) ? {9'h07F, 4'd0, 19'($urandom)} : {9'h07E, 3'b111, 20'($urandom)};
+    end
+    for (int group = 0; group < 8; group++) begin
+        build_has_expect = '0;
+        build_flush      = intended_flush;
+        for (int t = 0; t < threads; t++) begin
+            build_operand[t] = band[16 * group + t / 4];
+            build_expect[t]  = 'x;
+        end
+        void'(make_instruction(func));
+    end
+endfunction
 
 function automatic logic [7:0] unlisted_mode_index();
     for (int i = 255; i > 0; i--)
@@ -98,7 +139,8 @@ task automatic test_functions();
     for (int flush = 0; flush <= 1; flush++) begin
         set_flush(flush[0]);
         for (int f = 0; f < functions; f++)
-            instructions_on_vectors(3'(f), flush[0]);
+            for (int rotation = 0; rotation < 4; rotation++)
+                instructions_on_vectors(3'(f), flush[0], rotation);
         review_instructions();
         for (int f = 0; f < functions; f++)
             subnormal_instruction(3'(f));
@@ -162,7 +204,6 @@ endtask
 // ----------------------------------------------------------------------------
 task automatic test_config();
     int          id;
-    int          first;
     int          differential [3][5];
     logic [7:0]  spare_index;
     load_all_files();
@@ -215,6 +256,19 @@ task automatic test_config();
     wait_idle();
     stall_id = -1;
     load_tables();
+
+    // The last beat alone in flight holds back the packets behind it
+    note("configuration behind a lone last beat");
+    subnormal_instruction(FUNC_RSQ);
+    stall_id     = last_instruction;
+    stall_quad   = 14;
+    stall_length = 12;
+    set_flush(1'b1);
+    subnormal_instruction(FUNC_RCP);
+    set_flush(1'b0);
+    subnormal_instruction(FUNC_RSQ);
+    wait_idle();
+    stall_id = -1;
 
     // Low halves of both tables meet one high half, and lanes 4 to 7 write nothing
     note("interleaved half words in lane 2");
@@ -321,7 +375,6 @@ task automatic test_stall();
     load_tables();
     glitch_inputs   = 1'b1;
     decoys          = 1'b1;
-    decoy_dst       = 1023;
     garbage_unknown = 1'b1;
 
     note("every port busy");
@@ -400,7 +453,6 @@ task automatic test_reset();
     // A decoy is offered until op_ready rises, the real packet from then on
     note("packets offered around the release");
     decoys           = 1'b1;
-    decoy_dst        = 1023;
     offer_only_ready = 1'b1;
     for (int i = 0; i < 3; i++)
         mixed_instruction(3'(i));
@@ -490,28 +542,28 @@ task automatic test_mbist();
     logic [63:0] captured;
     logic [11:0] status;
     logic [7:0]  pattern;
+    logic [3:0]  bypass_codes [4];
     int          last_wb;
+    bypass_codes = '{IR_BYPASS, 4'b0000, 4'b0111, 4'b1010};
     load_all_files();
 
     note("IDCODE and BYPASS");
     tap_data(32, 64'd0, captured);
     if (captured[31:0] !== IDCODE)
         fail($sformatf("IDCODE after power-up reads %08h", captured[31:0]));
-    for (int code = 0; code < 16; code++) begin
-        if (4'(code) == IR_IDCODE || 4'(code) == IR_MBIST)
-            continue;
-        if (code != 0 && code != 4'b0111 && code != 4'b1010 && 4'(code) != IR_BYPASS)
-            continue;
+    // BYPASS and three unlisted codes
+    for (int i = 0; i < 4; i++) begin
         pattern = 8'($urandom);
-        tap_instruction(4'(code));
+        tap_instruction(bypass_codes[i]);
         tap_data(9, {55'd0, 1'b1, pattern}, captured);
         if (captured[8:0] !== {pattern, 1'b0})
-            fail($sformatf("instruction %b: bypass shifted %b out for %b in", 4'(code), captured[8:0], pattern));
+            fail($sformatf("instruction %b: bypass shifted %b out for %b in", bypass_codes[i], captured[8:0], pattern));
     end
     tap_instruction(IR_IDCODE);
     tap_data(32, 64'd0, captured);
     if (captured[31:0] !== IDCODE)
         fail($sformatf("IDCODE instruction reads %08h", captured[31:0]));
+    tap_walk();
     tap_instruction(IR_BYPASS);
     tap_reset_by_tms();
     tap_data(32, 64'd0, captured);
