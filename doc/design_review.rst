@@ -1,0 +1,213 @@
+.. ============================================================================
+.. design_review.rst : findings against the plan and where each is tested
+.. ============================================================================
+
+==========================================
+Transcendental slot: design review record
+==========================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, and a
+second reading of the plan added cases S1 to S4. Each row gives the
+failing case as it stood in the plan, its severity, the fix that the
+specification now carries, and the test or run that covers it. A row is
+open until that test or run exists and passes. Bench runs are named by
+their plusargs in the testbench (sfu_tb), and all of them pass on the RTL
+in the sign-off's bench check. The accuracy proof is ``make accuracy``
+over every FP32 operand of each function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - RSQ with 64 uniform segments per exponent parity reads up to 1.24
+       ulp after rounding (x = 0x3F83FFF5), and 33,052 inputs reach 1 ulp
+       or more.
+     - serious
+     - Non-uniform word map, denser at the low end of each binade, with a
+       function free to use either table.
+     - exhaustive accuracy proof of the reference model; bench run
+       test=functions with 0x3F83FFF5 and 0x3F82603D
+     - closed
+   * - R2
+     - LOG2 near 1 (x = 1.02) is about 4 ulp off from the main table, and
+       one quadratic for g(d) holds 2 ulp only to d of about 0.011.
+     - serious
+     - g(d) = log2(1 + d) / d from its own table words selected by the
+       top bits of d, with d exact, and band edges set by the model
+       against the quantized main table.
+     - exhaustive accuracy proof; bench run test=functions with
+       0x3F828F5C, 0x3F847AE1 and inputs in [0.98, 1.07]
+     - closed
+   * - R3
+     - Latency counted from rd_data left no spare cycle: a beat granted
+       in cycle T reached write-back at T + 10.
+     - serious
+     - Latency counts from the grant. The lane result registers are the
+       write-back registers and the three terms share one carry-save
+       tree, so write-back is at T + 9.
+     - bench assertion on every beat; FIGURE result_latency in every run
+       that moves data
+     - closed
+   * - R4
+     - The stage budget left out the launching flip-flop's clock to
+       output, so the old near-one stage needed about 1,100 ps.
+     - minor
+     - 875 ps and about 28 LVT levels a stage; the near-one product is
+       formed in carry-save and normalized with the main result.
+     - placed timing at SS in mode func
+     - open
+   * - R5
+     - The scan-out lockup latches and TDO launch on the falling edge and
+       miss their half-period output budgets by 150 to 170 ps.
+     - serious
+     - Both are clocked from an early tap about 200 ps ahead of the mean
+       register arrival, listed as timing offsets with that reason.
+     - sign-off slack in shift, capture and func
+     - open
+   * - R6
+     - A shader reset after a failing MBIST run cleared done and a fail
+       flag while the TCK side still read done, so a bad macro read as
+       passing. Resets and starts during a run were undefined.
+     - serious
+     - Status is cleared only when a run starts. A shader reset ends a
+       run as aborted. Start and answer are toggles, so no reset can
+       start a run. A start waits for the slot to drain.
+     - bench run test=mbist_reset
+     - closed
+   * - R7
+     - At about 44,000 cells the count rule picks five lanes, which fit
+       neither one macro row nor one 128-bit write-back port.
+     - serious
+     - LANES stays the sizing parameter. Above 4, the count is recorded
+       and a revised plan is reviewed before any RTL.
+     - first synthesis count, recorded in the plan and in runs/
+     - open
+   * - R8
+     - A mode write right behind a LOG2 instruction was applied at once,
+       so its later quads used a mix of settings.
+     - minor
+     - Every configuration packet waits until the slot has drained.
+     - bench run test=config
+     - closed
+   * - R9
+     - Reset asserted through two plain flip-flops left op_ready high for
+       up to three edges with rst_n low.
+     - minor
+     - Asynchronous-assert, synchronous-release synchronizer whose output
+       drops op_ready, rd_grant and wb_valid at once.
+     - bench run test=reset and its assertions
+     - closed
+   * - R10
+     - A held bundle that kept reporting every port busy starved the
+       slot for ever.
+     - serious
+     - A usage_mask bit is set only for a port that is really read in the
+       next cycle.
+     - bench run test=stall
+     - closed
+   * - R11
+     - Back-to-back instructions of different functions overlap in the
+       lanes, with no per-beat control planned.
+     - minor
+     - Each beat carries its own valid, function, destination and quad.
+     - bench run test=pairs
+     - closed
+   * - R12
+     - Subnormal operands and results were undefined, and a flushed
+       result can be millions of ulps off.
+     - minor
+     - IEEE 754 subnormal handling, with a mode bit for flush to zero.
+     - bench run test=functions; exhaustive accuracy proof
+     - closed
+   * - R13
+     - Low half for table A, broadcast low half for table B, then high
+       half for table A left the word undefined.
+     - minor
+     - A high half completes the lane's most recent low half.
+     - bench run test=config
+     - closed
+   * - R14
+     - rd_grant came through logic from a usage register placed far from
+       the south-edge pins.
+     - minor
+     - Usage register, free-port select and grant drivers at the
+       south-west corner, usage_mask pins at the south end of the west
+       edge.
+     - placed timing at SS; floorplan check of pin sides
+     - open
+   * - R15
+     - A macro clock pin on a flip-flop leaf net took its slew to 110 to
+       160 ps against the 60 ps limit.
+     - minor
+     - Each macro clock pin has its own driver at the north end of its
+       channel.
+     - sign-off clocks and electrical; clock skew script
+     - open
+   * - R16
+     - Separate offset VDD and VSS grids are not a 50 um bump pitch, and
+       macro power was counted twice.
+     - minor
+     - Alternating 50 um bump array; macros counted at their Liberty
+       power, and the unread table's clock gated.
+     - sign-off power and ir
+     - open
+   * - R17
+     - Port registers near the root could sit 60 ps ahead of the south
+       band, against a 53 ps window.
+     - minor
+     - All port registers in one skew group with a 25 ps target.
+     - sign-off clocks; clock skew script at SS and FF
+     - open
+   * - R18
+     - Each word stores its own C0, so pairing saves no bits and costs
+       about a fifth more error.
+     - minor
+     - Kept, as the requirements ask; the word map absorbs the cost.
+     - exhaustive accuracy proof
+     - closed
+   * - S1
+     - The drain condition ignored quads not yet granted, so a
+       configuration packet could apply while quads 8 to 15 of an
+       instruction waited for a port.
+     - serious
+     - Drained means no earlier accepted instruction is queued, has an
+       ungranted quad or has a beat in flight. The same condition gates
+       the MBIST run.
+     - bench run test=config (ports busy for 12 cycles after quad 7)
+     - closed
+   * - S2
+     - A level start left at 1 after a run was seen as a new start after
+       either reset, and MBIST destroyed the loaded tables.
+     - serious
+     - Toggle request and toggle answer; the clk side answers a request
+       during or after its reset without starting a run, and a TAP reset
+       while idle only clears the status.
+     - bench run test=mbist_reset
+     - closed
+   * - S3
+     - A start under back-to-back traffic never ran, and the previous
+       run's pass read as the new result.
+     - serious
+     - A start drops op_ready at once and clears the status, and the run
+       begins when the accepted packets have finished.
+     - bench run test=mbist (start during traffic)
+     - closed
+   * - S4
+     - op_ready depended on the packet kind in op_data, leaving under 25
+       ps between the input and output budgets.
+     - minor
+     - op_ready comes from registered queue space only; configuration
+       packets enter the same queue and are applied after the drain.
+     - bench assertion that op_ready is a register output; sign-off
+       timing of op_ready
+     - open
