@@ -4,23 +4,24 @@
 
 DESIGN        ?= sfu
 BUILD         ?= build/$(DESIGN)
-SYNTH_NETLIST ?= $(BUILD)/synth/sfu_synth.v
+SYNTH_NETLIST ?= build/$(DESIGN)/synth/sfu_synth.v
 FLOW_SDC      ?= constraints/sfu_impl.sdc
 ECO_EDITS     ?=
 
 # The stage whose database becomes the final DEF and GDS
-LAST_STAGE    ?= 10_final
+LAST_STAGE    ?= 11_eco
 # The placed stage held to the floorplan and scan targets
 CHECK_PLACED  ?= 6_detail_place
 
 .PHONY: all layout place route final eco gds pictures check ci-place \
         floorplan pdn scan-swap global-place scan-stitch detail-place cts \
-        global-route detail-route check-floorplan check-cases early clean-layout
+        global-route detail-route check-floorplan check-cases early clean-layout signoff ci
 
 all: layout
 
 -include tools/synth.mk
 include tools/pnr.mk
+-include tools/sim.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -49,6 +50,22 @@ pictures: doc/images/sfu_placement.png doc/images/sfu_routing.png
 ci-place: detail-place check-floorplan check-cases
 
 check: check-floorplan check-cases
+
+# The whole sign-off, with the floorplan check seen to fail on bad input
+ci: signoff
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# From the RTL to the GDS through the ECO round, then the sign-off and the
+# own checks. The sign-off's exit status is its verdict: OPEN, with every
+# failure pending, exits 0 and FAIL exits 1. A failed own check fails the
+# target too.
+signoff: synth $(FINAL)/sfu_final.gds
+	@signoff run signoff/sfu.toml; status=$$?; \
+	$(MAKE) --no-print-directory check-floorplan check-cases || status=$$(( status ? status : 1 )); \
+	$(MAKE) --no-print-directory check-own || status=$$(( status ? status : 1 )); \
+	echo "signoff: exit $$status"; exit $$status
 
 clean-layout:
 	rm -rf $(PNR) $(REPORTS) $(FINAL) $(LOGS) $(STAMPS)

@@ -166,7 +166,103 @@ rd_grant pins.
 6. Floorplan
 ============
 
-The floorplan section is completed from the first synthesis (section 9).
+6.1 Outline
+-----------
+
+The core is a 1.5:1 rectangle sized at 54% starting utilization from the
+synthesized netlist of 30,054 cells, with its height a whole number of row
+pairs and its width a whole number of 0.432 um macro steps. The derivation
+below is that of run 03.
+
+==========================================  ==================
+Item                                        Value
+==========================================  ==================
+standard cells of the netlist               4,069.4 um2
+eight tables of 16.72 x 42.0 um             5,617.9 um2
+core at 54%                                 17,939.4 um2
+height, 203 row pairs of 0.54 um            109.620 um
+width, 379 steps of 0.432 um                163.728 um
+ratio                                       1.494
+utilization at the floorplan                53.97%
+die, with a 1.08 um margin on every side    165.888 x 111.780 um
+==========================================  ==================
+
+6.2 Macro row
+-------------
+
+The eight tables stand in one row along the north edge, flush with the
+core's top edge, in lane order from west to east. Each lane column holds
+table A (mirrored, pins east), a channel and table B (pins west). Table B
+of one lane backs onto table A of the next, at most one macro step away,
+because no pins face that side. The tables take 133.76 um of the
+163.728 um width, which leaves 29.97 um for four channels and the west
+band.
+
+A channel carries the 2 x 139 signal pins of its two tables, on M4 at a
+0.288 um pitch, and holds both table clock gates at its north end. Rows
+stop 1.08 um from each table, so a channel of width c leaves a row of
+c - 2.16 um. Two ICGx1 gates (0.972 um) placed four sites in from the row
+ends need 2.38 um, so c must be at least 4.54 um. The macro step sets
+c = 0.432 k - 16.72 um. The chosen k = 51 gives 5.312 um and leaves a west
+band of 7.99 um. The next step (5.744 um) would leave 6.26 um, which the
+next smaller netlist would push under the 6 um that the band needs for the
+TAP and its pins. The tables obstruct M1 to M4 only, so pin wires that the
+channel cannot take climb to M5 to M7 and cross the tables.
+
+The row of run 03 is listed below. A lane column is table A, its channel
+and table B, 38.752 um in all.
+
+=================  ===========  ===========
+Item               x (um)       Width (um)
+=================  ===========  ===========
+west band          1.080        7.992
+lane 0 column      9.072        38.752
+lane 1 column      47.952       38.752
+lane 2 column      86.832       38.752
+lane 3 column      125.712      38.752
+east margin        164.464      0.344
+=================  ===========  ===========
+
+The tables sit at y = 68.688 um, on the M4 track step. Each has a halo of
+1.08 um, and a soft blockage 4.32 um deep lies under each channel mouth,
+where the pin wires fan out. The tap command is given the same halo,
+because its own default of 2 um cut the channel rows to 1.24 um, too short
+for the two gates (run 03).
+
+6.3 Pins
+--------
+
+Every port lies on an edge next to the logic it meets, as listed below.
+
+======  ===============================================  ===========================================
+Edge    Ports                                            Stretch
+======  ===============================================  ===========================================
+south   rd_data and wb_data bits of lane k               under lane k's column
+south   rd_grant, rd_reg, rd_quad, wb_valid, wb_reg,     under the west band
+        wb_quad
+west    clk                                              the middle, y = 55.89 um
+west    op_valid, op_data, op_ready, rst_n               above clk
+west    usage_mask                                       4 to 16 um from the south edge
+north   tck, trst_n, tms, tdi, tdo, scan_en              above the west band
+north   scan_in[k], scan_out[k]                          the k-th sixteenth of the macro row
+======  ===============================================  ===========================================
+
+Pins use M4 on the west edge and M5 on the others, at least three tracks
+apart. Every data port has a buffer of its own, placed at the pin.
+
+6.4 Routing
+-----------
+
+The outline routes. After repair, global routing leaves overflow on 1 to
+36 gcell edges, and detailed routing ends with no violation (runs 03 to
+09). Before this derivation the core was widened to 177.552 x 118.260 um
+(45.9%) to hold channels of 9 um, which is recorded in run 01.
+
+The full adder's pins A, B, CI and CON are M1 fingers joined by V1 cuts
+under an M2 bar. The router is given a copy of the cell LEF in which these
+pins keep only the bar, because its own cuts on the fingers broke the V1
+corner spacing of the kit's DRC deck, which its checker does not know
+(runs 07 and 08).
 
 7. Power
 ========
@@ -179,6 +275,44 @@ held to 3% / 1.25 = 2.4%. The macros are counted at their Liberty power,
 which for a macro clocked every cycle exceeds the 1.5 mW estimate of the
 requirements, so the basis is pessimistic.
 
+Over the core of section 6.1 the array has three columns and two rows,
+with the first bump 25 um in from the core's lower-left corner (VDD at
+26.08, 26.08 um). Each bump feeds the M9 straps of its net that pass under
+its 16 um pad, and these feed points are the sign-off's power sources.
+
+The grid is listed below. M8 and M9 carry only the supply, and signals and
+clocks stay on M2 to M7. M8 and M9 read about 0.36 ohm a square, so they
+form a full mesh, with one VDD and VSS pair centred under each bump.
+
+=====  ==========  ===========  =============  ===========  ===========================
+Layer  Direction   Width (um)   Spacing (um)   Pitch (um)   Connection
+=====  ==========  ===========  =============  ===========  ===========================
+M1     rails       0.018        -              0.27         followpins
+M2     rails       0.018        -              0.27         followpins, to M1
+M5     vertical    0.120        0.072          1.35         to M2, and to the tables' M4
+M6     horizontal  0.288        0.096          5.4          to M5
+M7     vertical    0.544        0.544          3.6          to M6, cuts 0.34 x 0.08 um apart
+M8     horizontal  1.5          1.0            5.0          to M7
+M9     vertical    1.5          1.0            5.0          to M8, cuts 0.114 um apart
+=====  ==========  ===========  =============  ===========  ===========================
+
+The drop of run 09 is listed below. It is the sign-off's static analysis
+at the workload's power, at TT. Run 06 read the same within 0.03 points.
+
+==========================  ================
+Figure                      Value
+==========================  ================
+workload power              20.77 mW
+of which the tables         8.65 mW
+drop on VDD                 0.82% (5.77 mV)
+drop on VSS                 0.60% (4.20 mV)
+limit                       2.4%
+==========================  ================
+
+The layout's own analysis at SS and the default activity of every net
+(104 mW) reads 4.5% on VDD and 5.4% on VSS, worst at the east edge,
+beyond the last column of bumps.
+
 8. Clock tree
 =============
 
@@ -187,6 +321,61 @@ is at most 350 ps and skew at most 80 ps at every corner, counted at every
 register and macro clock pin. Each macro clock pin is driven by its own
 clock gate at the north end of its channel, and all port registers form
 one skew group.
+
+The trees are built of BUFx12, BUFx8, BUFx6f and BUFx4 cells with a
+BUFx12 root and a skew target of 60 ps, with their wires estimated on M5.
+Each tree hangs behind a short delay chain at its port.
+
+8.1 Early taps
+--------------
+
+The scan-out lockup latches and the TDO register launch on the falling
+edge into a half-period output budget. The port budgets count from the
+mean register arrival, so these pins are clocked ahead of the mean. On
+scan_out at FF, the latch's clock to output (32 ps), the port buffer
+(18 ps) and the setup uncertainty (32 ps) need a lead of about 90 ps with
+the derates, which is about 200 ps at SS. The taps are taken off their
+clocks before the trees are built and hang on the port nets, ahead of the
+delay chains, so that a chain moves nothing but their lead. TDO is a
+rising-edge cell behind an inverter on tck, and the inverter's input is
+the pin that is moved, so the register keeps its falling edge.
+
+The clk port net carries only the first cell of the chain and a BUFx16f
+trunk next to the pin, and the trunk drives the four latch taps. Driven
+straight from the port, the long net to the taps had been slow at both
+corners, and its load slowed the tree's root as well (run 08).
+
+The taps of run 09 are listed below. The leads are those of the layout's
+extraction, against the mean of the other register pins of the clock.
+
+=====  ========================  ==============================  ===========  =========  =========
+Clock  Pins                      Tap                             Chain        Lead, SS   Lead, FF
+=====  ========================  ==============================  ===========  =========  =========
+clk    scan_lockup_out_0 to 15   BUFx16f trunk, four BUFx12      3 x BUFx4    201 ps     91 ps
+tck    u_tap.tdo_reg             its inverter on the port net    5 x BUFx4    201 ps     105 ps
+=====  ========================  ==============================  ===========  =========  =========
+
+The tck tree is only about 90 ps deep, so its chain gives TDO most of its
+lead. The clk chain costs its full delay in insertion. With the taps on the
+port net itself, two BUFx4 brought insertion to 341 to 354 ps at SS, and
+one left the scan_out paths 15 ps short at FF (runs 05 and 08).
+
+8.2 Figures
+-----------
+
+The figures of run 09 are listed below. Insertion and skew come from the
+own clock check, and the rest from the sign-off's clocks check, both on
+the sign-off's parasitics.
+
+=============================================  ========  ========  ==============
+Figure                                         SS        FF        Limit
+=============================================  ========  ========  ==============
+clk insertion delay                            306.8 ps  177.0 ps  350 ps at SS
+clk skew at register and macro pins            17.9 ps   16.1 ps   80 ps
+clk port registers, farthest from the mean     10.8 ps   5.7 ps    53.3 ps
+tck port registers, farthest from the mean     4.1 ps    2.6 ps    1 ns
+clock-pin slew at TT                           26.3 ps             60 ps
+=============================================  ========  ========  ==============
 
 9. Sizing
 =========

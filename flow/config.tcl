@@ -62,9 +62,11 @@ set core_margin     1.08
 set row_height      0.27
 set site_width      0.054
 
-# Macro row: a pair of tables above each lane column
+# Macro row: a pair of tables above each lane column. The channel between
+# tables A and B comes out at 51 steps of 0.432 um less one table
+# (5.312 um), which leaves a west band of 8 um at 54%.
 set lane_count      4
-set channel_width   9.0
+set channel_width   5.3
 set min_west_band   6.0
 set macro_x_step    0.432
 set macro_y_step    0.048
@@ -144,10 +146,15 @@ set clock_wire_layer M5
 set clock_buffers   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buf  BUFx12_ASAP7_75t_L
 set clock_max_skew  60
+set early_trunk_buf BUFx16f_ASAP7_75t_L
 set early_tap_buf   BUFx12_ASAP7_75t_L
 set early_tap_count 4
-# Two buffers ahead of the tree widen the early tap's lead at the fast corner
-set clock_root_delay {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Chains between each clock port and its tree. The tck tree is only about
+# 90 ps deep, so its chain gives the TDO register most of its lead.
+set clock_root_delay {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set tck_root_delay  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Early-tapped pins by clock
+set early_taps      {clk {scan_lockup_out_*} tck {u_tap.tdo_reg*}}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -23,12 +23,14 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-# Edits from a script of their own, else a repair round on extracted wires
+# Edits from a script of their own, else a repair round on extracted wires.
+# Hold is repaired here without the placement margin: on extracted wires a
+# margin of 10 ps added about 500 buffers for four real misses.
 if {[info exists ::env(FLOW_ECO_EDITS)] && $::env(FLOW_ECO_EDITS) ne ""} {
     source $::env(FLOW_ECO_EDITS)
 } else {
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_util_pct
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_util_pct
+    repair_timing -hold -hold_margin 0 -max_utilization $max_util_pct
 }
 foreach inst $held {
     if {[odb::dbObject_isValid $inst]} {
@@ -55,6 +57,7 @@ save_stage 11_eco
 file mkdir $final_dir
 write_def $final_dir/sfu_final.def
 write_verilog $final_dir/sfu_final.v
+write_verilog -include_pwr_gnd $final_dir/sfu_final_pg.v
 if {[write_scan_chains $block $scan_chains $final_dir/sfu_scan_chains.txt] > 0} {
     error "eco: a scan chain is broken"
 }

@@ -35,6 +35,9 @@ read_spef $final_dir/sfu_final.spef
 report_stage_timing 10_final
 set figures [report_clock_tree $scan_clock_port {*scan_lockup_out_*} $reports_dir/10_final.clock.rpt]
 puts [format "clock tree: insertion %.1f ps, skew %.1f ps slow, %.1f ps fast, mean %.1f ps" {*}$figures]
+foreach figure [report_early_taps $early_taps $reports_dir/10_final.early.rpt] {
+    puts [format "early taps: %s, %d pins, lead %.1f ps slow, %.1f ps fast" {*}$figure]
+}
 report_design_area
 
 # Static drop at the bumps, at the power of the default activity; sign-off

@@ -127,7 +127,11 @@ foreach lane [dict keys $columns] {
     create_blockage -region [list $channel_left [expr {$macro_y - $mouth_depth}] $channel_right $macro_y] -soft
 }
 
-tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance
+# The tap command cuts the rows again with a halo of its own, 2 um unless
+# told otherwise, which would leave the channels too narrow for the table
+# clock gates
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
 # Table clock gates at the north end of their channels

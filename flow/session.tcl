@@ -16,11 +16,59 @@ proc read_libraries {} {
     }
 }
 
+# The full adder's pins A, B, CI and CON are M1 fingers joined by V1 cuts
+# under an M2 bar. The router dropped cuts of its own on the fingers next to
+# the cell's, which breaks the deck's V1 corner spacing (V1.S.2), so the
+# layout reads a copy of each cell LEF in which those pins keep only the
+# bar, and the fingers and cuts stand as obstructions.
+proc bar_only_lef {source target} {
+    set channel [open $source]
+    set lines [split [read $channel] \n]
+    close $channel
+    set output {}
+    set macro ""
+    set pin ""
+    set layer ""
+    set moved {}
+    foreach line $lines {
+        if {[regexp {^MACRO (\S+)} $line -> macro]} {
+            set moved {}
+        }
+        regexp {^\s*PIN (\S+)} $line -> pin
+        regexp {^\s*LAYER (\S+) ;} $line -> layer
+        if {[regexp {^\s*END (\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        }
+        set bar_pin [expr {[string match FAx1_* $macro] && $pin in {A B CI CON}}]
+        if {$bar_pin && $layer in {M1 V1} && [regexp {^\s*(LAYER|RECT)} $line]} {
+            if {[string match *RECT* $line]} {
+                dict lappend moved $layer [string trim $line]
+            }
+            continue
+        }
+        lappend output $line
+        if {[string match FAx1_* $macro] && [regexp {^\s*OBS\s*$} $line]} {
+            dict for {name rects} $moved {
+                lappend output "    LAYER $name ;"
+                foreach rect $rects {
+                    lappend output "      $rect"
+                }
+            }
+        }
+    }
+    set channel [open $target w]
+    puts -nonewline $channel [join $output \n]
+    close $channel
+}
+
 proc read_physical_libraries {} {
-    global tech_lef cell_lefs macro_lef
+    global tech_lef cell_lefs macro_lef results_dir
     read_lef $tech_lef
+    file mkdir $results_dir/lef
     foreach lef $cell_lefs {
-        read_lef $lef
+        set copy $results_dir/lef/[file tail $lef]
+        bar_only_lef $lef $copy
+        read_lef $copy
     }
     read_lef $macro_lef
 }

@@ -133,3 +133,74 @@ proc report_clock_tree {clock_name skip_patterns file} {
     close $channel
     return [list $late_max [expr {$late_max - $late_min}] [expr {$early_max - $early_min}] $late_mean]
 }
+
+# ----------------------------------------------------------------------------
+# Early taps
+# ----------------------------------------------------------------------------
+# Latency of a clock pin's active edge. A pin behind an inverter sees the
+# falling edge, half a period after the rising one.
+proc pin_latency {pin property half_period} {
+    set arrival [get_property $pin $property]
+    if {$arrival eq "" || $arrival > 1e20} {
+        return ""
+    }
+    return [expr {$arrival >= $half_period ? $arrival - $half_period : $arrival}]
+}
+
+# Lead of each clock's early-tapped pins over the mean arrival at its other
+# register pins, at the slow corner (late) and at the fast corner (early).
+# Returns {clock pins lead_slow lead_fast} for each clock, with the smallest
+# lead of its pins.
+proc report_early_taps {taps file} {
+    set channel [open $file w]
+    puts $channel [format "%-6s %-44s %9s %9s %9s %9s" clock pin "slow ps" "lead" "fast ps" "lead"]
+    set figures {}
+    foreach {clock patterns} $taps {
+        set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+        set late {}
+        set early {}
+        set tapped {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_property [get_cells -of_objects $pin] is_macro]} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set slow [pin_latency $pin arrival_max_rise $half]
+            set fast [pin_latency $pin arrival_min_rise $half]
+            if {$slow eq "" || $fast eq ""} {
+                continue
+            }
+            set is_tap 0
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set is_tap 1
+                }
+            }
+            if {$is_tap} {
+                lappend tapped [list $name $slow $fast]
+            } else {
+                lappend late $slow
+                lappend early $fast
+            }
+        }
+        if {[llength $tapped] == 0 || [llength $late] == 0} {
+            error "clock_report: no early-tapped or no other register pins on $clock"
+        }
+        set mean_late [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+        set mean_early [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+        puts $channel [format "%-6s %-44s %9.1f %9s %9.1f" $clock "mean of [llength $late] register pins" \
+            $mean_late "" $mean_early]
+        set lead_slow 1e30
+        set lead_fast 1e30
+        foreach entry [lsort -index 0 -dictionary $tapped] {
+            lassign $entry name slow fast
+            puts $channel [format "%-6s %-44s %9.1f %9.1f %9.1f %9.1f" $clock $name $slow \
+                [expr {$mean_late - $slow}] $fast [expr {$mean_early - $fast}]]
+            set lead_slow [expr {min($lead_slow, $mean_late - $slow)}]
+            set lead_fast [expr {min($lead_fast, $mean_early - $fast)}]
+        }
+        lappend figures [list $clock [llength $tapped] $lead_slow $lead_fast]
+    }
+    close $channel
+    return $figures
+}

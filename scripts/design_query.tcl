@@ -106,6 +106,37 @@ proc clock_source {iterm} {
     return ""
 }
 
+# The input pin on a clock port's own net at the head of a register's clock
+# path, through buffers and inverters: the register's clock pin itself, or
+# the first cell between it and the port
+proc clock_entry {iterm port} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return $iterm
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 # The nearest clock gate (or the port) above a register's clock pin
 proc clock_group {iterm} {
     set net [$iterm getNet]

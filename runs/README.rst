@@ -1,0 +1,62 @@
+.. ============================================================================
+.. README.rst : layout and sign-off runs of the slot
+.. ============================================================================
+
+==================================
+Transcendental slot: layout runs
+==================================
+
+1. Runs
+=======
+
+Each run below took the synthesized netlist of the slot through the
+layout flow. The flow was first brought up on stand-in netlists,
+which are not the design and have no record here. The sign-off's own
+figures are in ``signoff.csv``.
+
+Timing is the sign-off's where it ran (every mode, SS and FF, worst of
+all), else the layout's own view after extraction (all modes at once, both
+corners). Overflow is that of global routing after repair, in gcell edges,
+and DRC is the count of the router's checker after detailed routing. Cell
+area is that of the placed standard cells with the taps and without fill,
+and utilization that of cells and tables over the routed core. Runs 07 to
+09 are complete sign-offs, recorded in turn, and give the sign-off's own
+figures. Their cell area leaves the taps out, and their DRC count is that
+of the kit's deck on a sample of 41 of the die's 204 windows.
+
+The runs are listed below.
+
+===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
+Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    Cell area   Util.  Note
+===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
+01   2026-12-20 16:55  ECO, GDS     +10.3     0      +5.6     1         0      4,603 um2   48.7%  earlier netlist, core widened to 45.9%
+02   2026-12-20 17:28  GDS          +5.5      0      +8.8     14        0      4,692 um2   49.1%  TDO on the rising edge, IDCODE 0x2BEEA002
+03a  2026-12-20 17:31  placement    -         -      -        -         -      -           -      54% core, tap halo cut the channel rows
+03   2026-12-20 17:33  GDS          +11.2     0      +9.3     5         0      4,692 um2   57.4%  54% core, 5.312 um channels, kept
+04   2026-12-20 17:38  GDS          +28.5     0      +9.8     6         0      4,689 um2   57.4%  sign-off slack and clocks pass, 589 bare ports
+05   2026-12-20 18:02  ECO, GDS     +18.4     0      +7.9     1         0      4,738 um2   57.7%  port buffers, second BUFx4 ahead of clk tree
+06   2026-12-20 17:55  sign-off     -         -      -        -         -      -           -      power 20.56 mW, drop 0.83% VDD, 0.58% VSS
+07   2026-12-20 18:07  sign-off     +18.4     0      +7.9     1         1,171  4,655 um2   57.7%  first full sign-off, V1.S.2 in full adders
+08   2026-12-20 18:34  sign-off     +19.7     0      +9.6     36        859    4,652 um2   57.7%  adder inputs on M2, clk trunk, 3 x BUFx4
+09   2026-12-20 19:04  sign-off     +15.5     0      +9.8     3         0      4,648 um2   57.7%  adder output on M2 too, SIGNOFF PASS
+===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
+
+2. Records
+==========
+
+Each run that decided something has a record of its own in this folder,
+named by its number and subject. The records are listed below.
+
+=====  ===========================================================
+Run    Subject
+=====  ===========================================================
+01     first layout of a synthesized netlist
+02     TDO register clocked on the wrong edge
+03     1.5:1 core at 54% and the channel width
+04     early taps of clk and tck, first timing sign-off
+05     a buffer at every data port
+06     workload power and static drop
+07     first complete sign-off, V1 spacing in the GDS
+08     full-adder pins and the clk trunk
+09     sign-off of the final layout
+=====  ===========================================================
