@@ -64,16 +64,18 @@ over every FP32 operand of each function.
      - minor
      - 875 ps and about 28 LVT levels a stage; the near-one product is
        formed in carry-save and normalized with the main result.
-     - placed timing at SS in mode func
-     - open
+     - sign-off slack, run 09: setup +15.5 ps worst over every mode at
+       SS and FF
+     - closed
    * - R5
      - The scan-out lockup latches and TDO launch on the falling edge and
        miss their half-period output budgets by 150 to 170 ps.
      - serious
      - Both are clocked from an early tap about 200 ps ahead of the mean
        register arrival, listed as timing offsets with that reason.
-     - sign-off slack in shift, capture and func
-     - open
+     - sign-off slack, run 09: scan_out and tdo met in every mode,
+       scan_out[12] the tightest at +15.5 ps (shift, FF)
+     - closed
    * - R6
      - A shader reset after a failing MBIST run cleared done and a fail
        flag while the TCK side still read done, so a bad macro read as
@@ -90,8 +92,9 @@ over every FP32 operand of each function.
      - serious
      - LANES stays the sizing parameter. Above 4, the count is recorded
        and a revised plan is reviewed before any RTL.
-     - first synthesis count, recorded in the plan and in runs/
-     - open
+     - first synthesis count and the lane decision, implementation
+       specification section 9.2
+     - closed
    * - R8
      - A mode write right behind a LOG2 instruction was applied at once,
        so its later quads used a mix of settings.
@@ -143,16 +146,18 @@ over every FP32 operand of each function.
      - Usage register, free-port select and grant drivers at the
        south-west corner, usage_mask pins at the south end of the west
        edge.
-     - placed timing at SS; floorplan check of pin sides
-     - open
+     - sign-off slack and port budgets, run 09; floorplan check of pin
+       sides
+     - closed
    * - R15
      - A macro clock pin on a flip-flop leaf net took its slew to 110 to
        160 ps against the 60 ps limit.
      - minor
      - Each macro clock pin has its own driver at the north end of its
        channel.
-     - sign-off clocks and electrical; clock skew script
-     - open
+     - sign-off clocks and electrical, run 09; own clock check, skew
+       17.9 ps at SS
+     - closed
    * - R16
      - Separate offset VDD and VSS grids are not a 50 um bump pitch, and
        macro power was counted twice.
@@ -166,8 +171,8 @@ over every FP32 operand of each function.
        band, against a 53 ps window.
      - minor
      - All port registers in one skew group with a 25 ps target.
-     - sign-off clocks; clock skew script at SS and FF
-     - open
+     - sign-off clocks, run 09: port registers within 10.8 ps
+     - closed
    * - R18
      - Each word stores its own C0, so pairing saves no bits and costs
        about a fifth more error.
@@ -208,6 +213,6 @@ over every FP32 operand of each function.
      - minor
      - op_ready comes from registered queue space only; configuration
        packets enter the same queue and are applied after the drain.
-     - bench assertion that op_ready is a register output; sign-off
-       timing of op_ready
-     - open
+     - bench check that op_ready never follows op_valid within a cycle;
+       sign-off slack of op_ready, run 09
+     - closed

@@ -380,8 +380,10 @@ clock-pin slew at TT                           26.3 ps             60 ps
 9. Sizing
 =========
 
-The plan estimated 51,000 placed cells, listed below. The first synthesis
-count replaces it.
+9.1 Estimate
+------------
+
+The plan estimated 51,000 placed cells, listed below.
 
 =====================================================  ================
 Part                                                   Cells (estimate)
@@ -392,6 +394,34 @@ table interfaces, MBIST, TAP                           3,500
 tree, hold and repair buffers                          7,000
 total placed                                           51,000
 =====================================================  ================
+
+9.2 First count and the number of lanes
+---------------------------------------
+
+The first synthesis of the whole design at four lanes gave 30,054 cells,
+3,625 registers and 55 clock gates. A build that kept the hierarchy put
+each lane at about 7,000 cells when flattened and the control at about
+2,000. The first signed-off layout (run 07) placed 33,260 cells, so a lane
+costs about 7,800 placed cells with its share of the tree and repairs.
+
+The counts for each allowed number of lanes are listed below. Five and six
+lanes are projections from the four-lane layout, not builds.
+
+======  ==============================  =================================
+Lanes   Placed cells                    Distance from 51,000
+======  ==============================  =================================
+4       33,260 (run 07)                 17,740
+5       about 41,000 (projection)       about 10,000
+6       about 49,000 (projection)       about 2,000
+======  ==============================  =================================
+
+The count rule therefore calls for six lanes. Six lanes need a second
+128-bit write-back port, a buffer between the quads and the lanes and two
+rows of macros, none of which the present plan or its review covers. The
+block is therefore built with four lanes, which is within the accepted
+range of four to six, and the six-lane variant waits for a revised plan
+and its review before any RTL is written. The cell count stays below the
+plan's estimate, and no logic is added to reach it.
 
 10. Test checks
 ===============
