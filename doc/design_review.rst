@@ -162,10 +162,13 @@ over every FP32 operand of each function.
      - Separate offset VDD and VSS grids are not a 50 um bump pitch, and
        macro power was counted twice.
      - minor
-     - Alternating 50 um bump array; macros counted at their Liberty
-       power, and the unread table's clock gated.
-     - sign-off power and ir
-     - open
+     - Alternating 50 um bump array, and the unread table's clock
+       gated. Measured Liberty power of a table in the workload is
+       about 1.1 mW, below the specified 1.5 mW, so sign-off adds the
+       full 1.5 mW to each table on top of it.
+     - sign-off power and ir, run 10: 32.77 mW, drop 1.47% on VDD and
+       0.84% on VSS (estimates, typical-only table views)
+     - closed
    * - R17
      - Port registers near the root could sit 60 ps ahead of the south
        band, against a 53 ps window.

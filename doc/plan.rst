@@ -271,9 +271,10 @@ The block is fed from bumps on a 50 um pitch over it, VDD and VSS
 alternating, so a rail's nearest bumps are 70.7 um apart. The static drop
 limit is 3% per rail at 1.25 times the power of all lanes busy every
 cycle. Drop scales with current, so the sustained workload's own drop is
-held to 3% / 1.25 = 2.4%. The macros are counted at their Liberty power,
-which for a macro clocked every cycle exceeds the 1.5 mW estimate of the
-requirements, so the basis is pessimistic.
+held to 3% / 1.25 = 2.4%. The workload reads each table in only part of
+its cycles, so its Liberty power averages about 1.1 mW a table. The
+sign-off adds the requirements' 1.5 mW for each table on top of that, so
+the basis is pessimistic.
 
 Over the core of section 6.1 the array has three columns and two rows,
 with the first bump 25 um in from the core's lower-left corner (VDD at
@@ -296,18 +297,23 @@ M8     horizontal  1.5          1.0            5.0          to M7
 M9     vertical    1.5          1.0            5.0          to M8, cuts 0.114 um apart
 =====  ==========  ===========  =============  ===========  ===========================
 
-The drop of run 09 is listed below. It is the sign-off's static analysis
-at the workload's power, at TT. Run 06 read the same within 0.03 points.
+The drop on the layout of run 09 is listed below. It is the sign-off's
+static analysis at the workload's power, at TT, first with the tables at
+their Liberty power alone (run 09) and then with 1.5 mW added to each
+(run 10).
 
-==========================  ================
-Figure                      Value
-==========================  ================
-workload power              20.77 mW
-of which the tables         8.65 mW
-drop on VDD                 0.82% (5.77 mV)
-drop on VSS                 0.60% (4.20 mV)
-limit                       2.4%
-==========================  ================
+==========================  ================  ================
+Figure                      Run 09            Run 10
+==========================  ================  ================
+workload power              20.77 mW          32.77 mW
+of which the tables         8.65 mW           20.65 mW
+drop on VDD                 0.82% (5.77 mV)   1.47% (10.3 mV)
+drop on VSS                 0.60% (4.20 mV)   0.84% (5.85 mV)
+limit                       2.4%              2.4%
+==========================  ================  ================
+
+With the added table power the worst drop moves under the tables, to
+table B of lane 3 at the east end.
 
 The layout's own analysis at SS and the default activity of every net
 (104 mW) reads 4.5% on VDD and 5.4% on VSS, worst at the east edge,

@@ -69,6 +69,12 @@ clock, FF          skew 16.1 ps
 floorplan          8 and 11 checks, and the three bad cases fail
 =================  ==================================================
 
+``make signoff`` then rebuilt everything from the sources in a clean copy
+of the project, from synthesis to the GDS through the ECO round, in
+22 minutes with the sign-off. Netlist and final DEF came out byte for byte
+the same, the sign-off passed again with its record check (29 passed),
+and the floorplan and own checks passed.
+
 3. What is weak or unchecked
 ============================
 
@@ -84,5 +90,5 @@ The own check's bad case ``bad_clock_late_branch.tcl`` no longer fails on
 this layout. Its weak leaf buffer drives a small cluster, and skew reaches
 only 53.9 ps against 80 ps, with insertion at 342.8 ps.
 
-The tables count only their Liberty power, so power and drop are
-estimates, as the sign-off notes.
+The tables count only their Liberty power here, so power and drop are
+estimates, as the sign-off notes. Run 10 adds 1.5 mW to each table.

@@ -39,6 +39,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 07   2026-12-20 18:07  sign-off     +18.4     0      +7.9     1         1,171  4,655 um2   57.7%  first full sign-off, V1.S.2 in full adders
 08   2026-12-20 18:34  sign-off     +19.7     0      +9.6     36        859    4,652 um2   57.7%  adder inputs on M2, clk trunk, 3 x BUFx4
 09   2026-12-20 19:04  sign-off     +15.5     0      +9.8     3         0      4,648 um2   57.7%  adder output on M2 too, SIGNOFF PASS
+10   2026-12-20 19:44  sign-off     -         -      -        -         -      -           -      tables at 1.5 mW more, 32.77 mW, drop 1.47%
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -59,4 +60,5 @@ Run    Subject
 07     first complete sign-off, V1 spacing in the GDS
 08     full-adder pins and the clk trunk
 09     sign-off of the final layout
+10     drop with the tables at their specified power
 =====  ===========================================================

@@ -9,7 +9,7 @@ sfu,exceptions,10
 sfu,hold_slack_ns,0.009826
 sfu,max_delays_ns,1
 sfu,period_ns,1.06667
-sfu,power_mw,20.7749
+sfu,power_mw,32.7749
 sfu,setup_slack_ns,0.015492
 sfu,synth_cells,30046
 sfu,timed_endpoints,32525
