@@ -13,15 +13,17 @@ LAST_STAGE    ?= 11_eco
 # The placed stage held to the floorplan and scan targets
 CHECK_PLACED  ?= 6_detail_place
 
-.PHONY: all layout place route final eco gds pictures check ci-place \
+.PHONY: all layout place route final eco gds pictures check ci ci-rtl ci-place ci-eqcheck \
         floorplan pdn scan-swap global-place scan-stitch detail-place cts \
-        global-route detail-route check-floorplan check-cases early clean-layout signoff ci
+        global-route detail-route check-floorplan check-cases early clean-layout signoff \
+        handoff model accuracy
 
 all: layout
 
--include tools/synth.mk
+include tools/synth.mk
 include tools/pnr.mk
--include tools/sim.mk
+include tools/handoff.mk
+include tools/sim.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -41,7 +43,7 @@ eco:           $(PNR)/11_eco.odb
 place:  detail-place
 route:  detail-route
 gds:    $(FINAL)/sfu_final.gds
-layout: final gds pictures
+layout: final gds pictures handoff
 
 pictures: doc/images/sfu_placement.png doc/images/sfu_routing.png
 
@@ -51,8 +53,18 @@ ci-place: detail-place check-floorplan check-cases
 
 check: check-floorplan check-cases
 
-# The whole sign-off, with the floorplan check seen to fail on bad input
-ci: signoff
+# Continuous integration: the sign-off's checks of the RTL and bench, the
+# flow through placement and scan stitching held to the floorplan and scan
+# targets, the placed netlist proved equal to the RTL, and the early
+# sign-off of the placed design
+ci: ci-rtl ci-place ci-eqcheck early
+
+ci-rtl:
+	signoff run signoff/sfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-eqcheck: $(PNR)/6_detail_place.odb
+	$(MAKE) --no-print-directory nl-stitched NL_STAGE_DEF=$(PNR)/6_detail_place.def
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(NL_WORK)/stitched/sfu.v EQ_NAME=placed
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -61,11 +73,19 @@ ci: signoff
 # own checks. The sign-off's exit status is its verdict: OPEN, with every
 # failure pending, exits 0 and FAIL exits 1. A failed own check fails the
 # target too.
-signoff: synth $(FINAL)/sfu_final.gds
+signoff: synth $(FINAL)/sfu_final.gds handoff
 	@signoff run signoff/sfu.toml; status=$$?; \
 	$(MAKE) --no-print-directory check-floorplan check-cases || status=$$(( status ? status : 1 )); \
 	$(MAKE) --no-print-directory check-own || status=$$(( status ? status : 1 )); \
 	echo "signoff: exit $$status"; exit $$status
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+# The coefficient fit, table images, packets and vectors, and the proof over
+# every FP32 operand; both run outside CI
+model accuracy:
+	$(MAKE) -C model $@
 
 clean-layout:
 	rm -rf $(PNR) $(REPORTS) $(FINAL) $(LOGS) $(STAMPS)
