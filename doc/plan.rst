@@ -576,3 +576,13 @@ bad_clock_late_branch.tcl       clock          one leaf buffer of the tree made 
 
 The netlist cases hold lines ``tie INSTANCE PIN VALUE``, which tie one pin
 of a named register to 0, 1 or unknown in a copy of the final netlist.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit ddc4186, the last change to ``rtl/``. The
+bench reaches 100% of its lines and branches, and the signed-off layout
+of run 09 was built from it. The outline that goes with it is a die of
+165.888 x 111.780 um (18,543 um2) around a core of 163.728 x 109.620 um.
+A later change to the RTL needs a reason from a report, a review or a
+failing test.
