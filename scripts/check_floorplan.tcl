@@ -17,9 +17,10 @@ proc record {name passed detail} {
     }
 }
 
+# A fault found exits 1, and a check that cannot run exits 2
 proc give_up {message} {
-    puts "floorplan check: $message"
-    exit 1
+    puts "floorplan check: cannot run: $message"
+    exit 2
 }
 
 proc um {value} {
@@ -54,7 +55,9 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
 }
 # A test case alters the design here, to show that the checks catch it
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
-    source $::env(CHECK_CASE)
+    if {[catch {source $::env(CHECK_CASE)} message]} {
+        give_up "test case $::env(CHECK_CASE): $message"
+    }
 }
 
 set core [$block getCoreArea]
