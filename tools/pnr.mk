@@ -77,14 +77,14 @@ check-floorplan: $(PNR)/1_floorplan.odb $(PNR)/$(CHECK_PLACED).odb
 # Each case must make the check fail, and so must a layout that is missing
 check-cases: $(PNR)/$(CHECK_PLACED).odb
 	@for case in tests/cases/floorplan_*.tcl; do \
-	    if FLOW_HOME=$(FLOW_HOME) CHECK_STAGE=placed CHECK_DEF=$(PNR)/$(CHECK_PLACED).def CHECK_CASE=$$case \
-	        $(CHECK) > $(LOGS)/check_$$(basename $$case .tcl).log 2>&1; then \
-	        echo "check-cases: $$case passed the check"; exit 1; \
-	    else echo "check-cases: $$case fails the check as it should"; fi; \
+	    FLOW_HOME=$(FLOW_HOME) CHECK_STAGE=placed CHECK_DEF=$(PNR)/$(CHECK_PLACED).def CHECK_CASE=$$case \
+	        $(CHECK) > $(LOGS)/check_$$(basename $$case .tcl).log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ]; then echo "check-cases: $$case fails the check as it should"; \
+	    else echo "check-cases: $$case gave exit $$status, not a fault"; tail -3 $(LOGS)/check_$$(basename $$case .tcl).log; exit 1; fi; \
 	done
-	@if FLOW_HOME=$(FLOW_HOME) CHECK_STAGE=placed CHECK_DEF=$(PNR)/missing.def $(CHECK) > $(LOGS)/check_missing.log 2>&1; then \
-	    echo "check-cases: a missing layout passed the check"; exit 1; \
-	else echo "check-cases: a missing layout fails the check as it should"; fi
+	@FLOW_HOME=$(FLOW_HOME) CHECK_STAGE=placed CHECK_DEF=$(PNR)/missing.def $(CHECK) > $(LOGS)/check_missing.log 2>&1; status=$$?; \
+	if [ $$status -eq 2 ]; then echo "check-cases: a missing layout stops the check as it should"; \
+	else echo "check-cases: a missing layout gave exit $$status, not 2"; exit 1; fi
 
 PICTURE = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) timeout 600 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 # Sixteen colours keep a committed picture small, where ImageMagick is there
