@@ -1,0 +1,148 @@
+.. ============================================================================
+.. integration.rst : notes for the shader top level and its owners
+.. ============================================================================
+
+========================================
+Transcendental slot: integration notes
+========================================
+
+1. Block
+========
+
+``sfu`` is one hard block, placed beside the vector register file of each
+SIMD engine. It is delivered as the views listed in section 6, built by
+``make handoff``. Its ports, packets and protocols are given in the
+interface document, and its floorplan, clocking and budgets in the
+implementation specification. The figures below come from the signed-off
+layout of run 09, with the drop of run 10.
+
+=====================  =====================================================
+Item                   Value
+=====================  =====================================================
+die                    165.888 x 111.780 um (18,543 um2)
+core                   163.728 x 109.620 um, 1.08 um margin on every side
+macros                 eight fakeram_256x64 in one row along the north edge
+routing layers         signals and clocks on M2 to M7
+supply                 M8 and M9 mesh of VDD and VSS, pins on M9
+workload power, TT     32.77 mW with 1.5 mW added to each table (estimate)
+=====================  =====================================================
+
+2. Pins and neighbours
+======================
+
+The read ports and the write-back leave on the south edge, each lane's 160
+data bits under its own column, so the register file should sit south of
+the block with its port bits in the same lane order. The grant, register
+and quad outputs stand at the south edge's west end. The operation port,
+usage mask, shader clock and reset enter on the west edge, from the
+sequencer. Scan and TAP pins are on the north edge.
+
+The port budgets are the specification's, counted from the mean clock
+arrival at the block's registers, as listed below.
+
+=====================================  =========================================
+Ports                                  Budget at the block's pins
+=====================================  =========================================
+rd_data                                input delay 430 ps
+op_valid, op_data, usage_mask          input delay 530 ps
+wb_*, op_ready, rd_grant, rd_reg,      output delay 480 ps
+rd_quad
+scan_en, scan_in, scan_out             half the period of clk in the mode
+tms, tdi, tdo                          half the period of tck
+=====================================  =========================================
+
+Every data port has a buffer of its own beside its pin, and every port was
+timed with a BUFx4 driver and a 5 fF load.
+
+3. Points for the owners of the neighbours
+==========================================
+
+3.1 Register file
+-----------------
+
+The block reads the granted port's data exactly ``RF_LATENCY`` = 2 cycles
+after the grant. The register file owner must confirm this figure, since
+the block has no way to adjust it. Operand word ``j`` of every port goes
+to lane ``j``.
+
+3.2 Sequencer
+-------------
+
+A ``usage_mask`` bit must be set only for a port that a vector slot really
+reads in that cycle. A held bundle that reports every port busy starves
+the slot, which has no time-out. A result reaches write-back 9 cycles
+after its grant, so a dependent bundle may read its register from the
+10th cycle on.
+
+Tables and mode registers are loaded by configuration packets on the
+operation port, 1,024 table writes and one mode write in all. The stream
+is generated with the tables (``tests/cases/config_packets.hex``). The
+tables must be loaded after power-up and after every MBIST run.
+
+3.3 Clocks and resets
+---------------------
+
+``clk`` comes from the PLL at 937.5 MHz, and at 100 MHz in scan shift.
+``tck`` is asynchronous to it. The clock tree inside the block has an
+insertion delay of 306.8 ps at SS, so the sequencer and register-file
+flops at the far end of the block's ports are matched to a tree of about
+that depth.
+
+``clk`` must run while ``rst_n`` is low, for at least four cycles.
+``trst_n`` must be asserted at power-up with at least one rising edge of
+``clk`` while it is low, which clears the MBIST status. Either reset may
+be applied alone.
+
+3.4 Test
+--------
+
+The 16 chains end on lockup latches that are clocked early, so they can be
+joined to chains on another branch of the chip's tree. The scan chain
+file of the hand-off gives each chain's cells in shift order and its
+inversions. ``rst_n`` must be held high in shift and capture.
+
+MBIST runs through the TAP: select the MBIST instruction (1000), shift a
+1 into bit 0 of its 12-bit register and update, then poll until
+``pending`` and ``busy`` are clear. ``done`` then reads 1 and ``fail``
+names any failing table. The interface document, section 9, gives the
+register and the instruction table.
+
+4. Supply
+=========
+
+The block is fed by bumps on a 50 um pitch, VDD and VSS alternating, over
+its area. Its own static drop at the workload's power is 1.47% on VDD and
+0.84% on VSS (run 10, an estimate, since the tables have a typical view
+only). At 1.25 times that power the block takes 1.84% of the 3% allowed
+to a rail, which leaves 1.16% for the levels above it, because their drops
+add.
+
+5. Timing views
+===============
+
+The Liberty models were written for the func mode, each in a session with
+one corner loaded and from constraints without the port driving cell.
+Their arcs leave out the 5% on-chip derate, which the top level must
+apply to the block as to its own cells, and they need propagated clocks
+at the top. The scan and MBIST modes are not in the models. Their paths
+end inside the block or at the scan and TAP pins, and the resolved SDC of
+each mode gives their context.
+
+6. Hand-off views
+=================
+
+``make handoff`` writes the views below into ``build/sfu/handoff/`` with a
+manifest of sizes and checksums, and reads each back.
+
+=========================  ===================================================
+View                       Content
+=========================  ===================================================
+GDS                        the merged layout, tables as boxes from their LEF
+netlist                    the final netlist, with scan
+abstract LEF               pins on M4, M5 and M9, obstructions
+Liberty                    SS, TT and FF models of the func mode
+SPEF                       the extracted parasitics
+SDC                        one resolved file for each of the four modes
+scan chains                cells of each chain in shift order, inversions
+TAP instruction table      plain text, from the interface document
+=========================  ===================================================
