@@ -51,6 +51,7 @@ named by its number and subject. The records are listed below.
 =====  ===========================================================
 Run    Subject
 =====  ===========================================================
+00     first synthesis count and the number of lanes
 01     first layout of a synthesized netlist
 02     TDO register clocked on the wrong edge
 03     1.5:1 core at 54% and the channel width
