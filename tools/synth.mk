@@ -17,7 +17,7 @@ empty  :=
 space  := $(empty) $(empty)
 quoted  = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -38,17 +38,17 @@ $(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraint
 # folder, so each job runs in the resolved build folder with its inputs one
 # level down. scan_en is held low and scan_out is taken off both designs,
 # since only the layout's chains drive it.
-#   make eqcheck                                      synthesized netlist against the RTL
-#   make eqcheck EQ_NETLIST=N.v EQ_NAME=placed        a later netlist against the RTL
-#   make eqcheck ... EQ_GOLDEN=$(SYNTH_NETLIST)       against the synthesized netlist instead
+#   make equivalence                                      synthesized netlist against the RTL
+#   make equivalence EQ_NETLIST=N.v EQ_NAME=placed        a later netlist against the RTL
+#   make equivalence ... EQ_GOLDEN=$(SYNTH_NETLIST)       against the synthesized netlist instead
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME    ?= synth
 EQ_GOLDEN  ?= rtl
 EQ_BUDGET  ?= 3600
-EQ_DIR      = $(or $(realpath build),$(error build is not there))/sfu/eqcheck/$(EQ_NAME)
+EQ_DIR      = $(or $(realpath build),$(error build is not there))/sfu/equivalence/$(EQ_NAME)
 EQ_HINTS    = $(if $(filter $(EQ_NETLIST),$(SYNTH_NETLIST)),$(if $(filter rtl,$(EQ_GOLDEN)),yes))
 
-eqcheck: $(EQ_NETLIST) $(if $(filter rtl,$(EQ_GOLDEN)),,$(EQ_GOLDEN))
+equivalence: $(EQ_NETLIST) $(if $(filter rtl,$(EQ_GOLDEN)),,$(EQ_GOLDEN))
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 ifeq ($(EQ_GOLDEN),rtl)
