@@ -13,7 +13,7 @@ LAST_STAGE    ?= 11_eco
 # The placed stage held to the floorplan and scan targets
 CHECK_PLACED  ?= 6_detail_place
 
-.PHONY: all layout place route final eco gds pictures check ci ci-rtl ci-place ci-eqcheck \
+.PHONY: all layout place route final eco gds pictures check ci ci-rtl ci-place ci-equivalence \
         floorplan pdn scan-swap global-place scan-stitch detail-place cts \
         global-route detail-route check-floorplan check-cases early clean-layout signoff \
         handoff model accuracy
@@ -57,14 +57,14 @@ check: check-floorplan check-cases
 # flow through placement and scan stitching held to the floorplan and scan
 # targets, the placed netlist proved equal to the RTL, and the early
 # sign-off of the placed design
-ci: ci-rtl ci-place ci-eqcheck early
+ci: ci-rtl ci-place ci-equivalence early
 
 ci-rtl:
 	signoff run signoff/sfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-ci-eqcheck: $(PNR)/6_detail_place.odb
+ci-equivalence: $(PNR)/6_detail_place.odb
 	$(MAKE) --no-print-directory nl-stitched NL_STAGE_DEF=$(PNR)/6_detail_place.def
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(NL_WORK)/stitched/sfu.v EQ_NAME=placed
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(NL_WORK)/stitched/sfu.v EQ_NAME=placed
 
 # ----------------------------------------------------------------------------
 # Sign-off
