@@ -11,8 +11,11 @@ NL_WORK      ?= build/nl
 NL_THREADS   ?= 3
 NL_CELLS     := $(NL_WORK)/cells/asap7_cells.v
 
-# The sign-off's extracted parasitics when it has run, else an own extraction
-NL_SPEF      ?= $(firstword $(sort $(wildcard build/signoff/sfu/*.spef build/signoff/sfu/*/*.spef)))
+# The sign-off's extracted parasitics of each corner when it has run, else
+# an own extraction
+NL_SPEF_DIR  ?= build/signoff/sfu/parasitics
+NL_SPEF      ?= $(wildcard $(NL_SPEF_DIR)/SS.spef)
+NL_SPEF_FAST ?= $(or $(wildcard $(NL_SPEF_DIR)/FF.spef),$(NL_SPEF))
 # spef, extract, or estimate for a placed layout while developing
 NL_PARASITICS ?= $(if $(NL_SPEF),spef,extract)
 NL_SDC       ?= constraints/sfu_func.sdc
@@ -77,7 +80,8 @@ check-xprop: $(NL_CELLS)
 check-slvt:
 	$(CHECK_SLVT) --def $(NL_DEF) --netlist $(NL_NETLIST)
 
-# The fast corner reuses the slow corner's own extraction
+# Without the sign-off's parasitics, the fast corner reuses the slow
+# corner's own extraction
 check-clock:
 	@mkdir -p $(NL_WORK)/clock
 	@NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) NL_SPEF=$(NL_SPEF) \
@@ -85,7 +89,7 @@ check-clock:
 	status=$$?; sed -n '/^clock check: corner/,$$p' $(NL_WORK)/clock/slow.log; \
 	[ $$status -eq 0 ] || { grep -m3 "cannot run\|ERROR" $(NL_WORK)/clock/slow.log; exit 1; }
 	@if [ "$(NL_PARASITICS)" = extract ]; then parasitics=spef; spef=$(NL_WORK)/clock/sfu_slow.spef; \
-	else parasitics=$(NL_PARASITICS); spef=$(NL_SPEF); fi; \
+	else parasitics=$(NL_PARASITICS); spef=$(NL_SPEF_FAST); fi; \
 	NL_CORNER=fast NL_PARASITICS=$$parasitics NL_SPEF=$$spef \
 	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/clock) > $(NL_WORK)/clock/fast.log 2>&1; \
 	status=$$?; sed -n '/^clock check: corner/,$$p' $(NL_WORK)/clock/fast.log; \
