@@ -40,6 +40,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 08   2026-12-20 18:34  sign-off     +19.7     0      +9.6     36        859    4,652 um2   57.7%  adder inputs on M2, clk trunk, 3 x BUFx4
 09   2026-12-20 19:04  sign-off     +15.5     0      +9.8     3         0      4,648 um2   57.7%  adder output on M2 too, SIGNOFF PASS
 10   2026-12-20 19:44  sign-off     -         -      -        -         -      -           -      tables at 1.5 mW more, 32.77 mW, drop 1.47%
+11   2026-12-20 20:30  sign-off     +15.5     0      +9.8     3         0      4,648 um2   57.7%  clean checkout f1bb590, SIGNOFF PASS, same figures
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -62,4 +63,5 @@ Run    Subject
 08     full-adder pins and the clk trunk
 09     sign-off of the final layout
 10     drop with the tables at their specified power
+11     rebuild and sign-off from a clean checkout
 =====  ===========================================================
