@@ -76,7 +76,7 @@ ci-equivalence: $(PNR)/6_detail_place.odb
 signoff: synth $(FINAL)/sfu_final.gds handoff
 	@signoff run signoff/sfu.toml; status=$$?; \
 	$(MAKE) --no-print-directory check-floorplan check-cases || status=$$(( status ? status : 1 )); \
-	$(MAKE) --no-print-directory check-own || status=$$(( status ? status : 1 )); \
+	$(MAKE) --no-print-directory check-own check-own-cases || status=$$(( status ? status : 1 )); \
 	echo "signoff: exit $$status"; exit $$status
 
 # ----------------------------------------------------------------------------
