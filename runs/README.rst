@@ -41,6 +41,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 09   2026-12-20 19:04  sign-off     +15.5     0      +9.8     3         0      4,648 um2   57.7%  adder output on M2 too, SIGNOFF PASS
 10   2026-12-20 19:44  sign-off     -         -      -        -         -      -           -      tables at 1.5 mW more, 32.77 mW, drop 1.47%
 11   2026-12-20 20:30  sign-off     +15.5     0      +9.8     3         0      4,648 um2   57.7%  clean checkout f1bb590, SIGNOFF PASS, same figures
+12   2026-12-20 21:10  DRC draws    -         -      -        -         0      -           -      seeds 2, 3 and 4, 41 windows each, all pass
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -64,4 +65,5 @@ Run    Subject
 09     sign-off of the final layout
 10     drop with the tables at their specified power
 11     rebuild and sign-off from a clean checkout
+12     three more draws of the DRC windows
 =====  ===========================================================
