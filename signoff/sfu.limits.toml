@@ -72,9 +72,15 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Throughput: mean cycles per wavefront instruction with a free read port every cycle
+# Throughput at six lanes: mean cycles per wavefront instruction in the workload run,
+# with two free read ports every cycle and every lane busy
 [[goal]]
 figure = "bench_instruction_cycles"
+max    = 11.0
+
+# Throughput with one free read port every cycle
+[[goal]]
+figure = "bench_instruction_cycles_one_port"
 max    = 16.0
 
 # Latency: cycles from the grant of an operand's read port to its result on write-back, worst run
