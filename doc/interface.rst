@@ -11,16 +11,26 @@ Transcendental slot: interface
 
 The transcendental slot (``sfu``) is the fifth slot of the shader SIMD
 engine's VLIW bundle. It evaluates RCP, RSQ, LOG2, EXP2 and SIN on FP32
-operands for one 64-thread wavefront instruction at a time. It has no
-register-file read port of its own. Each cycle it borrows one of the four
-128-bit read ports that the vector slots leave free, takes four operands
-from it, and returns four results on its own 128-bit write-back port.
+operands for 64-thread wavefront instructions. It has no register-file read
+port of its own. Each cycle it borrows up to two of the four 128-bit read
+ports that the vector slots leave free, takes four operands from each, and
+returns the results on two 128-bit write-back ports of its own.
 
 An instruction is 16 beats. A beat is one quad of four threads (quad ``q``
-holds threads ``4q`` to ``4q+3``), and thread ``4q+j`` is always computed
-by evaluator lane ``j``. With a free read port every cycle, an instruction
-takes 16 cycles. Every result reaches the write-back port exactly 9 cycles
-after the grant of its read port.
+holds threads ``4q`` to ``4q+3``). Six evaluator lanes form two groups.
+Lanes 0 to 3 are the quad group, which takes one quad a cycle and computes
+thread ``4q+j`` in lane ``j``. Lanes 4 and 5 are the pair group, which
+takes one quad every second cycle and computes it in two halves. Threads
+``4q`` and ``4q+1`` enter lanes 4 and 5 first, and threads ``4q+2`` and
+``4q+3`` enter the same two lanes one cycle later. The quad group returns
+its results on write-back port 0 and the pair group on write-back port 1.
+
+With two or more free read ports every cycle, the slot takes three quads
+every two cycles, and an instruction takes 64 / 6 = 10.67 cycles on
+average. With exactly one free port every cycle, it takes 16 cycles. A
+result of the quad group reaches its write-back port exactly 9 cycles
+after the grant of its read port, and a result of the pair group exactly
+10 cycles after.
 
 All functional ports are synchronous to the rising edge of ``clk``. Cycle
 ``n`` is the clock period that begins at rising edge ``n``. A value
@@ -30,7 +40,10 @@ sampled.
 2. Ports
 ========
 
-The ports are listed below for the built configuration of four lanes.
+The number of lanes is the parameter ``LANES`` of ``sfu``, 6 by default,
+and only that value is built and specified. The ports are listed below. A
+field of a port is named by its index, ``k`` for a read port (0 to 3) and
+``p`` for a write-back port (0 or 1).
 
 ==================  =====  =====  ===========================================
 Port                Dir    Width  Description
@@ -42,13 +55,13 @@ op_data             in     48     operation or configuration packet
 op_ready            out    1      a packet is accepted when valid and ready
 usage_mask          in     4      bit k set: a vector slot reads port k next cycle
 rd_data             in     512    read port k on bits 128k+127:128k
-rd_grant            out    4      read port taken by the slot, one-hot or zero
-rd_reg              out    10     source register of the granted read
-rd_quad             out    4      quad of the granted read
-wb_valid            out    1      a write-back beat is on wb_*
-wb_reg              out    10     destination register of the beat
-wb_quad             out    4      quad of the beat
-wb_data             out    128    thread 4q+j result on bits 32j+31:32j
+rd_grant            out    4      read ports taken by the slot, at most two bits set
+rd_reg              out    40     source register read on port k, bits 10k+9:10k
+rd_quad             out    16     quad read on port k, bits 4k+3:4k
+wb_valid            out    2      bit p set: a write-back beat is on port p
+wb_reg              out    20     destination register of port p, bits 10p+9:10p
+wb_quad             out    8      quad of port p, bits 4p+3:4p
+wb_data             out    256    results of port p on bits 128p+127:128p
 scan_en             in     1      scan shift enable
 scan_in             in     16     scan chain inputs
 scan_out            out    16     scan chain outputs
@@ -76,6 +89,10 @@ not depend on ``op_valid`` or ``op_data`` in the same cycle. Every packet
 kind is accepted the same way, in order, into a two-entry queue.
 ``op_ready`` is high exactly when the queue will have a free entry in that
 cycle and the slot is neither in reset nor holding for MBIST (section 9.4).
+An entry counts as free in a cycle in which the head leaves the queue
+(section 3.3), so a full queue accepts a packet in the cycle in which the
+last quad of its head instruction is granted, by either group, or its head
+configuration packet is applied.
 
 The sequencer may hold ``op_valid`` high with the same packet for any
 number of cycles. A packet that is offered while ``op_ready`` is low is not
@@ -114,7 +131,7 @@ The table write packet has these fields.
 Bits      Field      Meaning
 ========  =========  ==========================================================
 45        bcast      1: every lane; 0: only the lane in ``lane``
-44:42     lane       lane index; a value of 4 or more writes nothing
+44:42     lane       lane index 0 to 5; 6 and 7 write nothing
 41        table      0: table A, 1: table B
 40        half       0: low half (bits 31:0), 1: high half (bits 63:32)
 39:32     addr       word address
@@ -139,10 +156,13 @@ that its last quad is granted. A configuration packet (table write, mode
 write or reserved) at the head of the queue is applied only when the slot
 is drained, and leaves the queue in the cycle it is applied. The slot is
 drained when no earlier accepted instruction is queued, has an ungranted
-quad, or has a beat between its grant and its write-back. Every
-instruction therefore computes all 16 of its beats with exactly the tables
-and modes written by the packets accepted before it, and none written
-after it.
+quad, or has a beat between its grant and its write-back. A pair-group
+beat is in flight until its whole quad has left on write-back port 1, so
+operands of its second half that wait in the slot, and results of its
+first half that are held for the write-back, keep the slot from being
+drained. Every instruction therefore computes all 16 of its beats with
+exactly the tables and modes written by the packets accepted before it,
+and none written after it.
 
 4. Read-port borrowing
 ======================
@@ -150,41 +170,147 @@ after it.
 4.1 Usage mask
 --------------
 
-``usage_mask`` is sampled at every rising edge. Bit ``k`` sampled at the
-start of cycle ``n`` means that a vector slot reads port ``k`` in cycle
-``n``. A bit must be set only for a port that a vector slot really reads
-in that cycle. A held or empty bundle sets no bit, so the slot always makes
-progress. The slot has no time-out: a port that is reported busy for ever
-starves it.
+``usage_mask`` is sampled at every rising edge into the usage register.
+Bit ``k`` sampled at the start of cycle ``n`` means that a vector slot
+reads port ``k`` in cycle ``n``. A bit must be set only for a port that a
+vector slot really reads in that cycle. A held or empty bundle sets no
+bit, so the slot always makes progress. The slot has no time-out: a port
+that is reported busy for ever starves it.
 
 4.2 Grant
 ---------
 
-In cycle ``n``, when the instruction at the head of the queue has a quad
-left to grant and the sampled mask has a zero bit, the slot drives
-``rd_grant`` with exactly one bit set, for the lowest-numbered free port,
-and drives ``rd_reg`` with the instruction's ``src`` and ``rd_quad`` with
-the quad. Quads are granted in order 0 to 15, one per cycle at most. In
-any other cycle ``rd_grant`` is zero, and ``rd_reg`` and ``rd_quad`` carry
-no meaning. The grant depends only on registers (the sampled mask and the
-queue), never on an input in the same cycle.
+The grant of cycle ``n`` depends only on registers, namely the usage
+register sampled at edge ``n``, the queue, and whether the pair group took
+a grant in cycle ``n-1``. It never depends on an input in the same cycle.
+The free ports are the ports whose bit in the usage register is 0, taken
+in ascending order. The rule is applied as follows.
 
-The register file reads the granted port in cycle ``n`` and drives the four
-operands on that port's ``rd_data`` bits in cycle ``n + RF_LATENCY``, with
-``RF_LATENCY`` = 2. Operand word ``j`` of a port (bits 32j+31:32j of the
-port) is thread ``4q+j``. The other ports' ``rd_data`` bits are not read in
-that cycle.
+1. When the head of the queue is an instruction and at least one port is
+   free, the quad group is granted the lowest free port with the head's
+   next quad ``q``. An instruction at the head always has at least one
+   quad left to grant.
+2. When in addition two or more ports are free, the pair group took no
+   grant in cycle ``n-1``, and a second quad exists, the pair group is
+   granted the second-lowest free port with that second quad. The second
+   quad is quad ``q+1`` of the head. When ``q`` is 15, it is quad 0 of the
+   second queue entry if that entry is an instruction, and there is none if
+   the second entry is a configuration packet or the queue holds one entry.
+3. In every other case the pair group is not granted. With exactly one
+   free port, the quad group takes it.
+4. An instruction leaves the queue in the cycle in which its last quad is
+   granted. When the pair group took quad 0 of the next instruction in that
+   cycle, the next instruction continues from quad 1.
+
+Quads of an instruction are therefore granted in order 0 to 15, at most
+two per cycle, and the two grants of one cycle may belong to two
+instructions. Ports beyond the second free one are never used.
+
+For every granted port ``k``, the slot drives ``rd_grant[k]`` high, field
+``k`` of ``rd_reg`` (bits 10k+9:10k) with the ``src`` of the quad's
+instruction, and field ``k`` of ``rd_quad`` (bits 4k+3:4k) with the quad.
+``rd_grant`` has at most two bits set. For a port that is not granted, its
+fields of ``rd_reg`` and ``rd_quad`` carry no meaning.
+
+The examples below show the grant for several usage registers, written
+as bits 3 to 0. The head
+instruction is I, with ``src`` S and next quad 6 unless stated, and J is an
+instruction in the second queue entry, with ``src`` T. "Pair in n-1" tells
+whether the pair group took a grant in the cycle before.
+
+=====  ======  =================  ========  ===============================
+Usage  Pair    Head               rd_grant  Grants
+       in n-1
+=====  ======  =================  ========  ===============================
+1111   any     I, quad 6          0000      none, quad 6 waits
+1110   any     I, quad 6          0001      port 0: S, quad 6 (quad group)
+1100   no      I, quad 6          0011      port 0: S, quad 6 (quad group);
+                                            port 1: S, quad 7 (pair group)
+1100   yes     I, quad 6          0001      port 0: S, quad 6 (quad group)
+0000   no      I, quad 6          0011      port 0: S, quad 6 (quad group);
+                                            port 1: S, quad 7 (pair group)
+0110   no      I, quad 6          1001      port 0: S, quad 6 (quad group);
+                                            port 3: S, quad 7 (pair group)
+0000   no      I, quad 14         0011      port 0: S, quad 14; port 1: S,
+                                            quad 15; I leaves the queue
+0000   no      I, quad 15; J      0011      port 0: S, quad 15 (quad group);
+                                            port 1: T, quad 0 (pair group);
+                                            I leaves, J continues at quad 1
+0000   no      I, quad 15; no     0001      port 0: S, quad 15; I leaves
+               instruction next
+=====  ======  =================  ========  ===============================
+
+With every port free in every cycle, the grants alternate between two
+quads and one quad a cycle. An instruction that starts with two grants
+takes quads 0 and 1 in its first cycle, quad 2 in the next, and so on, up
+to quad 15 in its eleventh cycle, which is shared with quad 0 of the next
+instruction.
+
+4.3 Operands
+------------
+
+The register file reads each granted port in cycle ``n`` and drives its
+four operands on that port's ``rd_data`` bits in cycle
+``n + RF_LATENCY``, with ``RF_LATENCY`` = 2. Operand word ``j`` of a port
+(bits 32j+31:32j of the port) is thread ``4q+j``. The slot reads every
+word of a granted port in cycle ``n+2`` only. The other ports' ``rd_data``
+bits are not read in that cycle.
+
+The table below gives the lane and the cycle in which each operand word
+of a quad granted in cycle ``n`` enters its lane.
+
+===========  ======  ====  ============================================
+Group        Word    Lane  Enters the lane in
+===========  ======  ====  ============================================
+quad group   j       j     cycle n+2
+pair group   0       4     cycle n+2
+pair group   1       5     cycle n+2
+pair group   2       4     cycle n+3, from the slot's half-quad register
+pair group   3       5     cycle n+3, from the slot's half-quad register
+===========  ======  ====  ============================================
 
 5. Write-back
 =============
 
-A beat whose port was granted in cycle ``n`` is driven on ``wb_valid``,
-``wb_reg``, ``wb_quad`` and ``wb_data`` in cycle ``n + 9``. ``wb_reg`` is
-the instruction's ``dst``, and ``wb_quad`` is the beat's quad. Beats leave
-in the order of their grants, one per cycle at most, and the write-back has
-no back-pressure. When ``wb_valid`` is low, ``wb_reg``, ``wb_quad`` and
-``wb_data`` carry no meaning. Back-to-back instructions of different
-functions overlap in the lanes without a gap.
+Each group has its own write-back port. Port 0 carries the quad group's
+beats on ``wb_valid[0]``, ``wb_reg[9:0]``, ``wb_quad[3:0]`` and
+``wb_data[127:0]``. Port 1 carries the pair group's beats on
+``wb_valid[1]``, ``wb_reg[19:10]``, ``wb_quad[7:4]`` and
+``wb_data[255:128]``. On either port, ``wb_reg`` is the instruction's
+``dst``, ``wb_quad`` is the beat's quad, and the result of thread ``4q+j``
+is on bits 32j+31:32j of the port's ``wb_data`` field (bits
+``128p + 32j + 31 : 128p + 32j`` of ``wb_data``).
+
+The timing of a beat granted in cycle ``n`` is given below.
+
+=====================  ==============  =====================================
+Event                  Quad group      Pair group
+=====================  ==============  =====================================
+grant                  cycle n         cycle n
+operands on rd_data    cycle n+2       cycle n+2
+words 0 and 1 enter    cycle n+2       cycle n+2
+words 2 and 3 enter    cycle n+2       cycle n+3
+beat on write-back     cycle n+9       cycle n+10
+=====================  ==============  =====================================
+
+The pair group holds the results of words 0 and 1 for one cycle, so that
+the four results of the quad leave together on port 1. Both ports may
+carry a beat in the same cycle. The two beats of one cycle then carry
+different quads, and never the same register and quad. For example, a
+pair-group quad ``q+1`` granted in cycle ``n`` leaves on port 1 in cycle
+``n+10``, together with quad ``q+2``, which the quad group was granted in
+cycle ``n+1``, on port 0. The register file therefore takes up to two
+quad writes a cycle from the slot.
+
+Beats leave in the order of their grants, and so in quad order within an
+instruction. No beat leaves after a beat that was granted after it. Of two
+beats granted in one cycle, the quad group's leaves first, and two beats
+that leave in one cycle are always the pair-group beat of some cycle ``n``
+and the quad-group beat of cycle ``n+1``. The write-back has no
+back-pressure. When ``wb_valid[p]`` is low, the
+fields of port ``p`` in ``wb_reg``, ``wb_quad`` and ``wb_data`` carry no
+meaning. Back-to-back instructions of different functions overlap in the
+lanes without a gap.
 
 6. Functions and results
 ========================
@@ -243,21 +369,28 @@ of the same sign.
 7.1 Coefficient tables
 ----------------------
 
-Each lane has table A and table B, each 256 words of 64 bits. A word holds
-one segment's constant, linear and quadratic coefficients, in the format
-and at the addresses of the word map in the datapath document. The tables
-are not reset. Their contents are undefined at power-up and after an MBIST
-run, and must be loaded before an instruction uses them. A shader reset
-leaves them unchanged.
+Each of the six lanes has table A and table B, each 256 words of 64 bits,
+twelve tables in all. A word holds one segment's constant, linear and
+quadratic coefficients, in the format and at the addresses of the word map
+in the datapath document, which also states which table each function
+reads (section 3.1). The lane that computes a thread depends on the grants
+(section 4.3), so every lane must hold the same words for an instruction's
+results not to depend on the free ports. The tables are not reset. Their
+contents are undefined at power-up and after an MBIST run, and must be
+loaded before an instruction uses them. A shader reset leaves them
+unchanged.
 
 7.2 Half-word writes
 --------------------
 
 Each lane has one 32-bit low-half holding register, cleared by the shader
-reset. A low-half write (``half`` = 0) only loads the holding register of
-every lane it addresses. A high-half write (``half`` = 1) writes the word
-``{data, holding register}`` to the addressed table and address in every
-lane it addresses. The high half therefore completes the most recent low
+reset. A table write packet addresses lane ``lane`` (0 to 5) when ``bcast``
+is 0, and all six lanes when ``bcast`` is 1. With ``bcast`` at 0, a
+``lane`` value of 6 or 7 addresses no lane, so the packet writes nothing
+and loads no holding register. A low-half write (``half`` = 0) only loads
+the holding register of every lane it addresses. A high-half write
+(``half`` = 1) writes the word ``{data, holding register}`` to the
+addressed table and address in every lane it addresses. The high half therefore completes the most recent low
 half that reached that lane, whatever table or address the low half named.
 For example, a low half for table A in lane 2, then a broadcast low half
 for table B, then a high half for table A in lane 2 writes
@@ -267,7 +400,7 @@ half since reset writes zeros in bits 31:0.
 7.3 Mode registers
 ------------------
 
-Mode writes go to every lane. Writes to an index that is not listed are
+Mode writes go to all six lanes. Writes to an index that is not listed are
 ignored. A shader reset returns every mode register to its reset value.
 
 ======  ==========  ==========  =============================================
@@ -286,16 +419,20 @@ The datapath document lists any further mode registers of the lane.
 
 ``rst_n`` is asynchronous in assertion and synchronized on release. While
 ``rst_n`` is low, and within the same cycle that it falls, ``op_ready``,
-``rd_grant`` and ``wb_valid`` are low, so no transfer is offered or
-accepted. Packets in the queue and beats in the lanes are discarded. The
-mode registers and holding registers return to their reset values. The
-tables and the MBIST status keep their contents. An MBIST run that is
-pending or running is ended, and its status reads done and aborted.
+``rd_grant`` and both bits of ``wb_valid`` are low, so no transfer is
+offered or accepted. Packets in the queue and beats in the lanes are
+discarded. This includes a pair-group quad whose second half waits in the
+slot or whose first results are held, so no part of a quad granted before
+the reset leaves on either write-back port after it. The mode registers
+and holding registers return to their reset values. The tables and the
+MBIST status keep their contents. An MBIST run that is pending or running
+is ended, and its status reads done and aborted.
 
 ``clk`` must run while ``rst_n`` is low, for at least four cycles. After
 ``rst_n`` rises, ``op_ready`` rises at the third rising edge of ``clk`` at
 which ``rst_n`` is sampled high. A packet offered earlier is not taken,
-and one offered in that cycle is accepted at its end.
+and one offered in that cycle is accepted at its end. The grant rule
+starts afresh, with no pair-group grant counted in the cycle before.
 
 A shader reset alone leaves the TAP working. Its MBIST status stays
 readable, and a run request that has not started is refused (section 9.4).
@@ -305,10 +442,39 @@ readable, and a run request that has not started is refused (section 9.4).
 
 ``trst_n`` resets the TAP asynchronously to Test-Logic-Reset, with IDCODE
 selected. The TAP also enters Test-Logic-Reset after five rising edges of
-``tck`` with ``tms`` high. A TAP reset alone leaves functional traffic
+``tck`` with ``tms`` high, but that reset stays in the TAP and does not
+reach the ``clk`` side. A TAP reset alone leaves functional traffic
 untouched and never starts an MBIST run. A run in progress finishes and
-sets its status. When no run is pending or running, a TAP reset clears the
-MBIST status to zero, which also gives the status its value at power-up.
+sets its status. When no run is waiting or running, a TAP reset clears the
+MBIST status (``done``, ``aborted`` and ``fail``) to zero, which also
+gives the status its value at power-up.
+
+The ``clk`` side sees ``trst_n`` through its own reset synchronizer of two
+flip-flops, asynchronous in assertion and synchronized on release. It sees
+the TAP reset from the moment ``trst_n`` falls up to and including the
+second rising edge of ``clk`` at which ``trst_n`` is sampled high. At each
+rising edge of ``clk`` within that time, the status is cleared if no run
+is waiting or running at that edge, and a request that has reached the
+``clk`` side is answered without a run. The edges are listed below, with
+R1 the first rising edge of ``clk`` at which ``trst_n`` is sampled high
+after it rose.
+
+========================================  =========  ======================
+Rising edge of clk                        TAP reset  Status, when no run is
+                                          seen       waiting or running
+========================================  =========  ======================
+first edge after trst_n falls             yes        cleared
+every further edge while trst_n is low    yes        cleared
+R1                                        yes        cleared
+R2, the next edge                         yes        cleared
+R3 and later                              no         kept
+========================================  =========  ======================
+
+A run that ends at edge E while the TAP reset is seen has set its status
+at E, and that status is cleared at edge E+1 if E+1 is R2 or earlier. A
+run that ends at R2 or later keeps its status. A request can start a run
+at R3 at the earliest.
+
 ``trst_n`` must be asserted at power-up, with at least one rising edge of
 ``clk`` while it is low, so that the MBIST status starts cleared.
 
@@ -353,7 +519,7 @@ The instructions are listed below. Every other code selects BYPASS.
 Code       Name      Length   Data register
 =========  ========  =======  ===============================================
 0010       IDCODE    32       device identification, selected after reset
-1000       MBIST     12       MBIST request and status
+1000       MBIST     16       MBIST request and status
 1111       BYPASS    1        captures 0
 =========  ========  =======  ===============================================
 
@@ -375,11 +541,23 @@ Bit     Name         Capture value
 1       busy         a run is waiting for the slot to drain, or running
 2       done         the last request has ended
 3       aborted      the last request was ended or refused by a shader reset
-11:4    fail         fail[m] set: macro m read a wrong value in the last run
+4       fail[0]      table A of lane 0 read a wrong value in the last run
+5       fail[1]      table B of lane 0 read a wrong value in the last run
+6       fail[2]      table A of lane 1 read a wrong value in the last run
+7       fail[3]      table B of lane 1 read a wrong value in the last run
+8       fail[4]      table A of lane 2 read a wrong value in the last run
+9       fail[5]      table B of lane 2 read a wrong value in the last run
+10      fail[6]      table A of lane 3 read a wrong value in the last run
+11      fail[7]      table B of lane 3 read a wrong value in the last run
+12      fail[8]      table A of lane 4 read a wrong value in the last run
+13      fail[9]      table B of lane 4 read a wrong value in the last run
+14      fail[10]     table A of lane 5 read a wrong value in the last run
+15      fail[11]     table B of lane 5 read a wrong value in the last run
 ======  ===========  ===========================================================
 
-Macro ``m`` is table A of lane ``m/2`` for even ``m`` and table B of lane
-``(m-1)/2`` for odd ``m``.
+The flags are numbered by table, ``fail[m]`` in bit ``m+4`` standing for
+table A of lane ``m/2`` when ``m`` is even and for table B of lane
+``(m-1)/2`` when ``m`` is odd.
 
 An Update-DR with bit 0 set, while ``pending`` is clear, sends a run
 request to the clk side, and ``pending`` sets. A request while ``pending``
@@ -387,11 +565,14 @@ is set is ignored. The clk side answers every request, and ``pending``
 clears two or three ``tck`` cycles after the answer.
 
 When a request reaches the clk side while the shader domain is out of
-reset and no run is pending or running, the run starts. Starting clears
+reset, the TAP reset is not seen (section 8.2) and no run is waiting or
+running, the run starts. Starting clears
 ``done``, ``aborted`` and ``fail`` and sets ``busy``, and from then on
 ``op_ready`` is low. Packets already in the queue are processed, and the
 March C- sequence begins once the slot has drained and the queue is empty.
-It runs on all eight macros in parallel, at the functional clock, with
+A pair-group quad that is still in flight delays the start until it has
+left on write-back port 1.
+It runs on all twelve tables in parallel, at the functional clock, with
 all-zero and all-one words, ten operations a word, which takes 2,560
 cycles and a few more to fill and empty its pipeline. At its end ``busy``
 clears, ``done`` sets, the request is answered and ``op_ready`` returns.
@@ -419,14 +600,27 @@ with the outcome.
 Case                                             Outcome
 ===============================================  ==================================================
 configuration packet behind an instruction       applied after that instruction's last write-back
+                                                 on either port
 instruction behind a configuration packet        starts after the packet is applied
 two table writes to one word                     applied in order, the later one stays
 low halves for two tables, then one high half    the high half completes the later low half
 usage mask with every port busy                  no grant in that cycle, the quad waits
+two free ports, pair group granted in n-1        only the quad group is granted
+quad 15 of the head, next entry an instruction   granted with quad 0 of the next instruction, to
+                                                 the quad group and the pair group, when two ports
+                                                 are free and the pair group took no grant in n-1
+quad 15 of the head, next entry configuration     only quad 15 is granted
+both write-back ports valid in one cycle         two different quads, pair-group beat granted
+                                                 one cycle before the quad-group beat
+configuration packet with a half quad held       applied after the quad has left on port 1
+MBIST request with a half quad held              run starts after the quad has left on port 1
+shader reset with a half quad held               quad discarded, no beat on port 1 after reset
 MBIST request while packets are queued           queued packets finish first, then the run
 MBIST request while a request is pending         ignored
 packet offered in the cycle op_ready rises       accepted at the end of that cycle
+full queue, head leaves in that cycle            op_ready high, a packet is accepted
 shader reset during an MBIST run                 run ends, status done and aborted
-TAP reset during an MBIST run                    run finishes, status set as usual
+TAP reset during an MBIST run                    run finishes, status set as usual, or cleared
+                                                 if the run ends before R2 (section 8.2)
 shader reset with a run request pending          refused, status done and aborted
 ===============================================  ==================================================
