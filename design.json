@@ -20,6 +20,7 @@
     "rtl/sfu_config.v",
     "rtl/sfu_scheduler.v",
     "rtl/sfu_operand.v",
+    "rtl/sfu_pair.v",
     "rtl/sfu_writeback.v",
     "rtl/sfu_mbist.v",
     "rtl/sfu_tap.v",

@@ -1,22 +1,24 @@
 // ============================================================================
 // sfu_config.v : table and mode writes with low-half holding
 // ============================================================================
-module sfu_config (
-    input  wire         clk,
-    input  wire         reset,
-    input  wire         scan_en,
+module sfu_config #(
+    parameter LANES = 6
+) (
+    input  wire                clk,
+    input  wire                reset,
+    input  wire                scan_en,
 
-    input  wire         apply,
-    input  wire [47:0]  packet,
+    input  wire                apply,
+    input  wire [47:0]         packet,
 
-    output wire [3:0]   write_a,
-    output wire [3:0]   write_b,
-    output wire [7:0]   table_addr,
-    output wire [255:0] table_data,
+    output wire [LANES-1:0]    write_a,
+    output wire [LANES-1:0]    write_b,
+    output wire [7:0]          table_addr,
+    output wire [64*LANES-1:0] table_data,
 
-    output wire         mode_write,
-    output wire [7:0]   mode_index,
-    output wire [31:0]  mode_data
+    output wire                mode_write,
+    output wire [7:0]          mode_index,
+    output wire [31:0]         mode_data
 );
 
     // Packet fields
@@ -38,7 +40,7 @@ module sfu_config (
     // Per-lane holding register and write strobes
     genvar lane;
     generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : gen_lane
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
             reg  [31:0] holding;
             wire        holding_clk;
             wire        selected   = broadcast | (lane_index == lane);

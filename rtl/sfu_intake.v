@@ -14,13 +14,16 @@ module sfu_intake (
     input  wire        in_flight,
     input  wire        instruction_done,
 
-    input  wire [3:0]  usage_mask,
-    input  wire        last_quad_next,
+    input  wire        leave_next,
     input  wire        in_flight_next,
 
     output wire        head_instruction,
     output wire        config_apply,
     output wire [47:0] head_packet,
+    output wire        next_instruction,
+    output wire [2:0]  next_func,
+    output wire [9:0]  next_src,
+    output wire [9:0]  next_dst,
     output wire        empty
 );
 
@@ -39,6 +42,10 @@ module sfu_intake (
     assign head_instruction = head_valid & ~is_config;
     assign config_apply     = head_valid & is_config & ~in_flight & ~reset;
     assign head_packet      = head_word;
+    assign next_instruction = next_valid & (next_word[47:46] == 2'b00);
+    assign next_func        = next_word[45:43];
+    assign next_src         = next_word[39:30];
+    assign next_dst         = next_word[29:20];
     assign empty            = ~head_valid;
 
     // Queue moves
@@ -51,11 +58,12 @@ module sfu_intake (
     wire next_valid_next = next_load | (next_valid & ~pop);
 
     // A full queue still takes a packet in a cycle in which its head leaves.
-    // The head of a full queue is one of the two stored packets, and the
-    // usage mask sampled at this edge decides the grant of the last quad.
+    // The head of a full queue is one of the two stored packets. For an
+    // instruction the scheduler decides from the usage mask sampled at this
+    // edge and from the pair grant of this cycle.
     wire [1:0] kind_next   = pop ? next_word[47:46] : head_word[47:46];
-    wire       leave_next  = (kind_next == 2'b00) ? (last_quad_next & ~(&usage_mask)) : ~in_flight_next;
-    wire       ready_next  = ~hold_next & (~next_valid_next | leave_next);
+    wire       head_leaves = (kind_next == 2'b00) ? leave_next : ~in_flight_next;
+    wire       ready_next  = ~hold_next & (~next_valid_next | head_leaves);
 
     always @(posedge clk) begin
         if (reset) begin

@@ -4,18 +4,18 @@
 module sfu_tap #(
     parameter [10:0] IDCODE_MANUFACTURER = 11'h000
 ) (
-    input  wire       tck,
-    input  wire       trst_n,
-    input  wire       tms,
-    input  wire       tdi,
-    output wire       tdo,
+    input  wire         tck,
+    input  wire         trst_n,
+    input  wire         tms,
+    input  wire         tdi,
+    output wire         tdo,
 
-    input  wire       mbist_busy,
-    input  wire       mbist_ack_toggle,
-    input  wire       mbist_done,
-    input  wire       mbist_aborted,
-    input  wire [7:0] mbist_fail,
-    output wire       mbist_request_toggle
+    input  wire         mbist_busy,
+    input  wire         mbist_ack_toggle,
+    input  wire         mbist_done,
+    input  wire         mbist_aborted,
+    input  wire [11:0]  mbist_fail,
+    output wire         mbist_request_toggle
 );
 
     // Controller states
@@ -118,20 +118,20 @@ module sfu_tap #(
     // still while pending and busy are clear. Done and aborted are masked
     // while the synchronized busy still shows the run, so that no read shows
     // busy together with an end.
-    wire [11:0] mbist_status = {mbist_fail, mbist_aborted & ~busy_sync, mbist_done & ~busy_sync, busy_sync, pending};
+    wire [15:0] mbist_status = {mbist_fail, mbist_aborted & ~busy_sync, mbist_done & ~busy_sync, busy_sync, pending};
 
     // Data registers share one shift register
     always @(posedge tck) begin
         if (state == CAPTURE_DR) begin
             case (instruction)
                 IDCODE:  dr_shift        <= IDCODE_VALUE;
-                MBIST:   dr_shift[11:0]  <= mbist_status;
+                MBIST:   dr_shift[15:0]  <= mbist_status;
                 default: dr_shift[0]     <= 1'b0;
             endcase
         end else if (state == SHIFT_DR) begin
             case (instruction)
                 IDCODE:  dr_shift        <= {tdi, dr_shift[31:1]};
-                MBIST:   dr_shift[11:0]  <= {tdi, dr_shift[11:1]};
+                MBIST:   dr_shift[15:0]  <= {tdi, dr_shift[15:1]};
                 default: dr_shift[0]     <= tdi;
             endcase
         end

@@ -1,7 +1,9 @@
 // ============================================================================
 // sfu_writeback.v : beat tag pipeline and write-back registers
 // ============================================================================
-module sfu_writeback (
+module sfu_writeback #(
+    parameter HOLD = 0
+) (
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_en,
@@ -19,7 +21,8 @@ module sfu_writeback (
     output wire         in_flight_next
 );
 
-    // Stage k holds the tag of the beat in pipeline cycle k
+    // Stage k holds the tag of a quad-group beat in its cycle k. A pair-group
+    // beat enters one cycle later, after its half-quad cycle.
     wire [8:2]  stage_valid;
     wire [97:0] stage_tag;
 
@@ -80,9 +83,36 @@ module sfu_writeback (
     );
 
     always @(posedge out_clk) begin
-        out_tag    <= stage_tag[97:84];
-        out_result <= lane_result;
+        out_tag <= stage_tag[97:84];
     end
+
+    // With HOLD set, words 0 and 1 leave the lanes one cycle ahead of
+    // words 2 and 3 and are held for that cycle
+    generate
+        if (HOLD != 0) begin : gen_hold
+            reg  [63:0] held;
+            wire        held_clk;
+
+            sfu_clock_gate u_held_gate (
+                .clk         (clk),
+                .enable      (stage_valid[7]),
+                .test_enable (scan_en),
+                .gated_clk   (held_clk)
+            );
+
+            always @(posedge held_clk) begin
+                held <= lane_result[63:0];
+            end
+
+            always @(posedge out_clk) begin
+                out_result <= {lane_result[127:64], held};
+            end
+        end else begin : gen_direct
+            always @(posedge out_clk) begin
+                out_result <= lane_result;
+            end
+        end
+    endgenerate
 
     assign valid  = out_valid;
     assign dst    = out_tag[13:4];
