@@ -147,6 +147,13 @@ Regions of several sixteenths take consecutive blocks in the order of
 ``192 + a[23:18]``. The near_one address is ``96 + a[20:18]``. Both tables
 are full, with RCP using 112 words, RSQ 152, LOG2 112 and the band 8.
 
+Every operand of a defined function reads one table of its lane, chosen
+by its function and region as listed above, special operands included.
+RCP and RSQ read table A, except that RSQ with an odd exponent in region 0
+(``m`` below 1/16) reads table B. LOG2, both outside and in the band, EXP2
+and SIN read table B. The other table is not enabled for that operand, and
+an operand of a reserved function enables neither table.
+
 3.2 Offset
 ----------
 
