@@ -12,7 +12,7 @@ set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "c
 set results_dir     [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/sfu/pnr"}]
 set reports_dir     [expr {[info exists ::env(FLOW_REPORTS)] ? $::env(FLOW_REPORTS) : "build/sfu/reports"}]
 set final_dir       [expr {[info exists ::env(FLOW_FINAL)] ? $::env(FLOW_FINAL) : "build/sfu/final"}]
-set thread_count    8
+set thread_count    [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -62,15 +62,22 @@ set core_margin     1.08
 set row_height      0.27
 set site_width      0.054
 
-# Macro row: a pair of tables above each lane column. The channel between
-# tables A and B comes out at 51 steps of 0.432 um less one table
-# (5.312 um), which leaves a west band of 8 um at 54%.
-set lane_count      4
-set channel_width   5.3
-set min_west_band   6.0
+# Two table rows along the north edge, table A above table B in each lane
+# column, both with their pins facing the lane's channel on their west side.
+# The column pitch is the width left after the west band, in whole macro
+# steps, and the channel is that pitch less one table. The west band takes
+# the control and its 90 grant and write-back pins on the south edge, which
+# need 13 um at three M5 tracks apart.
+set lane_count      6
+set column_lanes    {0 1 4 5 2 3}
+set min_west_band   20.0
+set min_channel     4.6
 set macro_x_step    0.432
 set macro_y_step    0.048
 set macro_halo      1.08
+
+# Result words of write-back port 1 by pair lane
+set pair_lane_words {4 {0 2} 5 {1 3}}
 
 # Soft keep-out at each channel mouth, below the macros' lower edge
 set mouth_depth     4.32

@@ -167,13 +167,41 @@ proc clock_group {iterm} {
     return ""
 }
 
-# The highest row piece inside a channel, below a given height
+# Lane columns from west to east, each a channel and the stacked tables east
+# of it: lane -> {left right channel_left channel_right}. The channel is the
+# gap between neighbouring columns, and the first column has one as wide.
+proc lane_columns {block tables} {
+    set dbu [$block getDbUnitsPerMicron]
+    set order {}
+    dict for {lane pair} $tables {
+        set box [[dict get $pair a] getBBox]
+        lappend order [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] $lane]
+    }
+    set order [lsort -real -index 0 $order]
+    if {[llength $order] < 2} {
+        error "lane_columns: [llength $order] lane columns"
+    }
+    set channel 1e30
+    foreach west [lrange $order 0 end-1] east [lrange $order 1 end] {
+        set channel [expr {min($channel, [lindex $east 0] - [lindex $west 1])}]
+    }
+    set columns [dict create]
+    foreach entry $order {
+        lassign $entry table_left table_right lane
+        set left [expr {$table_left - $channel}]
+        dict set columns $lane [list $left $table_right $left $table_left]
+    }
+    return $columns
+}
+
+# The highest row piece that reaches into a channel from the west and ends
+# at its east side, below a given height
 proc channel_top_row {block left right below} {
     set dbu [$block getDbUnitsPerMicron]
     set best ""
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box xMin] < $left * $dbu || [$box xMax] > $right * $dbu || [$box yMax] > $below * $dbu} {
+        if {[$box xMax] <= $left * $dbu || [$box xMax] > $right * $dbu || [$box yMax] > $below * $dbu} {
             continue
         }
         if {$best eq "" || [$box yMin] > [[$best getBBox] yMin]} {

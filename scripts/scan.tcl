@@ -172,7 +172,7 @@ proc add_lockup {block master name clock_net data_net location} {
 # Orders the scan registers along a serpentine of vertical stripes, cuts the
 # path into chains of equal length, and groups each chain by clock branch so
 # that it changes branch as seldom as possible
-proc stitch_scan_chains {block chain_count lockup_name clock_port branch_edges stripe_width latch_y} {
+proc stitch_scan_chains {block chain_count lockup_name clock_port branch_edges stripe_width latch_spots} {
     set db [ord::get_db]
     set lockup_master [$db findMaster $lockup_name]
     set die [$block getDieArea]
@@ -267,15 +267,18 @@ proc stitch_scan_chains {block chain_count lockup_name clock_port branch_edges s
             set previous_inst $inst
         }
 
-        # Lockup before scan_out, below the macro row under its pin, clocked
+        # Lockup before scan_out, at the free spot nearest its pin, clocked
         # from the root until the tree gives it an early tap
         set output_net [free_output_port $block "scan_out\[$chain\]"]
         set latch [odb::dbInst_create $block $lockup_master "scan_lockup_out_$chain"]
         [$latch findITerm D] connect $data_net
         [$latch findITerm CLK] connect [port_net $block $clock_port]
         [$latch findITerm Q] connect $output_net
-        set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-        $latch setLocation [$pin_box xMin] [expr {round($latch_y * [$block getDbUnitsPerMicron])}]
+        set pin_x [microns $block [[[$block findBTerm "scan_out\[$chain\]"] getBBox] xMin]]
+        set spot [lindex [lsort -real -index 0 [lmap candidate $latch_spots \
+            {list [expr {abs([lindex $candidate 0] - $pin_x)}] {*}$candidate}]] 0]
+        set dbu [$block getDbUnitsPerMicron]
+        $latch setLocation [expr {round([lindex $spot 1] * $dbu)}] [expr {round([lindex $spot 2] * $dbu)}]
         $latch setPlacementStatus PLACED
         incr lockups
 
