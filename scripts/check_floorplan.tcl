@@ -89,74 +89,101 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-# A netlist too small for the macro row at the target gets the narrowest
-# core that holds the row, and the check says so
+# A netlist too small for the lane columns at the target gets the narrowest
+# core that holds them, and the check says so
 if {$stage eq "floorplan"} {
     set table_width [um [[[ord::get_db] findMaster $macro_master] getWidth]]
-    set row_width [expr {$lane_count * (2 * $table_width + $channel_width + $macro_x_step) + $min_west_band}]
+    set row_width [expr {$lane_count * ($table_width + $min_channel + $macro_x_step) + $min_west_band}]
     set widened [expr {$utilization < $target_util && $core_right - $core_left <= $row_width + $macro_x_step}]
     record start_utilization [expr {[near $utilization $target_util 0.01] || $widened}] \
         [format "%.2f%% of the core, target %.0f%%%s" [expr {100 * $utilization}] [expr {100 * $target_util}] \
-            [expr {$widened ? ", core widened to hold the macro row" : ""}]]
+            [expr {$widened ? ", core widened to hold the lane columns" : ""}]]
 } else {
     record placed_utilization [expr {$utilization <= $max_util_pct / 100.0}] \
         [format "%.2f%% of the core, limit %d%%" [expr {100 * $utilization}] $max_util_pct]
 }
 
 # ----------------------------------------------------------------------------
-# Macro row
+# Table rows
 # ----------------------------------------------------------------------------
+# In every lane column table A stands against the north edge and table B
+# right below it, both R0 with their pins facing the channel to the west.
+# The columns run in the planned lane order, one pitch apart, with channels
+# of at least the minimum width.
 if {[catch {find_tables $block $macro_master} tables]} {
     record macros 0 $tables
     set tables {}
 }
-set columns {}
+set dbu [$block getDbUnitsPerMicron]
+set y_step [expr {round($macro_y_step * $dbu)}]
+set x_step [expr {round($macro_x_step * $dbu)}]
 set row_faults {}
-set lane_count_found [dict size $tables]
-if {$lane_count_found != $lane_count} {
-    lappend row_faults "$lane_count_found lanes of tables"
+if {[lsort -integer [dict keys $tables]] ne [lsort -integer $column_lanes]} {
+    lappend row_faults "tables of lanes [lsort -integer [dict keys $tables]], not of $column_lanes"
 }
-for {set lane 0} {$lane < $lane_count_found} {incr lane} {
+set order {}
+dict for {lane pair} $tables {
     foreach table {a b} {
-        if {![dict exists $tables $lane $table]} {
+        if {![dict exists $pair $table]} {
             lappend row_faults "lane $lane has no table $table"
             continue
         }
-        set inst [dict get $tables $lane $table]
+        set inst [dict get $pair $table]
         set box [$inst getBBox]
-        set orient [$inst getOrient]
-        set expected [expr {$table eq "a" ? "MY" : "R0"}]
-        if {$orient ne $expected} {
-            lappend row_faults "lane $lane table $table is $orient, not $expected"
+        if {[$inst getOrient] ne "R0"} {
+            lappend row_faults "lane $lane table $table is [$inst getOrient], not R0"
         }
-        if {![near [um [$box yMax]] $core_top $macro_y_step]} {
-            lappend row_faults "lane $lane table $table ends [format %.3f [expr {$core_top - [um [$box yMax]]}]] um below the core"
-        }
-        if {[$box yMin] % round($macro_y_step * [$block getDbUnitsPerMicron]) != 0} {
-            lappend row_faults "lane $lane table $table is off the M4 track step"
+        if {[$box yMin] % $y_step != 0 || [$box xMin] % $x_step != 0} {
+            lappend row_faults "lane $lane table $table is off the macro step"
         }
         if {![$inst isFixed]} {
             lappend row_faults "lane $lane table $table is not fixed"
         }
     }
-    if {[dict exists $tables $lane a] && [dict exists $tables $lane b]} {
-        set a_box [[dict get $tables $lane a] getBBox]
-        set b_box [[dict get $tables $lane b] getBBox]
-        set channel [expr {[um [$b_box xMin]] - [um [$a_box xMax]]}]
-        if {![near $channel $channel_width 1.0]} {
-            lappend row_faults "lane $lane channel is [format %.3f $channel] um"
-        }
-        dict set columns $lane [list [um [$a_box xMin]] [um [$b_box xMax]] [um [$a_box xMax]] [um [$b_box xMin]]]
-        if {$lane > 0 && [dict exists $columns [expr {$lane - 1}]]} {
-            set gap [expr {[um [$a_box xMin]] - [lindex [dict get $columns [expr {$lane - 1}]] 1]}]
-            if {$gap < 0 || $gap > $macro_x_step} {
-                lappend row_faults "lanes [expr {$lane - 1}] and $lane stand [format %.3f $gap] um apart"
-            }
-        }
+    if {![dict exists $pair a] || ![dict exists $pair b]} {
+        continue
+    }
+    set a_box [[dict get $pair a] getBBox]
+    set b_box [[dict get $pair b] getBBox]
+    if {![near [um [$a_box yMax]] $core_top [um $y_step]]} {
+        lappend row_faults "lane $lane table a ends [format %.3f [expr {$core_top - [um [$a_box yMax]]}]] um below the core"
+    }
+    if {[$b_box yMax] != [$a_box yMin] || [$b_box xMin] != [$a_box xMin]} {
+        lappend row_faults "lane $lane table b is not right below table a"
+    }
+    lappend order [list [um [$a_box xMin]] $lane]
+}
+set order [lsort -real -index 0 $order]
+if {[lsearch -all -inline -index 1 -subindices $order *] ne $column_lanes} {
+    lappend row_faults "columns run [lsearch -all -inline -index 1 -subindices $order *] from west to east, not $column_lanes"
+}
+set columns {}
+if {[llength $order] >= 2} {
+    set columns [lane_columns $block $tables]
+    set pitches {}
+    foreach west [lrange $order 0 end-1] east [lrange $order 1 end] {
+        lappend pitches [expr {[lindex $east 0] - [lindex $west 0]}]
+    }
+    set pitch [tcl::mathfunc::min {*}$pitches]
+    if {[tcl::mathfunc::max {*}$pitches] - $pitch > 0.001} {
+        lappend row_faults "column pitches from [format %.3f $pitch] to [format %.3f [tcl::mathfunc::max {*}$pitches]] um"
+    }
+    set channel [expr {$pitch - [um [[[ord::get_db] findMaster $macro_master] getWidth]]}]
+    if {$channel < $min_channel} {
+        lappend row_faults "channels of [format %.3f $channel] um"
+    }
+    set east_margin [expr {$core_right - [lindex [dict get $columns [lindex $order end 1]] 1]}]
+    if {$east_margin < 0 || $east_margin > $macro_x_step} {
+        lappend row_faults "the last column ends [format %.3f $east_margin] um from the east edge"
+    }
+    set west_band [expr {[lindex [dict get $columns [lindex $order 0 1]] 0] - $core_left}]
+    if {$west_band < $min_west_band} {
+        lappend row_faults "a west band of [format %.3f $west_band] um"
     }
 }
-record macro_row [expr {[llength $row_faults] == 0}] \
-    [expr {[llength $row_faults] ? [join $row_faults {; }] : "$lane_count_found lanes, A mirrored, B R0, flush north"}]
+record table_rows [expr {[llength $row_faults] == 0}] \
+    [expr {[llength $row_faults] ? [join [lrange $row_faults 0 3] {; }] : [format "%d lanes in columns %s, pitch %.3f um, channel %.3f um, west band %.3f um" \
+        [dict size $tables] $column_lanes $pitch $channel $west_band]}]
 
 # Each table's clock gate stands at the north end of its channel
 set gate_faults {}
@@ -180,7 +207,6 @@ record table_clock_gates [expr {[llength $gate_faults] == 0}] \
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(($macro_halo - 0.01) * $dbu)}]
 set intruders {}
 foreach inst [$block getInsts] {
@@ -222,7 +248,10 @@ proc pin_side {bterm} {
     return [list [lindex [lsort -real -index 1 $distances] 0 0] $x $y]
 }
 
-set west_band_right [expr {[dict exists $columns 0] ? [lindex [dict get $columns 0] 0] : $core_left}]
+set west_band_right $core_left
+if {[llength $columns] > 0} {
+    set west_band_right [tcl::mathfunc::min {*}[lmap {lane column} $columns {lindex $column 0}]]
+}
 set pin_faults {}
 set layer_faults {}
 set top_level [[[$block getDataBase] getTech] findLayer $top_signal]
@@ -248,15 +277,29 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^rd_data\[(\d+)\]$} $name -> bit]} {
         set expected bottom
         set lane [expr {($bit % 128) / 32}]
-    } elseif {[regexp {^wb_data\[(\d+)\]$} $name -> bit]} {
+    } elseif {[regexp {^wb_data\[(\d+)\]$} $name -> bit] && $bit < 128} {
         set expected bottom
         set lane [expr {$bit / 32}]
+    } elseif {[regexp {^wb_data\[(\d+)\]$} $name -> bit]} {
+        set expected bottom
+        set lane ""
+        dict for {pair_lane words} $pair_lane_words {
+            if {($bit - 128) / 32 in $words} {
+                set lane $pair_lane
+            }
+        }
+        if {$lane eq ""} {
+            set lane none
+        }
     } else {
         set lane ""
     }
-    if {$lane ne "" && [dict exists $columns $lane]} {
-        lassign [dict get $columns $lane] left right
-        set where [expr {$x >= $left && $x <= $right}]
+    if {$lane ne ""} {
+        set where 0
+        if {[dict exists $columns $lane]} {
+            lassign [dict get $columns $lane] left right
+            set where [expr {$x >= $left && $x <= $right}]
+        }
     } elseif {[regexp {^(rd_grant|rd_reg|rd_quad|wb_valid|wb_reg|wb_quad)} $name]} {
         set expected bottom
         set where [expr {$x <= $west_band_right}]
