@@ -86,17 +86,20 @@ check-cases: $(PNR)/$(CHECK_PLACED).odb
 	if [ $$status -eq 2 ]; then echo "check-cases: a missing layout stops the check as it should"; \
 	else echo "check-cases: a missing layout gave exit $$status, not 2"; exit 1; fi
 
+# Pictures for the documents; a trial build can send them elsewhere
+IMAGES  ?= doc/images
+
 PICTURE = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) timeout 600 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
 # Sixteen colours keep a committed picture small, where ImageMagick is there
 SHRINK  = if command -v convert > /dev/null; then convert $@ -colors 16 $@; fi
 
-doc/images/sfu_placement.png: $(PNR)/6_detail_place.odb scripts/layout_picture.tcl
-	@mkdir -p doc/images
+$(IMAGES)/sfu_placement.png: $(PNR)/6_detail_place.odb scripts/layout_picture.tcl
+	@mkdir -p $(IMAGES)
 	PICTURE_DEF=$(PNR)/6_detail_place.def PICTURE_PNG=$@ PICTURE_MODE=placement $(PICTURE) > $(LOGS)/picture_placement.log 2>&1
 	@$(SHRINK)
 
-doc/images/sfu_routing.png: $(PNR)/10_final.odb scripts/layout_picture.tcl
-	@mkdir -p doc/images
+$(IMAGES)/sfu_routing.png: $(PNR)/10_final.odb scripts/layout_picture.tcl
+	@mkdir -p $(IMAGES)
 	PICTURE_DEF=$(PNR)/10_final.def PICTURE_PNG=$@ PICTURE_MODE=routing $(PICTURE) > $(LOGS)/picture_routing.log 2>&1
 	@$(SHRINK)
 
