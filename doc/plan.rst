@@ -12,23 +12,38 @@ Transcendental slot: implementation specification
 The transcendental slot (``sfu``) is the fifth slot of the shader SIMD
 engine's VLIW bundle. It evaluates RCP, RSQ, LOG2, EXP2 and SIN (input in
 turns) on FP32 operands for 64-thread wavefront instructions. The slot
-owns no register-file read port. Each cycle it borrows one of the four
-128-bit read ports that the vector slots leave free in that cycle, takes
-four operands from it, and returns four results on its own 128-bit
-write-back port. With a free port every cycle an instruction takes 16
-cycles, and each result reaches the write-back port 9 cycles after the
-grant of its port, against a limit of 10.
+owns no register-file read port. Each cycle it borrows up to two of the
+four 128-bit read ports that the vector slots leave free in that cycle,
+takes four operands from each, and returns four results a beat on two
+128-bit write-back ports of its own.
 
-Each of the four evaluator lanes owns two 256x64 coefficient tables and
-computes a piecewise quadratic, C0 + C1 x + C2 x^2, in which adjacent
-segments are paired around a shared constant term ("Floating Point High
-Performance Low Area SFU", section 3). The coefficients, the non-uniform
-word map and the arithmetic are given in the lane datapath document. The
-ports, packets and protocols are given in the interface document.
+Six evaluator lanes form two groups. Lanes 0 to 3, the quad group, take
+one quad a cycle, operand ``j`` to lane ``j``, exactly as the four-lane
+design did, and return it on write-back port 0 nine cycles after its
+grant. Lanes 4 and 5, the pair group, take one quad every second cycle.
+Its operands 0 and 1 enter the two lanes at once and operands 2 and 3 one
+cycle later from a half-quad register, and the first two results are held
+for one cycle so that the quad leaves whole on write-back port 1, ten
+cycles after its grant. Three quads leave every two cycles, so with two or
+more free ports every cycle no lane idles and an instruction takes
+64 / 6 = 10.67 cycles. With one free port every cycle the pair group
+idles, because the port then sets the rate of 16 cycles an instruction.
+The latency limit is 10 cycles, which the pair group reaches, so any
+further cut in the lane's path is a redesign and not a spare cycle.
+
+Each lane owns two 256x64 coefficient tables and computes a piecewise
+quadratic, C0 + C1 x + C2 x^2, in which adjacent segments are paired
+around a shared constant term ("Floating Point High Performance Low Area
+SFU", section 3). The coefficients, the non-uniform word map and the
+arithmetic are given in the lane datapath document, unchanged from four
+lanes. The ports, packets and protocols are given in the interface
+document.
 
 The block is built in ASAP7 at 937.5 MHz as one flat level, ``sfu``. It
 has full scan in 16 chains, an IEEE 1149.1 TAP on ``tck`` and a March C-
-MBIST for its eight macros.
+MBIST for its twelve macros. The number of lanes is the parameter
+``LANES`` of ``sfu``, and only the value 6 is built and signed off
+(section 9.2).
 
 2. Units
 ========
@@ -41,11 +56,14 @@ Unit                   Module           Function
 =====================  ===============  =========================================================
 op intake              sfu_intake       two-entry in-order queue, decode, drain rule, op_ready
 configuration          sfu_config       low-half holding registers, table and mode writes
-port scheduler         sfu_scheduler    usage register, free-port select, grant, delay line
-operand stage          sfu_operand      granted port select, lane operands
-evaluator lane (x4)    sfu_lane         range reduction, tables, polynomial, normalization
+port scheduler         sfu_scheduler    usage register, two-grant rule, per-port address, delay
+                                        lines of both groups
+operand stage          sfu_operand      granted port select, quad-group lane operands
+pair group feed        sfu_pair         pair-group port words, half-quad register, lane 4 and 5
+                                        feed
+evaluator lane (x6)    sfu_lane         range reduction, tables, polynomial, normalization
 coefficient table      sfu_table        macro, MBIST input mux, read register, comparator
-write-back             sfu_writeback    beat tags, write-back output registers
+write-back             sfu_writeback    beat tags, result hold, both write-back ports
 MBIST                  sfu_mbist        March C- controller, request handshake, status
 TAP                    sfu_tap          1149.1 state machine, IDCODE, BYPASS, MBIST register
 macro wrapper          sfu_sram         fakeram_256x64 coefficient macro
@@ -57,25 +75,60 @@ reset synchronizers    sfu_reset_sync   asynchronous assert, synchronous release
 3. Pipeline
 ===========
 
-The pipeline has a fixed latency, so beats leave in the order of their
-grants. Cycle 0 is the grant cycle. The table below gives the work of each
-cycle and the register at its end.
+3.1 Stages
+----------
 
-======  ===========================================================  ==========================
+The pipeline has a fixed latency in each group, so beats leave in the
+order of their grants. Cycle 0 is the grant cycle. The table below gives
+the work of each cycle and the register at its end. The pair group's
+second half runs one cycle behind the rest, from cycle 3 to cycle 9.
+
+======  ===========================================================  ===================================
 Cycle   Work                                                         Registered at its end
-======  ===========================================================  ==========================
+======  ===========================================================  ===================================
 -1      usage_mask sampled                                           usage register
-0       free port from the registered mask, rd_grant driven          grant delay line
-1       register file read                                           grant delay line
-2       operands on rd_data, granted port selected                   lane operand
-3       unpack, classify, normalize, range reduction, table address  macro address, offset
+0       free ports from the registered mask, up to two grants,       grant delay lines
+        rd_grant, rd_reg and rd_quad driven
+1       register file read                                           grant delay lines
+2       operands on rd_data, granted ports selected; pair group      lane operands; half-quad register
+        words 0 and 1 to lanes 4 and 5
+3       unpack, classify, normalize, range reduction, table          macro address, offset
+        address; pair group words 2 and 3 enter lanes 4 and 5
 4       table read, squarer                                          read word, square
 5       C0 + C1 x + C2 x^2 in one carry-save tree                    two carry-save vectors
 6       carry-propagate add, leading-zero count, near-one product    polynomial value
 7       normalization shift, LOG2 exponent merge                     normalized result
-8       rounding, subnormal shift, exponent, special cases, packing  wb_* output registers
-9       result on the write-back port
-======  ===========================================================  ==========================
+8       rounding, subnormal shift, exponent, special cases, packing  port-0 wb_* registers; pair group
+                                                                     results of words 0 and 1
+9       port-0 result on write-back; pair group words 2 and 3        pair group result hold, port-1
+        rounded, words 0 and 1 held                                  wb_* registers
+10      port-1 result on write-back
+======  ===========================================================  ===================================
+
+3.2 Scheduler
+-------------
+
+Each cycle the scheduler grants at most two ports from registers alone:
+the lowest free port to the quad group, and the second-lowest free port to
+the pair group when its half-quad register can take a quad, that is when
+the pair group took no grant in the cycle before. With a single free port
+the quad group takes it. The quads of an instruction are granted in
+order, and when the head's last quad goes to the quad group, the pair
+group may take quad 0 of the next instruction in the same cycle. Each
+granted port therefore carries its own register and quad, on ``rd_reg``
+and ``rd_quad``. The rule and its worked cases are given in the interface
+document, section 4.2.
+
+Both write-back ports can be valid in one cycle. They then carry
+different quads, because one instruction's quads are granted in order and
+the next instruction's quad ``q`` is granted at least ten cycles after
+the same quad of the one before. The register file takes two quad writes
+a cycle from the slot, which the integration notes state.
+
+The pair group's held operands and held results count as beats in flight,
+so a configuration packet or an MBIST start waits until both halves of
+every pair-group quad have left, and a shader reset clears both, so no
+half quad leaves after a reset.
 
 4. Clocks, resets and modes
 ===========================
@@ -100,7 +153,7 @@ Signal                             Direction   Scheme
 MBIST request toggle               tck to clk  two-stage synchronizer
 MBIST answer toggle                clk to tck  two-stage synchronizer
 MBIST busy                         clk to tck  two-stage synchronizer
-done, aborted, fail[7:0]           clk to tck  held stable while the synchronized flags allow a read
+done, aborted, fail[11:0]          clk to tck  held stable while the synchronized flags allow a read
 trst_n                             to clk      reset synchronizer
 =================================  ==========  ==================================================
 
@@ -145,7 +198,8 @@ logic.
 
 Port budgets count from the mean clock arrival at the block's registers.
 Each input lands on a register close to its pin, and each output leaves
-from one.
+from one. The budgets are those of four lanes, with the new outputs
+under the budget of the old ones.
 
 ===================  ========  ===========================================
 Ports                Budget    Time left inside the block
@@ -153,15 +207,33 @@ Ports                Budget    Time left inside the block
 rd_data              430 ps    about 560 ps for pin, wire, select and setup
 op_*, usage_mask     530 ps    about 460 ps
 wb_*, op_ready       480 ps    about 500 ps from the clock at the register
-rd_grant             480 ps    about 500 ps, of which about 450 ps for the
-                               free-port select after the usage register
+rd_grant, rd_reg,    480 ps    about 500 ps, of which about 450 ps for the
+rd_quad                        free-port select after the usage register
 scan_*, tms, tdi     half the  lockups and TDO on an early clock tap
 tdo                  period
 ===================  ========  ===========================================
 
 The grant path is why the usage register, the free-port select and the
-grant drivers stand at the south-west corner, next to the usage_mask and
-rd_grant pins.
+grant drivers stand at the south-west corner, next to the usage_mask pins
+and the grant pins. The second grant needs the second-lowest free port,
+one more level of logic than the first, and the per-port register and
+quad fields are selected by the same one-hot grant.
+
+5.3 Read data to the pair group
+-------------------------------
+
+The pair group's port select needs all 512 ``rd_data`` bits, through a
+four-way select by port and a two-way select between the port's words 0
+and 1 and the held words 2 and 3. The select stands in the middle of the
+south band, between the columns of lanes 4 and 5, at most about 100 um of
+wire from any ``rd_data`` pin. Its port select comes from the grant delay
+line, registered two cycles ahead, so it is settled before the data
+arrives. The 560 ps left after the 430 ps input budget must hold the pin
+buffer, about 100 um of buffered wire, both selects and the lane's
+cycle-2 logic before its first register. The plan's estimate of that
+path is about 350 ps. The quad group's words stay under their own lanes,
+as at four lanes, and the pair group's path is the longest ``rd_data``
+path of the block.
 
 6. Floorplan
 ============
@@ -170,64 +242,79 @@ rd_grant pins.
 -----------
 
 The core is a 1.5:1 rectangle sized at 54% starting utilization from the
-synthesized netlist of 30,054 cells, with its height a whole number of row
-pairs and its width a whole number of 0.432 um macro steps. The derivation
-below is that of run 03.
+synthesized netlist, with its height a whole number of row pairs and its
+width a whole number of 0.432 um macro steps. Until the first six-lane
+synthesis gives its count, the outline is the estimate below. The
+four-lane netlist of 30,054 cells took 4,069.4 um2, about 0.135 um2 a
+cell. Six lanes add two lanes of about 7,000 cells and about 1,000 cells
+for the pair group's registers, the second write-back port and the second
+grant, about 45,000 cells in all.
 
-==========================================  ==================
-Item                                        Value
-==========================================  ==================
-standard cells of the netlist               4,069.4 um2
-eight tables of 16.72 x 42.0 um             5,617.9 um2
-core at 54%                                 17,939.4 um2
-height, 203 row pairs of 0.54 um            109.620 um
-width, 379 steps of 0.432 um                163.728 um
-ratio                                       1.494
-utilization at the floorplan                53.97%
-die, with a 1.08 um margin on every side    165.888 x 111.780 um
-==========================================  ==================
+==========================================  ==================================
+Item                                        Value (estimate)
+==========================================  ==================================
+standard cells of the netlist               about 6,100 um2 (45,000 cells)
+twelve tables of 16.72 x 42.0 um            8,426.9 um2
+core at 54%                                 about 26,900 um2
+height, 248 row pairs of 0.54 um            133.920 um
+width, 465 steps of 0.432 um                200.880 um
+ratio                                       1.500
+die, with a 1.08 um margin on every side    203.040 x 136.080 um
+==========================================  ==================================
 
-6.2 Macro row
--------------
+The floorplan of the first six-lane count replaces these figures.
 
-The eight tables stand in one row along the north edge, flush with the
-core's top edge, in lane order from west to east. Each lane column holds
-table A (mirrored, pins east), a channel and table B (pins west). Table B
-of one lane backs onto table A of the next, at most one macro step away,
-because no pins face that side. The tables take 133.76 um of the
-163.728 um width, which leaves 29.97 um for four channels and the west
-band.
+6.2 Table rows
+--------------
 
-A channel carries the 2 x 139 signal pins of its two tables, on M4 at a
-0.288 um pitch, and holds both table clock gates at its north end. Rows
-stop 1.08 um from each table, so a channel of width c leaves a row of
-c - 2.16 um. Two ICGx1 gates (0.972 um) placed four sites in from the row
-ends need 2.38 um, so c must be at least 4.54 um. The macro step sets
-c = 0.432 k - 16.72 um. The chosen k = 51 gives 5.312 um and leaves a west
-band of 7.99 um. The next step (5.744 um) would leave 6.26 um, which the
-next smaller netlist would push under the 6 um that the band needs for the
-TAP and its pins. The tables obstruct M1 to M4 only, so pin wires that the
+Six pairs of tables side by side would need 6 x 38.75 = 233 um, which
+does not fit the core, so the tables stand in two rows at the north edge.
+Each lane has a column of its own, which holds the lane's channel on the
+west and, east of it, table A against the north edge with table B directly
+below. Both tables keep their pins on their west edge, facing the channel.
+The macro band is two tables deep, 84 um, and about 86 um with its halo.
+
+The lane columns run 0, 1, 4, 5, 2, 3 from west to east, with the pair
+group in the middle next to its port select (section 5.3). A column is a
+whole number ``k`` of macro steps, so its channel is
+``c = 0.432 k - 16.72`` um. After a west band of at least 20 um, which
+holds the control and takes the 90 grant and write-back pins on the south
+edge, the widest column that fits is ``k`` = 69, a pitch of 29.808 um and a
+channel of 13.088 um.
+
+A channel carries the 2 x 139 signal pins of its two tables on M4, and
+holds both tables' address and MBIST muxes, read-data registers,
+comparators, and a clock driver beside each table's clock pin. The rest of the channel
+takes the lane's first stages, which relieves the strip below the band
+(section 6.4). The tables obstruct M1 to M4 only, so pin wires that the
 channel cannot take climb to M5 to M7 and cross the tables.
 
-The row of run 03 is listed below. A lane column is table A, its channel
-and table B, 38.752 um in all.
+The columns of the estimate are listed below. The tables sit at
+y = 92.976 um (table A) and y = 50.976 um (table B), on the M4 track step.
 
 =================  ===========  ===========
 Item               x (um)       Width (um)
 =================  ===========  ===========
-west band          1.080        7.992
-lane 0 column      9.072        38.752
-lane 1 column      47.952       38.752
-lane 2 column      86.832       38.752
-lane 3 column      125.712      38.752
-east margin        164.464      0.344
+west band          1.080        21.688
+lane 0 column      22.768       29.808
+lane 1 column      52.576       29.808
+lane 4 column      82.384       29.808
+lane 5 column      112.192      29.808
+lane 2 column      142.000      29.808
+lane 3 column      171.808      29.808
+east margin        201.616      0.344
 =================  ===========  ===========
 
-The tables sit at y = 68.688 um, on the M4 track step. Each has a halo of
-1.08 um, and a soft blockage 4.32 um deep lies under each channel mouth,
-where the pin wires fan out. The tap command is given the same halo,
-because its own default of 2 um cut the channel rows to 1.24 um, too short
-for the two gates (run 03).
+Each table has a halo of 1.08 um, and a soft blockage 4.32 um deep lies
+under each channel mouth, below table B, where the pin wires fan out. The
+tap command is given the same halo, because its own default of 2 um cut
+the channel rows too short (run 03).
+
+Each lane's datapath lies under its column. The capture and write-back
+registers stand in the south band, and the pair group's half-quad
+register, port select and result hold in its middle. The west band holds
+the intake, configuration and reset synchronizers, the scheduler at its
+south end, and the TAP and MBIST controller at its north end.
 
 6.3 Pins
 --------
@@ -237,26 +324,39 @@ Every port lies on an edge next to the logic it meets, as listed below.
 ======  ===============================================  ===========================================
 Edge    Ports                                            Stretch
 ======  ===============================================  ===========================================
-south   rd_data and wb_data bits of lane k               under lane k's column
+south   word j of every rd_data port and of write-back   under lane j's column, for j = 0 to 3
+        port 0
+south   write-back port 1, words 0 and 2                 under lane 4's column
+south   write-back port 1, words 1 and 3                 under lane 5's column
 south   rd_grant, rd_reg, rd_quad, wb_valid, wb_reg,     under the west band
         wb_quad
-west    clk                                              the middle, y = 55.89 um
+west    clk                                              the middle
 west    op_valid, op_data, op_ready, rst_n               above clk
 west    usage_mask                                       4 to 16 um from the south edge
 north   tck, trst_n, tms, tdi, tdo, scan_en              above the west band
-north   scan_in[k], scan_out[k]                          the k-th sixteenth of the macro row
+north   scan_in[k], scan_out[k]                          the k-th sixteenth of the table rows
 ======  ===============================================  ===========================================
 
 Pins use M4 on the west edge and M5 on the others, at least three tracks
-apart. Every data port has a buffer of its own, placed at the pin.
+apart. The south edge holds 858 pins. A quad-group column carries 160 of
+them, 128 operand bits and 32 result bits, which take about 23 um of its
+29.8 um. A pair-group column carries 64, and the west band's 90 take about
+13 um. Every data port has a buffer of its own, placed at the pin.
 
-6.4 Routing
------------
+6.4 Routing and congestion
+--------------------------
 
-The outline routes. After repair, global routing leaves overflow on 1 to
-36 gcell edges, and detailed routing ends with no violation (runs 03 to
-09). Before this derivation the core was widened to 177.552 x 118.260 um
-(45.9%) to hold channels of 9 um, which is recorded in run 01.
+At four lanes the outline routed. After repair, global routing left
+overflow on 1 to 36 gcell edges, and detailed routing ended with no
+violation (runs 03 to 09).
+
+The six-lane layout's risk is congestion in the lane columns. The strip
+below the macro band is about 201 x 47 um, about 9,400 um2, for about
+6,000 um2 of cells if the lanes stayed below the band. That is about 64%
+local density, against about 41% at four lanes. The channels therefore
+take the table interfaces and the lane's first stages, and the first
+six-lane placement is judged on its congestion map and global-route
+overflow before anything is routed.
 
 The full adder's pins A, B, CI and CON are M1 fingers joined by V1 cuts
 under an M2 bar. The router is given a copy of the cell LEF in which these
@@ -276,10 +376,12 @@ its cycles, so its Liberty power averages about 1.1 mW a table. The
 sign-off adds the requirements' 1.5 mW for each table on top of that, so
 the basis is pessimistic.
 
-Over the core of section 6.1 the array has three columns and two rows,
+Over the core of section 6.1 the array has four columns and three rows,
 with the first bump 25 um in from the core's lower-left corner (VDD at
-26.08, 26.08 um). Each bump feeds the M9 straps of its net that pass under
-its 16 um pad, and these feed points are the sign-off's power sources.
+26.08, 26.08 um), six bumps of each net. The farthest point of the core
+lies about 79 um from a VDD bump, against about 92 um at four lanes. Each
+bump feeds the M9 straps of its net that pass under its 16 um pad, and
+these feed points are the sign-off's power sources.
 
 The grid is listed below. M8 and M9 carry only the supply, and signals and
 clocks stay on M2 to M7. M8 and M9 read about 0.36 ohm a square, so they
@@ -315,6 +417,25 @@ limit                       2.4%              2.4%
 With the added table power the worst drop moves under the tables, to
 table B of lane 3 at the east end.
 
+The six-lane workload keeps all six lanes busy and reads each table about
+as often as at four lanes, so its power is estimated by scaling the
+figures of run 10, as listed below.
+
+==================================  ==============  ==============
+Part                                Four lanes      Six lanes
+                                    (run 10)        (estimate)
+==================================  ==============  ==============
+tables, with 1.5 mW added to each   20.65 mW        31.0 mW
+logic and clock                     12.12 mW        18.2 mW
+workload power                      32.77 mW        about 49 mW
+core area                           17,948 um2      about 26,900 um2
+==================================  ==============  ==============
+
+Power and area both grow by about 1.5 times under bumps of the same
+pitch, so the current per bump and the drop stay about those of four
+lanes. The sign-off's static analysis of the six-lane layout replaces
+this estimate.
+
 The layout's own analysis at SS and the default activity of every net
 (104 mW) reads 4.5% on VDD and 5.4% on VSS, worst at the east edge,
 beyond the last column of bumps.
@@ -322,17 +443,56 @@ beyond the last column of bumps.
 8. Clock tree
 =============
 
+8.1 Structure
+-------------
+
 The clock pin stands at the middle of the west edge. Insertion delay at SS
 is at most 350 ps and skew at most 80 ps at every corner, counted at every
-register and macro clock pin. Each macro clock pin is driven by its own
-clock gate at the north end of its channel, and all port registers form
-one skew group.
+register and macro clock pin. At four lanes the tree builder's own tree,
+with a trunk buffer at the pin, reached 306.8 ps at SS over a core 164 um
+wide. The far lane column is now about 200 um from the pin, so the block
+gets a planned trunk.
 
-The trees are built of BUFx12, BUFx8, BUFx6f and BUFx4 cells with a
-BUFx12 root and a skew target of 60 ps, with their wires estimated on M5.
-Each tree hangs behind a short delay chain at its port.
+Pre-placed drivers stand on a double-width M6 and M7 trunk that runs along
+the boundary between the macro band and the lanes. The pin feeds the trunk
+at its midpoint, so that the taps lie at equal distances from the feed.
+The trunk has a branch down each lane column, one for the west band, and
+one driver for each table's clock pin, beside that pin in the channel.
 
-8.1 Early taps
+A trunk balances nothing by itself, because a sink's arrival is its tap's
+distance along the trunk plus its own branch's depth. A table's branch of
+one pin is two or three cells (50 to 75 ps) shallower than a lane column's
+branch behind ten clock gates, and a tap fed from one end of the trunk
+would leave lane 0 about 150 um nearer the pin than lane 3 (30 to 50 ps).
+The tree builder therefore balances the whole clock as one tree below the
+pre-placed drivers, and pads the shallow branches (table drivers, west
+band) to the depth of the lane columns. Each table keeps a clock driver of
+its own, because a table clock pin of 25 fF on a flip-flop leaf net takes
+the slew far past its limit.
+
+The trees are built of BUFx12, BUFx8, BUFx6f and BUFx4 cells, with their
+wires estimated on M5. Each tree hangs behind a short delay chain at its
+port.
+
+The targets are listed below. Each is judged on a clock-tree trial of the
+first six-lane placement, then by the project's clock check at SS and FF
+and the sign-off's clocks and slack.
+
+=============================================  ===========  ============
+Figure                                         Target       Limit
+=============================================  ===========  ============
+clk insertion delay at SS                      320 ps       350 ps
+clk skew at register and macro pins, SS, FF    60 ps        80 ps
+clk port registers, one skew group             25 ps        53.3 ps
+table clock against its address launch         not ahead    
+=============================================  ===========  ============
+
+The table clock must not run ahead of the flip-flops that launch the
+table address, because cycle 3 ends at the table's setup and the pair
+group has no spare cycle. An early table clock of 50 to 75 ps would be
+taken straight from cycle 3.
+
+8.2 Early taps
 --------------
 
 The scan-out lockup latches and the TDO register launch on the falling
@@ -346,18 +506,20 @@ delay chains, so that a chain moves nothing but their lead. TDO is a
 rising-edge cell behind an inverter on tck, and the inverter's input is
 the pin that is moved, so the register keeps its falling edge.
 
-The clk port net carries only the first cell of the chain and a BUFx16f
-trunk next to the pin, and the trunk drives the four latch taps. Driven
+The early taps stay at six lanes, ahead of the feed to the trunk. At four
+lanes the clk port net carried only the first cell of the chain and a
+BUFx16f buffer next to the pin, which drove the four latch taps. Driven
 straight from the port, the long net to the taps had been slow at both
 corners, and its load slowed the tree's root as well (run 08).
 
-The taps of run 09 are listed below. The leads are those of the layout's
-extraction, against the mean of the other register pins of the clock.
+The taps of run 09, at four lanes, are listed below. The leads are those
+of the layout's extraction, against the mean of the other register pins
+of the clock.
 
 =====  ========================  ==============================  ===========  =========  =========
 Clock  Pins                      Tap                             Chain        Lead, SS   Lead, FF
 =====  ========================  ==============================  ===========  =========  =========
-clk    scan_lockup_out_0 to 15   BUFx16f trunk, four BUFx12      3 x BUFx4    201 ps     91 ps
+clk    scan_lockup_out_0 to 15   BUFx16f buffer, four BUFx12     3 x BUFx4    201 ps     91 ps
 tck    u_tap.tdo_reg             its inverter on the port net    5 x BUFx4    201 ps     105 ps
 =====  ========================  ==============================  ===========  =========  =========
 
@@ -366,8 +528,8 @@ lead. The clk chain costs its full delay in insertion. With the taps on the
 port net itself, two BUFx4 brought insertion to 341 to 354 ps at SS, and
 one left the scan_out paths 15 ps short at FF (runs 05 and 08).
 
-8.2 Figures
------------
+8.3 Four-lane figures
+---------------------
 
 The figures of run 09 are listed below. Insertion and skew come from the
 own clock check, and the rest from the sign-off's clocks check, both on
@@ -389,17 +551,24 @@ clock-pin slew at TT                           26.3 ps             60 ps
 9.1 Estimate
 ------------
 
-The plan estimated 51,000 placed cells, listed below.
+The plan estimated 51,000 placed cells for its sizing rule. For six lanes
+the estimate below replaces the four-lane one, and is checked against the
+first six-lane synthesis and placement.
 
-=====================================================  ================
-Part                                                   Cells (estimate)
-=====================================================  ================
-four lanes                                             37,000
-operand, scheduler, intake, configuration, write-back  3,500
-table interfaces, MBIST, TAP                           3,500
-tree, hold and repair buffers                          7,000
-total placed                                           51,000
-=====================================================  ================
+==========================================================  ================
+Part                                                        Cells (estimate)
+==========================================================  ================
+six lanes                                                   42,000
+control, scheduler, intake, configuration, MBIST, TAP       2,000
+pair group's half-quad register and result hold, second     1,000
+write-back port, second grant
+tree, hold and repair buffers                               5,000
+total placed                                                50,000
+==========================================================  ================
+
+The scan chains stay 16. At four lanes they were 223 and 224 registers
+long, and six lanes bring them to about 345 each, about 5,500 registers,
+still within 2% of each other.
 
 9.2 First count and the number of lanes
 ---------------------------------------
@@ -421,13 +590,14 @@ Lanes   Placed cells                    Distance from 51,000
 6       about 49,000 (projection)       about 2,000
 ======  ==============================  =================================
 
-The count rule therefore calls for six lanes. Six lanes need a second
-128-bit write-back port, a buffer between the quads and the lanes and two
-rows of macros, none of which the present plan or its review covers. The
-block is therefore built with four lanes, which is within the accepted
-range of four to six, and the six-lane variant waits for a revised plan
-and its review before any RTL is written. The cell count stays below the
-plan's estimate, and no logic is added to reach it.
+The first count rule calls for six lanes, so ``LANES`` is 6. Six lanes
+need a second 128-bit write-back port, a half-quad register between the
+ports and lanes 4 and 5, and two rows of tables. This specification was
+revised for them (sections 1, 3, 5.3, 6 to 9), and the revision was
+reviewed before its RTL (design review record, findings R19 to R21). The
+four-lane block, signed off in run 09, placed 33,225 cells. The cell count
+of six lanes is what the design needs, and no logic is added to reach
+the estimate.
 
 10. Test checks
 ===============
@@ -488,21 +658,25 @@ latch, through buffers at most.
 ------------------
 
 The TAP is driven through ``tck``, ``tms``, ``tdi`` and ``tdo`` alone, with
-``clk``, ``rst_n`` and ``trst_n``. The two runs are listed below.
+``clk``, ``rst_n`` and ``trst_n``. The runs are listed below.
 
-========  ============================================================  ==========================
-Run       Sequence                                                      Expected
-========  ============================================================  ==========================
-access    IDCODE after reset and after loading 0010, BYPASS with a      0x15F75001, tdi one stage
-          16-bit pattern, MBIST request and reads until pending and     late, done set and every
-          busy clear                                                    fail bit clear
-fault     macro 5 reads bit 5 of word 17 as one, MBIST as above         done set, fail bit 5 alone
-========  ============================================================  ==========================
+=========  ===========================================================  ===========================
+Run        Sequence                                                     Expected
+=========  ===========================================================  ===========================
+access     IDCODE after reset and after loading 0010, BYPASS with a     0x15F75001, tdi one stage
+           16-bit pattern, MBIST request and reads until pending and    late, done set and every
+           busy clear                                                   fail bit clear
+fault b    for b = 0 to 3, every table whose index m has bit b set      done set, and fail[m] set
+           reads bit 5 of word 17 as one, MBIST as above                exactly for those tables
+=========  ===========================================================  ===========================
 
-The fault is placed by the macro model's ``+sram_fault`` text, which is
-the netlist's instance name of macro 5 with every character other than
-letters and digits removed. The check stops when the text matches more or
-fewer than one macro.
+Together the four fault runs give each of the twelve flags its own
+pattern of four results, so a flag reported at the wrong position fails
+at least one run. A single faulty table would not show two swapped flags.
+The faults are placed by the macro model's ``+sram_fault`` texts, each
+the netlist's instance name of one table with every character other than
+letters and digits removed. The check stops when a text matches more or
+fewer than one table.
 
 10.4 Four-state check after reset
 ---------------------------------
@@ -580,9 +754,10 @@ of a named register to 0, 1 or unknown in a copy of the final netlist.
 11. RTL freeze
 ==============
 
-The RTL is frozen at commit ddc4186, the last change to ``rtl/``. The
-bench reaches 100% of its lines and branches, and the signed-off layout
-of run 09 was built from it. The outline that goes with it is a die of
+The four-lane RTL was frozen at commit ddc4186, the last change to
+``rtl/`` before the lane decision. The bench reached 100% of its lines and
+branches, and the signed-off layout of run 09 was built from it, a die of
 165.888 x 111.780 um (18,543 um2) around a core of 163.728 x 109.620 um.
-A later change to the RTL needs a reason from a report, a review or a
-failing test.
+The six-lane change of section 9.2 is the reason for the present change
+to the RTL. The six-lane RTL is not frozen yet, and once it is, a later
+change needs a reason from a report, a review or a failing test.
