@@ -13,8 +13,10 @@ Transcendental slot: integration notes
 SIMD engine. It is delivered as the views listed in section 6, built by
 ``make handoff``. Its ports, packets and protocols are given in the
 interface document, and its floorplan, clocking and budgets in the
-implementation specification. The figures below come from the signed-off
-layout of run 09, with the drop of run 10.
+implementation specification. The block now has six lanes, two grants a
+cycle and two write-back ports. The figures below are those of the
+signed-off four-lane layout of run 09, with the drop of run 10, and the
+six-lane layout replaces them.
 
 =====================  =====================================================
 Item                   Value
@@ -30,10 +32,14 @@ workload power, TT     32.77 mW with 1.5 mW added to each table (estimate)
 2. Pins and neighbours
 ======================
 
-The read ports and the write-back leave on the south edge, each lane's 160
-data bits under its own column, so the register file should sit south of
-the block with its port bits in the same lane order. The grant, register
-and quad outputs stand at the south edge's west end. The operation port,
+The read ports and the write-back leave on the south edge. Word ``j`` of
+every read port and of write-back port 0 lies under lane ``j``'s column
+(160 bits a lane, for ``j`` = 0 to 3), and write-back port 1 lies under the
+columns of lanes 4 and 5 in the middle of the edge, words 0 and 2 under
+lane 4 and words 1 and 3 under lane 5. The columns run 0, 1, 4, 5, 2, 3
+from west to east, so the register file should sit south of the block
+with its port bits in that order. The grant, register and quad outputs
+stand at the south edge's west end. The operation port,
 usage mask, shader clock and reset enter on the west edge, from the
 sequencer. Scan and TAP pins are on the north edge.
 
@@ -60,33 +66,50 @@ timed with a BUFx4 driver and a 5 fF load.
 3.1 Register file
 -----------------
 
-The block reads the granted port's data exactly ``RF_LATENCY`` = 2 cycles
-after the grant. The register file owner must confirm this figure, since
-the block has no way to adjust it. Operand word ``j`` of every port goes
-to lane ``j``.
+The block can take two read ports in one cycle. ``rd_grant`` then has two
+bits set, and each granted port ``k`` carries its own source register and
+quad on field ``k`` of ``rd_reg`` (bits 10k+9:10k) and ``rd_quad`` (bits
+4k+3:4k). The two grants of one cycle may name different registers,
+because the last quad of one instruction and quad 0 of the next can be
+granted together. The fields of a port that is not granted carry no
+meaning.
+
+The block reads each granted port's data exactly ``RF_LATENCY`` = 2
+cycles after the grant, and in that cycle only. The register file owner
+must confirm this figure, since the block has no way to adjust it.
+
+Results come back on two write-back ports, and the register file must be
+able to take a quad write from each in one cycle. The two writes of one
+cycle always name different quads, possibly of the same register. Port 0
+carries a quad 9 cycles after its grant, as before. Port 1 carries a quad
+10 cycles after its grant, on ``wb_valid[1]``, ``wb_reg[19:10]``,
+``wb_quad[7:4]`` and ``wb_data[255:128]``. Neither port can be held off.
 
 3.2 Sequencer
 -------------
 
 A ``usage_mask`` bit must be set only for a port that a vector slot really
 reads in that cycle. A held bundle that reports every port busy starves
-the slot, which has no time-out. A result reaches write-back 9 cycles
-after its grant, so a dependent bundle may read its register from the
-10th cycle on.
+the slot, which has no time-out. A result reaches write-back 9 or 10
+cycles after its grant. With ``g`` the grant cycle of an instruction's
+last quad, every quad of the instruction has left the block by the end of
+cycle ``g + 10``, so a dependent bundle may read its register from cycle
+``g + 11`` on.
 
 Tables and mode registers are loaded by configuration packets on the
 operation port, 1,024 table writes and one mode write in all. The stream
-is generated with the tables (``tests/cases/config_packets.hex``). The
-tables must be loaded after power-up and after every MBIST run.
+is generated with the tables (``tests/cases/config_packets.hex``) and
+broadcasts every word to all six lanes. The tables must be loaded after
+power-up and after every MBIST run.
 
 3.3 Clocks and resets
 ---------------------
 
 ``clk`` comes from the PLL at 937.5 MHz, and at 100 MHz in scan shift.
-``tck`` is asynchronous to it. The clock tree inside the block has an
-insertion delay of 306.8 ps at SS, so the sequencer and register-file
-flops at the far end of the block's ports are matched to a tree of about
-that depth.
+``tck`` is asynchronous to it. The clock tree inside the block had an
+insertion delay of 306.8 ps at SS at four lanes, and its target at six
+lanes is at most 320 ps. The sequencer and register-file flops at the far
+end of the block's ports should be matched to a tree of about that depth.
 
 ``clk`` must run while ``rst_n`` is low, for at least four cycles.
 ``trst_n`` must be asserted at power-up with at least one rising edge of
@@ -102,9 +125,9 @@ file of the hand-off gives each chain's cells in shift order and its
 inversions. ``rst_n`` must be held high in shift and capture.
 
 MBIST runs through the TAP: select the MBIST instruction (1000), shift a
-1 into bit 0 of its 12-bit register and update, then poll until
+1 into bit 0 of its 16-bit register and update, then poll until
 ``pending`` and ``busy`` are clear. ``done`` then reads 1 and ``fail``
-names any failing table. The interface document, section 9, gives the
+names any failing table, one flag for each of the twelve tables. The interface document, section 9, gives the
 register and the instruction table.
 
 4. Supply
