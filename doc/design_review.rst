@@ -10,13 +10,16 @@ Transcendental slot: design review record
 ===========
 
 The plan was reviewed against the requirements before design work, and a
-second reading of the plan added cases S1 to S4. Each row gives the
-failing case as it stood in the plan, its severity, the fix that the
-specification now carries, and the test or run that covers it. A row is
-open until that test or run exists and passes. Bench runs are named by
-their plusargs in the testbench (sfu_tb), and all of them pass on the RTL
-in the sign-off's bench check. The accuracy proof is ``make accuracy``
-over every FP32 operand of each function.
+second reading of the plan added cases S1 to S4. The plan's revision for
+six lanes was reviewed against the requirements in the same way, which
+added R19 to R21 and the risk C1, raised without a failing case. Each row
+gives the failing case as it stood in the plan, its severity, the fix that
+the specification now carries, and the test or run that covers it. A row
+is open until that test or run exists and passes. Bench runs are named by
+their plusargs in the testbench (sfu_tb). Rows closed on the four-lane
+design cite its runs, and the six-lane bench and layout repeat their
+tests. The accuracy proof is ``make accuracy`` over every FP32 operand of
+each function.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +94,9 @@ over every FP32 operand of each function.
        neither one macro row nor one 128-bit write-back port.
      - serious
      - LANES stays the sizing parameter. Above 4, the count is recorded
-       and a revised plan is reviewed before any RTL.
+       and a revised plan is reviewed before any RTL. The count chose six
+       lanes, and the plan revised for six lanes was reviewed (R19 to R21,
+       C1).
      - first synthesis count and the lane decision, implementation
        specification section 9.2
      - closed
@@ -219,3 +224,52 @@ over every FP32 operand of each function.
      - bench check that op_ready never follows op_valid within a cycle;
        sign-off slack of op_ready, run 09
      - closed
+   * - R19
+     - With the tree balanced only below pre-placed trunk drivers, a
+       table's one-pin branch is 50 to 75 ps shallower than a lane
+       column's, and lane 0's tap 30 to 50 ps nearer the pin than lane
+       3's. Skew reaches 80 to 125 ps, the port registers spread 30 to 50
+       ps against 25 ps, and an early table clock takes 50 to 75 ps from
+       cycle 3, where the pair group has no spare cycle.
+     - serious
+     - Trunk fed at its midpoint, and the whole clock balanced as one
+       tree below the pre-placed drivers, with shallow branches padded.
+       Targets 320 ps insertion at SS, 60 ps skew, 25 ps among the port
+       registers, no table clock ahead of its address launch.
+     - clock-tree trial on the first six-lane placement; own clock check
+       at SS and FF; sign-off clocks and slack
+     - open
+   * - R20
+     - Twelve fail flags checked by one faulty table in each of two runs
+       pass with the flags of table A of lanes 2 and 3 swapped, and a
+       failure in lane 3 then reads as lane 2. The column order 0, 1, 4,
+       5, 2, 3 makes such a slip likelier.
+     - minor
+     - Four fault runs, run b with a faulty model in every table whose
+       index has bit b set, so that each flag has its own pattern.
+     - bench run test=mbist_fault in its four patterns; own MBIST and TAP
+       check on the final netlist
+     - open
+   * - R21
+     - The plan said that no lane idles while quads wait, which is false
+       with one free port (usage_mask 1110), where lanes 4 and 5 idle for
+       the whole instruction. The throughput figures are unaffected.
+     - minor
+     - Wording corrected. No lane idles with two or more free ports, and
+       with one free port the port sets the rate of 16 cycles.
+     - bench run with one free port every cycle, FIGURE
+       instruction_cycles_one_port
+     - open
+   * - C1
+     - No failing case. The strip below the 86 um macro band is about
+       9,400 um2 for about 6,000 um2 of cells, 64% local density if the
+       lanes stayed below the band, against 41% at four lanes, whose
+       layout already left global-route overflow on up to 36 gcell
+       edges.
+     - risk
+     - The channels take the table interfaces and the lane's first
+       stages, and the first six-lane placement is judged on congestion
+       before anything is routed.
+     - congestion map and global-route overflow of the first six-lane
+       placement
+     - open
