@@ -445,8 +445,9 @@ selected. The TAP also enters Test-Logic-Reset after five rising edges of
 ``tck`` with ``tms`` high, but that reset stays in the TAP and does not
 reach the ``clk`` side. A TAP reset alone leaves functional traffic
 untouched and never starts an MBIST run. A run in progress finishes and
-sets its status. When no run is waiting or running, a TAP reset clears the
-MBIST status (``done``, ``aborted`` and ``fail``) to zero, which also
+sets its status, which is kept unless the TAP reset is still seen after
+the run has ended. When no run is waiting or running, a TAP reset clears
+the MBIST status (``done``, ``aborted`` and ``fail``) to zero, which also
 gives the status its value at power-up.
 
 The ``clk`` side sees ``trst_n`` through its own reset synchronizer of two
@@ -456,7 +457,7 @@ second rising edge of ``clk`` at which ``trst_n`` is sampled high. At each
 rising edge of ``clk`` within that time, the status is cleared if no run
 is waiting or running at that edge, and a request that has reached the
 ``clk`` side is answered without a run. The edges are listed below, with
-R1 the first rising edge of ``clk`` at which ``trst_n`` is sampled high
+T1 the first rising edge of ``clk`` at which ``trst_n`` is sampled high
 after it rose.
 
 ========================================  =========  ======================
@@ -465,15 +466,15 @@ Rising edge of clk                        TAP reset  Status, when no run is
 ========================================  =========  ======================
 first edge after trst_n falls             yes        cleared
 every further edge while trst_n is low    yes        cleared
-R1                                        yes        cleared
-R2, the next edge                         yes        cleared
-R3 and later                              no         kept
+T1                                        yes        cleared
+T2, the next edge                         yes        cleared
+T3 and later                              no         kept
 ========================================  =========  ======================
 
 A run that ends at edge E while the TAP reset is seen has set its status
-at E, and that status is cleared at edge E+1 if E+1 is R2 or earlier. A
-run that ends at R2 or later keeps its status. A request can start a run
-at R3 at the earliest.
+at E, and that status is cleared at edge E+1 if E+1 is T2 or earlier. A
+run that ends at T2 or later keeps its status. A request can start a run
+at T3 at the earliest.
 
 ``trst_n`` must be asserted at power-up, with at least one rising edge of
 ``clk`` while it is low, so that the MBIST status starts cleared.
@@ -621,6 +622,6 @@ packet offered in the cycle op_ready rises       accepted at the end of that cyc
 full queue, head leaves in that cycle            op_ready high, a packet is accepted
 shader reset during an MBIST run                 run ends, status done and aborted
 TAP reset during an MBIST run                    run finishes, status set as usual, or cleared
-                                                 if the run ends before R2 (section 8.2)
+                                                 if the run ends before T2 (section 8.2)
 shader reset with a run request pending          refused, status done and aborted
 ===============================================  ==================================================
