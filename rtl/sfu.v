@@ -237,8 +237,6 @@ module sfu #(
         if (PAIR != 0) begin : gen_pair
             wire [127:0] pair_operands;
             wire         half_valid;
-            wire [9:0]   half_dst;
-            wire [3:0]   half_quad;
             wire         pair_wb_in_flight;
             wire         pair_wb_in_flight_next;
 
@@ -253,20 +251,17 @@ module sfu #(
                 .reset         (reset),
                 .scan_en       (scan_en),
                 .beat_valid    (pair_valid),
-                .beat_func     (pair_func),
-                .beat_dst      (pair_dst),
-                .beat_quad     (pair_quad),
                 .operands      (pair_operands),
                 .lane_valid    (lane_valid[4]),
-                .lane_func     (lane_func[14:12]),
                 .lane_operands (lane_operand[191:128]),
-                .tag_valid     (half_valid),
-                .tag_dst       (half_dst),
-                .tag_quad      (half_quad)
+                .half_valid    (half_valid)
             );
 
-            assign lane_valid[5]     = lane_valid[4];
-            assign lane_func[17:15]  = lane_func[14:12];
+            // The pair delay register holds its beat through the half-quad
+            // cycle, since the pair group takes a grant only every second
+            // cycle, so words 2 and 3 take their func and tag from it
+            assign lane_valid[5]    = lane_valid[4];
+            assign lane_func[17:12] = {2{pair_func}};
 
             sfu_writeback #(
                 .HOLD (1)
@@ -275,8 +270,8 @@ module sfu #(
                 .reset          (reset),
                 .scan_en        (scan_en),
                 .beat_valid     (half_valid),
-                .beat_dst       (half_dst),
-                .beat_quad      (half_quad),
+                .beat_dst       (pair_dst),
+                .beat_quad      (pair_quad),
                 .lane_result    ({lane_result[191:128], lane_result[191:128]}),
                 .valid          (wb1_valid),
                 .dst            (wb_reg[19:10]),
