@@ -101,6 +101,18 @@ def netlist_faults(netlist, chains):
     cells = {name: cell for cell, name, _ in netlist.instances()}
     drivers = driver_map(netlist)
     assigns = netlist.assigns()
+
+    # Every scan flop on exactly one chain
+    listed = {}
+    for chain in chains:
+        for name, _, _ in chain["registers"]:
+            listed.setdefault(name, []).append(chain["index"])
+    twice = [name for name, indices in listed.items() if len(indices) > 1]
+    if twice:
+        faults.append(f"chain file lists {len(twice)} registers more than once, first {twice[0]}")
+    unlisted = [name for name, cell in cells.items() if cell.startswith("SDFH") and name not in listed]
+    if unlisted:
+        faults.append(f"{len(unlisted)} scan flops of the netlist are on no chain, first {unlisted[0]}")
     for chain in chains:
         index = chain["index"]
         missing = [name for name, cell, _ in chain["registers"] if cells.get(name) != cell]
@@ -206,7 +218,7 @@ def main():
         faults.append("bench")
     if faults:
         sys.exit(FOUND)
-    print(f"{TAG}: PASS {CHAINS} chains shifted and matched")
+    print(f"{TAG}: PASS {CHAINS} chains of {sum(lengths)} scan flops shifted and matched")
 
 
 if __name__ == "__main__":
