@@ -72,9 +72,11 @@
       "+test=stall",
       "+test=reset",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=genlane2ulaneutablea +fault_macro=4",
-      "+test=mbist_fault +sram_fault=genlane1ulaneutableb +fault_macro=3",
-      "+test=mbist_reset"
+      "+test=mbist_reset",
+      "+test=mbist_fault +fault_tables=aaa +sram_fault=genlane0ulaneutableb,genlane1ulaneutableb,genlane2ulaneutableb,genlane3ulaneutableb,genlane4ulaneutableb,genlane5ulaneutableb",
+      "+test=mbist_fault +fault_tables=ccc +sram_fault=genlane1ulaneutablea,genlane1ulaneutableb,genlane3ulaneutablea,genlane3ulaneutableb,genlane5ulaneutablea,genlane5ulaneutableb",
+      "+test=mbist_fault +fault_tables=0f0 +sram_fault=genlane2ulaneutablea,genlane2ulaneutableb,genlane3ulaneutablea,genlane3ulaneutableb",
+      "+test=mbist_fault +fault_tables=f00 +sram_fault=genlane4ulaneutablea,genlane4ulaneutableb,genlane5ulaneutablea,genlane5ulaneutableb"
     ]
   },
   "spec": "doc/interface.rst",

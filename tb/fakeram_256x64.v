@@ -1,10 +1,11 @@
 // ============================================================================
 // fakeram_256x64.v : coefficient memory model with an injectable fault
 // ============================================================================
-// The plusarg +sram_fault=TEXT makes every instance whose hierarchical name
-// contains TEXT read bit 5 of word 17 as 1. Names are compared with every
-// character other than letters and digits removed, so that the same text
-// finds the instance in the RTL and in a flattened netlist.
+// The plusarg +sram_fault=TEXT[,TEXT...] makes every instance whose
+// hierarchical name contains one of the texts read bit 5 of word 17 as 1.
+// Names and texts are compared with every character other than letters and
+// digits removed, so that the same text finds the instance in the RTL and in
+// a flattened netlist.
 module fakeram_256x64 (
     input  wire        clk,
     input  wire        ce_in,
@@ -38,10 +39,24 @@ module fakeram_256x64 (
         return 1'b0;
     endfunction
 
+    // True when any comma-separated text of the list is part of the name
+    function automatic bit listed(input string name, input string list);
+        int first;
+        first = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list[i] == ",") begin
+                if (i > first && contains(name, squeeze(list.substr(first, i - 1))))
+                    return 1'b1;
+                first = i + 1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     initial begin
         faulty = 1'b0;
         if ($value$plusargs("sram_fault=%s", wanted))
-            faulty = contains(squeeze($sformatf("%m")), squeeze(wanted));
+            faulty = listed(squeeze($sformatf("%m")), wanted);
     end
 
     // Write replaces the word

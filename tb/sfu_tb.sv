@@ -5,15 +5,18 @@
 
 module sfu_tb;
 
-    localparam int MAX_INST    = 4096;
-    localparam int MAX_CONFIG  = 16384;
-    localparam int MAX_VECTORS = 65536;
-    localparam int LATENCY     = 9;
-    localparam int RF_LATENCY  = 2;
+    localparam int MAX_INST     = 4096;
+    localparam int MAX_CONFIG   = 16384;
+    localparam int MAX_VECTORS  = 65536;
+    localparam int LANES        = 6;
+    localparam int QUAD_LATENCY = 9;
+    localparam int PAIR_LATENCY = 10;
+    localparam int RF_LATENCY   = 2;
 
-    // Loops over threads, functions and tables take these variable bounds,
-    // which keep Verilator from unrolling them into a very large build.
+    // Loops over threads, lanes, functions and tables take these variable
+    // bounds, which keep Verilator from unrolling them into a very large build.
     int threads   = 64;
+    int lanes     = LANES;
     int functions = 5;
     int tables    = 2;
 
@@ -28,12 +31,12 @@ module sfu_tb;
     logic [3:0]   usage_mask = 4'h0;
     logic [511:0] rd_data    = '0;
     wire  [3:0]   rd_grant;
-    wire  [9:0]   rd_reg;
-    wire  [3:0]   rd_quad;
-    wire          wb_valid;
-    wire  [9:0]   wb_reg;
-    wire  [3:0]   wb_quad;
-    wire  [127:0] wb_data;
+    wire  [39:0]  rd_reg;
+    wire  [15:0]  rd_quad;
+    wire  [1:0]   wb_valid;
+    wire  [19:0]  wb_reg;
+    wire  [7:0]   wb_quad;
+    wire  [255:0] wb_data;
     logic         scan_en    = 1'b0;
     logic [15:0]  scan_in    = '0;
     wire  [15:0]  scan_out;
@@ -96,10 +99,12 @@ module sfu_tb;
     // Clocks
     // ------------------------------------------------------------------------
     // The window around each rising edge of clk is the only time at which
-    // the registered outputs may change.
+    // the registered outputs may change. While clk_hold is set, clk stops
+    // low after its next falling edge.
     real period_ns          = 1.066667;
     bit  edge_window        = 1'b1;
     bit  reset_at_next_edge = 1'b0;
+    bit  clk_hold           = 1'b0;
 
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
@@ -113,6 +118,8 @@ module sfu_tb;
             end
             #(period_ns * 0.05) edge_window = 1'b0;
             #(period_ns * 0.45) clk = 1'b0;
+            while (clk_hold)
+                #(period_ns);
         end
     end
 
@@ -150,7 +157,7 @@ module sfu_tb;
             fail($sformatf("op_ready is %b %s", op_ready, when));
         if (rd_grant !== 4'h0)
             fail($sformatf("rd_grant is %b %s", rd_grant, when));
-        if (wb_valid !== 1'b0)
+        if (wb_valid !== 2'b00)
             fail($sformatf("wb_valid is %b %s", wb_valid, when));
     endfunction
 
@@ -167,7 +174,7 @@ module sfu_tb;
     end
 
     always @(wb_reg or wb_quad or wb_data) begin
-        if (armed && rst_n === 1'b1 && !edge_window && wb_valid === 1'b1)
+        if (armed && rst_n === 1'b1 && !edge_window && wb_valid !== 2'b00)
             fail("write-back fields changed between clock edges during a beat");
     end
 
@@ -180,8 +187,8 @@ module sfu_tb;
     logic [48:0] config_file [MAX_CONFIG];
     int          config_count = 0;
 
-    logic [63:0] golden_table [4][2][256];
-    bit          golden_known [4][2][256];
+    logic [63:0] golden_table [LANES][2][256];
+    bit          golden_known [LANES][2][256];
     logic [31:0] golden_mode  [256];
     bit          golden_mode_set [256];
 
@@ -199,7 +206,7 @@ module sfu_tb;
     endfunction
 
     task automatic load_config_file();
-        logic [31:0] holding [4];
+        logic [31:0] holding [LANES];
         string       path;
         path = {case_folder, "/config_packets.hex"};
         if (!file_readable(path)) begin
@@ -215,7 +222,7 @@ module sfu_tb;
         if (config_count == 0)
             fail("no configuration packets in the file");
 
-        for (int l = 0; l < 4; l++) begin
+        for (int l = 0; l < lanes; l++) begin
             holding[l] = '0;
             for (int t = 0; t < tables; t++)
                 for (int a = 0; a < 256; a++)
@@ -229,7 +236,7 @@ module sfu_tb;
             packet = config_file[i][47:0];
             case (packet[47:46])
                 2'b01: begin
-                    for (int l = 0; l < 4; l++) begin
+                    for (int l = 0; l < lanes; l++) begin
                         if (packet[45] || packet[44:42] == 3'(l)) begin
                             if (!packet[40])
                                 holding[l] = packet[31:0];
@@ -282,11 +289,11 @@ module sfu_tb;
     // ------------------------------------------------------------------------
     // Configuration state as the specification defines it
     // ------------------------------------------------------------------------
-    logic [63:0] table_shadow [4][2][256];
-    bit          table_match  [4][2][256];
-    logic [31:0] holding_shadow [4];
+    logic [63:0] table_shadow [LANES][2][256];
+    bit          table_match  [LANES][2][256];
+    logic [31:0] holding_shadow [LANES];
     logic [31:0] mode_shadow  [256];
-    int          table_mismatches = 4 * 2 * 256;
+    int          table_mismatches = LANES * 2 * 256;
     int          mode_mismatches  = 0;
     bit          flush_shadow     = 1'b0;
     bit          intended_flush   = 1'b0;
@@ -303,11 +310,11 @@ module sfu_tb;
     endfunction
 
     function automatic void forget_tables();
-        for (int l = 0; l < 4; l++)
+        for (int l = 0; l < lanes; l++)
             for (int t = 0; t < tables; t++)
                 for (int a = 0; a < 256; a++)
                     table_match[l][t][a] = 1'b0;
-        table_mismatches = 4 * 2 * 256;
+        table_mismatches = LANES * 2 * 256;
     endfunction
 
     function automatic void recount_modes();
@@ -318,7 +325,7 @@ module sfu_tb;
     endfunction
 
     function automatic void reset_configuration();
-        for (int l = 0; l < 4; l++)
+        for (int l = 0; l < lanes; l++)
             holding_shadow[l] = '0;
         for (int i = 0; i < 256; i++)
             mode_shadow[i] = '0;
@@ -331,7 +338,7 @@ module sfu_tb;
     function automatic void shadow_packet(input logic [47:0] packet);
         case (packet[47:46])
             2'b01: begin
-                for (int l = 0; l < 4; l++) begin
+                for (int l = 0; l < lanes; l++) begin
                     if (packet[45] || packet[44:42] == 3'(l)) begin
                         if (!packet[40])
                             holding_shadow[l] = packet[31:0];
@@ -418,10 +425,15 @@ module sfu_tb;
 
     logic [31:0] register_file [1024][64];
 
+    int          inst_vector_set  [MAX_INST];
+    int          inst_vector_first[MAX_INST];
+
     logic [31:0] build_operand [64];
     logic [31:0] build_expect  [64];
     bit   [63:0] build_has_expect;
     bit          build_flush;
+    int          build_set   = -1;
+    int          build_first = 0;
 
     int          next_id     = 0;
     int          last_instruction = -1;
@@ -457,6 +469,8 @@ module sfu_tb;
         inst_state[id]        = INST_CREATED;
         inst_expect_flush[id] = build_flush;
         inst_check_exact[id]  = build_has_expect;
+        inst_vector_set[id]   = build_set;
+        inst_vector_first[id] = build_first;
         inst_granted[id]      = 0;
         inst_written[id]      = 0;
         inst_first_grant[id]  = -1;
@@ -520,6 +534,7 @@ module sfu_tb;
 
     function automatic void build_random(input logic [2:0] func);
         build_has_expect = '0;
+        build_set        = -1;
         build_flush      = intended_flush;
         for (int t = 0; t < threads; t++) begin
             build_operand[t] = random_operand(func);
@@ -539,6 +554,8 @@ module sfu_tb;
         count            = vector_operand[set].size();
         build_has_expect = '0;
         build_flush      = flush;
+        build_set        = set;
+        build_first      = first;
         if (count == 0)
             return;
         for (int t = 0; t < threads; t++) begin
@@ -551,6 +568,9 @@ module sfu_tb;
     // ------------------------------------------------------------------------
     // Queue model, beats in flight and read-port schedule
     // ------------------------------------------------------------------------
+    localparam int QUAD_GROUP = 0;
+    localparam int PAIR_GROUP = 1;
+
     typedef struct packed {
         logic is_instruction;
         logic is_table;
@@ -563,38 +583,65 @@ module sfu_tb;
         int id;
         int quad;
         int granted;
+        int order;
     } beat_t;
 
     entry_t model_queue [$];
-    beat_t  in_flight [$];
+    beat_t  in_flight_quad [$];
+    beat_t  in_flight_pair [$];
     int     flight_empty_since = 0;
+    int     grant_order        = 0;
+    int     written_order      = -1;
 
     bit        pending_valid = 1'b0;
     packet_t   pending_packet;
 
-    bit        schedule_valid [4];
-    int        schedule_cycle [4];
-    int        schedule_port  [4];
-    logic [9:0] schedule_reg  [4];
-    logic [3:0] schedule_quad [4];
+    // Register file answers, by cycle modulo 4 and port
+    bit         schedule_valid [4][4];
+    int         schedule_cycle [4][4];
+    logic [9:0] schedule_reg   [4][4];
+    logic [3:0] schedule_quad  [4][4];
 
     // Sequencer and mask controls
     localparam int MASK_FREE      = 0;
     localparam int MASK_SOME_FREE = 1;
     localparam int MASK_RANDOM    = 2;
     localparam int MASK_BUSY      = 3;
+    localparam int MASK_TWO_FREE  = 4;
+    localparam int MASK_ONE_FREE  = 5;
+    localparam int MASK_PARITY    = 6;
 
     int  mask_mode        = MASK_FREE;
     int  mask_busy_cycles = 0;
+    int  pair_parity      = 0;
     int  stall_id         = -1;
     int  stall_quad       = -1;
     int  stall_length     = 0;
+    bit  stall_fired      = 1'b0;
     int  gap_percent      = 0;
     bit  decoys           = 1'b0;
     bit  glitch_inputs    = 1'b0;
     bit  garbage_unknown  = 1'b0;
     bit  ready_exact      = 1'b1;
     bit  offer_only_ready = 1'b0;
+
+    // Steering: one free port until instruction steer_id has quads 0 to
+    // steer_quad - 1 granted, every port busy while held, then two or more
+    // free ports, so that the pair group takes quad steer_quad + 1
+    int  steer_id          = -1;
+    int  steer_quad        = 14;
+    int  steer_hold        = 0;
+    bit  steer_wait_update = 1'b0;
+    int  steer_delay       = 0;
+    int  steer_grant_cycle = -1;
+
+    // Grant model state and event counts
+    bit  pair_previous        = 1'b0;
+    int  pair_grants          = 0;
+    int  pair_next_grants     = 0;
+    int  pair_blocked_config  = 0;
+    int  pair_blocked_turn    = 0;
+    int  dual_writebacks      = 0;
 
     // Figures and counts
     int  max_latency          = 0;
@@ -605,14 +652,27 @@ module sfu_tb;
     int  grants_total         = 0;
     int  measured_cycles      = 0;
     int  measured_count       = 0;
+    int  one_port_cycles      = 0;
+    int  one_port_count       = 0;
 
     // op_ready history
     int  ready_low_run        = 0;
     int  ready_rise_cycle     = -1;
+    int  ready_fall_cycle     = -1;
     int  ready_low_longest    = 0;
     bit  previous_ready       = 1'b0;
 
     event cycle_done;
+
+    function automatic int flight_count();
+        return in_flight_quad.size() + in_flight_pair.size();
+    endfunction
+
+    function automatic void clear_schedule();
+        for (int s = 0; s < 4; s++)
+            for (int k = 0; k < 4; k++)
+                schedule_valid[s][k] = 1'b0;
+    endfunction
 
     function automatic void drop_models();
         for (int i = 0; i < model_queue.size(); i++)
@@ -620,18 +680,21 @@ module sfu_tb;
                 inst_state[model_queue[i].id] = INST_DROPPED;
             else if (model_queue[i].is_table)
                 forget_tables();
-        for (int i = 0; i < in_flight.size(); i++)
-            inst_state[in_flight[i].id] = INST_DROPPED;
+        for (int i = 0; i < in_flight_quad.size(); i++)
+            inst_state[in_flight_quad[i].id] = INST_DROPPED;
+        for (int i = 0; i < in_flight_pair.size(); i++)
+            inst_state[in_flight_pair[i].id] = INST_DROPPED;
         if (pending_valid) begin
             if (pending_packet.id >= 0)
                 inst_state[pending_packet.id] = INST_DROPPED;
             pending_valid = 1'b0;
         end
         model_queue.delete();
-        in_flight.delete();
+        in_flight_quad.delete();
+        in_flight_pair.delete();
         flight_empty_since = cycle;
-        for (int i = 0; i < 4; i++)
-            schedule_valid[i] = 1'b0;
+        pair_previous      = 1'b0;
+        clear_schedule();
         reset_configuration();
     endfunction
 
@@ -664,76 +727,199 @@ module sfu_tb;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Write-back port
+    // Vector reach
     // ------------------------------------------------------------------------
-    function automatic void check_thread(input int id, input int thread, input logic [31:0] result);
+    // Lanes that have computed each vector of each set, one bit a lane
+    logic [5:0] vector_reach [10][4096];
+
+    function automatic void clear_reach();
+        for (int set = 0; set < 10; set++)
+            for (int i = 0; i < 4096; i++)
+                vector_reach[set][i] = 6'd0;
+    endfunction
+
+    function automatic int lane_of(input int group, input int word);
+        return (group == QUAD_GROUP) ? word : 4 + (word % 2);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Write-back ports
+    // ------------------------------------------------------------------------
+    function automatic void check_thread(input int id, input int thread, input logic [31:0] result, input int lane);
         logic [31:0] operand;
         string       fault;
+        int          set;
+        int          index;
         operand = inst_operand[id][thread];
         inst_result[id][thread] = result;
         exact_checks += inst_check_exact[id][thread];
         accuracy_checks += inst_check_real[id];
         if (inst_check_exact[id][thread] && result !== inst_expect[id][thread])
-            fail($sformatf("%s(%08h) thread %0d of instruction %0d: result %08h, model %08h (flush %b)",
-                           func_name(inst_func[id]), operand, thread, id, result, inst_expect[id][thread],
+            fail($sformatf("%s(%08h) thread %0d of instruction %0d in lane %0d: result %08h, model %08h (flush %b)",
+                           func_name(inst_func[id]), operand, thread, id, lane, result, inst_expect[id][thread],
                            inst_flush[id]));
+        else if (inst_check_exact[id][thread] && inst_vector_set[id] >= 0) begin
+            set = inst_vector_set[id];
+            if (vector_operand[set].size() > 0) begin
+                index = (inst_vector_first[id] + thread) % vector_operand[set].size();
+                vector_reach[set][index % 4096] = vector_reach[set][index % 4096] | 6'(1 << lane);
+            end
+        end
         if (inst_check_real[id]) begin
             fault = accuracy_fault(inst_func[id], inst_flush[id], operand, result);
             if (fault != "")
-                fail($sformatf("%s(%08h) thread %0d of instruction %0d: result %08h, %s (flush %b)",
-                               func_name(inst_func[id]), operand, thread, id, result, fault, inst_flush[id]));
+                fail($sformatf("%s(%08h) thread %0d of instruction %0d in lane %0d: result %08h, %s (flush %b)",
+                               func_name(inst_func[id]), operand, thread, id, lane, result, fault, inst_flush[id]));
         end
     endfunction
 
-    function automatic void observe_writeback(input int now);
+    function automatic void finish_beat(input beat_t beat, input int now);
+        inst_written[beat.id]++;
+        if (inst_written[beat.id] == 16)
+            inst_state[beat.id] = INST_DONE;
+        if (flight_count() == 0)
+            flight_empty_since = now;
+    endfunction
+
+    // Port p carries the beats of group p, latency cycles after their grant
+    function automatic void observe_port(input int port, input int now);
         beat_t beat;
         int    latency;
-        if ($isunknown(wb_valid)) begin
-            fail("wb_valid unknown");
-            return;
-        end
-        if (wb_valid) begin
-            if (in_flight.size() == 0)
-                fail($sformatf("write-back of register %0d quad %0d with no beat outstanding", wb_reg, wb_quad));
+        int    due;
+        bit    valid;
+        logic [9:0]   register;
+        logic [3:0]   quad;
+        logic [127:0] data;
+        latency  = (port == QUAD_GROUP) ? QUAD_LATENCY : PAIR_LATENCY;
+        valid    = wb_valid[port];
+        register = wb_reg[10 * port +: 10];
+        quad     = wb_quad[4 * port +: 4];
+        data     = wb_data[128 * port +: 128];
+
+        if (valid) begin
+            if (port == QUAD_GROUP ? in_flight_quad.size() == 0 : in_flight_pair.size() == 0)
+                fail($sformatf("write-back on port %0d of register %0d quad %0d with no beat outstanding",
+                               port, register, quad));
             else begin
-                beat    = in_flight.pop_front();
-                latency = now - beat.granted;
-                if (latency > max_latency)
-                    max_latency = latency;
-                if (latency != LATENCY)
-                    fail($sformatf("beat of instruction %0d quad %0d written back %0d cycles after its grant",
-                                   beat.id, beat.quad, latency));
-                if (wb_reg !== inst_dst[beat.id] || wb_quad !== 4'(beat.quad))
-                    fail($sformatf("write-back to register %0d quad %0d, expected register %0d quad %0d",
-                                   wb_reg, wb_quad, inst_dst[beat.id], beat.quad));
+                // Each queue is read and shortened in statements of its own,
+                // because a pop_front on either side of an if was merged by
+                // the Verilator build into one expression that popped both.
+                if (port == QUAD_GROUP) begin
+                    beat = in_flight_quad[0];
+                    in_flight_quad.delete(0);
+                end
+                else begin
+                    beat = in_flight_pair[0];
+                    in_flight_pair.delete(0);
+                end
+                due  = now - beat.granted;
+                if (due > max_latency)
+                    max_latency = due;
+                if (due != latency)
+                    fail($sformatf("beat of instruction %0d quad %0d written back on port %0d %0d cycles after its grant, expected %0d",
+                                   beat.id, beat.quad, port, due, latency));
+                if (beat.order < written_order)
+                    fail($sformatf("beat of instruction %0d quad %0d left on port %0d after a beat granted later",
+                                   beat.id, beat.quad, port));
+                written_order = beat.order;
+                if (register !== inst_dst[beat.id] || quad !== 4'(beat.quad))
+                    fail($sformatf("write-back on port %0d to register %0d quad %0d, expected register %0d quad %0d",
+                                   port, register, quad, inst_dst[beat.id], beat.quad));
                 for (int j = 0; j < 4; j++)
-                    check_thread(beat.id, 4 * beat.quad + j, wb_data[32 * j +: 32]);
-                inst_written[beat.id]++;
+                    check_thread(beat.id, 4 * beat.quad + j, data[32 * j +: 32], lane_of(port, j));
                 last_writeback_cycle = now;
-                if (inst_written[beat.id] == 16)
-                    inst_state[beat.id] = INST_DONE;
                 beats_total++;
-                if (in_flight.size() == 0)
-                    flight_empty_since = now;
+                finish_beat(beat, now);
             end
         end
-        if (in_flight.size() > 0 && now == in_flight[0].granted + LATENCY && !wb_valid)
-            fail($sformatf("no write-back %0d cycles after the grant of instruction %0d quad %0d",
-                           LATENCY, in_flight[0].id, in_flight[0].quad));
-        while (in_flight.size() > 0 && now > in_flight[0].granted + 16) begin
-            beat = in_flight.pop_front();
-            fail($sformatf("beat of instruction %0d quad %0d never written back", beat.id, beat.quad));
-            inst_written[beat.id]++;
-            if (inst_written[beat.id] == 16)
-                inst_state[beat.id] = INST_DONE;
-            if (in_flight.size() == 0)
-                flight_empty_since = now;
+
+        if (port == QUAD_GROUP) begin
+            if (in_flight_quad.size() > 0 && now == in_flight_quad[0].granted + latency && !valid)
+                fail($sformatf("no write-back on port 0 %0d cycles after the grant of instruction %0d quad %0d",
+                               latency, in_flight_quad[0].id, in_flight_quad[0].quad));
+            while (in_flight_quad.size() > 0 && now > in_flight_quad[0].granted + 16) begin
+                beat = in_flight_quad.pop_front();
+                fail($sformatf("beat of instruction %0d quad %0d never written back on port 0", beat.id, beat.quad));
+                finish_beat(beat, now);
+            end
+        end
+        else begin
+            if (in_flight_pair.size() > 0 && now == in_flight_pair[0].granted + latency && !valid)
+                fail($sformatf("no write-back on port 1 %0d cycles after the grant of instruction %0d quad %0d",
+                               latency, in_flight_pair[0].id, in_flight_pair[0].quad));
+            while (in_flight_pair.size() > 0 && now > in_flight_pair[0].granted + 16) begin
+                beat = in_flight_pair.pop_front();
+                fail($sformatf("beat of instruction %0d quad %0d never written back on port 1", beat.id, beat.quad));
+                finish_beat(beat, now);
+            end
         end
     endfunction
+
+    // Of two beats that leave together, the pair group's was granted first
+    function automatic void observe_writeback(input int now);
+        if ($isunknown(wb_valid)) begin
+            fail($sformatf("wb_valid unknown: %b", wb_valid));
+            return;
+        end
+        if (wb_valid == 2'b11)
+            dual_writebacks++;
+        observe_port(PAIR_GROUP, now);
+        observe_port(QUAD_GROUP, now);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Write-back assertion
+    // ------------------------------------------------------------------------
+    // Kept apart from the models: the lower granted port is the quad
+    // group's, the higher the pair group's, and every grant must come back
+    // on its group's port exactly 9 or 10 cycles later with its quad. The
+    // two ports never carry the same register and quad. A reset clears the
+    // record, so a beat granted before it must never leave.
+    logic [4:0] issued [2][16];
+
+    always @(negedge clk) begin
+        int         slot;
+        int         found;
+        logic [4:0] entry [2];
+        logic [4:0] quad_due;
+        logic [4:0] pair_due;
+        slot = cycle % 16;
+        if (rst_n !== 1'b1 || !armed || $isunknown(rd_grant)) begin
+            for (int s = 0; s < 16; s++) begin
+                issued[0][s] = 5'd0;
+                issued[1][s] = 5'd0;
+            end
+        end
+        else begin
+            entry[0] = 5'd0;
+            entry[1] = 5'd0;
+            found    = 0;
+            for (int k = 0; k < 4; k++)
+                if (rd_grant[k] && found < 2) begin
+                    entry[found] = {1'b1, rd_quad[4 * k +: 4]};
+                    found++;
+                end
+            issued[0][slot] = entry[0];
+            issued[1][slot] = entry[1];
+            quad_due = issued[0][(cycle - QUAD_LATENCY + 16) % 16];
+            pair_due = issued[1][(cycle - PAIR_LATENCY + 16) % 16];
+            if (wb_valid[0] !== quad_due[4] || (quad_due[4] && wb_quad[3:0] !== quad_due[3:0]))
+                fail($sformatf("assertion: port 0 shows valid %b quad %0d, the grant 9 cycles before gave valid %b quad %0d",
+                               wb_valid[0], wb_quad[3:0], quad_due[4], quad_due[3:0]));
+            if (wb_valid[1] !== pair_due[4] || (pair_due[4] && wb_quad[7:4] !== pair_due[3:0]))
+                fail($sformatf("assertion: port 1 shows valid %b quad %0d, the grant 10 cycles before gave valid %b quad %0d",
+                               wb_valid[1], wb_quad[7:4], pair_due[4], pair_due[3:0]));
+            if (wb_valid === 2'b11 && wb_reg[9:0] === wb_reg[19:10] && wb_quad[3:0] === wb_quad[7:4])
+                fail($sformatf("assertion: both write-back ports carry register %0d quad %0d", wb_reg[9:0], wb_quad[3:0]));
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Read-port grant
     // ------------------------------------------------------------------------
+    // The rule of each cycle is computed from the sampled usage register,
+    // the queue model and the pair group's grant of the cycle before, and
+    // compared with every bit of rd_grant and every granted field.
     bit head_leaves;
 
     function automatic int waiting_position();
@@ -743,79 +929,141 @@ module sfu_tb;
         return -1;
     endfunction
 
-    function automatic void observe_grant(input int now);
-        logic [3:0] grant;
-        int         position;
-        int         port;
-        int         free_port;
-        int         id;
-        int         slot;
-        grant       = rd_grant;
-        head_leaves = 1'b0;
-        position    = waiting_position();
-        if ($isunknown(grant)) begin
-            fail($sformatf("rd_grant unknown: %b", grant));
-            return;
-        end
+    function automatic void check_field(input int port, input int id, input int quad, input string group);
+        if (rd_reg[10 * port +: 10] !== inst_src[id] || rd_quad[4 * port +: 4] !== 4'(quad))
+            fail($sformatf("%s grant on port %0d reads register %0d quad %0d, expected register %0d quad %0d",
+                           group, port, rd_reg[10 * port +: 10], rd_quad[4 * port +: 4], inst_src[id], quad));
+    endfunction
 
-        if (grant == 4'h0) begin
-            if (position == 0 && sampled_mask != 4'hF)
-                fail($sformatf("no grant although port mask %b has a free port and instruction %0d waits",
-                               sampled_mask, model_queue[0].id));
-            else if (position > 0 && sampled_mask != 4'hF && in_flight.size() == 0 &&
-                     now > flight_empty_since + 2 * position + 6 &&
-                     now > model_queue[position - 1].accepted + 2 * position + 6)
-                fail($sformatf("instruction %0d behind %0d configuration packets not started after the drain",
-                               model_queue[position].id, position));
-            return;
-        end
-
-        grants_total++;
-        if (!$onehot(grant))
-            fail($sformatf("rd_grant %b is not one-hot", grant));
-        port = 0;
-        while (!grant[port])
-            port++;
-        free_port = 0;
-        while (free_port < 4 && sampled_mask[free_port])
-            free_port++;
-        if (sampled_mask[port])
-            fail($sformatf("grant of port %0d, which the sampled mask %b marks busy", port, sampled_mask));
-        else if (port != free_port)
-            fail($sformatf("grant of port %0d, but port %0d is the lowest free one (mask %b)", port, free_port, sampled_mask));
-
-        if (position < 0) begin
-            fail($sformatf("grant of register %0d quad %0d with no instruction waiting", rd_reg, rd_quad));
-            return;
-        end
-        if (position > 0) begin
-            if (in_flight.size() != 0 || flight_empty_since >= now)
-                fail($sformatf("instruction %0d granted before the configuration packet ahead of it could apply",
-                               model_queue[position].id));
-            for (int i = 0; i < position; i++)
-                retire_head(now - 1);
-        end
-
-        id = model_queue[0].id;
-        if (rd_reg !== inst_src[id] || rd_quad !== 4'(inst_granted[id]))
-            fail($sformatf("grant reads register %0d quad %0d, expected register %0d quad %0d",
-                           rd_reg, rd_quad, inst_src[id], inst_granted[id]));
+    function automatic void take(input int id, input int quad, input int group, input int now);
+        beat_t beat;
         if (inst_granted[id] == 0)
             inst_first_grant[id] = now;
         inst_last_grant[id] = now;
-        in_flight.push_back('{id: id, quad: inst_granted[id], granted: now});
+        beat.id      = id;
+        beat.quad    = quad;
+        beat.granted = now;
+        beat.order   = grant_order;
+        grant_order++;
+        if (group == QUAD_GROUP)
+            in_flight_quad.push_back(beat);
+        else
+            in_flight_pair.push_back(beat);
         inst_granted[id]++;
-        head_leaves = (inst_granted[id] == 16);
-
-        if (id == stall_id && inst_granted[id] == stall_quad + 1)
+        if (id == stall_id && !stall_fired && inst_granted[id] > stall_quad) begin
             mask_busy_cycles = stall_length;
+            stall_fired      = 1'b1;
+        end
+        if (group == PAIR_GROUP && id == steer_id && quad == steer_quad + 1) begin
+            steer_grant_cycle = now;
+            steer_id          = -1;
+        end
+    endfunction
 
+    function automatic void observe_grant(input int now);
+        logic [3:0] grant;
+        logic [3:0] expected;
+        int         free [4];
+        int         free_count;
+        int         position;
+        int         head;
+        int         quad;
+        int         second_id;
+        int         second_quad;
+        int         slot;
+        grant       = rd_grant;
+        head_leaves = 1'b0;
+        if ($isunknown(grant)) begin
+            fail($sformatf("rd_grant unknown: %b", grant));
+            pair_previous = 1'b0;
+            return;
+        end
+        if ($countones(grant) > 2)
+            fail($sformatf("rd_grant %b has more than two bits set", grant));
+        free_count = 0;
+        for (int k = 0; k < 4; k++)
+            if (!sampled_mask[k]) begin
+                free[free_count] = k;
+                free_count++;
+            end
+
+        // Register file: every granted port is answered RF_LATENCY cycles later
         slot = (now + RF_LATENCY) % 4;
-        schedule_valid[slot] = !$isunknown(rd_reg) && !$isunknown(rd_quad);
-        schedule_cycle[slot] = now + RF_LATENCY;
-        schedule_port[slot]  = port;
-        schedule_reg[slot]   = rd_reg;
-        schedule_quad[slot]  = rd_quad;
+        for (int k = 0; k < 4; k++) begin
+            schedule_valid[slot][k] = grant[k] && !$isunknown(rd_reg[10 * k +: 10]) && !$isunknown(rd_quad[4 * k +: 4]);
+            schedule_cycle[slot][k] = now + RF_LATENCY;
+            schedule_reg[slot][k]   = rd_reg[10 * k +: 10];
+            schedule_quad[slot][k]  = rd_quad[4 * k +: 4];
+        end
+
+        position = waiting_position();
+        if (position > 0) begin
+            // The packets ahead apply when the slot has drained, at a time
+            // the rule leaves open
+            if (grant == 4'h0) begin
+                if (sampled_mask != 4'hF && flight_count() == 0 &&
+                    now > flight_empty_since + 2 * position + 6 &&
+                    now > model_queue[position - 1].accepted + 2 * position + 6)
+                    fail($sformatf("instruction %0d behind %0d configuration packets not started after the drain",
+                                   model_queue[position].id, position));
+                pair_previous = 1'b0;
+                return;
+            end
+            if (flight_count() != 0 || flight_empty_since >= now)
+                fail($sformatf("instruction %0d granted before the configuration packet ahead of it could apply (%0d beats in flight)",
+                               model_queue[position].id, flight_count()));
+            for (int i = 0; i < position; i++)
+                retire_head(now - 1);
+            position = 0;
+        end
+        if (position < 0) begin
+            if (grant != 4'h0)
+                fail($sformatf("rd_grant %b with no instruction waiting", grant));
+            pair_previous = 1'b0;
+            return;
+        end
+
+        head      = model_queue[0].id;
+        quad      = inst_granted[head];
+        second_id = -1;
+        expected  = 4'h0;
+        if (free_count >= 1)
+            expected[free[0]] = 1'b1;
+        if (free_count >= 2) begin
+            if (quad < 15)
+                second_id = head;
+            else if (model_queue.size() > 1 && model_queue[1].is_instruction)
+                second_id = model_queue[1].id;
+            else
+                pair_blocked_config += (model_queue.size() > 1);
+            if (second_id >= 0 && pair_previous) begin
+                pair_blocked_turn++;
+                second_id = -1;
+            end
+            if (second_id >= 0) begin
+                second_quad = (second_id == head) ? quad + 1 : inst_granted[second_id];
+                expected[free[1]] = 1'b1;
+            end
+        end
+        if (grant !== expected)
+            fail($sformatf("rd_grant %b, expected %b (usage %b, head instruction %0d at quad %0d, pair group %s in the cycle before)",
+                           grant, expected, sampled_mask, head, quad, pair_previous ? "granted" : "idle"));
+
+        pair_previous = 1'b0;
+        if (free_count == 0)
+            return;
+        grants_total++;
+        check_field(free[0], head, quad, "quad group");
+        take(head, quad, QUAD_GROUP, now);
+        if (second_id >= 0) begin
+            check_field(free[1], second_id, second_quad, "pair group");
+            take(second_id, second_quad, PAIR_GROUP, now);
+            pair_previous = 1'b1;
+            pair_grants++;
+            if (second_id != head)
+                pair_next_grants++;
+        end
+        head_leaves = (inst_granted[head] == 16);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -831,6 +1079,8 @@ module sfu_tb;
         end
         if (op_ready && !previous_ready)
             ready_rise_cycle = now;
+        if (!op_ready && previous_ready)
+            ready_fall_cycle = now;
         ready_low_run  = op_ready ? 0 : ready_low_run + 1;
         previous_ready = op_ready;
 
@@ -849,12 +1099,12 @@ module sfu_tb;
         else begin
             // The packet at the head is configuration: op_ready shows when it applies
             if (op_ready) begin
-                if (in_flight.size() != 0)
-                    fail($sformatf("configuration packet left the queue with %0d beats not yet written back",
-                                   in_flight.size()));
+                if (flight_count() != 0)
+                    fail($sformatf("configuration packet left the queue with %0d beats not yet written back (%0d on port 1)",
+                                   flight_count(), in_flight_pair.size()));
                 config_left = 1'b1;
             end
-            else if (in_flight.size() == 0 && model_queue[0].head_since + 8 < now && flight_empty_since + 8 < now)
+            else if (flight_count() == 0 && model_queue[0].head_since + 8 < now && flight_empty_since + 8 < now)
                 fail("configuration packet not applied 8 cycles after the slot drained");
             expected = op_ready;
         end
@@ -866,7 +1116,7 @@ module sfu_tb;
 
     // Retires configuration packets that have had ample time after the drain
     function automatic void age_configuration(input int now);
-        if (model_queue.size() == 1 && !model_queue[0].is_instruction && in_flight.size() == 0 &&
+        if (model_queue.size() == 1 && !model_queue[0].is_instruction && flight_count() == 0 &&
             model_queue[0].head_since + 16 < now && flight_empty_since + 16 < now)
             retire_head(now);
     endfunction
@@ -880,20 +1130,60 @@ module sfu_tb;
         return {$urandom, $urandom, $urandom, $urandom};
     endfunction
 
+    // A random usage mask with exactly count free ports
+    function automatic logic [3:0] mask_with_free(input int count);
+        logic [3:0] mask;
+        int         placed;
+        mask   = 4'hF;
+        placed = 0;
+        while (placed < count) begin
+            int k;
+            k = $urandom_range(0, 3);
+            if (mask[k]) begin
+                mask[k] = 1'b0;
+                placed++;
+            end
+        end
+        return mask;
+    endfunction
+
+    // Sends the quads of parity pair_parity to the pair group: two free
+    // ports when the next quad and the one after it can go together, one
+    // when the next quad must go alone, none after a pair grant
+    function automatic logic [3:0] parity_mask();
+        int position;
+        position = waiting_position();
+        if (pair_previous || position != 0)
+            return 4'hF;
+        if ((inst_granted[model_queue[0].id] + 1) % 2 == pair_parity)
+            return mask_with_free($urandom_range(2, 4));
+        return mask_with_free(1);
+    endfunction
+
     function automatic logic [3:0] next_mask();
         logic [3:0] mask;
         if (mask_busy_cycles > 0) begin
             mask_busy_cycles--;
             return 4'hF;
         end
+        if (steer_id >= 0 && inst_state[steer_id] != INST_DROPPED && inst_granted[steer_id] < 16) begin
+            if (inst_granted[steer_id] < steer_quad)
+                return mask_with_free(1);
+            if (steer_hold > 0) begin
+                steer_hold--;
+                return 4'hF;
+            end
+            if (steer_wait_update && !(mbist_update_seen && cycle >= mbist_update_cycle + steer_delay))
+                return 4'hF;
+            return mask_with_free($urandom_range(2, 4));
+        end
         case (mask_mode)
             MASK_FREE:      mask = 4'h0;
-            MASK_SOME_FREE: begin
-                mask = 4'($urandom);
-                if (mask == 4'hF)
-                    mask[$urandom_range(0, 3)] = 1'b0;
-            end
-            MASK_RANDOM:    mask = ($urandom_range(0, 3) == 0) ? 4'hF : 4'($urandom);
+            MASK_SOME_FREE: mask = mask_with_free($urandom_range(1, 4));
+            MASK_RANDOM:    mask = mask_with_free($urandom_range(0, 4));
+            MASK_TWO_FREE:  mask = mask_with_free($urandom_range(2, 4));
+            MASK_ONE_FREE:  mask = mask_with_free(1);
+            MASK_PARITY:    mask = parity_mask();
             default:        mask = 4'hF;
         endcase
         return mask;
@@ -906,12 +1196,12 @@ module sfu_tb;
         for (int k = 0; k < 4; k++)
             rd_data[128 * k +: 128] = garbage();
         slot = now % 4;
-        if (schedule_valid[slot] && schedule_cycle[slot] == now) begin
-            for (int j = 0; j < 4; j++)
-                rd_data[128 * schedule_port[slot] + 32 * j +: 32] =
-                    register_file[schedule_reg[slot]][4 * schedule_quad[slot] + j];
-            schedule_valid[slot] = 1'b0;
-        end
+        for (int k = 0; k < 4; k++)
+            if (schedule_valid[slot][k] && schedule_cycle[slot][k] == now) begin
+                for (int j = 0; j < 4; j++)
+                    rd_data[128 * k + 32 * j +: 32] = register_file[schedule_reg[slot][k]][4 * schedule_quad[slot][k] + j];
+                schedule_valid[slot][k] = 1'b0;
+            end
 
         if (send_queue.size() > 0 && $urandom_range(0, 99) >= gap_percent &&
             (!offer_only_ready || op_ready === 1'b1)) begin
@@ -954,6 +1244,9 @@ module sfu_tb;
         -> cycle_done;
     end
 
+    int debug_from = 0;
+    int debug_to   = -1;
+
     function automatic void process_cycle(input int now);
         if (reset_event) begin
             reset_event = 1'b0;
@@ -964,6 +1257,7 @@ module sfu_tb;
                 check_quiet("while rst_n is low");
             ready_low_run++;
             previous_ready = 1'b0;
+            pair_previous  = 1'b0;
             drive_inputs(now);
             return;
         end
@@ -976,6 +1270,10 @@ module sfu_tb;
             pending_valid = 1'b0;
             accept(pending_packet, now);
         end
+        if (now >= debug_from && now <= debug_to)
+            $display("DEBUG %0d usage %b grant %b reg %h quad %h wb %b %h ready %b queue %0d flight %0d %0d",
+                     now, sampled_mask, rd_grant, rd_reg, rd_quad, wb_valid, wb_quad, op_ready, model_queue.size(),
+                     in_flight_quad.size(), in_flight_pair.size());
         observe_writeback(now);
         observe_grant(now);
         observe_ready(now);
@@ -995,7 +1293,7 @@ module sfu_tb;
     endtask
 
     function automatic bit traffic_idle();
-        return send_queue.size() == 0 && !pending_valid && model_queue.size() == 0 && in_flight.size() == 0;
+        return send_queue.size() == 0 && !pending_valid && model_queue.size() == 0 && flight_count() == 0;
     endfunction
 
     task automatic drain_traffic(input int limit);
@@ -1005,7 +1303,7 @@ module sfu_tb;
             @(cycle_done);
             if (cycle - start > limit) begin
                 fail($sformatf("traffic not drained after %0d cycles (%0d to send, %0d queued, %0d in flight)",
-                               limit, send_queue.size(), model_queue.size(), in_flight.size()));
+                               limit, send_queue.size(), model_queue.size(), flight_count()));
                 send_queue.delete();
                 return;
             end
@@ -1041,12 +1339,12 @@ module sfu_tb;
         return inst_last_grant[last] + 1 - inst_first_grant[first];
     endfunction
 
-    // Back-to-back instructions with a free port every cycle
+    // Back-to-back instructions with two or more free ports every cycle
     task automatic sustained_burst_direct(input int count, input bit use_vectors);
         int first;
         int saved_mode;
         saved_mode = mask_mode;
-        mask_mode  = MASK_SOME_FREE;
+        mask_mode  = MASK_TWO_FREE;
         first      = next_id % MAX_INST;
         for (int i = 0; i < count; i++) begin
             logic [2:0] func;
@@ -1063,8 +1361,8 @@ module sfu_tb;
         mask_mode = saved_mode;
     endtask
 
-    // Every vector of a set, starting rotation vectors in, so that a set
-    // given with rotations 0 to 3 reaches every lane with every vector
+    // Every vector of a set, starting rotation vectors in. Rotations 0 to 3
+    // put each vector in every word of a quad.
     function automatic void instructions_on_vectors_direct(input logic [2:0] func, input bit flush,
                                                            input int rotation);
         int count;
@@ -1206,7 +1504,7 @@ module sfu_tb;
             SERVE_VECTORS:     instructions_on_vectors_direct(3'(serve_argument[0]), serve_argument[1][0],
                                                           serve_argument[2]);
             SERVE_BURST:       sustained_burst_direct(serve_argument[0], serve_argument[1][0]);
-            SERVE_MBIST_WAIT:  mbist_wait_direct(serve_result[11:0], serve_argument[0]);
+            SERVE_MBIST_WAIT:  mbist_wait_direct(serve_result[15:0], serve_argument[0]);
             default:           fail($sformatf("unknown service %0d", serve_code));
         endcase
         serve_busy = 1'b0;
@@ -1262,10 +1560,10 @@ module sfu_tb;
         serve(SERVE_BURST, count, int'(use_vectors), unused);
     endtask
 
-    task automatic mbist_wait(output logic [11:0] status, input int reads = 400);
+    task automatic mbist_wait(output logic [15:0] status, input int reads = 400);
         logic [63:0] result;
         serve(SERVE_MBIST_WAIT, reads, 0, result);
-        status = result[11:0];
+        status = result[15:0];
     endtask
 
     task automatic tap_shift(input bit instruction, input int length, input logic [63:0] data_in,
@@ -1301,10 +1599,14 @@ module sfu_tb;
                 fail("no sustained burst measured in a run that moved data");
             $display("FIGURE result_latency %0d", max_latency);
         end
+        if (one_port_count > 0)
+            $display("FIGURE instruction_cycles_one_port %0.3f", real'(one_port_cycles) / real'(one_port_count));
         note($sformatf("%0d instructions accepted, %0d grants, %0d beats written back",
                        accepted_instructions, grants_total, beats_total));
         note($sformatf("%0d results compared with the model, %0d checked for accuracy",
                        exact_checks, accuracy_checks));
+        note($sformatf("%0d pair-group grants, %0d of them quad 0 of the next instruction, %0d cycles with both ports writing back",
+                       pair_grants, pair_next_grants, dual_writebacks));
         if (error_count == 0)
             $display("BENCH PASS");
         else
@@ -1316,14 +1618,15 @@ module sfu_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("watchdog_us=%f", watchdog_us));
         void'($value$plusargs("fail_limit=%d", fail_limit));
+        void'($value$plusargs("debug_from=%d", debug_from));
+        void'($value$plusargs("debug_to=%d", debug_to));
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog expired after %0.1f us", watchdog_us));
         finish_run();
     end
 
     initial begin
-        for (int i = 0; i < 4; i++)
-            schedule_valid[i] = 1'b0;
+        clear_schedule();
         for (int i = 0; i < MAX_INST; i++)
             inst_state[i] = INST_DONE;
         forget_tables();

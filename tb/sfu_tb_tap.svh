@@ -43,9 +43,12 @@ endfunction
 // ----------------------------------------------------------------------------
 // State follower and tdo checks
 // ----------------------------------------------------------------------------
-tap_state_t tap_state   = TAP_RESET;
-bit         tap_armed   = 1'b0;
-logic [3:0] tap_ir_code = IR_IDCODE;
+tap_state_t tap_state         = TAP_RESET;
+bit         tap_armed         = 1'b0;
+logic [3:0] tap_ir_code       = IR_IDCODE;
+bit         mbist_request_armed = 1'b0;
+bit         mbist_update_seen   = 1'b0;
+int         mbist_update_cycle  = -1;
 
 always @(negedge trst_n) begin
     tap_state   = TAP_RESET;
@@ -65,6 +68,11 @@ always @(posedge tck) begin
         tap_state = TAP_RESET;
     else
         tap_state = tap_next(tap_state, tms);
+    if (tap_state == TAP_UPDATE_DR && tap_ir_code == IR_MBIST && mbist_request_armed) begin
+        mbist_update_seen   = 1'b1;
+        mbist_update_cycle  = cycle;
+        mbist_request_armed = 1'b0;
+    end
 end
 
 always @(tdo) begin
@@ -141,28 +149,30 @@ endtask
 // ----------------------------------------------------------------------------
 // MBIST register access
 // ----------------------------------------------------------------------------
-task automatic mbist_read(output logic [11:0] status);
+task automatic mbist_read(output logic [15:0] status);
     logic [63:0] captured;
     if (tap_ir_code != IR_MBIST)
         tap_instruction(IR_MBIST);
-    tap_data(12, 64'd0, captured);
-    status = captured[11:0];
+    tap_data(16, 64'd0, captured);
+    status = captured[15:0];
     if ($isunknown(status))
         fail($sformatf("MBIST status has unknown bits: %b", status));
 endtask
 
-task automatic mbist_request(output logic [11:0] status);
+task automatic mbist_request(output logic [15:0] status);
     logic [63:0] captured;
     if (tap_ir_code != IR_MBIST)
         tap_instruction(IR_MBIST);
-    tap_data(12, 64'd1, captured);
-    status = captured[11:0];
+    mbist_update_seen   = 1'b0;
+    mbist_request_armed = 1'b1;
+    tap_data(16, 64'd1, captured);
+    status = captured[15:0];
 endtask
 
-function automatic string mbist_text(input logic [11:0] status);
-    return $sformatf("pending %b busy %b done %b aborted %b fail %08b",
+function automatic string mbist_text(input logic [15:0] status);
+    return $sformatf("pending %b busy %b done %b aborted %b fail %012b",
                      status[MBIST_PENDING], status[MBIST_BUSY], status[MBIST_DONE],
-                     status[MBIST_ABORTED], status[11:4]);
+                     status[MBIST_ABORTED], status[15:4]);
 endfunction
 
 // ----------------------------------------------------------------------------

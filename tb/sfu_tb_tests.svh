@@ -11,6 +11,7 @@ task automatic load_all_files_direct();
         load_vector_file(3'(f), 1'b0);
         load_vector_file(3'(f), 1'b1);
     end
+    clear_reach();
 endtask
 
 // Mixes vectors and random operands in one instruction, every second thread random
@@ -54,7 +55,7 @@ task automatic review_instructions();
     end
 endtask
 
-// Operands across the LOG2 near-one band, each given to all four lanes. For
+// Operands across the LOG2 near-one band, each given to a whole quad. For
 // every position of the leading one of |x - 1|, from 2^-24 to 1/16, the
 // bits below it are all zeros, all ones and random.
 function automatic void band_instructions(input logic [2:0] func);
@@ -101,6 +102,34 @@ function automatic logic [7:0] unlisted_mode_index();
     return 8'd0;
 endfunction
 
+
+task automatic wait_until_cycle(input int target);
+    while (cycle < target)
+        @(cycle_done);
+endtask
+
+// Waits for the pair group to take the steered quad, and returns its cycle
+task automatic wait_steered(output int granted, input string what);
+    int start;
+    start = cycle;
+    while (steer_grant_cycle < 0 && cycle - start < 400)
+        @(cycle_done);
+    granted = steer_grant_cycle;
+    if (granted < 0) begin
+        fail($sformatf("bench: %s: the pair group never took the steered quad", what));
+        steer_id = -1;
+    end
+endtask
+
+// Holds instruction id after quad steer_quad - 1, then frees the ports so
+// that the quad group takes quad 14 and the pair group quad 15
+function automatic void steer_last_quad(input int id, input int hold);
+    steer_id          = id;
+    steer_quad        = 14;
+    steer_hold        = hold;
+    steer_grant_cycle = -1;
+endfunction
+
 // ----------------------------------------------------------------------------
 // test=workload
 // ----------------------------------------------------------------------------
@@ -110,7 +139,7 @@ task automatic test_workload();
     load_all_files();
     load_tables();
 
-    mask_mode = MASK_SOME_FREE;
+    mask_mode = MASK_TWO_FREE;
     count     = 96;
     first     = next_id % MAX_INST;
     for (int i = 0; i < count; i++) begin
@@ -131,16 +160,29 @@ endtask
 // ----------------------------------------------------------------------------
 // test=functions
 // ----------------------------------------------------------------------------
+// Each set runs with the pair group on odd quads and on even quads, each
+// time at rotations 0 to 3, so that every vector is computed in all six
+// lanes. A leading instruction lets quad 0 of the first set instruction go
+// to the pair group together with quad 15.
 task automatic test_functions();
+    int missing;
+    int total;
     load_all_files();
     load_tables();
-    mask_mode = MASK_FREE;
+    mask_mode = MASK_PARITY;
 
     for (int flush = 0; flush <= 1; flush++) begin
         set_flush(flush[0]);
+        wait_idle();
         for (int f = 0; f < functions; f++)
-            for (int rotation = 0; rotation < 4; rotation++)
-                instructions_on_vectors(3'(f), flush[0], rotation);
+            for (int parity = 0; parity <= 1; parity++) begin
+                pair_parity = parity;
+                build_random(3'(f));
+                void'(make_instruction(3'(f)));
+                for (int rotation = 0; rotation < 4; rotation++)
+                    instructions_on_vectors(3'(f), flush[0], rotation);
+                wait_idle();
+            end
         review_instructions();
         for (int f = 0; f < functions; f++)
             subnormal_instruction(3'(f));
@@ -148,7 +190,20 @@ task automatic test_functions();
     end
     set_flush(1'b0);
 
+    missing = 0;
+    total   = 0;
+    for (int set = 0; set < 10; set++)
+        for (int i = 0; i < vector_operand[set].size(); i++) begin
+            total++;
+            if (vector_reach[set][i] != 6'h3F)
+                missing++;
+        end
+    note($sformatf("%0d of %0d vectors computed in all six lanes", total - missing, total));
+    if (missing > 0)
+        fail($sformatf("%0d vectors were not computed in every lane", missing));
+
     // Reserved function codes return the default NaN
+    mask_mode = MASK_FREE;
     for (int f = 5; f <= 7; f++) begin
         build_random(FUNC_RCP);
         void'(make_instruction(3'(f)));
@@ -169,27 +224,43 @@ task automatic pair_sequence();
         mixed_instruction(3'(order[i]));
 endtask
 
+// Quad 0 of each instruction follows quad 15 of the one before within gap cycles
+task automatic check_back_to_back(input int first, input int count, input int gap);
+    for (int i = 0; i + 1 < count; i++) begin
+        int a;
+        int b;
+        a = (first + i) % MAX_INST;
+        b = (first + i + 1) % MAX_INST;
+        if (inst_first_grant[b] > inst_last_grant[a] + gap)
+            fail($sformatf("%s then %s not back to back: quad 15 granted in cycle %0d, quad 0 in %0d",
+                           func_name(inst_func[a]), func_name(inst_func[b]), inst_last_grant[a], inst_first_grant[b]));
+    end
+endtask
+
 task automatic test_pairs();
     int first;
     load_all_files();
     load_tables();
 
+    note("every port free");
     mask_mode = MASK_FREE;
     first     = next_id % MAX_INST;
     pair_sequence();
     wait_idle();
     measured_cycles += instruction_span(first, 26);
     measured_count  += 26;
-    for (int i = 0; i < 25; i++) begin
-        int a;
-        int b;
-        a = (first + i) % MAX_INST;
-        b = (first + i + 1) % MAX_INST;
-        if (inst_first_grant[b] != inst_last_grant[a] + 1)
-            fail($sformatf("%s then %s not back to back: quad 15 granted in cycle %0d, quad 0 in %0d",
-                           func_name(inst_func[a]), func_name(inst_func[b]), inst_last_grant[a], inst_first_grant[b]));
-    end
+    check_back_to_back(first, 26, 1);
 
+    note("one free port every cycle");
+    mask_mode = MASK_ONE_FREE;
+    first     = next_id % MAX_INST;
+    pair_sequence();
+    wait_idle();
+    one_port_cycles += instruction_span(first, 26);
+    one_port_count  += 26;
+    check_back_to_back(first, 26, 1);
+
+    note("random free ports with flush set");
     set_flush(1'b1);
     mask_mode = MASK_RANDOM;
     pair_sequence();
@@ -206,6 +277,7 @@ task automatic test_config();
     int          id;
     int          differential [3][5];
     logic [7:0]  spare_index;
+    int          granted;
     load_all_files();
     load_tables();
     mask_mode = MASK_FREE;
@@ -230,6 +302,7 @@ task automatic test_config();
     stall_id     = last_instruction;
     stall_quad   = 7;
     stall_length = 14;
+    stall_fired  = 1'b0;
     set_flush(1'b1);
     subnormal_instruction(FUNC_RSQ);
     set_flush(1'b0);
@@ -243,12 +316,14 @@ task automatic test_config();
     note("table writes behind an instruction stalled after quad 7");
     build_has_expect = '0;
     build_flush      = intended_flush;
+    build_set        = -1;
     for (int t = 0; t < threads; t++)
         build_operand[t] = {1'($urandom), 8'($urandom_range(64, 190)), 7'd0, 16'($urandom)};
     id           = make_instruction(FUNC_RCP);
     stall_id     = id;
     stall_quad   = 7;
     stall_length = 20;
+    stall_fired  = 1'b0;
     for (int a = 0; a < 8; a++) begin
         send_packet(table_packet(1'b1, 3'd0, 1'b0, 1'b0, 8'(a), ~golden_table[0][0][a][31:0]));
         send_packet(table_packet(1'b1, 3'd0, 1'b0, 1'b1, 8'(a), ~golden_table[0][0][a][63:32]));
@@ -257,12 +332,38 @@ task automatic test_config();
     stall_id = -1;
     load_tables();
 
+    // The pair group holds quad 15 after the quad group's last beat has
+    // left. Table writes to word 0 of lanes 4 and 5, which the held half
+    // reads, must wait for port 1.
+    note("table writes behind a pair-group quad with its second half held");
+    for (int round = 0; round < 3; round++) begin
+        build_has_expect = '0;
+        build_flush      = intended_flush;
+        build_set        = -1;
+        for (int t = 0; t < threads; t++)
+            build_operand[t] = {1'($urandom), 8'($urandom_range(64, 190)), 7'd0, 16'($urandom)};
+        id = make_instruction(FUNC_RCP);
+        steer_last_quad(id, 4 + 3 * round);
+        for (int l = 4; l < 6; l++) begin
+            send_packet(table_packet(1'b0, 3'(l), 1'b0, 1'b0, 8'd0, ~golden_table[l][0][0][31:0]));
+            send_packet(table_packet(1'b0, 3'(l), 1'b0, 1'b1, 8'd0, ~golden_table[l][0][0][63:32]));
+        end
+        if (round == 1)
+            set_flush(1'b1);
+        mixed_instruction(FUNC_RCP);
+        wait_steered(granted, "table writes behind a held half");
+        wait_idle();
+        set_flush(1'b0);
+        load_tables();
+    end
+
     // The last beat alone in flight holds back the packets behind it
     note("configuration behind a lone last beat");
     subnormal_instruction(FUNC_RSQ);
     stall_id     = last_instruction;
     stall_quad   = 14;
     stall_length = 12;
+    stall_fired  = 1'b0;
     set_flush(1'b1);
     subnormal_instruction(FUNC_RCP);
     set_flush(1'b0);
@@ -270,25 +371,30 @@ task automatic test_config();
     wait_idle();
     stall_id = -1;
 
-    // Low halves of both tables meet one high half, and lanes 4 to 7 write nothing
-    note("interleaved half words in lane 2");
-    for (int t = 0; t < tables; t++)
-        for (int a = 0; a < 256; a++) begin
-            logic [63:0] word;
-            word = golden_table[2][t][a];
-            send_packet(table_packet(1'b0, 3'd2, t[0],  1'b0, 8'(a), ~word[31:0]));
-            send_packet(table_packet(1'b1, 3'd0, !t[0], 1'b0, 8'($urandom), word[31:0]));
-            send_packet(table_packet(1'b0, 3'd6, t[0],  1'b0, 8'(a), $urandom));
-            if (a > 0)
-                send_packet(table_packet(1'b0, 3'(4 + $urandom_range(0, 3)), t[0], 1'b1, 8'(a - 1), $urandom));
-            send_packet(table_packet(1'b0, 3'd2, t[0],  1'b1, 8'(a), word[63:32]));
-        end
-    wait_idle();
-    if (!configuration_good())
-        fail("bench model: interleaved writes should restore the tables");
-    for (int f = 0; f < functions; f++)
-        instructions_on_vectors(3'(f), 1'b0);
-    wait_idle();
+    // Low halves of both tables meet one high half, and lanes 6 and 7 write
+    // nothing. Lane 2 is in the quad group and lane 5 in the pair group.
+    for (int pick = 0; pick < 2; pick++) begin
+        int lane;
+        lane = (pick == 0) ? 2 : 5;
+        note($sformatf("interleaved half words in lane %0d", lane));
+        for (int t = 0; t < tables; t++)
+            for (int a = 0; a < 256; a++) begin
+                logic [63:0] word;
+                word = golden_table[lane][t][a];
+                send_packet(table_packet(1'b0, 3'(lane), t[0], 1'b0, 8'(a), ~word[31:0]));
+                send_packet(table_packet(1'b1, 3'd0, !t[0], 1'b0, 8'($urandom), word[31:0]));
+                send_packet(table_packet(1'b0, 3'd6 + 3'(a % 2), t[0], 1'b0, 8'(a), $urandom));
+                if (a > 0)
+                    send_packet(table_packet(1'b0, 3'(6 + $urandom_range(0, 1)), t[0], 1'b1, 8'(a - 1), $urandom));
+                send_packet(table_packet(1'b0, 3'(lane), t[0], 1'b1, 8'(a), word[63:32]));
+            end
+        wait_idle();
+        if (!configuration_good())
+            fail("bench model: interleaved writes should restore the tables");
+        for (int f = 0; f < functions; f++)
+            instructions_on_vectors(3'(f), 1'b0);
+        wait_idle();
+    end
 
     // Two full writes to one word: the later one stays
     note("repeated writes to one word");
@@ -298,7 +404,7 @@ task automatic test_config();
             send_packet(table_packet(1'b1, 3'd0, t[0], 1'b1, 8'(a), $urandom));
             send_packet(table_packet(1'b0, 3'd1, t[0], 1'b0, 8'(a), golden_table[1][t][a][31:0]));
             send_packet(table_packet(1'b0, 3'd1, t[0], 1'b1, 8'(a), golden_table[1][t][a][63:32]));
-            for (int l = 0; l < 4; l++) begin
+            for (int l = 0; l < lanes; l++) begin
                 if (l == 1)
                     continue;
                 send_packet(table_packet(1'b0, 3'(l), t[0], 1'b0, 8'(a), golden_table[l][t][a][31:0]));
@@ -370,20 +476,60 @@ endtask
 // ----------------------------------------------------------------------------
 // test=stall
 // ----------------------------------------------------------------------------
+// Also holds the grant rule's own sequences: every pattern of zero to four
+// free ports, and quad 15 of the head with an instruction or a
+// configuration packet behind it.
 task automatic test_stall();
+    logic [7:0] spare_index;
     load_all_files();
     load_tables();
+    spare_index = unlisted_mode_index();
+
+    note("grant rule: quad 15 with an instruction or a configuration packet behind it");
+    mask_mode = MASK_FREE;
+    for (int i = 0; i < 12; i++) begin
+        mixed_instruction(3'(i % 5));
+        if (i % 3 == 1)
+            send_packet(reserved_packet());
+        else if (i % 3 == 2)
+            send_packet(mode_packet(spare_index, $urandom));
+    end
+    wait_idle();
+
+    note("grant rule: zero to four free ports, gaps and configuration packets");
+    mask_mode   = MASK_RANDOM;
+    gap_percent = 10;
+    for (int i = 0; i < 60; i++) begin
+        mixed_instruction(3'($urandom_range(0, 4)));
+        case ($urandom_range(0, 5))
+            0: send_packet(reserved_packet());
+            1: send_packet(mode_packet(spare_index, $urandom));
+            default: ;
+        endcase
+    end
+    wait_idle();
+    if (pair_next_grants == 0 || pair_blocked_config == 0 || pair_blocked_turn == 0)
+        fail($sformatf("bench: grant cases not reached (quad 0 with quad 15 %0d, blocked by configuration %0d, by the turn %0d)",
+                       pair_next_grants, pair_blocked_config, pair_blocked_turn));
+    note($sformatf("quad 0 taken with quad 15 %0d times, pair held back by configuration %0d times, by its turn %0d times",
+                   pair_next_grants, pair_blocked_config, pair_blocked_turn));
+
     glitch_inputs   = 1'b1;
     decoys          = 1'b1;
     garbage_unknown = 1'b1;
+    gap_percent     = 0;
 
     note("every port busy");
-    mask_mode = MASK_BUSY;
-    for (int i = 0; i < 3; i++)
-        mixed_instruction(3'(i));
-    wait_cycles(60);
-    if (grants_total != 0)
-        fail("grants while every port was busy");
+    begin
+        int grants_before;
+        grants_before = grants_total;
+        mask_mode = MASK_BUSY;
+        for (int i = 0; i < 3; i++)
+            mixed_instruction(3'(i));
+        wait_cycles(60);
+        if (grants_total != grants_before)
+            fail("grants while every port was busy");
+    end
     mask_mode = MASK_FREE;
     wait_idle();
 
@@ -399,10 +545,11 @@ task automatic test_stall();
     for (int i = 0; i < 30; i++)
         mixed_instruction(3'($urandom_range(0, 4)));
     while (!traffic_idle()) begin
-        case ($urandom_range(0, 3))
+        case ($urandom_range(0, 4))
             0: mask_mode = MASK_FREE;
             1: mask_mode = MASK_RANDOM;
             2: mask_mode = MASK_SOME_FREE;
+            3: mask_mode = MASK_ONE_FREE;
             default: mask_busy_cycles = $urandom_range(10, 40);
         endcase
         wait_cycles($urandom_range(5, 30));
@@ -418,6 +565,7 @@ endtask
 // test=reset
 // ----------------------------------------------------------------------------
 task automatic test_reset();
+    int granted;
     load_all_files();
     load_tables();
     glitch_inputs = 1'b1;
@@ -429,7 +577,7 @@ task automatic test_reset();
     for (int i = 0; i < 12; i++)
         mixed_instruction(3'(i % 5));
     wait_cycles(60);
-    if (flush_shadow !== 1'b1 || in_flight.size() == 0)
+    if (flush_shadow !== 1'b1 || flight_count() == 0)
         fail("bench: traffic not under way at the reset");
     shader_reset(6);
     wait_idle();
@@ -470,8 +618,30 @@ task automatic test_reset();
     shader_reset(7);
     wait_idle();
 
+    // rst_n falls offset cycles after the pair group took quad 15, from
+    // before its operands arrive to the cycle its beat is due. The first
+    // packet behind the reset is offered from the cycle op_ready rises.
+    note("reset while the pair group holds a quad");
     glitch_inputs = 1'b0;
     mask_mode     = MASK_FREE;
+    for (int offset = 1; offset <= 10; offset++) begin
+        mixed_instruction(3'(offset % 5));
+        steer_last_quad(last_instruction, 2);
+        wait_steered(granted, "reset with a held quad");
+        if (granted < 0)
+            break;
+        wait_until_cycle(granted + offset - 1);
+        offer_only_ready = 1'b1;
+        mixed_instruction(3'((offset + 2) % 5));
+        mixed_instruction(3'((offset + 3) % 5));
+        shader_reset(4);
+        wait_idle();
+        offer_only_ready = 1'b0;
+    end
+    if (pair_grants == 0)
+        fail("bench: no pair-group grant in the reset run");
+
+    mask_mode = MASK_FREE;
     sustained_burst(10, 1'b1);
 endtask
 
@@ -480,7 +650,7 @@ endtask
 // ----------------------------------------------------------------------------
 // Polls until the request is answered. While busy is set the status must
 // not show done or aborted from an earlier request.
-task automatic mbist_wait_direct(output logic [11:0] status, input int reads);
+task automatic mbist_wait_direct(output logic [15:0] status, input int reads);
     for (int i = 0; i < reads; i++) begin
         mbist_read(status);
         if (status[MBIST_BUSY] && (status[MBIST_DONE] || status[MBIST_ABORTED]))
@@ -491,24 +661,29 @@ task automatic mbist_wait_direct(output logic [11:0] status, input int reads);
     fail($sformatf("MBIST request not answered: %s", mbist_text(status)));
 endtask
 
-task automatic mbist_expect(input logic [11:0] status, input bit aborted, input logic [7:0] fails, input string what);
+task automatic mbist_expect(input logic [15:0] status, input bit aborted, input logic [11:0] fails, input string what);
     if (status[MBIST_PENDING] || status[MBIST_BUSY] || !status[MBIST_DONE] ||
-        status[MBIST_ABORTED] != aborted || status[11:4] !== fails)
-        fail($sformatf("%s: MBIST status %s, expected done, aborted %b, fail %08b",
+        status[MBIST_ABORTED] != aborted || status[15:4] !== fails)
+        fail($sformatf("%s: MBIST status %s, expected done, aborted %b, fail %012b",
                        what, mbist_text(status), aborted, fails));
 endtask
 
-// A whole run on an idle slot: op_ready stays low for the March
-task automatic mbist_run(input logic [7:0] fails, input string what);
-    logic [11:0] status;
+// A whole run on an idle slot: op_ready stays low for the March. Returns
+// the cycles from the request's Update-DR to the fall of op_ready.
+task automatic mbist_run(input logic [11:0] fails, input string what, output int arrival);
+    logic [15:0] status;
     ready_exact       = 1'b0;
     ready_low_longest = 0;
+    ready_fall_cycle  = -1;
     mbist_request(status);
     mbist_read(status);
     if (!status[MBIST_PENDING] && !status[MBIST_BUSY])
         fail($sformatf("%s: request not pending right after it was made: %s", what, mbist_text(status)));
     mbist_wait(status);
     mbist_expect(status, 1'b0, fails, what);
+    arrival = ready_fall_cycle - mbist_update_cycle;
+    if (ready_fall_cycle < 0 || !mbist_update_seen)
+        fail($sformatf("%s: op_ready never fell after the request", what));
     if (ready_low_longest < 2560)
         fail($sformatf("%s: op_ready low for only %0d cycles during the run", what, ready_low_longest));
     if (op_ready !== 1'b1)
@@ -521,7 +696,7 @@ endtask
 // it. The clk side may answer during the reset or after the release, and
 // either way the request must end as done and aborted without a run.
 task automatic refused_request();
-    logic [11:0] status;
+    logic [15:0] status;
     @(cycle_done);
     #(period_ns * 0.2);
     rst_n = 1'b0;
@@ -531,8 +706,38 @@ task automatic refused_request();
     #(period_ns * 0.2);
     rst_n = 1'b1;
     mbist_wait(status);
-    mbist_expect(status, 1'b1, 8'd0, "request during reset");
+    mbist_expect(status, 1'b1, 12'd0, "request during reset");
     wait_ready();
+endtask
+
+// trst_n is low across exactly one rising edge of clk, and clk then stops
+// while the TAP reads the status. The clk side sees the TAP reset from the
+// first edge after trst_n falls, so done, aborted and fail must read zero
+// already. Pending and busy pass through synchronizers that need clk, so
+// they are checked only after clk runs again.
+task automatic tap_reset_single_edge(input logic [15:0] previous);
+    logic [15:0] status;
+    if (previous[15:2] == 14'd0)
+        fail("bench: the status is already clear before the TAP reset");
+    @(negedge tck);
+    tms = 1'b1;
+    @(cycle_done);
+    #(period_ns * 0.2);
+    trst_n   = 1'b0;
+    clk_hold = 1'b1;
+    @(cycle_done);
+    trst_n = 1'b1;
+    tap_idle(2);
+    tap_ir_code = IR_IDCODE;
+    mbist_read(status);
+    if (status[15:2] !== 14'd0)
+        fail($sformatf("status %s after one clk edge with trst_n low, expected done, aborted and fail cleared",
+                       mbist_text(status)));
+    clk_hold = 1'b0;
+    wait_cycles(8);
+    mbist_read(status);
+    if (status !== 16'd0)
+        fail($sformatf("status %s after the TAP reset, expected cleared", mbist_text(status)));
 endtask
 
 // ----------------------------------------------------------------------------
@@ -540,10 +745,12 @@ endtask
 // ----------------------------------------------------------------------------
 task automatic test_mbist();
     logic [63:0] captured;
-    logic [11:0] status;
+    logic [15:0] status;
     logic [7:0]  pattern;
     logic [3:0]  bypass_codes [4];
     int          last_wb;
+    int          arrival;
+    int          granted;
     bypass_codes = '{IR_BYPASS, 4'b0000, 4'b0111, 4'b1010};
     load_all_files();
 
@@ -572,9 +779,10 @@ task automatic test_mbist();
 
     note("MBIST on an idle slot");
     mbist_read(status);
-    if (status !== 12'd0)
+    if (status !== 16'd0)
         fail($sformatf("MBIST status after the TAP reset: %s", mbist_text(status)));
-    mbist_run(8'd0, "idle run");
+    mbist_run(12'd0, "idle run", arrival);
+    note($sformatf("request seen by the clk side %0d cycles after Update-DR", arrival));
 
     note("MBIST requested under traffic");
     load_tables();
@@ -602,10 +810,47 @@ task automatic test_mbist();
     // A second request while the first is pending is ignored
     mbist_request(status);
     mbist_wait(status);
-    mbist_expect(status, 1'b0, 8'd0, "run under traffic");
+    mbist_expect(status, 1'b0, 12'd0, "run under traffic");
     if (ready_rise_cycle - last_wb < 2560)
         fail($sformatf("op_ready back %0d cycles after the last write-back, under the length of a March",
                        ready_rise_cycle - last_wb));
+    forget_tables();
+    ready_exact = 1'b1;
+
+    // The ports are freed so that the pair group takes quad 15 about five
+    // cycles before the request reaches the clk side, as timed by the idle
+    // run. The run must wait until that quad has left on port 1.
+    note("MBIST request while the pair group holds a quad");
+    load_tables();
+    mask_mode = MASK_FREE;
+    mbist_update_seen = 1'b0;
+    mixed_instruction(FUNC_LOG2);
+    steer_last_quad(last_instruction, 0);
+    steer_wait_update = 1'b1;
+    steer_delay       = (arrival > 6) ? arrival - 6 : 0;
+    while (inst_granted[last_instruction] < 14)
+        @(cycle_done);
+    wait_cycles(4);
+    ready_exact       = 1'b0;
+    ready_low_longest = 0;
+    ready_fall_cycle  = -1;
+    mbist_request(status);
+    wait_steered(granted, "MBIST request with a held quad");
+    steer_wait_update = 1'b0;
+    mbist_wait(status);
+    mbist_expect(status, 1'b0, 12'd0, "run behind a held quad");
+    if (granted >= 0) begin
+        note($sformatf("quad 15 granted in cycle %0d, op_ready fell in cycle %0d, last write-back in cycle %0d",
+                       granted, ready_fall_cycle, last_writeback_cycle));
+        if (ready_fall_cycle <= granted + 1 || ready_fall_cycle > granted + 10)
+            fail("bench: the request did not reach the clk side while quad 15 was in flight");
+        if (last_writeback_cycle != granted + PAIR_LATENCY)
+            fail($sformatf("last write-back in cycle %0d, expected the pair-group beat in cycle %0d",
+                           last_writeback_cycle, granted + PAIR_LATENCY));
+        if (ready_rise_cycle - last_writeback_cycle < 2560)
+            fail($sformatf("op_ready back %0d cycles after the held quad left, under the length of a March",
+                           ready_rise_cycle - last_writeback_cycle));
+    end
     forget_tables();
     ready_exact = 1'b1;
 
@@ -624,18 +869,18 @@ endtask
 // test=mbist_fault
 // ----------------------------------------------------------------------------
 task automatic test_mbist_fault();
-    logic [11:0] status;
-    logic [11:0] kept;
+    logic [15:0] status;
+    logic [15:0] kept;
+    logic [11:0] tables_failing;
     string       text;
-    int          macro;
-    if (!$value$plusargs("sram_fault=%s", text) || !$value$plusargs("fault_macro=%d", macro) ||
-        macro < 0 || macro > 7) begin
-        fail("test=mbist_fault needs +sram_fault=TEXT and +fault_macro=0..7");
+    int          arrival;
+    if (!$value$plusargs("sram_fault=%s", text) || !$value$plusargs("fault_tables=%h", tables_failing)) begin
+        fail("test=mbist_fault needs +sram_fault=TEXT and +fault_tables=HEX");
         return;
     end
 
-    note($sformatf("fault in '%s', macro %0d", text, macro));
-    mbist_run(8'(1 << macro), "run with a faulty macro");
+    note($sformatf("faults in '%s', tables %012b", text, tables_failing));
+    mbist_run(tables_failing, "run with faulty tables", arrival);
 
     // The status survives a shader reset
     mbist_read(kept);
@@ -645,14 +890,27 @@ task automatic test_mbist_fault();
     if (status !== kept)
         fail($sformatf("status changed across a shader reset: %s, before %s", mbist_text(status), mbist_text(kept)));
 
+    note("TAP reset across one clk edge");
+    tap_reset_single_edge(status);
+
     // A request that meets a shader reset is refused and shows no old failure
     note("request refused under reset");
+    mbist_run(tables_failing, "second run with faulty tables", arrival);
     refused_request();
+
+    // A reset by tms stays in the TAP
+    note("TAP reset by tms keeps the status");
+    mbist_read(kept);
+    tap_reset_by_tms();
+    wait_cycles(20);
+    mbist_read(status);
+    if (status !== kept)
+        fail($sformatf("reset by tms changed the status to %s, before %s", mbist_text(status), mbist_text(kept)));
 
     // A TAP reset with no run pending clears the status
     tap_reset_by_pin();
     mbist_read(status);
-    if (status !== 12'd0)
+    if (status !== 16'd0)
         fail($sformatf("TAP reset with no run pending left status %s", mbist_text(status)));
     wait_cycles(100);
     if (op_ready !== 1'b1)
@@ -663,7 +921,7 @@ endtask
 // test=mbist_reset
 // ----------------------------------------------------------------------------
 task automatic test_mbist_reset();
-    logic [11:0] status;
+    logic [15:0] status;
     load_all_files();
 
     note("shader reset during a run");
@@ -680,7 +938,7 @@ task automatic test_mbist_reset();
     shader_reset(8);
     ready_exact = 1'b1;
     mbist_wait(status);
-    mbist_expect(status, 1'b1, 8'd0, "run ended by a shader reset");
+    mbist_expect(status, 1'b1, 12'd0, "run ended by a shader reset");
     forget_tables();
     load_tables();
     sustained_burst(5, 1'b1);
@@ -692,7 +950,7 @@ task automatic test_mbist_reset();
     mbist_read(status);
     tap_reset_by_pin();
     mbist_wait(status);
-    mbist_expect(status, 1'b0, 8'd0, "run through a TAP reset by pin");
+    mbist_expect(status, 1'b0, 12'd0, "run through a TAP reset by pin");
     if (ready_low_longest < 2560)
         fail($sformatf("op_ready low for only %0d cycles during the run", ready_low_longest));
     ready_exact = 1'b1;
@@ -704,7 +962,7 @@ task automatic test_mbist_reset();
     mbist_request(status);
     tap_reset_by_tms();
     mbist_wait(status);
-    mbist_expect(status, 1'b0, 8'd0, "run through a TAP reset by tms");
+    mbist_expect(status, 1'b0, 12'd0, "run through a TAP reset by tms");
     if (ready_low_longest < 2560)
         fail($sformatf("op_ready low for only %0d cycles during the run", ready_low_longest));
     ready_exact = 1'b1;
@@ -717,14 +975,14 @@ task automatic test_mbist_reset();
     shader_reset(6);
     wait_ready();
     mbist_read(status);
-    mbist_expect(status, 1'b0, 8'd0, "status kept through a shader reset");
+    mbist_expect(status, 1'b0, 12'd0, "status kept through a shader reset");
     for (int f = 0; f < functions; f++)
         instructions_on_vectors(3'(f), 1'b0);
     wait_idle();
     tap_reset_by_pin();
     wait_cycles(50);
     mbist_read(status);
-    if (status !== 12'd0)
+    if (status !== 16'd0)
         fail($sformatf("TAP reset with no run pending left status %s", mbist_text(status)));
     tap_reset_by_tms();
     for (int f = 0; f < functions; f++)
@@ -735,7 +993,7 @@ task automatic test_mbist_reset();
 
     // A TAP reset leaves traffic untouched
     note("TAP reset under traffic");
-    mask_mode = MASK_SOME_FREE;
+    mask_mode = MASK_TWO_FREE;
     for (int i = 0; i < 20; i++)
         mixed_instruction(3'(i % 5));
     wait_cycles(100);
