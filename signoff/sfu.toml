@@ -125,5 +125,5 @@ workload    = "test=workload"
 # power averages about 1.1 mW. The full 1.5 mW is added on top of it,
 # which overstates the tables and keeps the drop figure pessimistic.
 macro_mw.fakeram_256x64 = 1.5
-sources.VDD = [["M9", 19.08, 26.08], ["M9", 24.08, 26.08], ["M9", 29.08, 26.08], ["M9", 34.08, 26.08], ["M9", 69.08, 76.08], ["M9", 74.08, 76.08], ["M9", 79.08, 76.08], ["M9", 84.08, 76.08], ["M9", 119.08, 26.08], ["M9", 124.08, 26.08], ["M9", 129.08, 26.08], ["M9", 134.08, 26.08]]
-sources.VSS = [["M9", 21.58, 76.08], ["M9", 26.58, 76.08], ["M9", 31.58, 76.08], ["M9", 71.58, 26.08], ["M9", 76.58, 26.08], ["M9", 81.58, 26.08], ["M9", 121.58, 76.08], ["M9", 126.58, 76.08], ["M9", 131.58, 76.08]]
+sources.VDD = [["M9", 19.08, 26.08], ["M9", 19.08, 126.08], ["M9", 24.08, 26.08], ["M9", 24.08, 126.08], ["M9", 29.08, 26.08], ["M9", 29.08, 126.08], ["M9", 34.08, 26.08], ["M9", 34.08, 126.08], ["M9", 69.08, 76.08], ["M9", 74.08, 76.08], ["M9", 79.08, 76.08], ["M9", 84.08, 76.08], ["M9", 119.08, 26.08], ["M9", 119.08, 126.08], ["M9", 124.08, 26.08], ["M9", 124.08, 126.08], ["M9", 129.08, 26.08], ["M9", 129.08, 126.08], ["M9", 134.08, 26.08], ["M9", 134.08, 126.08], ["M9", 169.08, 76.08], ["M9", 174.08, 76.08], ["M9", 179.08, 76.08], ["M9", 184.08, 76.08]]
+sources.VSS = [["M9", 21.58, 76.08], ["M9", 26.58, 76.08], ["M9", 31.58, 76.08], ["M9", 71.58, 26.08], ["M9", 71.58, 126.08], ["M9", 76.58, 26.08], ["M9", 76.58, 126.08], ["M9", 81.58, 26.08], ["M9", 81.58, 126.08], ["M9", 121.58, 76.08], ["M9", 126.58, 76.08], ["M9", 131.58, 76.08], ["M9", 171.58, 26.08], ["M9", 171.58, 126.08], ["M9", 176.58, 26.08], ["M9", 176.58, 126.08], ["M9", 181.58, 26.08], ["M9", 181.58, 126.08]]
