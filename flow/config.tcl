@@ -153,12 +153,34 @@ set clock_wire_layer M5
 set clock_buffers   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buf  BUFx12_ASAP7_75t_L
 set clock_max_skew  60
+
+# Trunk along the lower edge of the macro band, double width on M6 and M7
+set clock_feed_buf      BUFx16f_ASAP7_75t_L
+set clock_trunk_buf     BUFx16f_ASAP7_75t_L
+set clock_branch_buf    BUFx12_ASAP7_75t_L
+set clock_table_buf     BUFx12_ASAP7_75t_L
+set trunk_layers        M6-M7
+set trunk_ndr_width     {M6:M7 *2}
+set trunk_ndr_spacing   {M6:M7 *2}
+
+# Padding of shallow branches. One BUFx4 adds about 30 ps at SS, and a
+# smaller shortfall steps the tap down through the weaker cells.
+set clock_pad_buf       BUFx4_ASAP7_75t_L
+set clock_pad_delay     30.0
+set clock_pad_rounds    8
+set clock_fine_step     5.0
+set clock_tap_steps     {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Least lead of a table clock over its address registers
+set clock_table_margin  0.0
+
 set early_trunk_buf BUFx16f_ASAP7_75t_L
 set early_tap_buf   BUFx12_ASAP7_75t_L
 set early_tap_count 4
 # Chains between each clock port and its tree. The tck tree is only about
-# 90 ps deep, so its chain gives the TDO register most of its lead.
-set clock_root_delay {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# 90 ps deep, so its chain gives the TDO register most of its lead. The clk
+# trunk ahead of the branches gives the latch taps about 190 ps at SS, so
+# clk has no chain.
+set clock_root_delay {}
 set tck_root_delay  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # Early-tapped pins by clock
 set early_taps      {clk {scan_lockup_out_*} tck {u_tap.tdo_reg*}}

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trees, early taps and repair behind the tree
+# cts.tcl : clock trunk, trees, early taps and repair behind the tree
 # ============================================================================
 
 source [file join [file dirname [info script]] session.tcl]
@@ -9,6 +9,42 @@ source scripts/clock_report.tcl
 load_stage 6_detail_place
 stage_hook cts
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc new_clock_cell {block master name net_in net_name x y} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $net_in
+    [$inst findITerm Y] connect $net
+    place_on_row $block $inst $x $y
+    $inst setDoNotTouch 1
+    return $inst
+}
+
+# Snaps a cell to the nearest site of the row below a point, in microns
+proc place_on_row {block inst x y} {
+    global row_height site_width
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set left [expr {[$core xMin] / double($dbu)}]
+    set bottom [expr {[$core yMin] / double($dbu)}]
+    set right [expr {[$core xMax] / double($dbu) - 2.0}]
+    set top [expr {[$core yMax] / double($dbu) - $row_height}]
+    set x [expr {min(max($x, $left), $right)}]
+    set y [expr {min(max($y, $bottom), $top)}]
+    set x [expr {$left + round(($x - $left) / $site_width) * $site_width}]
+    set y [expr {$bottom + floor(($y - $bottom) / $row_height) * $row_height}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
 
 # ----------------------------------------------------------------------------
 # Early taps
@@ -39,13 +75,7 @@ if {$tdo_entry eq ""} {
 $tdo_entry disconnect
 
 # ----------------------------------------------------------------------------
-# Trees
-# ----------------------------------------------------------------------------
-set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buf -buf_list $clock_buffers -max_skew $clock_max_skew
-
-# ----------------------------------------------------------------------------
-# Delay chains ahead of the trees
+# Delay chains at the ports
 # ----------------------------------------------------------------------------
 # Each tree hangs behind a short chain at its port, and the early taps hang
 # on the port net ahead of it. Port budgets count from the mean register
@@ -63,41 +93,281 @@ proc insert_root_delay {block port cells prefix} {
     set chain_net $root
     set index 0
     foreach cell $cells {
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$index]
-        set delay_net [odb::dbNet_create $block ${prefix}_net_$index]
-        $delay_net setSigType CLOCK
-        [$delay findITerm A] connect $chain_net
-        [$delay findITerm Y] connect $delay_net
-        $delay setLocation [expr {$x + $index * $margin}] $y
-        $delay setPlacementStatus PLACED
-        $delay setDoNotTouch 1
-        set chain_net $delay_net
+        set delay [new_clock_cell $block $cell ${prefix}_$index $chain_net ${prefix}_net_$index \
+            [expr {double($x + $index * $margin) / $dbu}] [expr {double($y) / $dbu}]]
+        set chain_net [[$delay findITerm Y] getNet]
         incr index
     }
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $chain_net
     }
-    return $root
+    return [list $root $chain_net]
 }
 
-set clock_root [insert_root_delay $block $scan_clock_port $clock_root_delay clock_root_delay]
-set tck_root   [insert_root_delay $block tck $tck_root_delay tck_root_delay]
+lassign [insert_root_delay $block $scan_clock_port $clock_root_delay clock_root_delay] clock_root clock_tree_net
+lassign [insert_root_delay $block tck $tck_root_delay tck_root_delay] tck_root tck_tree_net
 
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+# Lane columns from the tables: each spans its tables and their clock gates.
+# A sink belongs to the column over it, and the west band takes the sinks
+# west of the first column.
+set tables [find_tables $block $macro_master]
+set columns {}
+set table_gates {}
+set macro_bottom 1e30
+dict for {lane pair} $tables {
+    set left 1e30
+    set right -1e30
+    dict for {letter macro} $pair {
+        set gate [macro_clock_driver $macro]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: the clock of [$macro getName] does not come from a clock gate"
+        }
+        lappend table_gates [list $lane $letter $gate]
+        foreach inst [list $macro $gate] {
+            set box [$inst getBBox]
+            set left [expr {min($left, [$box xMin] / double($dbu))}]
+            set right [expr {max($right, [$box xMax] / double($dbu))}]
+        }
+        set macro_bottom [expr {min($macro_bottom, [[$macro getBBox] yMin] / double($dbu))}]
+    }
+    lappend columns [list $lane $left $right]
+}
+set columns [lsort -real -index 1 $columns]
+set west_edge [lindex $columns 0 1]
+set column_limits {}
+for {set index 0} {$index < [llength $columns] - 1} {incr index} {
+    lappend column_limits [expr {([lindex $columns $index 2] + [lindex $columns [expr {$index + 1}] 1]) / 2.0}]
+}
+lappend column_limits 1e30
+
+set gate_names [lmap entry $table_gates {[lindex $entry 2] getName}]
+set branch_sinks [dict create west {}]
+foreach column $columns {
+    dict set branch_sinks lane[lindex $column 0] {}
+}
+foreach iterm [$clock_tree_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst getName] in $gate_names} {
+        continue
+    }
+    set x [lindex [inst_centre $inst] 0]
+    set branch west
+    if {$x >= $west_edge} {
+        foreach column $columns limit $column_limits {
+            if {$x < $limit} {
+                set branch lane[lindex $column 0]
+                break
+            }
+        }
+    }
+    dict lappend branch_sinks $branch $iterm
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# The trunk runs along the lower edge of the macro band and is fed at its
+# midpoint, so that taps at the same distance east and west of the feed see
+# the same wire. A buffer at the pin drives the feed wire.
+set trunk_y [expr {$macro_bottom - $macro_halo - 2 * $row_height}]
+set taps {}
+dict for {branch iterms} $branch_sinks {
+    if {[llength $iterms] == 0} {
+        continue
+    }
+    set x_sum 0.0
+    foreach iterm $iterms {
+        set x_sum [expr {$x_sum + [lindex [inst_centre [$iterm getInst]] 0]}]
+    }
+    lappend taps [list $branch [expr {$x_sum / [llength $iterms]}] $clock_branch_buf $iterms]
+}
+foreach entry $table_gates {
+    lassign $entry lane letter gate
+    lappend taps [list table$lane$letter [lindex [inst_centre $gate] 0] $clock_table_buf [list [$gate findITerm CLK]]]
+}
+set tap_xs [lmap tap $taps {lindex $tap 1}]
+set trunk_west [tcl::mathfunc::min {*}$tap_xs]
+set trunk_east [tcl::mathfunc::max {*}$tap_xs]
+set trunk_middle [expr {($trunk_west + $trunk_east) / 2.0}]
+
+set pin_box [[$block findBTerm $scan_clock_port] getBBox]
+set feed [new_clock_cell $block $clock_feed_buf clock_trunk_feed $clock_tree_net clock_trunk_feed_net \
+    [expr {[$core xMin] / double($dbu) + 2.0 * [llength $clock_root_delay] + 2.0}] [expr {[$pin_box yMin] / double($dbu)}]]
+set driver [new_clock_cell $block $clock_trunk_buf clock_trunk_driver [[$feed findITerm Y] getNet] clock_trunk_net \
+    $trunk_middle $trunk_y]
+set trunk_net [[$driver findITerm Y] getNet]
+
+set tap_nets {}
+foreach tap $taps {
+    lassign $tap branch x master iterms
+    set cell [new_clock_cell $block $master clock_tap_$branch $trunk_net clock_tap_net_$branch $x $trunk_y]
+    set net [[$cell findITerm Y] getNet]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend tap_nets $net
+    puts [format "cts: tap %-10s x %7.2f um, %4d pins" $branch $x [llength $iterms]]
+}
+
+create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
+foreach net [list [[$feed findITerm Y] getNet] $trunk_net] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+}
+puts [format "cts: trunk at y %.2f um from x %.2f to %.2f um, fed at %.2f um" $trunk_y $trunk_west $trunk_east $trunk_middle]
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# Every gated net with more than one pin is listed, since the tree builder
+# builds nothing behind a gate that it is not given
+set tree_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 2} {
+        lappend tree_nets $net
+    }
+}
+lappend tree_nets $tck_tree_net
+
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $clock_root_buf \
+    -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# A second pass over the tap nets builds each branch again as one tree down
+# to the registers, with its gated trees balanced against the rest. Each
+# branch is still balanced on its own, which the padding below makes up.
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -root_buf $clock_root_buf \
+    -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# ----------------------------------------------------------------------------
+# Padding of shallow branches
+# ----------------------------------------------------------------------------
+# Buffers go one at a time between a tap and its tree, while the branch's
+# mean arrival at SS is more than half a buffer short of its aim, and a
+# smaller shortfall is taken up by a weaker tap cell. Lane
+# columns and the west band aim at the latest of them before padding. A
+# table is padded while its clock is ahead of the latest register that
+# launches its address, because the read address has the whole of cycle 3
+# and no spare cycle.
+proc branch_means {taps} {
+    lassign [clock_arrivals $::scan_clock_port {}] late
+    set slow [dict create {*}[concat {*}$late]]
+    set means {}
+    foreach tap $taps {
+        set times {}
+        foreach sink [sinks_below [[$tap findITerm Y] getNet]] {
+            set name [lindex $sink 0]
+            if {[dict exists $slow $name]} {
+                lappend times [dict get $slow $name]
+            }
+        }
+        if {[llength $times] == 0} {
+            error "cts: no timed clock pin below [$tap getName]"
+        }
+        dict set means [$tap getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+proc pad_branch {block tap} {
+    global clock_pad_buf dbu
+    lassign [$tap getLocation] x y
+    set net [[$tap findITerm Y] getNet]
+    set name [string map {clock_tap_ clock_pad_} [$tap getName]]_[llength [$block getInsts]]
+    $tap setDoNotTouch 0
+    set pad [insert_buffer -buffer_cell $clock_pad_buf -net [$net getName] -buffer_name $name \
+        -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    [$block findInst [get_full_name $pad]] setDoNotTouch 1
+    $tap setDoNotTouch 1
+}
+
+proc tune_branch {block tap shortfall {must 0}} {
+    global clock_pad_delay clock_tap_steps clock_fine_step
+    set index [lsearch -exact $clock_tap_steps [[$tap getMaster] getName]]
+    set weaker [expr {$index >= 0 && $index < [llength $clock_tap_steps] - 1}]
+    if {$shortfall > $clock_pad_delay / 2.0 || ($must && !$weaker)} {
+        pad_branch $block $tap
+        return 1
+    }
+    if {$weaker && ($must || $shortfall > $clock_fine_step)} {
+        $tap setDoNotTouch 0
+        $tap swapMaster [[ord::get_db] findMaster [lindex $clock_tap_steps [expr {$index + 1}]]]
+        $tap setDoNotTouch 1
+        return 1
+    }
+    return 0
+}
+
+set branch_taps {}
+foreach inst [$block getInsts] {
+    if {[string match clock_tap_* [$inst getName]] && ![string match clock_tap_table* [$inst getName]]} {
+        lappend branch_taps $inst
+    }
+}
+
+estimate_parasitics -placement
+set aim ""
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+    set means [branch_means $branch_taps]
+    if {$aim eq ""} {
+        set aim [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set padded 0
+    dict for {name mean} $means {
+        puts [format "cts: round %d, %-20s mean %6.1f ps, aim %6.1f ps" $round $name $mean $aim]
+        incr padded [tune_branch $block [$block findInst $name] [expr {$aim - $mean}]]
+    }
+    estimate_parasitics -placement
+    if {$padded == 0} {
+        break
+    }
+}
+
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+    set padded 0
+    foreach row [report_table_margins $macro_master $reports_dir/7_cts.pad_tables.rpt] {
+        lassign $row macro margin launch
+        regexp {lane[^0-9]*([0-9]+).*table_?([ab])} $macro -> lane letter
+        puts [format "cts: round %d, table %s%s, clock %+6.1f ps from its address registers" $round $lane $letter $margin]
+        if {$margin < $clock_table_margin} {
+            incr padded [tune_branch $block [$block findInst clock_tap_table$lane$letter] \
+                [expr {$clock_table_margin - $margin}] 1]
+        }
+    }
+    estimate_parasitics -placement
+    if {$padded == 0} {
+        break
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Early taps on the port nets
+# ----------------------------------------------------------------------------
 # Scan-out latches: a trunk buffer at the clk port, and a buffer behind it
 # for each group of neighbours along the north edge. The trunk keeps the
 # port net short, which the outside driver sees, so the tree's root and the
 # taps both start from a sharp edge.
-set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $early_trunk_buf] clock_early_trunk]
-set trunk_net [odb::dbNet_create $block clock_early_trunk_net]
-$trunk_net setSigType CLOCK
-[$trunk findITerm A] connect $clock_root
-[$trunk findITerm Y] connect $trunk_net
-set first_delay [$block findInst clock_root_delay_0]
-lassign [$first_delay getLocation] x y
-$trunk setLocation $x [expr {$y + round(2 * $row_height * [$block getDbUnitsPerMicron])}]
-$trunk setPlacementStatus PLACED
-$trunk setDoNotTouch 1
+set early_trunk [new_clock_cell $block $early_trunk_buf clock_early_trunk $clock_root clock_early_trunk_net \
+    [expr {[$core xMin] / double($dbu) + 2.0}] [expr {[$pin_box yMin] / double($dbu) + 2 * $row_height}]]
+set early_trunk_net [[$early_trunk findITerm Y] getNet]
+
+# The latch taps stand along the north edge, up to the full width away, so
+# their net takes the trunk's rule: on the default clock wire their inputs
+# saw edges of 140 to 190 ps at SS.
+assign_ndr -ndr clock_trunk -net [$early_trunk_net getName]
+set_net_routing -layers $trunk_layers [get_nets [$early_trunk_net getName]]
 
 set by_x {}
 foreach latch $early_latches {
@@ -107,23 +377,18 @@ set by_x [lsort -integer -index 0 $by_x]
 set group_size [expr {int(ceil([llength $by_x] / double($early_tap_count)))}]
 for {set group 0} {$group * $group_size < [llength $by_x]} {incr group} {
     set members [lrange $by_x [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $early_tap_buf] clock_early_tap_$group]
-    set tap_net [odb::dbNet_create $block clock_early_tap_net_$group]
-    $tap_net setSigType CLOCK
-    [$tap findITerm A] connect $trunk_net
-    [$tap findITerm Y] connect $tap_net
     set x_sum 0
     set y_sum 0
     foreach member $members {
-        set latch [lindex $member 1]
-        [$latch findITerm CLK] connect $tap_net
-        lassign [$latch getLocation] x y
+        lassign [[lindex $member 1] getLocation] x y
         incr x_sum $x
         incr y_sum $y
     }
-    $tap setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
-    $tap setPlacementStatus PLACED
-    $tap setDoNotTouch 1
+    set tap [new_clock_cell $block $early_tap_buf clock_early_tap_$group $early_trunk_net clock_early_tap_net_$group \
+        [expr {$x_sum / double([llength $members]) / $dbu}] [expr {$y_sum / double([llength $members]) / $dbu}]]
+    foreach member $members {
+        [[lindex $member 1] findITerm CLK] connect [[$tap findITerm Y] getNet]
+    }
 }
 
 # TDO: its inverter on the tck port net, ahead of the chain

@@ -12,7 +12,8 @@ proc clock_arrivals {clock_name skip_patterns} {
         if {![get_property $pin is_register_clock]} {
             continue
         }
-        if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock_name] < 0} {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 0 || [lsearch -exact [get_full_name $clocks] $clock_name] < 0} {
             continue
         }
         set name [get_full_name $pin]
@@ -203,4 +204,159 @@ proc report_early_taps {taps file} {
     }
     close $channel
     return $figures
+}
+
+# ----------------------------------------------------------------------------
+# Branches and tables
+# ----------------------------------------------------------------------------
+# Odb name of a pin as the timer prints it
+proc iterm_name {iterm} {
+    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Clock pins below a net, through buffers, inverters and clock gates, as
+# {name cells} with the count of cells passed on the way
+proc sinks_below {net {cells 0}} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output ""
+        if {[string match ICG* $master]} {
+            set output [$inst findITerm GCLK]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set output [$inst findITerm Y]
+        }
+        if {$output eq "" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            lappend sinks [list [iterm_name $iterm] $cells]
+        } else {
+            lappend sinks {*}[sinks_below [$output getNet] [expr {$cells + 1}]]
+        }
+    }
+    return $sinks
+}
+
+# Arrival statistics of every pre-placed clock driver's branch. Returns
+# {driver pins cells_min cells_max slow_min slow_max fast_min fast_max}
+# for each.
+proc report_clock_branches {clock_name pattern file} {
+    lassign [clock_arrivals $clock_name {}] late early
+    set slow [dict create {*}[concat {*}$late]]
+    set fast [dict create {*}[concat {*}$early]]
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        set slow_times {}
+        set fast_times {}
+        set depths {}
+        foreach sink [sinks_below $net 1] {
+            lassign $sink name cells
+            if {![dict exists $slow $name]} {
+                continue
+            }
+            lappend slow_times [dict get $slow $name]
+            lappend fast_times [dict get $fast $name]
+            lappend depths $cells
+        }
+        if {[llength $slow_times] == 0} {
+            error "clock_report: no timed clock pins below [$inst getName]"
+        }
+        lappend rows [list [$inst getName] [llength $slow_times] \
+            [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
+            [tcl::mathfunc::min {*}$slow_times] [tcl::mathfunc::max {*}$slow_times] \
+            [tcl::mathfunc::min {*}$fast_times] [tcl::mathfunc::max {*}$fast_times]]
+    }
+    set channel [open $file w]
+    puts $channel [format "%-28s %6s %7s %17s %17s" driver pins cells "slow ps" "fast ps"]
+    foreach row [lsort -index 0 -dictionary $rows] {
+        lassign $row name count low high slow_min slow_max fast_min fast_max
+        puts $channel [format "%-28s %6d %3d-%-3d %8.1f %8.1f %8.1f %8.1f" $name $count $low $high \
+            $slow_min $slow_max $fast_min $fast_max]
+    }
+    close $channel
+    return $rows
+}
+
+# Registers whose outputs reach a macro's address pins through logic
+proc address_registers {macro} {
+    set registers {}
+    set seen {}
+    set frontier {}
+    foreach iterm [$macro getITerms] {
+        if {[string match addr_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[dict exists $seen [$inst getName]]} {
+                    continue
+                }
+                dict set seen [$inst getName] 1
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    lappend registers $inst
+                    continue
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getSigType] ni {POWER GROUND} && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $registers
+}
+
+# Margin of each table clock over the registers that launch its address:
+# the arrival at the macro's clock pin less the latest arrival at those
+# registers, at the slow corner. Returns {macro margin launch_pin} for each
+# table.
+proc report_table_margins {master_name file} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        set table_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        set latest -1e30
+        set latest_name ""
+        foreach register [address_registers $inst] {
+            set pin [get_pins -quiet [iterm_name [$register findITerm CLK]]]
+            if {[llength $pin] != 1} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne "" && $arrival < 1e20 && $arrival > $latest} {
+                set latest $arrival
+                set latest_name [get_full_name $pin]
+            }
+        }
+        if {$table_arrival eq "" || $latest_name eq ""} {
+            error "clock_report: no timed clock on $name or on the registers of its address"
+        }
+        lappend rows [list $name [expr {$table_arrival - $latest}] $latest_name $table_arrival $latest]
+    }
+    set channel [open $file w]
+    puts $channel [format "%-44s %9s %9s %9s  %s" table "clock ps" "launch" margin "latest launch"]
+    foreach row [lsort -index 0 -dictionary $rows] {
+        lassign $row name margin launch table_arrival latest
+        puts $channel [format "%-44s %9.1f %9.1f %9.1f  %s" $name $table_arrival $latest $margin $launch]
+    }
+    close $channel
+    return [lmap row $rows {lrange $row 0 2}]
 }
