@@ -12,15 +12,16 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sim_netlist import FOUND, CheckError, Netlist, bench_verdict, give_up, simulate
 
 TAG = "mbist check"
-MACROS = 8
+TABLES = 12
+FAULT_RUNS = 4
 
 
 def squeeze(text):
     return re.sub(r"[^A-Za-z0-9]", "", text)
 
 
-# Macro m is table A of lane m/2 for even m and table B of lane (m-1)/2 for odd m
-def macro_names(netlist):
+# Table m is table A of lane m/2 for even m and table B of lane (m-1)/2 for odd m
+def table_names(netlist):
     names = {}
     for cell, name, _ in netlist.cells_of(r"fakeram_256x64$"):
         match = re.search(r"lane\[(\d+)\].*table_([ab])\b", name)
@@ -28,11 +29,28 @@ def macro_names(netlist):
             raise CheckError(f"macro {name} names no lane and table")
         index = 2 * int(match.group(1)) + (match.group(2) == "b")
         if index in names:
-            raise CheckError(f"macros {names[index]} and {name} both read as macro {index}")
+            raise CheckError(f"macros {names[index]} and {name} both read as table {index}")
         names[index] = name
-    if sorted(names) != list(range(MACROS)):
-        raise CheckError(f"found macros {sorted(names)}, not 0 to {MACROS - 1}")
+    if sorted(names) != list(range(TABLES)):
+        raise CheckError(f"found tables {sorted(names)}, not 0 to {TABLES - 1}")
     return names
+
+
+# The model marks faulty every instance whose squeezed name contains one of
+# the texts, so each text must find exactly one table
+def fault_plusargs(names, tables):
+    texts = []
+    for index in tables:
+        text = squeeze(names[index])
+        matches = [other for other, name in names.items() if text in squeeze(name)]
+        if matches != [index]:
+            raise CheckError(f"fault text {text} finds tables {matches}, not {index} alone")
+        texts.append(text)
+    return [f"+sram_fault={','.join(texts)}"]
+
+
+def flags_text(mask):
+    return format(mask, f"0{TABLES}b")
 
 
 def main():
@@ -43,53 +61,55 @@ def main():
     parser.add_argument("--bench", default="tb/netlist/sfu_nl_tb.sv")
     parser.add_argument("--work", required=True)
     parser.add_argument("--case", default="")
-    parser.add_argument("--fault-macro", type=int, default=5)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
 
+    # Run b has a faulty model in every table whose index has bit b set, so
+    # the four runs together place every fail flag
+    plans = [("access", "IDCODE, BYPASS, MBIST with no fault", 0, ["+test=access"])]
     runs = []
     try:
         netlist = Netlist(arguments.netlist)
         if arguments.case:
             netlist.apply_edits(arguments.case)
-        names = macro_names(netlist)
-        if arguments.fault_macro not in names:
-            raise CheckError(f"no macro {arguments.fault_macro}")
-        fault_text = squeeze(names[arguments.fault_macro])
-        matches = [name for name in names.values() if fault_text in squeeze(name)]
-        if len(matches) != 1:
-            raise CheckError(f"fault text {fault_text} matches {len(matches)} macros")
+        names = table_names(netlist)
+        for bit in range(FAULT_RUNS):
+            tables = [index for index in range(TABLES) if index >> bit & 1]
+            mask = sum(1 << index for index in tables)
+            plusargs = ["+test=fault", f"+fault_tables={mask:03x}"] + fault_plusargs(names, tables)
+            plans.append((f"fault{bit}", f"MBIST fault run {bit}, tables {' '.join(map(str, tables))}", mask, plusargs))
 
         copy = os.path.join(arguments.work, "netlist.v")
         netlist.write(copy)
         files = [arguments.bench, arguments.cells, arguments.macro_model, copy]
-        plans = [("access", "IDCODE, BYPASS, MBIST with no fault", ["+test=access"]),
-                 ("fault", f"MBIST with macro {arguments.fault_macro} faulty ({fault_text})",
-                  ["+test=fault", f"+fault_macro={arguments.fault_macro}", f"+sram_fault={fault_text}"])]
-        for name, title, plusargs in plans:
+        for name, title, mask, plusargs in plans:
             log = os.path.join(arguments.work, f"{name}.log")
             status, output = simulate("sfu_nl_tb", files, plusargs, log, arguments.timeout)
             passed = bench_verdict("sfu_nl_tb", status, output, log)
+            read = re.findall(r"MBIST status after \d+ reads: .* fail ([01x]{%d})" % TABLES, output)
             lines = re.findall(r"^(?:nl|NL FAIL) \[\w+\].*$", output, re.M)
-            runs.append((title, passed, lines))
+            runs.append((title, mask, read[-1] if read else "-", passed, lines))
     except CheckError as error:
         give_up(TAG, error)
 
     # Report
-    print(f"{'macro':>5}  instance")
-    for index in range(MACROS):
+    print(f"{'table':>5}  instance")
+    for index in range(TABLES):
         print(f"{index:>5}  {names[index]}")
-    for title, passed, lines in runs:
+    print(f"{'run':<44}  {'expected fail':>13}  {'read fail':>13}  result")
+    for title, mask, read, passed, _ in runs:
+        print(f"{title:<44}  {flags_text(mask):>13}  {read:>13}  {'pass' if passed else 'FAIL'}")
+    for title, _, _, passed, lines in runs:
         print(f"{TAG}: run '{title}': {'pass' if passed else 'FAIL'}")
         for line in lines:
             print(f"    {line}")
-    failed = [title for title, passed, _ in runs if not passed]
+    failed = [title for title, _, _, passed, _ in runs if not passed]
     for title in failed:
         print(f"{TAG}: FAIL {title}")
     if failed:
         sys.exit(FOUND)
-    print(f"{TAG}: PASS IDCODE 15f75001, BYPASS, MBIST clean and with macro {arguments.fault_macro} in fail bit "
-          f"{arguments.fault_macro} alone")
+    print(f"{TAG}: PASS IDCODE 15f75001, BYPASS, MBIST clean, and {FAULT_RUNS} fault runs each reading "
+          f"exactly the flags of its faulty tables")
 
 
 if __name__ == "__main__":

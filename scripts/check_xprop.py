@@ -48,9 +48,13 @@ def main():
     if len(faults) > 8:
         print(f"    ... {len(faults) - 8} more in {log}")
     if not passed:
-        print(f"{TAG}: FAIL a control output was unknown after reset, or was not low during it (log {log})")
+        unknown = sorted({name for line in faults
+                          for name, value in re.findall(r"(op_ready|rd_grant|wb_valid|tdo)(?: is)? ([01xz]+)", line)
+                          if re.search(r"[xz]", value)})
+        print(f"{TAG}: FAIL a control output was unknown after reset, or was not low during it "
+              f"(unknown: {', '.join(unknown) or 'none'}; log {log})")
         sys.exit(FOUND)
-    print(f"{TAG}: PASS op_ready, rd_grant, wb_valid and tdo known over {samples.group(1)} clk samples "
+    print(f"{TAG}: PASS op_ready, rd_grant[3:0], wb_valid[1:0] and tdo known over {samples.group(1)} clk samples "
           f"after rst_n and trst_n")
 
 

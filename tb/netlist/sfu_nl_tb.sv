@@ -14,6 +14,8 @@ module sfu_nl_tb;
     localparam logic [3:0]  IR_BYPASS  = 4'b1111;
     localparam logic [3:0]  IR_CAPTURE = 4'b0101;
     localparam int          MAX_POLLS  = 300;
+    localparam int          TABLES     = 12;
+    localparam int          MBIST_BITS = 16;
 
     // ------------------------------------------------------------------------
     // Design under test
@@ -26,12 +28,12 @@ module sfu_nl_tb;
     logic [3:0]   usage_mask = '0;
     logic [511:0] rd_data    = '0;
     wire  [3:0]   rd_grant;
-    wire  [9:0]   rd_reg;
-    wire  [3:0]   rd_quad;
-    wire          wb_valid;
-    wire  [9:0]   wb_reg;
-    wire  [3:0]   wb_quad;
-    wire  [127:0] wb_data;
+    wire  [39:0]  rd_reg;
+    wire  [15:0]  rd_quad;
+    wire  [1:0]   wb_valid;
+    wire  [19:0]  wb_reg;
+    wire  [7:0]   wb_quad;
+    wire  [255:0] wb_data;
     logic         scan_en    = 1'b0;
     logic [15:0]  scan_in    = '0;
     wire  [15:0]  scan_out;
@@ -167,23 +169,23 @@ module sfu_nl_tb;
     // ------------------------------------------------------------------------
     // MBIST register
     // ------------------------------------------------------------------------
-    function automatic string status_text(input logic [11:0] status);
-        return $sformatf("pending %b busy %b done %b aborted %b fail %08b",
-                         status[0], status[1], status[2], status[3], status[11:4]);
+    function automatic string status_text(input logic [MBIST_BITS-1:0] status);
+        return $sformatf("pending %b busy %b done %b aborted %b fail %012b",
+                         status[0], status[1], status[2], status[3], status[15:4]);
     endfunction
 
-    task automatic mbist_access(input bit request, output logic [11:0] status);
+    task automatic mbist_access(input bit request, output logic [MBIST_BITS-1:0] status);
         logic [63:0] captured;
-        tap_scan(1'b0, 12, 64'(request), captured);
-        status = captured[11:0];
+        tap_scan(1'b0, MBIST_BITS, 64'(request), captured);
+        status = captured[MBIST_BITS-1:0];
     endtask
 
-    task automatic mbist_run(input logic [7:0] expected);
-        logic [11:0] status;
+    task automatic mbist_run(input logic [TABLES-1:0] expected);
+        logic [MBIST_BITS-1:0] status;
         int polls;
         load_instruction(IR_MBIST);
         mbist_access(1'b0, status);
-        if (status !== 12'h000)
+        if (status !== '0)
             fail($sformatf("MBIST status after the TAP reset: %s", status_text(status)));
         mbist_access(1'b1, status);
         mbist_access(1'b0, status);
@@ -199,8 +201,8 @@ module sfu_nl_tb;
         note($sformatf("MBIST status after %0d reads: %s", polls, status_text(status)));
         if (polls == MAX_POLLS)
             fail("MBIST run did not end");
-        else if (status[2] !== 1'b1 || status[3] !== 1'b0 || status[11:4] !== expected)
-            fail($sformatf("MBIST status %s, expected done, not aborted, fail %08b",
+        else if (status[2] !== 1'b1 || status[3] !== 1'b0 || status[15:4] !== expected)
+            fail($sformatf("MBIST status %s, expected done, not aborted, fail %012b",
                            status_text(status), expected));
     endtask
 
@@ -230,7 +232,7 @@ module sfu_nl_tb;
 
     always @(negedge clk) begin
         if (!rst_n && test == "reset" && $realtime > 2.0) begin
-            if (op_ready !== 1'b0 || rd_grant !== 4'b0 || wb_valid !== 1'b0)
+            if (op_ready !== 1'b0 || rd_grant !== 4'b0 || wb_valid !== 2'b0)
                 fail($sformatf("during reset op_ready %b rd_grant %b wb_valid %b", op_ready, rd_grant, wb_valid));
         end
         if (watching) begin
@@ -289,7 +291,7 @@ module sfu_nl_tb;
     initial begin
         logic [63:0] captured;
         logic [15:0] pattern;
-        int macro;
+        logic [TABLES-1:0] faulty;
         void'($value$plusargs("test=%s", test));
         case (test)
             "access": begin
@@ -308,17 +310,17 @@ module sfu_nl_tb;
                 else
                     note("BYPASS delays tdi by one stage");
 
-                mbist_run(8'h00);
+                mbist_run('0);
             end
+            // The model is told which tables are faulty by its own plusargs,
+            // and +fault_tables gives the fail flags they must raise
             "fault": begin
-                if (!$value$plusargs("fault_macro=%d", macro) || macro < 0 || macro > 7)
-                    fail("test=fault needs +fault_macro=0..7");
-                else if (!$test$plusargs("sram_fault="))
-                    fail("test=fault needs +sram_fault=TEXT");
+                if (!$value$plusargs("fault_tables=%h", faulty) || $isunknown(faulty) || faulty == '0)
+                    fail("test=fault needs +fault_tables=MASK, a nonzero 12-bit hex mask");
                 else begin
                     apply_resets();
                     tap_idle(2);
-                    mbist_run(8'(1 << macro));
+                    mbist_run(faulty);
                 end
             end
             "reset":
