@@ -137,12 +137,16 @@ check-scan-cases: $(NL_CELLS)
 check-mbist-cases: $(NL_CELLS)
 	$(call expect_fault,tests/cases/bad_mbist_stuck_read.txt,$(CHECK_MBIST) --work $(NL_WORK)/cases/mbist \
 	    --case tests/cases/bad_mbist_stuck_read.txt)
+	$(call expect_fault,tests/cases/bad_mbist_lost_flag.txt,$(CHECK_MBIST) --work $(NL_WORK)/cases/mbist \
+	    --case tests/cases/bad_mbist_lost_flag.txt)
 	$(call expect_no_run,mbist_missing_netlist,$(NL_RUN) scripts/check_mbist.py --netlist $(NL_MISSING).v \
 	    --cells $(NL_CELLS) --work $(NL_WORK)/cases/mbist)
 
 check-xprop-cases: $(NL_CELLS)
 	$(call expect_fault,tests/cases/bad_xprop_reset.txt,$(CHECK_XPROP) --work $(NL_WORK)/cases/xprop \
 	    --case tests/cases/bad_xprop_reset.txt)
+	$(call expect_fault,tests/cases/bad_xprop_pair_valid.txt,$(CHECK_XPROP) --work $(NL_WORK)/cases/xprop \
+	    --case tests/cases/bad_xprop_pair_valid.txt)
 	$(call expect_no_run,xprop_missing_netlist,$(NL_RUN) scripts/check_xprop.py --netlist $(NL_MISSING).v \
 	    --cells $(NL_CELLS) --work $(NL_WORK)/cases/xprop)
 	$(call expect_no_run,xprop_time_out,$(CHECK_XPROP) --work $(NL_WORK)/cases/xprop --timeout 0)
