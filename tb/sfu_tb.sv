@@ -1012,6 +1012,11 @@ module sfu_tb;
             if (flight_count() != 0 || flight_empty_since >= now)
                 fail($sformatf("instruction %0d granted before the configuration packet ahead of it could apply (%0d beats in flight)",
                                model_queue[position].id, flight_count()));
+            // The packet left a full queue in the cycle before at the latest,
+            // and op_ready must have shown it in that cycle
+            if (config_held_full)
+                fail($sformatf("instruction %0d granted, but op_ready was low in the cycle the configuration packet ahead of it left a full queue",
+                               model_queue[position].id));
             for (int i = 0; i < position; i++)
                 retire_head(now - 1);
             position = 0;
@@ -1069,10 +1074,14 @@ module sfu_tb;
     // ------------------------------------------------------------------------
     // Operation port readiness
     // ------------------------------------------------------------------------
+    // A configuration packet at the head of a full queue, with op_ready low
+    bit config_held_full = 1'b0;
+
     function automatic void observe_ready(input int now);
         bit expected;
         bit config_left;
-        config_left = 1'b0;
+        config_left      = 1'b0;
+        config_held_full = 1'b0;
         if ($isunknown(op_ready)) begin
             fail("op_ready unknown");
             return;
@@ -1110,6 +1119,7 @@ module sfu_tb;
         end
         if (op_ready !== expected)
             fail($sformatf("op_ready %b, expected %b with %0d packets queued", op_ready, expected, model_queue.size()));
+        config_held_full = model_queue.size() == 2 && !model_queue[0].is_instruction && !op_ready;
         if (config_left)
             retire_head(now);
     endfunction

@@ -202,8 +202,9 @@ task automatic test_functions();
     if (missing > 0)
         fail($sformatf("%0d vectors were not computed in every lane", missing));
 
-    // Reserved function codes return the default NaN
     mask_mode = MASK_FREE;
+
+    // Reserved function codes return the default NaN
     for (int f = 5; f <= 7; f++) begin
         build_random(FUNC_RCP);
         void'(make_instruction(3'(f)));
