@@ -1,12 +1,15 @@
 # ============================================================================
-# check_clock.tcl : clk insertion delay and skew at one corner
+# check_clock.tcl : clk insertion, skew and table margins at one corner
 # ============================================================================
 
 set script_dir [file dirname [info script]]
 source [file join $script_dir .. flow config.tcl]
+source [file join $script_dir clock_report.tcl]
 
 set insertion_limit 350.0
 set skew_limit      80.0
+set port_target     25.0
+set table_limit     0.0
 
 proc give_up {message} {
     puts "clock check: cannot run: $message"
@@ -109,6 +112,9 @@ switch $parasitics {
     }
     estimate {
         source $platform_dir/setRC.tcl
+        # The platform prices clock wires at 51 ohm/um, far above the M5
+        # that the trees are built for, as the layout stages do
+        set_wire_rc -clock -layer $clock_wire_layer
         estimate_parasitics -placement
         set source "parasitics estimated from placement, for development only"
     }
@@ -150,8 +156,8 @@ foreach pin $sinks {
 if {[llength $arrivals] < 100} {
     give_up "only [llength $arrivals] clk sinks with an arrival"
 }
-if {$macro_count != 8} {
-    give_up "$macro_count macro clock pins timed, expected 8"
+if {$macro_count != 2 * $lane_count} {
+    give_up "$macro_count macro clock pins timed, expected [expr {2 * $lane_count}]"
 }
 set arrivals [lsort -real -index 1 $arrivals]
 
@@ -159,6 +165,24 @@ set earliest [lindex $arrivals 0]
 set latest   [lindex $arrivals end]
 set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
 set insertion [lindex $latest 1]
+
+# Port registers, and each table against the registers of its address
+set port_pins [port_register_pins]
+set port_times {}
+foreach pair $arrivals {
+    if {[lindex $pair 0] in $port_pins} {
+        lappend port_times [lindex $pair 1]
+    }
+}
+if {[llength $port_times] == 0} {
+    give_up "no port register among the clk sinks"
+}
+set port_spread [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$port_times]}]
+if {[catch {report_table_margins $macro_master $work_dir/clock_tables_$corner.rpt} tables]} {
+    give_up "table margins: $tables"
+}
+set tables [lsort -real -index 1 $tables]
+lassign [lindex $tables 0] worst_table worst_margin worst_launch
 
 set lockups {}
 foreach pin [get_pins -quiet -hierarchical scan_lockup_*/CLK] {
@@ -193,6 +217,13 @@ if {$corner eq "slow" && $insertion > $insertion_limit} {
 if {$skew > $skew_limit} {
     lappend failures [format "skew %.1f ps from [lindex $earliest 0] to [lindex $latest 0], limit %.0f ps" $skew $skew_limit]
 }
+# The read address has the whole of cycle 3, which binds at SS only
+foreach entry $tables {
+    lassign $entry table margin launch
+    if {$corner eq "slow" && $margin < $table_limit} {
+        lappend failures [format "table clock of %s %.1f ps ahead of %s" $table [expr {-$margin}] $launch]
+    }
+}
 
 puts "clock check: corner $corner, $source"
 puts [format "%-28s %8s %8s %8s" figure value limit pins]
@@ -200,6 +231,11 @@ puts [format "%-28s %8.1f %8s %8d" "insertion delay (ps)" $insertion [expr {$cor
 puts [format "%-28s %8.1f %8s" "earliest arrival (ps)" [lindex $earliest 1] -]
 puts [format "%-28s %8.1f %8.0f" "skew (ps)" $skew $skew_limit]
 puts [format "%-28s %8d" "macro clock pins" $macro_count]
+puts [format "%-28s %8.1f %8s %8d, target %.0f ps" "port register spread (ps)" $port_spread - \
+    [llength $port_times] $port_target]
+puts [format "%-28s %8.1f %8s %8d, at %s" "least table margin (ps)" $worst_margin \
+    [expr {$corner eq "slow" ? $table_limit : "-"}] \
+    [llength $tables] $worst_table]
 if {[llength $lockups] > 0} {
     set lockups [lsort -real $lockups]
     puts [format "%-28s %8.1f to %.1f ps, %d latches, not limited" "lockup latch arrivals" \
