@@ -873,9 +873,11 @@ module sfu_tb;
     // Kept apart from the models: the lower granted port is the quad
     // group's, the higher the pair group's, and every grant must come back
     // on its group's port exactly 9 or 10 cycles later with its quad. The
-    // two ports never carry the same register and quad. A reset clears the
-    // record, so a beat granted before it must never leave.
+    // pair group takes at most every second cycle, and the two ports never
+    // carry the same register and quad. A reset clears the record, so a beat
+    // granted before it must never leave.
     logic [4:0] issued [2][16];
+    bit         pair_took = 1'b0;
 
     always @(negedge clk) begin
         int         slot;
@@ -889,18 +891,25 @@ module sfu_tb;
                 issued[0][s] = 5'd0;
                 issued[1][s] = 5'd0;
             end
+            pair_took = 1'b0;
         end
         else begin
             entry[0] = 5'd0;
             entry[1] = 5'd0;
             found    = 0;
             for (int k = 0; k < 4; k++)
-                if (rd_grant[k] && found < 2) begin
-                    entry[found] = {1'b1, rd_quad[4 * k +: 4]};
+                if (rd_grant[k]) begin
+                    if (found < 2)
+                        entry[found] = {1'b1, rd_quad[4 * k +: 4]};
                     found++;
                 end
             issued[0][slot] = entry[0];
             issued[1][slot] = entry[1];
+            if (found > 2)
+                fail($sformatf("assertion: rd_grant %b has more than two bits set", rd_grant));
+            else if (found == 2 && pair_took)
+                fail($sformatf("assertion: rd_grant %b grants the pair group in two cycles running", rd_grant));
+            pair_took = (found == 2);
             quad_due = issued[0][(cycle - QUAD_LATENCY + 16) % 16];
             pair_due = issued[1][(cycle - PAIR_LATENCY + 16) % 16];
             if (wb_valid[0] !== quad_due[4] || (quad_due[4] && wb_quad[3:0] !== quad_due[3:0]))
