@@ -47,12 +47,15 @@ NL_CASES  = check-scan-cases check-mbist-cases check-xprop-cases check-slvt-case
 $(NL_CELLS): scripts/sim_cells.py $(wildcard tb/cells/*.v)
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/sim_cells.py $@
 
-# A stage's layout as a netlist, for work before the final one exists:
+# A stage's layout as a netlist with its traced chains, for work before the
+# final one exists:
 #   make nl-stitched NL_STAGE_DEF=build/sfu/pnr/6_detail_place.def
+#   make check-scan NL_NETLIST=build/nl/stitched/sfu.v NL_CHAINS=build/nl/stitched/sfu_scan_chains.txt
 NL_STAGE_DEF ?= build/sfu/pnr/6_detail_place.def
 nl-stitched:
 	@mkdir -p $(NL_WORK)
 	FLOW_HOME=$(FLOW_HOME) NL_DEF=$(NL_STAGE_DEF) NL_VERILOG=$(NL_WORK)/stitched/sfu.v \
+	    NL_CHAINS_OUT=$(NL_WORK)/stitched/sfu_scan_chains.txt \
 	    timeout $(NL_TIMEOUT) $(NL_OPENROAD) scripts/sim_write_netlist.tcl > $(NL_WORK)/stitched.log 2>&1 \
 	    || { tail -5 $(NL_WORK)/stitched.log; exit 1; }
 	@tail -1 $(NL_WORK)/stitched.log
