@@ -36,8 +36,9 @@ def main():
                                   ["+test=reset"], log, arguments.timeout)
         passed = bench_verdict("sfu_nl_tb", status, output, log)
         samples = re.search(r"control outputs known at (\d+) clk samples", output)
-        if passed and not samples:
-            raise CheckError(f"the bench passed without reporting its samples (log {log})")
+        traffic = re.search(r"(\d+) quads granted, (\d+) and (\d+) beats", output)
+        if passed and not (samples and traffic):
+            raise CheckError(f"the bench passed without reporting its samples and beats (log {log})")
     except CheckError as error:
         give_up(TAG, error)
 
@@ -51,11 +52,12 @@ def main():
         unknown = sorted({name for line in faults
                           for name, value in re.findall(r"(op_ready|rd_grant|wb_valid|tdo)(?: is)? ([01xz]+)", line)
                           if re.search(r"[xz]", value)})
-        print(f"{TAG}: FAIL a control output was unknown after reset, or was not low during it "
-              f"(unknown: {', '.join(unknown) or 'none'}; log {log})")
+        print(f"{TAG}: FAIL a control output was unknown after reset, not low during it, or the instructions "
+              f"after it were not all granted and written back (unknown: {', '.join(unknown) or 'none'}; log {log})")
         sys.exit(FOUND)
     print(f"{TAG}: PASS op_ready, rd_grant[3:0], wb_valid[1:0] and tdo known over {samples.group(1)} clk samples "
-          f"after rst_n and trst_n")
+          f"after rst_n and trst_n, idle and with {traffic.group(1)} quads granted and {traffic.group(2)} and "
+          f"{traffic.group(3)} beats written back on ports 0 and 1")
 
 
 if __name__ == "__main__":

@@ -229,6 +229,8 @@ module sfu_nl_tb;
     // each chain, which holds data and has no reset.
     bit watching = 1'b0;
     int watched  = 0;
+    int grants   = 0;
+    int beats [2] = '{0, 0};
 
     always @(negedge clk) begin
         if (!rst_n && test == "reset" && $realtime > 2.0) begin
@@ -239,6 +241,13 @@ module sfu_nl_tb;
             watched++;
             if ($isunknown({op_ready, rd_grant, wb_valid}))
                 fail($sformatf("op_ready %b rd_grant %b wb_valid %b", op_ready, rd_grant, wb_valid));
+            else if ($countones(rd_grant) > 2)
+                fail($sformatf("rd_grant %b has more than two bits set", rd_grant));
+            else begin
+                grants   += $countones(rd_grant);
+                beats[0] += wb_valid[0];
+                beats[1] += wb_valid[1];
+            end
         end
     end
 
@@ -248,7 +257,10 @@ module sfu_nl_tb;
     end
 
     task automatic test_reset();
-        bit ready_seen;
+        bit          ready_seen;
+        bit          accepted;
+        int          sent;
+        logic [47:0] packets [2];
         strict  = 1'b0;
         op_data = 'x;
         rd_data = 'x;
@@ -274,6 +286,26 @@ module sfu_nl_tb;
         if (!ready_seen)
             fail("op_ready never rose after the reset");
 
+        // Two instructions, RCP and a reserved function, with unknown operands
+        packets[0] = {2'b00, 3'd0, 3'd0, 10'd17, 10'd33, 20'd0};
+        packets[1] = {2'b00, 3'd5, 3'd0, 10'd18, 10'd34, 20'd0};
+        sent       = 0;
+        accepted   = 1'b0;
+        for (int cycle = 0; cycle < 200; cycle++) begin
+            @(negedge clk);
+            if (accepted)
+                sent++;
+            usage_mask = 4'(cycle * 5);
+            op_valid   = sent < 2;
+            op_data    = sent < 2 ? packets[sent] : 'x;
+            accepted   = op_valid && op_ready === 1'b1;
+        end
+        if (sent != 2 || grants != 32 || beats[0] + beats[1] != 32)
+            fail($sformatf("%0d instructions taken, %0d quads granted, %0d and %0d beats written back, expected 2, 32, 32",
+                           sent, grants, beats[0], beats[1]));
+        else if (beats[1] == 0)
+            fail("the pair group wrote nothing back, so wb_valid[1] was never exercised");
+
         // TAP through both shift states, tdi unknown outside them
         tap_idle(2);
         load_instruction(IR_IDCODE);
@@ -282,6 +314,8 @@ module sfu_nl_tb;
         tdi = 1'bx;
         tap_idle(4);
         repeat (50) @(negedge clk);
+        note($sformatf("%0d quads granted, %0d and %0d beats on write-back ports 0 and 1",
+                       grants, beats[0], beats[1]));
         note($sformatf("control outputs known at %0d clk samples after the resets", watched));
     endtask
 
