@@ -37,7 +37,7 @@ CHECK_XPROP = $(NL_RUN) scripts/check_xprop.py --netlist $(NL_NETLIST) --cells $
 CHECK_SLVT  = python3 scripts/check_slvt.py
 
 NL_CHECKS = check-scan check-mbist check-xprop check-slvt check-clock
-NL_CASES  = check-scan-cases check-mbist-cases check-xprop-cases check-slvt-cases check-clock-cases
+NL_CASES  = check-scan-cases check-mbist-cases check-xprop-cases check-slvt-cases check-clock-cases check-tap-cases
 
 .PHONY: check-own check-own-cases nl-stitched $(NL_CHECKS) $(NL_CASES)
 
@@ -167,3 +167,14 @@ check-clock-cases:
 	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
 	$(call expect_no_run,clock_missing_def,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) NL_SPEF=$(NL_SPEF) \
 	    $(call NL_CLOCK,$(NL_MISSING).def,$(NL_WORK)/cases/clock))
+
+# The TAP table must refuse a document that still gives the MBIST register
+# another length than the design's 16 bits
+NL_STALE_DOC = $(NL_WORK)/cases/stale_mbist.rst
+check-tap-cases:
+	@mkdir -p $(NL_WORK)/cases
+	@sed 's/^\(1000  *MBIST  *\)16 /\112 /' doc/interface.rst > $(NL_STALE_DOC)
+	@grep -q "^1000  *MBIST  *12 " $(NL_STALE_DOC) || { echo "tap_stale_mbist: no MBIST row to change"; exit 1; }
+	@if python3 scripts/tap_table.py $(NL_STALE_DOC) $(NL_WORK)/cases/tap.txt 2> $(NL_WORK)/cases/tap.log; then \
+	    echo "tap_stale_mbist: the table passed a 12-bit MBIST register"; exit 1; \
+	else echo "tap_stale_mbist: fails as it should: $$(head -1 $(NL_WORK)/cases/tap.log)"; fi
