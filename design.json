@@ -71,7 +71,7 @@
       "+test=config",
       "+test=stall",
       "+test=reset",
-      "+test=mbist",
+      "+test=mbist +coupling_tables=fff +sram_coupling=genlane",
       "+test=mbist_reset",
       "+test=mbist_fault +fault_tables=aaa +sram_fault=genlane0ulaneutableb,genlane1ulaneutableb,genlane2ulaneutableb,genlane3ulaneutableb,genlane4ulaneutableb,genlane5ulaneutableb",
       "+test=mbist_fault +fault_tables=ccc +sram_fault=genlane1ulaneutablea,genlane1ulaneutableb,genlane3ulaneutablea,genlane3ulaneutableb,genlane5ulaneutablea,genlane5ulaneutableb",

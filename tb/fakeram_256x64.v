@@ -6,6 +6,13 @@
 // Names and texts are compared with every character other than letters and
 // digits removed, so that the same text finds the instance in the RTL and in
 // a flattened netlist.
+//
+// The plusarg +sram_coupling=TEXT[,TEXT...] gives the instances it names a
+// coupling fault instead: a write of all ones over all zeros to word 16 sets
+// bit 5 of word 15. March C- finds it only in its descending element that
+// reads zeros and writes ones, so it shows whether that element runs in
+// address order. Coefficient words are never all ones, so table loads do
+// not set it off.
 module fakeram_256x64 (
     input  wire        clk,
     input  wire        ce_in,
@@ -17,6 +24,7 @@ module fakeram_256x64 (
 
     reg [63:0] mem [0:255];
     reg        faulty;
+    reg        coupled;
     string     wanted;
 
     function automatic string squeeze(input string text);
@@ -54,9 +62,12 @@ module fakeram_256x64 (
     endfunction
 
     initial begin
-        faulty = 1'b0;
+        faulty  = 1'b0;
+        coupled = 1'b0;
         if ($value$plusargs("sram_fault=%s", wanted))
             faulty = listed(squeeze($sformatf("%m")), wanted);
+        if ($value$plusargs("sram_coupling=%s", wanted))
+            coupled = listed(squeeze($sformatf("%m")), wanted);
     end
 
     // Write replaces the word
@@ -64,6 +75,8 @@ module fakeram_256x64 (
         if (ce_in) begin
             if (we_in)
                 mem[addr_in] <= wd_in;
+            if (we_in && coupled && addr_in == 8'd16 && wd_in == {64{1'b1}} && mem[16] == 64'd0)
+                mem[15][5] <= 1'b1;
             rd_out <= (faulty && addr_in == 8'd17) ? (mem[addr_in] | 64'h20) : mem[addr_in];
         end
     end

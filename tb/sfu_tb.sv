@@ -1263,6 +1263,7 @@ module sfu_tb;
         -> cycle_done;
     end
 
+    // Cycle trace, from +debug_from=N to +debug_to=M
     int debug_from = 0;
     int debug_to   = -1;
 

@@ -752,7 +752,10 @@ task automatic test_mbist();
     int          last_wb;
     int          arrival;
     int          granted;
+    logic [11:0] coupled;
     bypass_codes = '{IR_BYPASS, 4'b0000, 4'b0111, 4'b1010};
+    coupled      = 12'd0;
+    void'($value$plusargs("coupling_tables=%h", coupled));
     load_all_files();
 
     note("IDCODE and BYPASS");
@@ -782,7 +785,8 @@ task automatic test_mbist();
     mbist_read(status);
     if (status !== 16'd0)
         fail($sformatf("MBIST status after the TAP reset: %s", mbist_text(status)));
-    mbist_run(12'd0, "idle run", arrival);
+    note($sformatf("coupling faults in tables %012b", coupled));
+    mbist_run(coupled, "idle run", arrival);
     note($sformatf("request seen by the clk side %0d cycles after Update-DR", arrival));
 
     note("MBIST requested under traffic");
@@ -811,7 +815,7 @@ task automatic test_mbist();
     // A second request while the first is pending is ignored
     mbist_request(status);
     mbist_wait(status);
-    mbist_expect(status, 1'b0, 12'd0, "run under traffic");
+    mbist_expect(status, 1'b0, coupled, "run under traffic");
     if (ready_rise_cycle - last_wb < 2560)
         fail($sformatf("op_ready back %0d cycles after the last write-back, under the length of a March",
                        ready_rise_cycle - last_wb));
@@ -839,7 +843,7 @@ task automatic test_mbist();
     wait_steered(granted, "MBIST request with a held quad");
     steer_wait_update = 1'b0;
     mbist_wait(status);
-    mbist_expect(status, 1'b0, 12'd0, "run behind a held quad");
+    mbist_expect(status, 1'b0, coupled, "run behind a held quad");
     if (granted >= 0) begin
         note($sformatf("quad 15 granted in cycle %0d, op_ready fell in cycle %0d, last write-back in cycle %0d",
                        granted, ready_fall_cycle, last_writeback_cycle));
