@@ -75,6 +75,10 @@ set min_channel     4.6
 set macro_x_step    0.432
 set macro_y_step    0.048
 set macro_halo      1.08
+# Table A's lowest pin (rd_out[0]) lies 48 nm above its lower edge, so a
+# table B abutted below it leaves no room for that pin's M4 wire. The two
+# tables of a column stand one halo apart.
+set table_gap       1.08
 
 # Result words of write-back port 1 by pair lane
 set pair_lane_words {4 {0 2} 5 {1 3}}

@@ -102,7 +102,7 @@ set first  [dict get $tables 0 a]
 set macro_width  [expr {[[$first getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[$first getMaster] getHeight] / double($dbu)}]
 set a_y [expr {floor(($core_top - $macro_height) / $macro_y_step) * $macro_y_step}]
-set b_y [expr {$a_y - $macro_height}]
+set b_y [expr {floor(($a_y - $table_gap - $macro_height) / $macro_y_step) * $macro_y_step}]
 
 set last_x [expr {floor(($core_right - $macro_width) / $macro_x_step) * $macro_x_step}]
 set column_count [llength $column_lanes]

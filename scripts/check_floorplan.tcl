@@ -107,7 +107,7 @@ if {$stage eq "floorplan"} {
 # Table rows
 # ----------------------------------------------------------------------------
 # In every lane column table A stands against the north edge and table B
-# right below it, both R0 with their pins facing the channel to the west.
+# below it, one gap apart, both R0 with their pins facing the channel to the west.
 # The columns run in the planned lane order, one pitch apart, with channels
 # of at least the minimum width.
 if {[catch {find_tables $block $macro_master} tables]} {
@@ -148,8 +148,9 @@ dict for {lane pair} $tables {
     if {![near [um [$a_box yMax]] $core_top [um $y_step]]} {
         lappend row_faults "lane $lane table a ends [format %.3f [expr {$core_top - [um [$a_box yMax]]}]] um below the core"
     }
-    if {[$b_box yMax] != [$a_box yMin] || [$b_box xMin] != [$a_box xMin]} {
-        lappend row_faults "lane $lane table b is not right below table a"
+    set gap [um [expr {[$a_box yMin] - [$b_box yMax]}]]
+    if {$gap < $table_gap || $gap > $table_gap + [um $y_step] || [$b_box xMin] != [$a_box xMin]} {
+        lappend row_faults "lane $lane table b is not [format %.3f $table_gap] um below table a"
     }
     lappend order [list [um [$a_box xMin]] $lane]
 }
