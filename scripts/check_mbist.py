@@ -38,7 +38,7 @@ def table_names(netlist):
 
 # The model marks faulty every instance whose squeezed name contains one of
 # the texts, so each text must find exactly one table
-def fault_plusargs(names, tables):
+def fault_plusargs(names, tables, kind="sram_fault"):
     texts = []
     for index in tables:
         text = squeeze(names[index])
@@ -46,7 +46,7 @@ def fault_plusargs(names, tables):
         if matches != [index]:
             raise CheckError(f"fault text {text} finds tables {matches}, not {index} alone")
         texts.append(text)
-    return [f"+sram_fault={','.join(texts)}"]
+    return [f"+{kind}={','.join(texts)}"]
 
 
 def flags_text(mask):
@@ -79,6 +79,13 @@ def main():
             plusargs = ["+test=fault", f"+fault_tables={mask:03x}"] + fault_plusargs(names, tables)
             plans.append((f"fault{bit}", f"MBIST fault run {bit}, tables {' '.join(map(str, tables))}", mask, plusargs))
 
+        # A coupling fault that only the descending element finds, in every
+        # table, shows the March address order
+        every = list(range(TABLES))
+        plans.append(("coupling", "MBIST coupling fault, every table", (1 << TABLES) - 1,
+                      ["+test=fault", f"+fault_tables={(1 << TABLES) - 1:03x}"]
+                      + fault_plusargs(names, every, "sram_coupling")))
+
         copy = os.path.join(arguments.work, "netlist.v")
         netlist.write(copy)
         files = [arguments.bench, arguments.cells, arguments.macro_model, copy]
@@ -108,8 +115,8 @@ def main():
         print(f"{TAG}: FAIL {title}")
     if failed:
         sys.exit(FOUND)
-    print(f"{TAG}: PASS IDCODE 15f75001, BYPASS, MBIST clean, and {FAULT_RUNS} fault runs each reading "
-          f"exactly the flags of its faulty tables")
+    print(f"{TAG}: PASS IDCODE 15f75001, BYPASS, MBIST clean, {FAULT_RUNS} fault runs each reading "
+          f"exactly the flags of its faulty tables, and a coupling fault found in every table")
 
 
 if __name__ == "__main__":
