@@ -181,8 +181,6 @@ set clock_tap_steps     {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t
 set clock_table_margin  0.0
 
 set early_trunk_buf BUFx16f_ASAP7_75t_SL
-set early_tap_buf   BUFx12_ASAP7_75t_SL
-set early_tap_count 4
 # Chains between each clock port and its tree. The tck tree is only about
 # 90 ps deep, so its chain gives the TDO register most of its lead. The clk
 # trunk ahead of the branches gives the latch taps about 190 ps at SS, so

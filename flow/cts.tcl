@@ -355,25 +355,23 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
 # ----------------------------------------------------------------------------
 # Early taps on the port nets
 # ----------------------------------------------------------------------------
-# Scan-out latches: a trunk buffer at the clk port, a repeater, and a buffer
-# behind it for each group of neighbours along the north edge. The trunk
-# keeps the port net short, which the outside driver sees, so the tree's
-# root and the taps both start from a sharp edge.
+# Scan-out latches: a trunk buffer at the clk port and a repeater at the
+# middle of the latches along the north edge. The trunk keeps the port net
+# short, which the outside driver sees, so the tree's root and the latches
+# both start from a sharp edge.
 set early_trunk [new_clock_cell $block $early_trunk_buf clock_early_trunk $clock_root clock_early_trunk_net \
     [expr {[$core xMin] / double($dbu) + 2.0}] [expr {[$pin_box yMin] / double($dbu) + 2 * $row_height}]]
 set early_trunk_net [[$early_trunk findITerm Y] getNet]
 
-# The latch taps stand along the north edge, up to the full width away.
-# Driven from the pin as a star, even on the trunk's rule, the far tap
-# inputs saw edges of 130 ps at FF after routing and scan_out missed setup
-# at FF. A repeater at the middle of the latches takes the long wire alone,
-# and the taps hang on a short net behind it.
+# The latches stand up to the full width away. Driven from the pin as a
+# star of four latch taps, even on the trunk's rule, the far tap inputs saw
+# 130 ps edges at FF after routing and scan_out missed setup at FF by 8 ps.
+# The repeater takes the long wire alone and drives the latches itself,
+# which saved the tap stage as well.
 set x_sum 0
 set y_sum 0
-set by_x {}
 foreach latch $early_latches {
     lassign [$latch getLocation] x y
-    lappend by_x [list $x $latch]
     incr x_sum $x
     incr y_sum $y
 }
@@ -385,23 +383,8 @@ foreach net [list $early_trunk_net $early_repeater_net] {
     assign_ndr -ndr clock_trunk -net [$net getName]
     set_net_routing -layers $trunk_layers [get_nets [$net getName]]
 }
-
-set by_x [lsort -integer -index 0 $by_x]
-set group_size [expr {int(ceil([llength $by_x] / double($early_tap_count)))}]
-for {set group 0} {$group * $group_size < [llength $by_x]} {incr group} {
-    set members [lrange $by_x [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
-    set x_sum 0
-    set y_sum 0
-    foreach member $members {
-        lassign [[lindex $member 1] getLocation] x y
-        incr x_sum $x
-        incr y_sum $y
-    }
-    set tap [new_clock_cell $block $early_tap_buf clock_early_tap_$group $early_repeater_net clock_early_tap_net_$group \
-        [expr {$x_sum / double([llength $members]) / $dbu}] [expr {$y_sum / double([llength $members]) / $dbu}]]
-    foreach member $members {
-        [[lindex $member 1] findITerm CLK] connect [[$tap findITerm Y] getNet]
-    }
+foreach latch $early_latches {
+    [$latch findITerm CLK] connect $early_repeater_net
 }
 
 # TDO: its inverter on the tck port net, ahead of the chain
