@@ -176,15 +176,16 @@ set clock_pad_buf       BUFx4_ASAP7_75t_L
 set clock_pad_delay     30.0
 set clock_pad_rounds    8
 set clock_fine_step     5.0
-set clock_tap_steps     {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set clock_tap_steps     {BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+    BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 # Least lead of a table clock over its address registers
 set clock_table_margin  0.0
 
 set early_trunk_buf BUFx16f_ASAP7_75t_SL
 # Chains between each clock port and its tree. The tck tree is only about
 # 90 ps deep, so its chain gives the TDO register most of its lead. The clk
-# trunk ahead of the branches gives the latch taps about 190 ps at SS, so
-# clk has no chain.
+# trunk ahead of the branches gives the scan-out latches about 190 ps at
+# SS, so clk has no chain.
 set clock_root_delay {}
 set tck_root_delay  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # Early-tapped pins by clock

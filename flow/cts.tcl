@@ -260,7 +260,9 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -root_buf $cl
 # columns and the west band aim at the latest of them before padding. A
 # table is padded while its clock is ahead of the latest register that
 # launches its address, because the read address has the whole of cycle 3
-# and no spare cycle.
+# and no spare cycle. A table takes the tap cell that fits best, and a pad
+# only where no cell is slow enough. A table well over its aim is fitted
+# again, which takes back most of a pad's overshoot.
 proc branch_means {taps} {
     lassign [clock_arrivals $::scan_clock_port {}] late
     set slow [dict create {*}[concat {*}$late]]
@@ -310,6 +312,36 @@ proc tune_branch {block tap shortfall {must 0}} {
     return 0
 }
 
+# Tap cells do not slow a table's clock in the order of their strength, so
+# each is timed in turn and the one that leaves the least margin at or over
+# the aim is kept. Returns 0 where none reaches the aim, and the latest is
+# kept for a pad to go behind.
+proc fit_table_tap {tap macro launch} {
+    global clock_tap_steps clock_table_margin
+    set clock_pin [get_pins $macro/clk]
+    set launch_pin [get_pins $launch]
+    set fit ""
+    set fit_margin 1e30
+    set latest ""
+    set latest_margin -1e30
+    $tap setDoNotTouch 0
+    foreach master $clock_tap_steps {
+        $tap swapMaster [[ord::get_db] findMaster $master]
+        set margin [expr {[get_property $clock_pin arrival_max_rise] - [get_property $launch_pin arrival_max_rise]}]
+        if {$margin >= $clock_table_margin && $margin < $fit_margin} {
+            set fit $master
+            set fit_margin $margin
+        }
+        if {$margin > $latest_margin} {
+            set latest $master
+            set latest_margin $margin
+        }
+    }
+    $tap swapMaster [[ord::get_db] findMaster [expr {$fit ne "" ? $fit : $latest}]]
+    $tap setDoNotTouch 1
+    return [expr {$fit ne ""}]
+}
+
 set branch_taps {}
 foreach inst [$block getInsts] {
     if {[string match clock_tap_* [$inst getName]] && ![string match clock_tap_table* [$inst getName]]} {
@@ -341,9 +373,14 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
         lassign $row macro margin launch
         regexp {lane[^0-9]*([0-9]+).*table_?([ab])} $macro -> lane letter
         puts [format "cts: round %d, table %s%s, clock %+6.1f ps from its address registers" $round $lane $letter $margin]
+        set tap [$block findInst clock_tap_table$lane$letter]
         if {$margin < $clock_table_margin} {
-            incr padded [tune_branch $block [$block findInst clock_tap_table$lane$letter] \
-                [expr {$clock_table_margin - $margin}] 1]
+            if {![fit_table_tap $tap $macro $launch]} {
+                pad_branch $block $tap
+            }
+            incr padded
+        } elseif {$margin > $clock_table_margin + $clock_fine_step} {
+            fit_table_tap $tap $macro $launch
         }
     }
     estimate_parasitics -placement
@@ -410,5 +447,8 @@ puts [format "clock tree: insertion %.1f ps, skew %.1f ps slow, %.1f ps fast, me
 foreach figure [report_early_taps $early_taps $reports_dir/7_cts.early.rpt] {
     puts [format "early taps: %s, %d pins, lead %.1f ps slow, %.1f ps fast" {*}$figure]
 }
+report_clock_branches $scan_clock_port clock_tap_* $reports_dir/7_cts.branches.rpt
+set margins [lsort -real -index 1 [report_table_margins $macro_master $reports_dir/7_cts.tables.rpt]]
+puts [format "tables: least margin %.1f ps at %s" {*}[lrange [lindex $margins 0] 1 2]]
 
 save_stage 7_cts
