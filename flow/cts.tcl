@@ -256,13 +256,13 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -root_buf $cl
 # ----------------------------------------------------------------------------
 # Buffers go one at a time between a tap and its tree, while the branch's
 # mean arrival at SS is more than half a buffer short of its aim, and a
-# smaller shortfall is taken up by a weaker tap cell. Lane
-# columns and the west band aim at the latest of them before padding. A
-# table is padded while its clock is ahead of the latest register that
-# launches its address, because the read address has the whole of cycle 3
-# and no spare cycle. A table takes the tap cell that fits best, and a pad
-# only where no cell is slow enough. A table well over its aim is fitted
-# again, which takes back most of a pad's overshoot.
+# smaller shortfall is taken up by a weaker tap cell. Lane columns and the
+# west band aim at the latest of them before padding. A table is padded
+# while its clock is ahead of the latest register that launches its
+# address, because the read address has the whole of cycle 3 and no spare
+# cycle. A table takes the tap cell that fits best, and a pad only where no
+# cell is slow enough. A table well over its aim is fitted again, which
+# takes back most of a pad's overshoot.
 proc branch_means {taps} {
     lassign [clock_arrivals $::scan_clock_port {}] late
     set slow [dict create {*}[concat {*}$late]]
