@@ -449,6 +449,7 @@ foreach figure [report_early_taps $early_taps $reports_dir/7_cts.early.rpt] {
 }
 report_clock_branches $scan_clock_port clock_tap_* $reports_dir/7_cts.branches.rpt
 set margins [lsort -real -index 1 [report_table_margins $macro_master $reports_dir/7_cts.tables.rpt]]
-puts [format "tables: least margin %.1f ps at %s" {*}[lrange [lindex $margins 0] 1 2]]
+lassign [lindex $margins 0] table margin launch
+puts [format "tables: least margin %.1f ps, %s against %s" $margin $table $launch]
 
 save_stage 7_cts
