@@ -199,6 +199,9 @@ set setup_margin    0
 # the margin covers the derate between corners
 set hold_margin     10
 set max_util_pct    75
+# Buffer that the ECO round puts back at a port whose buffer repair removed
+set port_buffer     BUFx4_ASAP7_75t_R
+set clock_ports     {clk tck}
 
 # ----------------------------------------------------------------------------
 # Routing and finish

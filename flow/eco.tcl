@@ -32,6 +32,41 @@ if {[info exists ::env(FLOW_ECO_EDITS)] && $::env(FLOW_ECO_EDITS) ne ""} {
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_util_pct
     repair_timing -hold -hold_margin 0 -max_utilization $max_util_pct
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Repair behind the tree can take out the buffer that placement put at a
+# port, as it did on the trst_n net. Every data port that meets logic other
+# than one buffer gets a buffer again, placed at its pin.
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set restored 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+        lappend cells [[$iterm getInst] getMaster]
+    }
+    if {[llength $cells] == 0} {
+        continue
+    }
+    if {[llength $cells] == 1 && [string match BUF* [[lindex $cells 0] getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
+    set name port_buffer_[$bterm getName]
+    set name [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name $name -net_name ${name}_net \
+        -location [list $x $y]
+    incr restored
+}
+puts "eco: $restored port buffers put back"
 foreach inst $held {
     if {[odb::dbObject_isValid $inst]} {
         $inst setPlacementStatus LOCKED
