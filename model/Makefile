@@ -17,9 +17,19 @@ CFLAGS  := -O2 -Wall -fopenmp
 FUNCTIONS := rcp rsq log2 exp2 sin
 VECTORS   := $(foreach f,$(FUNCTIONS),$(CASES)/vectors_$(f).hex $(CASES)/vectors_$(f)_ftz.hex)
 
-.PHONY: model fit accuracy flush selftest clean
+# Images other than the fitted one, each with its own packets and vectors
+IMAGES        := zero random
+IMAGE_FILES   := $(foreach i,$(IMAGES),$(CASES)/table_$(i)_a.hex $(CASES)/table_$(i)_b.hex \
+                   $(CASES)/config_packets_$(i).hex \
+                   $(foreach f,$(FUNCTIONS),$(CASES)/vectors_$(i)_$(f).hex))
+PACKET_ORDER_zero   := lanes
+PACKET_ORDER_random :=
 
-model: $(CASES)/config_packets.hex $(VECTORS)
+.PHONY: model images fit accuracy flush selftest clean
+
+model: $(CASES)/config_packets.hex $(VECTORS) $(IMAGE_FILES)
+
+images: $(IMAGE_FILES)
 
 fit: $(TABLE_A) $(TABLE_B)
 
@@ -41,6 +51,23 @@ $(CASES)/config_packets.hex: $(CHECK) $(TABLE_A) $(TABLE_B)
 
 $(VECTORS) &: $(CHECK) $(TABLE_A) $(TABLE_B) $(MAP)
 	$(CHECK) vectors $(MAP) $(TABLE_A) $(TABLE_B) $(CASES)
+
+# ----------------------------------------------------------------------------
+# Other table images: all zeros, and pseudo-random words. The zero image is
+# loaded lane by lane, the random one by broadcast.
+# ----------------------------------------------------------------------------
+define image_rules
+$(CASES)/table_$(1)_a.hex $(CASES)/table_$(1)_b.hex &: $(CHECK) $(MAP)
+	$(CHECK) image $(1) $(MAP) $(CASES)/table_$(1)_a.hex $(CASES)/table_$(1)_b.hex
+
+$(CASES)/config_packets_$(1).hex: $(CHECK) $(CASES)/table_$(1)_a.hex $(CASES)/table_$(1)_b.hex
+	$(CHECK) packets $(MAP) $(CASES)/table_$(1)_a.hex $(CASES)/table_$(1)_b.hex $$@ $(PACKET_ORDER_$(1))
+
+$(foreach f,$(FUNCTIONS),$(CASES)/vectors_$(1)_$(f).hex) &: $(CHECK) $(CASES)/table_$(1)_a.hex $(CASES)/table_$(1)_b.hex $(MAP)
+	$(CHECK) vectors $(MAP) $(CASES)/table_$(1)_a.hex $(CASES)/table_$(1)_b.hex $(CASES) $(1)
+endef
+
+$(foreach i,$(IMAGES),$(eval $(call image_rules,$(i))))
 
 accuracy: $(CHECK) $(TABLE_A) $(TABLE_B)
 	OMP_NUM_THREADS=$(THREADS) $(CHECK) accuracy $(MAP) $(TABLE_A) $(TABLE_B) $(THREADS)
