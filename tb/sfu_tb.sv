@@ -12,6 +12,8 @@ module sfu_tb;
     localparam int QUAD_LATENCY = 9;
     localparam int PAIR_LATENCY = 10;
     localparam int RF_LATENCY   = 2;
+    localparam int IMAGE_SET    = 10;
+    localparam int VECTOR_SETS  = 15;
 
     // Loops over threads, lanes, functions and tables take these variable
     // bounds, which keep Verilator from unrolling them into a very large build.
@@ -193,8 +195,16 @@ module sfu_tb;
     bit          golden_mode_set [256];
 
     logic [32:0] vector_raw [2 * MAX_VECTORS];
-    logic [31:0] vector_operand [10][$];
-    logic [31:0] vector_result  [10][$];
+    logic [31:0] vector_operand [VECTOR_SETS][$];
+    logic [31:0] vector_result  [VECTOR_SETS][$];
+
+    // Another table image, the same in every lane, with its packets. Its
+    // vectors are sets IMAGE_SET to IMAGE_SET + 4, flush clear.
+    string       image_name = "";
+    logic [64:0] image_raw [256];
+    logic [63:0] image_word [2][256];
+    logic [48:0] image_file [MAX_CONFIG];
+    int          image_count = 0;
 
     function automatic bit file_readable(input string path);
         int handle;
@@ -257,16 +267,19 @@ module sfu_tb;
         note($sformatf("%0d configuration packets", config_count));
     endtask
 
-    // Set 0 holds the vectors with the flush bit clear, set 1 with it set
+    // Sets 0 to 4 hold the vectors with the flush bit clear, sets 5 to 9
+    // with it set
     task automatic load_vector_file(input logic [2:0] func, input bit flush);
         string path;
-        int    count;
-        int    set;
-        set  = 5 * int'(flush) + int'(func);
         path = {case_folder, "/vectors_", func_name(func).tolower()};
         if (flush)
             path = {path, "_ftz"};
         path = {path, ".hex"};
+        read_vector_set(5 * int'(flush) + int'(func), path);
+    endtask
+
+    task automatic read_vector_set(input int set, input string path);
+        int count;
         vector_operand[set].delete();
         vector_result[set].delete();
         if (!file_readable(path)) begin
@@ -286,6 +299,49 @@ module sfu_tb;
             fail($sformatf("no vectors in %s", path));
     endtask
 
+    // Reads the image, its packets and its vectors, from
+    // table_NAME_a.hex, table_NAME_b.hex, config_packets_NAME.hex and
+    // vectors_NAME_FUNC.hex
+    task automatic load_image_files(input string name);
+        string path;
+        image_name = name;
+        for (int t = 0; t < tables; t++) begin
+            path = {case_folder, "/table_", name, t == 0 ? "_a.hex" : "_b.hex"};
+            if (!file_readable(path)) begin
+                fail($sformatf("cannot read %s", path));
+                return;
+            end
+            for (int a = 0; a < 256; a++)
+                image_raw[a] = {1'b1, 64'd0};
+            $readmemh(path, image_raw);
+            for (int a = 0; a < 256; a++) begin
+                if (image_raw[a][64] !== 1'b0)
+                    fail($sformatf("%s holds no word %0d", path, a));
+                image_word[t][a] = image_raw[a][63:0];
+            end
+        end
+
+        path = {case_folder, "/config_packets_", name, ".hex"};
+        if (!file_readable(path)) begin
+            fail($sformatf("cannot read %s", path));
+            return;
+        end
+        for (int i = 0; i < MAX_CONFIG; i++)
+            image_file[i] = {1'b1, 48'd0};
+        $readmemh(path, image_file);
+        image_count = 0;
+        while (image_count < MAX_CONFIG && image_file[image_count][48] === 1'b0)
+            image_count++;
+        if (image_count == 0)
+            fail($sformatf("no configuration packets in %s", path));
+
+        for (int f = 0; f < functions; f++)
+            read_vector_set(IMAGE_SET + f, {case_folder, "/vectors_", name, "_", func_name(3'(f)).tolower(), ".hex"});
+        clear_image_reach();
+        forget_image();
+        note($sformatf("%s table image: %0d configuration packets", name, image_count));
+    endtask
+
     // ------------------------------------------------------------------------
     // Configuration state as the specification defines it
     // ------------------------------------------------------------------------
@@ -294,6 +350,8 @@ module sfu_tb;
     logic [31:0] holding_shadow [LANES];
     logic [31:0] mode_shadow  [256];
     int          table_mismatches = LANES * 2 * 256;
+    bit          image_match  [LANES][2][256];
+    int          image_mismatches = LANES * 2 * 256;
     int          mode_mismatches  = 0;
     bit          flush_shadow     = 1'b0;
     bit          intended_flush   = 1'b0;
@@ -307,6 +365,22 @@ module sfu_tb;
         else if (!match && table_match[lane][which][address])
             table_mismatches++;
         table_match[lane][which][address] = match;
+
+        match = word === image_word[which][address];
+        if (match && !image_match[lane][which][address])
+            image_mismatches--;
+        else if (!match && image_match[lane][which][address])
+            image_mismatches++;
+        image_match[lane][which][address] = match;
+    endfunction
+
+    // Only words written after the image was read count as matching it
+    function automatic void forget_image();
+        for (int l = 0; l < lanes; l++)
+            for (int t = 0; t < tables; t++)
+                for (int a = 0; a < 256; a++)
+                    image_match[l][t][a] = 1'b0;
+        image_mismatches = LANES * 2 * 256;
     endfunction
 
     function automatic void forget_tables();
@@ -315,6 +389,7 @@ module sfu_tb;
                 for (int a = 0; a < 256; a++)
                     table_match[l][t][a] = 1'b0;
         table_mismatches = LANES * 2 * 256;
+        forget_image();
     endfunction
 
     function automatic void recount_modes();
@@ -362,6 +437,10 @@ module sfu_tb;
 
     function automatic bit configuration_good();
         return table_mismatches == 0 && mode_mismatches == 0;
+    endfunction
+
+    function automatic bit image_good();
+        return image_mismatches == 0 && mode_mismatches == 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -542,15 +621,13 @@ module sfu_tb;
         end
     endfunction
 
-    function automatic int vector_count(input logic [2:0] func, input bit flush);
-        return vector_operand[5 * int'(flush) + int'(func)].size();
-    endfunction
-
     // Takes 64 vectors of a set from position first on, wrapping at the end
     function automatic void build_vectors(input logic [2:0] func, input int first, input bit flush);
+        build_set_vectors(5 * int'(flush) + int'(func), first, flush);
+    endfunction
+
+    function automatic void build_set_vectors(input int set, input int first, input bit flush);
         int count;
-        int set;
-        set              = 5 * int'(flush) + int'(func);
         count            = vector_operand[set].size();
         build_has_expect = '0;
         build_flush      = flush;
@@ -709,7 +786,9 @@ module sfu_tb;
             inst_state[packet.id]      = INST_ACCEPTED;
             inst_flush[packet.id]      = flush_shadow;
             inst_check_real[packet.id] = configuration_good();
-            if (!configuration_good() || flush_shadow != inst_expect_flush[packet.id])
+            if (inst_vector_set[packet.id] >= IMAGE_SET ? !image_good() : !configuration_good())
+                inst_check_exact[packet.id] = '0;
+            if (flush_shadow != inst_expect_flush[packet.id])
                 inst_check_exact[packet.id] = '0;
             accepted_instructions++;
         end
@@ -730,10 +809,16 @@ module sfu_tb;
     // Vector reach
     // ------------------------------------------------------------------------
     // Lanes that have computed each vector of each set, one bit a lane
-    logic [5:0] vector_reach [10][4096];
+    logic [5:0] vector_reach [VECTOR_SETS][4096];
 
     function automatic void clear_reach();
-        for (int set = 0; set < 10; set++)
+        for (int set = 0; set < VECTOR_SETS; set++)
+            for (int i = 0; i < 4096; i++)
+                vector_reach[set][i] = 6'd0;
+    endfunction
+
+    function automatic void clear_image_reach();
+        for (int set = IMAGE_SET; set < IMAGE_SET + 5; set++)
             for (int i = 0; i < 4096; i++)
                 vector_reach[set][i] = 6'd0;
     endfunction
@@ -1348,6 +1433,17 @@ module sfu_tb;
                            table_mismatches, mode_mismatches));
     endtask
 
+    task automatic load_image_tables();
+        for (int i = 0; i < image_count; i++)
+            send_packet(image_file[i][47:0]);
+        drain_traffic(50000);
+        if (!image_good())
+            fail($sformatf("%s table image not as loaded: %0d words and %0d mode registers differ",
+                           image_name, image_mismatches, mode_mismatches));
+        if (configuration_good())
+            fail($sformatf("bench: the %s table image equals the project's tables", image_name));
+    endtask
+
     task automatic set_flush(input bit flush);
         intended_flush = flush;
         send_packet(mode_packet(8'd0, {31'd0, flush}));
@@ -1383,12 +1479,14 @@ module sfu_tb;
 
     // Every vector of a set, starting rotation vectors in. Rotations 0 to 3
     // put each vector in every word of a quad.
-    function automatic void instructions_on_vectors_direct(input logic [2:0] func, input bit flush,
+    function automatic void instructions_on_vectors_direct(input logic [2:0] func, input int set,
                                                            input int rotation);
         int count;
-        count = vector_count(func, flush);
+        bit flush;
+        count = vector_operand[set].size();
+        flush = (set >= 5 && set < 10);
         for (int first = rotation; first < count + rotation; first += 64) begin
-            build_vectors(func, first, flush);
+            build_set_vectors(set, first, flush);
             void'(make_instruction(func));
         end
     endfunction
@@ -1521,7 +1619,7 @@ module sfu_tb;
             SERVE_LOAD_FILES:  load_all_files_direct();
             SERVE_MIXED:       mixed_instruction_direct(3'(serve_argument[0]));
             SERVE_SUBNORMAL:   subnormal_instruction_direct(3'(serve_argument[0]));
-            SERVE_VECTORS:     instructions_on_vectors_direct(3'(serve_argument[0]), serve_argument[1][0],
+            SERVE_VECTORS:     instructions_on_vectors_direct(3'(serve_argument[0]), serve_argument[1],
                                                           serve_argument[2]);
             SERVE_BURST:       sustained_burst_direct(serve_argument[0], serve_argument[1][0]);
             SERVE_MBIST_WAIT:  mbist_wait_direct(serve_result[15:0], serve_argument[0]);
@@ -1572,7 +1670,12 @@ module sfu_tb;
 
     task automatic instructions_on_vectors(input logic [2:0] func, input bit flush, input int rotation = 0);
         logic [63:0] unused;
-        serve(SERVE_VECTORS, int'(func), int'(flush), unused, rotation);
+        serve(SERVE_VECTORS, int'(func), 5 * int'(flush) + int'(func), unused, rotation);
+    endtask
+
+    task automatic instructions_on_image(input logic [2:0] func, input int rotation);
+        logic [63:0] unused;
+        serve(SERVE_VECTORS, int'(func), IMAGE_SET + int'(func), unused, rotation);
     endtask
 
     task automatic sustained_burst(input int count, input bit use_vectors);

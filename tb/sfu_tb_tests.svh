@@ -192,7 +192,7 @@ task automatic test_functions();
 
     missing = 0;
     total   = 0;
-    for (int set = 0; set < 10; set++)
+    for (int set = 0; set < IMAGE_SET; set++)
         for (int i = 0; i < vector_operand[set].size(); i++) begin
             total++;
             if (vector_reach[set][i] != 6'h3F)
@@ -211,6 +211,46 @@ task automatic test_functions();
     end
     wait_idle();
     sustained_burst(10, 1'b1);
+
+    // The fitted tables are smooth, so some datapath bits never change a
+    // result. An all-zero image, written lane by lane, and a pseudo-random
+    // image, written by broadcast, expose them. Their vectors come from the
+    // model evaluated on the same image.
+    for (int image = 0; image < 2; image++) begin
+        load_image_files(image == 0 ? "zero" : "random");
+        load_image_tables();
+        mask_mode = MASK_PARITY;
+        for (int f = 0; f < functions; f++)
+            for (int parity = 0; parity <= 1; parity++) begin
+                pair_parity = parity;
+                build_random(3'(f));
+                void'(make_instruction(3'(f)));
+                for (int rotation = 0; rotation < 4; rotation++)
+                    instructions_on_image(3'(f), rotation);
+                wait_idle();
+            end
+
+        missing = 0;
+        total   = 0;
+        for (int set = IMAGE_SET; set < IMAGE_SET + 5; set++)
+            for (int i = 0; i < vector_operand[set].size(); i++) begin
+                total++;
+                if (vector_reach[set][i] != 6'h3F)
+                    missing++;
+            end
+        note($sformatf("%0d of %0d vectors of the %s image computed in all six lanes",
+                       total - missing, total, image_name));
+        if (missing > 0 || total == 0)
+            fail($sformatf("%0d of %0d vectors of the %s image were not computed in every lane",
+                           missing, total, image_name));
+    end
+
+    // The fitted tables again, with accuracy checks
+    mask_mode = MASK_FREE;
+    load_tables();
+    for (int f = 0; f < functions; f++)
+        mixed_instruction(3'(f));
+    wait_idle();
 endtask
 
 // ----------------------------------------------------------------------------
