@@ -104,9 +104,10 @@ again stands for the LSB interval above it, so the sin table is fitted at
 Operands of magnitude ``2^23`` or more are integers and give +0.
 
 Note that the absolute target leaves small operands with a poor relative
-error. Below about ``2^-26`` turns the truncated position gives a result
-of about ``2^-24.4`` instead of ``2 pi x``, which is still within
-``2^-22`` of the exact value.
+error. Below ``2^-26`` turns the truncated position is zero, and the
+result is +0 for either sign. From ``2^-26`` to ``2^-25`` turns the result
+is ``2^-24.3`` with the operand's sign, instead of ``2 pi x``. Both stay
+within ``2^-22`` of the exact value.
 
 3. Word map
 ===========
@@ -271,6 +272,15 @@ the mantissa is ``Q[48:25]``, the guard bit ``Q[24]`` and the sticky bit
 the OR of ``Q[23:0]``, else one bit lower with the exponent one less. The
 biased exponent is ``125 - z`` for ``e = 0`` and ``124 - z`` for
 ``e = -1``. The sign is that of ``d``.
+
+The lane takes the leading one of ``Q`` at bit 48 or 47, which holds only
+while ``G`` lies in ``[2^27, 2^28)``, that is while the polynomial value of
+a near-one word lies in ``[1, 2)``. Every near-one word of the fitted
+tables does, since ``g(d)`` lies between 1.39 and 1.50 over the band. A
+near-one word whose value at some offset falls outside that range gives a
+LOG2 result that this document does not define, and the reference model,
+which normalizes any product, differs from the lane there. Tests that load
+other table images leave such operands out.
 
 The band edges were set against the quantized log2 table. With the band
 ending at ``1 + 1/16``, the main table must hold 2 ulp of results down to
@@ -450,6 +460,10 @@ File                           Content
 ``vectors_<f>.hex``            ``OPERAND RESULT``, 8 hex digits each, flush
                                bit clear
 ``vectors_<f>_ftz.hex``        the same with the flush bit set
+``table_<i>_a.hex``,           images other than the fitted tables, for
+``table_<i>_b.hex``            tests of the datapath's bits
+``config_packets_<i>.hex``     the packets that load image ``<i>``
+``vectors_<i>_<f>.hex``        short vector sets computed with image ``<i>``
 =============================  ==============================================
 
 ``<f>`` is one of rcp, rsq, log2, exp2 and sin. The packet file holds, for
@@ -466,3 +480,11 @@ bounds at 128, -126, -149, -150 and ±256, the RCP bounds around ``2^-128``
 and ``2^126``, quarter turns of SIN, and about 2,400 random operands per
 function. Each flush file keeps the subnormal operands, the operands whose
 result is subnormal, and one other operand in eight.
+
+``<i>`` is zero, an all-zero image, or random, a fixed pseudo-random image
+whose near-one words are kept inside the range of section 5. The zero
+image is loaded lane by lane and the random image by broadcast. Their
+vector sets hold a few hundred operands a function: the special ranges,
+the near-one band, EXP2 and SIN operands in ``[2^-27, 2^-26)``, and random
+operands. Near-one operands whose product falls outside the range of
+section 5 are left out.
