@@ -3,6 +3,9 @@
 # ============================================================================
 
 DESIGN        ?= sfu
+# ASAP7 platform of the flow scripts, passed on to every tool that a rule starts
+FLOW_HOME     ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD         ?= build/$(DESIGN)
 SYNTH_NETLIST ?= build/$(DESIGN)/synth/sfu_synth.v
 FLOW_SDC      ?= constraints/sfu_impl.sdc
