@@ -165,6 +165,9 @@ check-clock-cases:
 	$(call expect_fault,tests/cases/bad_clock_late_branch.tcl,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) \
 	    NL_SPEF=$(NL_SPEF) NL_CASE=tests/cases/bad_clock_late_branch.tcl \
 	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
+	$(call expect_fault,tests/cases/bad_clock_early_table.tcl,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) \
+	    NL_SPEF=$(NL_SPEF) NL_CASE=tests/cases/bad_clock_early_table.tcl \
+	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
 	$(call expect_no_run,clock_missing_def,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) NL_SPEF=$(NL_SPEF) \
 	    $(call NL_CLOCK,$(NL_MISSING).def,$(NL_WORK)/cases/clock))
 
