@@ -243,26 +243,21 @@ path of the block.
 
 The core is a 1.5:1 rectangle sized at 54% starting utilization from the
 synthesized netlist, with its height a whole number of row pairs and its
-width a whole number of 0.432 um macro steps. Until the first six-lane
-synthesis gives its count, the outline is the estimate below. The
-four-lane netlist of 30,054 cells took 4,069.4 um2, about 0.135 um2 a
-cell. Six lanes add two lanes of about 7,000 cells and about 1,000 cells
-for the pair group's registers, the second write-back port and the second
-grant, about 45,000 cells in all.
+width a whole number of 0.432 um macro steps. The first six-lane netlist
+(run 13) sets the outline below.
 
 ==========================================  ==================================
-Item                                        Value (estimate)
+Item                                        Value
 ==========================================  ==================================
-standard cells of the netlist               about 6,100 um2 (45,000 cells)
+standard cells of the netlist               6,161.3 um2 (44,841 cells)
 twelve tables of 16.72 x 42.0 um            8,426.9 um2
-core at 54%                                 about 26,900 um2
-height, 248 row pairs of 0.54 um            133.920 um
+core at 54%                                 27,015.2 um2 asked, 27,010 um2 built
+height, 249 row pairs of 0.54 um            134.460 um
 width, 465 steps of 0.432 um                200.880 um
-ratio                                       1.500
-die, with a 1.08 um margin on every side    203.040 x 136.080 um
+ratio                                       1.494
+die, with a 1.08 um margin on every side    203.040 x 136.620 um, 27,739 um2
+utilization at the floorplan                54.01%
 ==========================================  ==================================
-
-The floorplan of the first six-lane count replaces these figures.
 
 6.2 Table rows
 --------------
@@ -270,9 +265,12 @@ The floorplan of the first six-lane count replaces these figures.
 Six pairs of tables side by side would need 6 x 38.75 = 233 um, which
 does not fit the core, so the tables stand in two rows at the north edge.
 Each lane has a column of its own, which holds the lane's channel on the
-west and, east of it, table A against the north edge with table B directly
-below. Both tables keep their pins on their west edge, facing the channel.
-The macro band is two tables deep, 84 um, and about 86 um with its halo.
+west and, east of it, table A against the north edge with table B below
+it. Both tables keep their pins on their west edge, facing the channel.
+Table A's lowest pin lies 48 nm above its lower edge, so the two tables of
+a column stand one halo (1.104 um on the M4 track step) apart, which
+leaves that pin's wire room (run 13). The macro band is 85.1 um deep, and
+about 86 um with its halo.
 
 The lane columns run 0, 1, 4, 5, 2, 3 from west to east, with the pair
 group in the middle next to its port select (section 5.3). A column is a
@@ -289,8 +287,8 @@ takes the lane's first stages, which relieves the strip below the band
 (section 6.4). The tables obstruct M1 to M4 only, so pin wires that the
 channel cannot take climb to M5 to M7 and cross the tables.
 
-The columns of the estimate are listed below. The tables sit at
-y = 92.976 um (table A) and y = 50.976 um (table B), on the M4 track step.
+The columns are listed below. The tables sit at y = 93.504 um (table A)
+and y = 50.400 um (table B), on the M4 track step.
 
 =================  ===========  ===========
 Item               x (um)       Width (um)
@@ -417,24 +415,25 @@ limit                       2.4%              2.4%
 With the added table power the worst drop moves under the tables, to
 table B of lane 3 at the east end.
 
-The six-lane workload keeps all six lanes busy and reads each table about
-as often as at four lanes, so its power is estimated by scaling the
-figures of run 10, as listed below.
+The six-lane workload keeps all six lanes busy. The sign-off's analysis
+of the six-lane layout (run 15) is compared with four lanes below.
 
 ==================================  ==============  ==============
-Part                                Four lanes      Six lanes
-                                    (run 10)        (estimate)
+Figure                              Four lanes      Six lanes
+                                    (run 10)        (run 15)
 ==================================  ==============  ==============
-tables, with 1.5 mW added to each   20.65 mW        31.0 mW
-logic and clock                     12.12 mW        18.2 mW
-workload power                      32.77 mW        about 49 mW
-core area                           17,948 um2      about 26,900 um2
+tables, with 1.5 mW added to each   20.65 mW        30.11 mW
+logic and clock                     12.12 mW        18.29 mW
+workload power                      32.77 mW        48.40 mW
+core area                           17,948 um2      27,010 um2
+worst drop of the two rails         1.47%           0.93% (6.5 mV)
+limit                               2.4%            2.4%
 ==================================  ==============  ==============
 
-Power and area both grow by about 1.5 times under bumps of the same
-pitch, so the current per bump and the drop stay about those of four
-lanes. The sign-off's static analysis of the six-lane layout replaces
-this estimate.
+Power and area both grew by about 1.5 times, and the twelve bumps of the
+six-lane core (four columns by three rows) feed 24 points on VDD and 18 on
+VSS, so the drop stays well inside the limit. The figures rest on the
+tables' typical view and the 1.5 mW estimate, and are estimates.
 
 The layout's own analysis at SS and the default activity of every net
 (104 mW) reads 4.5% on VDD and 5.4% on VSS, worst at the east edge,
@@ -470,9 +469,24 @@ band) to the depth of the lane columns. Each table keeps a clock driver of
 its own, because a table clock pin of 25 fF on a flip-flop leaf net takes
 the slew far past its limit.
 
-The trees are built of BUFx12, BUFx8, BUFx6f and BUFx4 cells, with their
-wires estimated on M5. Each tree hangs behind a short delay chain at its
-port.
+As built, a BUFx16f at the pin drives a double-width M6 and M7 feed to
+the middle of the trunk, where a second BUFx16f drives the trunk along the
+lower edge of the macro band, at y = 49.9 um from x = 22.7 to 183.1 um.
+Nineteen BUFx12 taps hang on it: one for each lane column, one for the
+west band and one for each table's clock gate. Sinks go to the taps by
+their position, with the column edges taken from the tables. The tree
+builder then runs over the tap nets, so that each branch is one tree
+through its clock gates, of BUFx12, BUFx8, BUFx6f and BUFx4 cells with
+their wires estimated on M5. The shallow branches are padded one LVT
+BUFx4 at a time up to the latest branch, and a weaker tap cell takes up
+what is left under half a buffer. Each table takes the tap cell that
+times closest to its aim, never ahead of its address registers. The clock
+cells are SLVT, which took 23 ps from the mean arrival at SS.
+
+Table A's clock gate stands at the north end of its channel and table B's
+halfway down, level with each table's clock pin. The gates are ICGx1
+cells and drive the 25 fF pin with an edge of about 230 ps, which the
+sign-off's clock checks, counted at register clock pins, accept.
 
 The targets are listed below. Each is judged on a clock-tree trial of the
 first six-lane placement, then by the project's clock check at SS and FF
@@ -506,11 +520,12 @@ delay chains, so that a chain moves nothing but their lead. TDO is a
 rising-edge cell behind an inverter on tck, and the inverter's input is
 the pin that is moved, so the register keeps its falling edge.
 
-The early taps stay at six lanes, ahead of the feed to the trunk. At four
-lanes the clk port net carried only the first cell of the chain and a
-BUFx16f buffer next to the pin, which drove the four latch taps. Driven
-straight from the port, the long net to the taps had been slow at both
-corners, and its load slowed the tree's root as well (run 08).
+The early taps stay at six lanes, ahead of the feed to the trunk. The clk
+port net carries the feed buffer and a BUFx16f next to the pin, which
+drives one repeater at the centroid of the sixteen scan-out latches. Four
+latch taps, as at four lanes, left the far latches with 130 ps edges and
+scan_out 8 ps short at FF (run 14). The clk delay chain of the four-lane
+tree is gone, and the tck chain stays.
 
 The taps of run 09, at four lanes, are listed below. The leads are those
 of the layout's extraction, against the mean of the other register pins
@@ -528,47 +543,57 @@ lead. The clk chain costs its full delay in insertion. With the taps on the
 port net itself, two BUFx4 brought insertion to 341 to 354 ps at SS, and
 one left the scan_out paths 15 ps short at FF (runs 05 and 08).
 
-8.3 Four-lane figures
----------------------
+8.3 Figures
+-----------
 
-The figures of run 09 are listed below. Insertion and skew come from the
-own clock check, and the rest from the sign-off's clocks check, both on
-the sign-off's parasitics.
+The figures of run 15 are listed below, with run 09 at four lanes for
+comparison. Insertion, skew, the port-register spread and the table
+margin come from the own clock check, and the slew and the sign-off's
+port-register figure from its clocks check, both on the sign-off's
+parasitics.
 
-=============================================  ========  ========  ==============
-Figure                                         SS        FF        Limit
-=============================================  ========  ========  ==============
-clk insertion delay                            306.8 ps  177.0 ps  350 ps at SS
-clk skew at register and macro pins            17.9 ps   16.1 ps   80 ps
-clk port registers, farthest from the mean     10.8 ps   5.7 ps    53.3 ps
-tck port registers, farthest from the mean     4.1 ps    2.6 ps    1 ns
-clock-pin slew at TT                           26.3 ps             60 ps
-=============================================  ========  ========  ==============
+=============================================  =========  =========  =========  ==============
+Figure                                         SS         FF         Run 09 SS  Limit
+=============================================  =========  =========  =========  ==============
+clk insertion delay                            327.2 ps   209.3 ps   306.8 ps   350 ps at SS
+clk skew at register and macro pins            38.3 ps    36.3 ps    17.9 ps    80 ps
+clk port registers, spread (own check)         17.6 ps    17.7 ps               25 ps target
+clk port registers, farthest from the mean     9.6 ps     9.9 ps     10.8 ps    53.3 ps
+least lead of a table address register         +0.9 ps    -24.4 ps              0 at SS
+clock-pin slew at TT (register pins)           34.2 ps                          60 ps
+=============================================  =========  =========  =========  ==============
+
+Insertion ends 7 ps above the 320 ps target, and within its limit. Its
+latest pins are the tables of lane 5, padded to their aim, behind the
+west band's branch, the deepest. At FF the tables' clocks lead their
+address registers by up to 24 ps, where setup has room to spare.
 
 9. Sizing
 =========
 
-9.1 Estimate
-------------
+9.1 Count
+---------
 
 The plan estimated 51,000 placed cells for its sizing rule. For six lanes
-the estimate below replaces the four-lane one, and is checked against the
-first six-lane synthesis and placement.
+the estimate below replaced the four-lane one. The first six-lane
+synthesis and layout (runs 13 and 15) give the counts beside it.
 
-==========================================================  ================
-Part                                                        Cells (estimate)
-==========================================================  ================
-six lanes                                                   42,000
-control, scheduler, intake, configuration, MBIST, TAP       2,000
-pair group's half-quad register and result hold, second     1,000
-write-back port, second grant
-tree, hold and repair buffers                               5,000
-total placed                                                50,000
-==========================================================  ================
+=================================================  ==========  ==============
+Part                                               Estimate    Count
+=================================================  ==========  ==============
+six lanes, with their table interfaces             42,000      about 41,600
+control, test, pair group and second write-back    3,000       about 3,230
+total synthesized                                  45,000      44,841
+tree, hold and repair buffers                      5,000       4,880
+total placed and routed, without taps              50,000      49,721
+=================================================  ==========  ==============
+
+One lane synthesized alone gives 6,932 cells, and the control's figure is
+the rest of the netlist. The tables count as 12 cells in the totals.
 
 The scan chains stay 16. At four lanes they were 223 and 224 registers
-long, and six lanes bring them to about 345 each, about 5,500 registers,
-still within 2% of each other.
+long. Six lanes bring them to 347 and 348, 5,557 scan flip-flops, 0.29%
+apart.
 
 9.2 First count and the number of lanes
 ---------------------------------------
