@@ -213,7 +213,7 @@ each function.
      - serious
      - A start drops op_ready at once and clears the status, and the run
        begins when the accepted packets have finished.
-     - bench run test=mbist (start during traffic)
+     - bench run test=mbist with its coupling fault (start during traffic)
      - closed
    * - S4
      - op_ready depended on the packet kind in op_data, leaving under 25
@@ -236,9 +236,11 @@ each function.
        tree below the pre-placed drivers, with shallow branches padded.
        Targets 320 ps insertion at SS, 60 ps skew, 25 ps among the port
        registers, no table clock ahead of its address launch.
-     - clock-tree trial on the first six-lane placement; own clock check
-       at SS and FF; sign-off clocks and slack
-     - open
+     - clock-tree trial on the first six-lane placement (run 14); own
+       clock check, run 15: insertion 327.2 ps, skew 38.3 and 36.3 ps,
+       port registers within 17.6 ps, every table clock at or after its
+       address registers at SS (+0.9 ps); sign-off clocks and slack, run 15
+     - closed
    * - R20
      - Twelve fail flags checked by one faulty table in each of two runs
        pass with the flags of table A of lanes 2 and 3 swapped, and a
@@ -247,9 +249,10 @@ each function.
      - minor
      - Four fault runs, run b with a faulty model in every table whose
        index has bit b set, so that each flag has its own pattern.
-     - bench run test=mbist_fault in its four patterns; own MBIST and TAP
-       check on the final netlist
-     - open
+     - bench runs test=mbist_fault in their four patterns; own MBIST and
+       TAP check on the final netlist of run 15, each run reading exactly
+       the flags of its faulty tables
+     - closed
    * - R21
      - The plan said that no lane idles while quads wait, which is false
        with one free port (usage_mask 1110), where lanes 4 and 5 idle for
@@ -257,9 +260,9 @@ each function.
      - minor
      - Wording corrected. No lane idles with two or more free ports, and
        with one free port the port sets the rate of 16 cycles.
-     - bench run with one free port every cycle, FIGURE
-       instruction_cycles_one_port
-     - open
+     - bench run test=pairs with one free port every cycle, FIGURE
+       instruction_cycles_one_port 16.0
+     - closed
    * - C1
      - No failing case. The strip below the 86 um macro band is about
        9,400 um2 for about 6,000 um2 of cells, 64% local density if the
@@ -270,6 +273,8 @@ each function.
      - The channels take the table interfaces and the lane's first
        stages, and the first six-lane placement is judged on congestion
        before anything is routed.
-     - congestion map and global-route overflow of the first six-lane
-       placement
-     - open
+     - global-route overflow of the first six-lane placement, one gcell
+       edge after repair at a channel's east side, none in the strip
+       below the band; detailed routing with no violation (runs 13 and
+       15)
+     - closed

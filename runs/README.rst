@@ -20,9 +20,10 @@ corners). Overflow is that of global routing after repair, in gcell edges,
 and DRC is the count of the router's checker after detailed routing. Cell
 area is that of the placed standard cells with the taps and without fill,
 and utilization that of cells and tables over the routed core. Runs 07 to
-09 are complete sign-offs, recorded in turn, and give the sign-off's own
-figures. Their cell area leaves the taps out, and their DRC count is that
-of the kit's deck on a sample of 41 of the die's 204 windows.
+09 and 15 are complete sign-offs, recorded in turn, and give the
+sign-off's own figures. Their cell area leaves the taps out, and their DRC
+count is that of the kit's deck on a sample of the die's windows (41 of
+204 at four lanes, 59 of 294 at six). Runs 13 to 15 are of six lanes.
 
 The runs are listed below.
 
@@ -42,6 +43,10 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 10   2026-12-20 19:44  sign-off     -         -      -        -         -      -           -      tables at 1.5 mW more, 32.77 mW, drop 1.47%
 11   2026-12-20 20:30  sign-off     +15.5     0      +9.8     3         0      4,648 um2   57.7%  clean checkout f1bb590, SIGNOFF PASS, same figures
 12   2026-12-20 21:10  DRC draws    -         -      -        -         0      -           -      seeds 2, 3 and 4, 41 windows each, all pass
+13   2026-12-20 22:17  routing      -         -      -        1         16     -           -      six lanes, tables abutted, shorts at their edge
+14   2026-12-20 22:50  CTS trial    -         -      -        -         -      -           -      trunk trials, insertion 310 ps, skew 38 ps
+15   2026-12-21 00:05  sign-off     +25.1     0      +7.8     1         0      7,174 um2   58.3%  six lanes, first full pass
+16   2026-12-20 23:25  mutants      -         -      -        -         -      -           -      other table images catch two survivors, 30 of 30
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -66,4 +71,8 @@ Run    Subject
 10     drop with the tables at their specified power
 11     rebuild and sign-off from a clean checkout
 12     three more draws of the DRC windows
+13     first six-lane count, outline and placement
+14     clock trunk trials on the six-lane placement
+15     first full pass of six lanes
+16     surviving mutants, their proof and a better test
 =====  ===========================================================

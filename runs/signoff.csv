@@ -1,16 +1,17 @@
 name,figure,value
-sfu,bench_instruction_cycles,16
-sfu,bench_result_latency,9
-sfu,cell_area_um2,4648.44
-sfu,core_area_um2,17947.9
-sfu,die_area_um2,18543
-sfu,excepted_endpoints,216
+sfu,bench_instruction_cycles,10.667
+sfu,bench_instruction_cycles_one_port,16
+sfu,bench_result_latency,10
+sfu,cell_area_um2,7173.61
+sfu,core_area_um2,27010.3
+sfu,die_area_um2,27739.3
+sfu,excepted_endpoints,248
 sfu,exceptions,10
-sfu,hold_slack_ns,0.009826
+sfu,hold_slack_ns,0.007847
 sfu,max_delays_ns,1
 sfu,period_ns,1.06667
-sfu,power_mw,32.7749
-sfu,setup_slack_ns,0.015492
-sfu,synth_cells,30046
-sfu,timed_endpoints,32525
-sfu,wire_length_um,155081
+sfu,power_mw,48.4029
+sfu,setup_slack_ns,0.025096
+sfu,synth_cells,44829
+sfu,timed_endpoints,50617
+sfu,wire_length_um,284714
