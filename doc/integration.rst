@@ -13,20 +13,20 @@ Transcendental slot: integration notes
 SIMD engine. It is delivered as the views listed in section 6, built by
 ``make handoff``. Its ports, packets and protocols are given in the
 interface document, and its floorplan, clocking and budgets in the
-implementation specification. The block now has six lanes, two grants a
+implementation specification. The block has six lanes, two grants a
 cycle and two write-back ports. The figures below are those of the
-signed-off four-lane layout of run 09, with the drop of run 10, and the
-six-lane layout replaces them.
+signed-off six-lane layout of run 15.
 
 =====================  =====================================================
 Item                   Value
 =====================  =====================================================
-die                    165.888 x 111.780 um (18,543 um2)
-core                   163.728 x 109.620 um, 1.08 um margin on every side
-macros                 eight fakeram_256x64 in one row along the north edge
+die                    203.040 x 136.620 um (27,739 um2)
+core                   200.880 x 134.460 um, 1.08 um margin on every side
+macros                 twelve fakeram_256x64 in two rows along the north
+                       edge, one column of two for each lane
 routing layers         signals and clocks on M2 to M7
 supply                 M8 and M9 mesh of VDD and VSS, pins on M9
-workload power, TT     32.77 mW with 1.5 mW added to each table (estimate)
+workload power, TT     48.40 mW with 1.5 mW added to each table (estimate)
 =====================  =====================================================
 
 2. Pins and neighbours
@@ -107,9 +107,10 @@ power-up and after every MBIST run.
 
 ``clk`` comes from the PLL at 937.5 MHz, and at 100 MHz in scan shift.
 ``tck`` is asynchronous to it. The clock tree inside the block had an
-insertion delay of 306.8 ps at SS at four lanes, and its target at six
-lanes is at most 320 ps. The sequencer and register-file flops at the far
-end of the block's ports should be matched to a tree of about that depth.
+insertion delay of 327.2 ps at SS and 209.3 ps at FF, and its mean
+arrival at the registers is 277 ps at SS and 182 ps at FF (run 15). The
+sequencer and register-file flops at the far end of the block's ports
+should be matched to a tree of about that depth.
 
 ``clk`` must run while ``rst_n`` is low, for at least four cycles.
 ``trst_n`` must be asserted at power-up with at least one rising edge of
@@ -134,10 +135,10 @@ register and the instruction table.
 =========
 
 The block is fed by bumps on a 50 um pitch, VDD and VSS alternating, over
-its area. Its own static drop at the workload's power is 1.47% on VDD and
-0.84% on VSS (run 10, an estimate, since the tables have a typical view
-only). At 1.25 times that power the block takes 1.84% of the 3% allowed
-to a rail, which leaves 1.16% for the levels above it, because their drops
+its area. Its own static drop at the workload's power is 0.93% on VDD and
+0.64% on VSS (run 15, an estimate, since the tables have a typical view
+only). At 1.25 times that power the block takes 1.16% of the 3% allowed
+to a rail, which leaves 1.84% for the levels above it, because their drops
 add.
 
 5. Timing views
