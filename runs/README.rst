@@ -47,6 +47,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 14   2026-12-20 22:50  CTS trial    -         -      -        -         -      -           -      trunk trials, insertion 310 ps, skew 38 ps
 15   2026-12-21 00:05  sign-off     +25.1     0      +7.8     1         0      7,174 um2   58.3%  six lanes, first full pass
 16   2026-12-20 23:25  mutants      -         -      -        -         -      -           -      other table images catch two survivors, 30 of 30
+17   2026-12-21 01:32  sign-off     +25.1     0      +7.8     1         0      7,174 um2   58.3%  clean checkout 63d8c84, SIGNOFF PASS, same figures
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -75,4 +76,5 @@ Run    Subject
 14     clock trunk trials on the six-lane placement
 15     first full pass of six lanes
 16     surviving mutants, their proof and a better test
+17     rebuild and sign-off from a clean checkout, second DRC draw
 =====  ===========================================================
