@@ -175,11 +175,17 @@ set trunk_ndr_spacing   {M6:M7 *2}
 set clock_pad_buf       BUFx4_ASAP7_75t_L
 set clock_pad_delay     30.0
 set clock_pad_rounds    8
+# A pad is fitted among these after it goes in, which brings a branch within
+# a few ps of its aim, where a BUFx4 alone overshot by up to 10 ps
+set clock_pad_steps     {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_fine_step     5.0
 set clock_tap_steps     {BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
     BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
-# Least lead of a table clock over its address registers
-set clock_table_margin  0.0
+# Least lead of a table clock over its address registers at the tree. The
+# tables are fitted to within a few ps of it, and the sign-off's extraction
+# read table margins 2.5 ps below the layout's own, so 3 ps are kept.
+set clock_table_margin  3.0
 
 set early_trunk_buf BUFx16f_ASAP7_75t_SL
 # Chains between each clock port and its tree. The tck tree is only about

@@ -256,13 +256,13 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -root_buf $cl
 # ----------------------------------------------------------------------------
 # Buffers go one at a time between a tap and its tree, while the branch's
 # mean arrival at SS is more than half a buffer short of its aim, and a
-# smaller shortfall is taken up by a weaker tap cell. Lane columns and the
-# west band aim at the latest of them before padding. A table is padded
-# while its clock is ahead of the latest register that launches its
-# address, because the read address has the whole of cycle 3 and no spare
-# cycle. A table takes the tap cell that fits best, and a pad only where no
-# cell is slow enough. A table well over its aim is fitted again, which
-# takes back most of a pad's overshoot.
+# smaller shortfall is taken up by a weaker tap cell. Each pad is fitted to
+# the aim among the pad cells as it goes in. Lane columns and the west band
+# aim at the latest of them before padding. A table is padded while its
+# clock is ahead of the latest register that launches its address, because
+# the read address has the whole of cycle 3 and no spare cycle. Every table
+# is fitted in each round, and takes a pad only where no pair of cells is
+# slow enough.
 proc branch_means {taps} {
     lassign [clock_arrivals $::scan_clock_port {}] late
     set slow [dict create {*}[concat {*}$late]]
@@ -291,16 +291,95 @@ proc pad_branch {block tap} {
     $tap setDoNotTouch 0
     set pad [insert_buffer -buffer_cell $clock_pad_buf -net [$net getName] -buffer_name $name \
         -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
-    [$block findInst [get_full_name $pad]] setDoNotTouch 1
+    set pad [$block findInst [get_full_name $pad]]
+    $pad setDoNotTouch 1
     $tap setDoNotTouch 1
+    return $pad
+}
+
+# The one buffer that a tap drives (a pad, or the root of the tree behind
+# it), or "" where it drives more than one pin
+proc tap_load {tap} {
+    set loads {}
+    foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        return [lindex $loads 0]
+    }
+    return ""
+}
+
+# Times every pair of a tap cell and a cell for the buffer behind it, and
+# keeps the pair of least score. The score is a command prefix run after
+# each swap.
+proc fit_clock_cells {tap tap_masters inner inner_masters score} {
+    if {$inner eq ""} {
+        set inner_masters {{}}
+    }
+    set best {}
+    set best_score 1e30
+    $tap setDoNotTouch 0
+    if {$inner ne ""} {
+        $inner setDoNotTouch 0
+    }
+    foreach tap_master $tap_masters {
+        $tap swapMaster [[ord::get_db] findMaster $tap_master]
+        foreach inner_master $inner_masters {
+            if {$inner ne ""} {
+                $inner swapMaster [[ord::get_db] findMaster $inner_master]
+            }
+            set value [{*}$score]
+            if {$value < $best_score} {
+                set best_score $value
+                set best [list $tap_master $inner_master]
+            }
+        }
+    }
+    lassign $best tap_master inner_master
+    $tap swapMaster [[ord::get_db] findMaster $tap_master]
+    $tap setDoNotTouch 1
+    if {$inner ne ""} {
+        $inner swapMaster [[ord::get_db] findMaster $inner_master]
+        $inner setDoNotTouch 1
+    }
+    return $best_score
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc branch_pins {tap} {
+    set pins {}
+    foreach sink [sinks_below [[$tap findITerm Y] getNet]] {
+        set pin [get_pins -quiet [lindex $sink 0]]
+        if {[llength $pin] == 1 && [get_property $pin arrival_max_rise] ne ""} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc aim_distance {pins aim} {
+    return [expr {abs([mean_arrival $pins] - $aim)}]
 }
 
 proc tune_branch {block tap shortfall {must 0}} {
-    global clock_pad_delay clock_tap_steps clock_fine_step
+    global clock_pad_delay clock_pad_steps clock_tap_steps clock_fine_step
     set index [lsearch -exact $clock_tap_steps [[$tap getMaster] getName]]
     set weaker [expr {$index >= 0 && $index < [llength $clock_tap_steps] - 1}]
     if {$shortfall > $clock_pad_delay / 2.0 || ($must && !$weaker)} {
-        pad_branch $block $tap
+        set pad [pad_branch $block $tap]
+        estimate_parasitics -placement
+        set pins [branch_pins $tap]
+        fit_clock_cells $tap [list [[$tap getMaster] getName]] $pad $clock_pad_steps [list aim_distance $pins $::aim]
         return 1
     }
     if {$weaker && ($must || $shortfall > $clock_fine_step)} {
@@ -313,33 +392,31 @@ proc tune_branch {block tap shortfall {must 0}} {
 }
 
 # Tap cells do not slow a table's clock in the order of their strength, so
-# each is timed in turn and the one that leaves the least margin at or over
-# the aim is kept. Returns 0 where none reaches the aim, and the latest is
-# kept for a pad to go behind.
-proc fit_table_tap {tap macro launch} {
-    global clock_tap_steps clock_table_margin
-    set clock_pin [get_pins $macro/clk]
-    set launch_pin [get_pins $launch]
-    set fit ""
-    set fit_margin 1e30
-    set latest ""
-    set latest_margin -1e30
-    $tap setDoNotTouch 0
-    foreach master $clock_tap_steps {
-        $tap swapMaster [[ord::get_db] findMaster $master]
-        set margin [expr {[get_property $clock_pin arrival_max_rise] - [get_property $launch_pin arrival_max_rise]}]
-        if {$margin >= $clock_table_margin && $margin < $fit_margin} {
-            set fit $master
-            set fit_margin $margin
-        }
-        if {$margin > $latest_margin} {
-            set latest $master
-            set latest_margin $margin
-        }
+# each is timed in turn, together with each cell for the buffer behind it,
+# and the pair that leaves the least margin at or over the aim is kept. The
+# buffer behind is the pad where the table has one, then the root of its
+# tree, which gives steps of a few ps where a pad adds 16 ps at least.
+# Returns 0 where none reaches the aim, and the latest pair is kept for a pad
+# to go behind. A fit is timed on the estimate made before it, and the next
+# estimate can move the margin by a ps or two.
+proc table_lateness {clock_pin launch_pin} {
+    global clock_table_margin
+    set margin [expr {[get_property $clock_pin arrival_max_rise] - [get_property $launch_pin arrival_max_rise]}]
+    if {$margin < $clock_table_margin} {
+        return [expr {1e6 - $margin}]
     }
-    $tap swapMaster [[ord::get_db] findMaster [expr {$fit ne "" ? $fit : $latest}]]
-    $tap setDoNotTouch 1
-    return [expr {$fit ne ""}]
+    return $margin
+}
+
+proc fit_table_tap {tap macro launch} {
+    global clock_tap_steps clock_pad_steps
+    set score [list table_lateness [get_pins $macro/clk] [get_pins $launch]]
+    set inner [tap_load $tap]
+    if {$inner ne "" && [string match clock_pad_* [$inner getName]]} {
+        fit_clock_cells $tap $clock_tap_steps $inner $clock_pad_steps $score
+        set inner [tap_load $inner]
+    }
+    return [expr {[fit_clock_cells $tap $clock_tap_steps $inner $clock_tap_steps $score] < 1e6}]
 }
 
 set branch_taps {}
@@ -377,9 +454,9 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
         if {$margin < $clock_table_margin} {
             if {![fit_table_tap $tap $macro $launch]} {
                 pad_branch $block $tap
+                incr padded
             }
-            incr padded
-        } elseif {$margin > $clock_table_margin + $clock_fine_step} {
+        } else {
             fit_table_tap $tap $macro $launch
         }
     }
