@@ -237,9 +237,9 @@ each function.
        Targets 320 ps insertion at SS, 60 ps skew, 25 ps among the port
        registers, no table clock ahead of its address launch.
      - clock-tree trial on the first six-lane placement (run 14); own
-       clock check, run 15: insertion 327.2 ps, skew 38.3 and 36.3 ps,
-       port registers within 17.6 ps, every table clock at or after its
-       address registers at SS (+0.9 ps); sign-off clocks and slack, run 15
+       clock check, run 18: insertion 311.1 ps, skew 27.3 and 33.7 ps,
+       port registers within 18.2 ps, every table clock at or after its
+       address registers at SS (+2.0 ps); sign-off clocks and slack, run 18
      - closed
    * - R20
      - Twelve fail flags checked by one faulty table in each of two runs
@@ -250,8 +250,8 @@ each function.
      - Four fault runs, run b with a faulty model in every table whose
        index has bit b set, so that each flag has its own pattern.
      - bench runs test=mbist_fault in their four patterns; own MBIST and
-       TAP check on the final netlist of run 15, each run reading exactly
-       the flags of its faulty tables
+       TAP check on the final netlists of runs 15 and 18, each run
+       reading exactly the flags of its faulty tables
      - closed
    * - R21
      - The plan said that no lane idles while quads wait, which is false

@@ -15,7 +15,7 @@ SIMD engine. It is delivered as the views listed in section 6, built by
 interface document, and its floorplan, clocking and budgets in the
 implementation specification. The block has six lanes, two grants a
 cycle and two write-back ports. The figures below are those of the
-signed-off six-lane layout of run 15.
+signed-off six-lane layout of run 18.
 
 =====================  =====================================================
 Item                   Value
@@ -26,7 +26,7 @@ macros                 twelve fakeram_256x64 in two rows along the north
                        edge, one column of two for each lane
 routing layers         signals and clocks on M2 to M7
 supply                 M8 and M9 mesh of VDD and VSS, pins on M9
-workload power, TT     48.40 mW with 1.5 mW added to each table (estimate)
+workload power, TT     48.34 mW with 1.5 mW added to each table (estimate)
 =====================  =====================================================
 
 2. Pins and neighbours
@@ -107,8 +107,8 @@ power-up and after every MBIST run.
 
 ``clk`` comes from the PLL at 937.5 MHz, and at 100 MHz in scan shift.
 ``tck`` is asynchronous to it. The clock tree inside the block had an
-insertion delay of 327.2 ps at SS and 209.3 ps at FF, and its mean
-arrival at the registers is 277 ps at SS and 182 ps at FF (run 15). The
+insertion delay of 311.1 ps at SS and 202.6 ps at FF, and its mean
+arrival at the registers is 273 ps at SS and 177 ps at FF (run 18). The
 sequencer and register-file flops at the far end of the block's ports
 should be matched to a tree of about that depth.
 
@@ -136,7 +136,7 @@ register and the instruction table.
 
 The block is fed by bumps on a 50 um pitch, VDD and VSS alternating, over
 its area. Its own static drop at the workload's power is 0.93% on VDD and
-0.64% on VSS (run 15, an estimate, since the tables have a typical view
+0.63% on VSS (run 18, an estimate, since the tables have a typical view
 only). At 1.25 times that power the block takes 1.16% of the 3% allowed
 to a rail, which leaves 1.84% for the levels above it, because their drops
 add.

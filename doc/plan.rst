@@ -416,15 +416,15 @@ With the added table power the worst drop moves under the tables, to
 table B of lane 3 at the east end.
 
 The six-lane workload keeps all six lanes busy. The sign-off's analysis
-of the six-lane layout (run 15) is compared with four lanes below.
+of the six-lane layout (run 18) is compared with four lanes below.
 
 ==================================  ==============  ==============
 Figure                              Four lanes      Six lanes
-                                    (run 10)        (run 15)
+                                    (run 10)        (run 18)
 ==================================  ==============  ==============
 tables, with 1.5 mW added to each   20.65 mW        30.11 mW
-logic and clock                     12.12 mW        18.29 mW
-workload power                      32.77 mW        48.40 mW
+logic and clock                     12.12 mW        18.23 mW
+workload power                      32.77 mW        48.34 mW
 core area                           17,948 um2      27,010 um2
 worst drop of the two rails         1.47%           0.93% (6.5 mV)
 limit                               2.4%            2.4%
@@ -477,11 +477,14 @@ west band and one for each table's clock gate. Sinks go to the taps by
 their position, with the column edges taken from the tables. The tree
 builder then runs over the tap nets, so that each branch is one tree
 through its clock gates, of BUFx12, BUFx8, BUFx6f and BUFx4 cells with
-their wires estimated on M5. The shallow branches are padded one LVT
-BUFx4 at a time up to the latest branch, and a weaker tap cell takes up
-what is left under half a buffer. Each table takes the tap cell that
-times closest to its aim, never ahead of its address registers. The clock
-cells are SLVT, which took 23 ps from the mean arrival at SS.
+their wires estimated on M5. The shallow branches are padded up to the
+latest branch, and each pad is fitted to the branch's aim among eight
+buffer cells (BUFx2 to BUFx4 in SLVT, LVT and RVT) as it goes in. Each
+table is fitted over pairs of its tap cell and the buffer behind it, so
+that it arrives 3 ps after its address registers at the tree. Pads of
+one fixed BUFx4 overshot by up to 10 ps and left insertion 7 ps over its
+target (run 18). The clock cells are SLVT, which took 23 ps from the mean
+arrival at SS.
 
 Table A's clock gate stands at the north end of its channel and table B's
 halfway down, level with each table's clock pin. The gates are ICGx1
@@ -546,7 +549,7 @@ one left the scan_out paths 15 ps short at FF (runs 05 and 08).
 8.3 Figures
 -----------
 
-The figures of run 15 are listed below, with run 09 at four lanes for
+The figures of run 18 are listed below, with run 09 at four lanes for
 comparison. Insertion, skew, the port-register spread and the table
 margin come from the own clock check, and the slew and the sign-off's
 port-register figure from its clocks check, both on the sign-off's
@@ -555,18 +558,18 @@ parasitics.
 =============================================  =========  =========  =========  ==============
 Figure                                         SS         FF         Run 09 SS  Limit
 =============================================  =========  =========  =========  ==============
-clk insertion delay                            327.2 ps   209.3 ps   306.8 ps   350 ps at SS
-clk skew at register and macro pins            38.3 ps    36.3 ps    17.9 ps    80 ps
-clk port registers, spread (own check)         17.6 ps    17.7 ps               25 ps target
-clk port registers, farthest from the mean     9.6 ps     9.9 ps     10.8 ps    53.3 ps
-least lead of a table address register         +0.9 ps    -24.4 ps              0 at SS
-clock-pin slew at TT (register pins)           34.2 ps                          60 ps
+clk insertion delay                            311.1 ps   202.6 ps   306.8 ps   350 ps at SS
+clk skew at register and macro pins            27.3 ps    33.7 ps    17.9 ps    80 ps
+clk port registers, spread (own check)         18.2 ps    16.2 ps               25 ps target
+clk port registers, farthest from the mean     12.9 ps    13.1 ps    10.8 ps    53.3 ps
+least lead of a table address register         +2.0 ps    -27.4 ps              0 at SS
+clock-pin slew at TT (register pins)           34.1 ps                          60 ps
 =============================================  =========  =========  =========  ==============
 
-Insertion ends 7 ps above the 320 ps target, and within its limit. Its
-latest pins are the tables of lane 5, padded to their aim, behind the
-west band's branch, the deepest. At FF the tables' clocks lead their
-address registers by up to 24 ps, where setup has room to spare.
+Every target of section 8.1 is met. At FF the tables' clocks lead their
+address registers by up to 27 ps, where setup has room to spare. Run 15,
+with pads of one fixed cell, read 327.2 ps of insertion and 38.3 ps of
+skew at SS.
 
 9. Sizing
 =========
@@ -576,7 +579,7 @@ address registers by up to 24 ps, where setup has room to spare.
 
 The plan estimated 51,000 placed cells for its sizing rule. For six lanes
 the estimate below replaced the four-lane one. The first six-lane
-synthesis and layout (runs 13 and 15) give the counts beside it.
+synthesis and layout (runs 13 and 18) give the counts beside it.
 
 =================================================  ==========  ==============
 Part                                               Estimate    Count
@@ -584,8 +587,8 @@ Part                                               Estimate    Count
 six lanes, with their table interfaces             42,000      about 41,600
 control, test, pair group and second write-back    3,000       about 3,230
 total synthesized                                  45,000      44,841
-tree, hold and repair buffers                      5,000       4,880
-total placed and routed, without taps              50,000      49,721
+tree, hold and repair buffers                      5,000       5,264
+total placed and routed, without taps              50,000      50,105
 =================================================  ==========  ==============
 
 One lane synthesized alone gives 6,932 cells, and the control's figure is

@@ -20,10 +20,11 @@ corners). Overflow is that of global routing after repair, in gcell edges,
 and DRC is the count of the router's checker after detailed routing. Cell
 area is that of the placed standard cells with the taps and without fill,
 and utilization that of cells and tables over the routed core. Runs 07 to
-09 and 15 are complete sign-offs, recorded in turn, and give the
-sign-off's own figures. Their cell area leaves the taps out, and their DRC
-count is that of the kit's deck on a sample of the die's windows (41 of
-204 at four lanes, 59 of 294 at six). Runs 13 to 15 are of six lanes.
+09, 15, 17 and 18 are complete sign-offs and give the sign-off's own
+figures, and ``signoff.csv`` holds those of run 18. Their cell area
+leaves the taps out, and their DRC count is that of the kit's deck on a
+sample of the die's windows (41 of 204 at four lanes, 59 of 294 at six).
+Runs 13 to 18 are of six lanes.
 
 The runs are listed below.
 
@@ -48,6 +49,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 15   2026-12-21 00:05  sign-off     +25.1     0      +7.8     1         0      7,174 um2   58.3%  six lanes, first full pass
 16   2026-12-20 23:25  mutants      -         -      -        -         -      -           -      other table images catch two survivors, 30 of 30
 17   2026-12-21 01:32  sign-off     +25.1     0      +7.8     1         0      7,174 um2   58.3%  clean checkout 63d8c84, SIGNOFF PASS, same figures
+18   2026-12-21 02:06  sign-off     +25.3     0      +9.7     1         0      7,202 um2   58.4%  fitted clock pads, insertion 311 ps, SIGNOFF PASS
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -77,4 +79,5 @@ Run    Subject
 15     first full pass of six lanes
 16     surviving mutants, their proof and a better test
 17     rebuild and sign-off from a clean checkout, second DRC draw
+18     fitted clock pads bring insertion under its target
 =====  ===========================================================
