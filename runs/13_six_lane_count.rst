@@ -39,9 +39,9 @@ total placed and routed, without taps                  50,000        49,721
 
 The control and the pair group share one figure, since they are only
 known together (44,841 less six lanes and the tables). The last two rows
-are from the routed layout of run 15 (54,798 instances, less 5,077 taps). The worst path
-before layout is a lane's carry-propagate sum in cycle 7, as at four
-lanes (-129 ps there).
+are from the routed layout of run 15 (54,798 instances, less 5,077
+taps). The worst path before layout is a lane's carry-propagate sum in
+cycle 7, as at four lanes (-129 ps there).
 
 2. Outline and placement
 ========================
@@ -55,9 +55,11 @@ The floorplan sized the core from the netlist's area.
 
 The die is 203.040 x 136.620 um (27,739 um2). The lane columns run 0, 1,
 4, 5, 2, 3 from a west band of 21.688 um, each 29.808 um wide with a
-13.088 um channel west of its two tables. Placement gave the figures
+13.088 um channel west of its two tables. The placement with the tables
+one halo apart (section 3), which runs 15 to 18 share, gave the figures
 below (scan flops, clock gates, 5% OCV and the uncertainty in, ideal
-clocks, SS).
+clocks, SS). The first placement, with the tables abutted, read +53.9 ps
+on the same paths.
 
 ===========================  ==================  =====================================
 Figure                       Value               Note
