@@ -87,3 +87,9 @@ max    = 16.0
 [[goal]]
 figure = "bench_max_result_latency"
 max    = 10.0
+
+# Outline: a 1.5:1 core at 54% starting utilization of the six-lane netlist,
+# with the core margin; it may not grow
+[[goal]]
+figure = "die_area_um2"
+max    = 27740.0
