@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 remove_fillers
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $reports_dir/11_eco_start.spef
-read_spef $reports_dir/11_eco_start.spef
+read_extracted $reports_dir/11_eco_start.spef
 global_route -start_incremental
 
 # Cells that stay put keep their places; new and resized ones are legalized
@@ -98,5 +98,5 @@ if {[write_scan_chains $block $scan_chains $final_dir/sfu_scan_chains.txt] > 0} 
 }
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $final_dir/sfu_final.spef
-read_spef $final_dir/sfu_final.spef
+read_extracted $final_dir/sfu_final.spef
 report_stage_timing 11_eco

@@ -31,7 +31,7 @@ if {[write_scan_chains $block $scan_chains $final_dir/sfu_scan_chains.txt] > 0} 
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $final_dir/sfu_final.spef
-read_spef $final_dir/sfu_final.spef
+read_extracted $final_dir/sfu_final.spef
 report_stage_timing 10_final
 set figures [report_clock_tree $scan_clock_port {*scan_lockup_out_*} $reports_dir/10_final.clock.rpt]
 puts [format "clock tree: insertion %.1f ps, skew %.1f ps slow, %.1f ps fast, mean %.1f ps" {*}$figures]

@@ -88,6 +88,15 @@ proc read_constraints {{tree_built 0}} {
     set_dont_use $dont_use_cells
 }
 
+# Port budgets count from the register clock pin nearest the mean arrival,
+# which the constraints pick as they are read. Read at load, before any wire
+# is known, they picked a pin ahead of the mean, so they are read again once
+# the extracted wires are in.
+proc read_extracted {spef} {
+    read_spef $spef
+    read_constraints 1
+}
+
 proc load_stage {name {tree_built 0}} {
     global results_dir
     read_libraries
@@ -120,10 +129,23 @@ proc report_stage_timing {name} {
     set summary [format "%-16s wns %7.1f ps  core %7.1f ps  tns %9.1f ps  hold %7.1f ps  cells %6d  util %5.1f%%  slvt %4.1f%%" \
         $name $worst [core_worst_slack] $total $hold [llength [[ord::get_db_block] getInsts]] \
         [expr {100.0 * [rsz::utilization]}] [slvt_share]]
+    foreach corner {slow fast} {
+        append summary [format "  %s setup %7.1f hold %7.1f" $corner \
+            [corner_worst_slack $corner max] [corner_worst_slack $corner min]]
+    }
     puts $summary
     set channel [open $reports_dir/summary.txt a]
     puts $channel $summary
     close $channel
+}
+
+# Worst slack of one corner, setup (max) or hold (min), in ps
+proc corner_worst_slack {corner kind} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 -corner $corner] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
 }
 
 # Worst setup slack at registers and data outputs, leaving out scan_out and
