@@ -19,7 +19,7 @@ CHECK_PLACED  ?= 6_detail_place
 .PHONY: all layout place route final eco gds pictures check ci ci-rtl ci-place ci-equivalence \
         floorplan pdn scan-swap global-place scan-stitch detail-place cts \
         global-route detail-route check-floorplan check-cases early clean-layout signoff \
-        handoff model accuracy
+        handoff model accuracy drc-windows drc-windows-cases
 
 all: layout
 
@@ -81,6 +81,25 @@ signoff: synth $(FINAL)/sfu_final.gds handoff
 	$(MAKE) --no-print-directory check-floorplan check-cases || status=$$(( status ? status : 1 )); \
 	$(MAKE) --no-print-directory check-own check-own-cases || status=$$(( status ? status : 1 )); \
 	echo "signoff: exit $$status"; exit $$status
+
+# ----------------------------------------------------------------------------
+# DRC windows
+# ----------------------------------------------------------------------------
+# The windows that the sign-off's DRC runs drew, by run, and those that none
+# of them checked:
+#   make drc-windows DRC_RUNS="build/signoff/sfu build/signoff/drc_seed2"
+DRC_RUNS    ?= build/signoff/sfu
+DRC_WINDOWS  = $(KLAYOUT_PY) scripts/drc_windows.py --def $(FINAL)/sfu_final.def --expect 59
+
+drc-windows:
+	$(DRC_WINDOWS) $(DRC_RUNS)
+
+# A run folder without window files must stop the count
+drc-windows-cases:
+	@rm -rf $(BUILD)/drc_windows_case && mkdir -p $(BUILD)/drc_windows_case/drc
+	@$(DRC_WINDOWS) $(BUILD)/drc_windows_case > $(LOGS)/drc_windows_case.log 2>&1; status=$$?; \
+	if [ $$status -eq 2 ]; then echo "drc-windows-cases: an empty run stops the count as it should"; \
+	else echo "drc-windows-cases: an empty run gave exit $$status, not 2"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Reference model

@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+# ============================================================================
+# drc_windows.py : DRC windows checked by sign-off runs
+# ============================================================================
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+WINDOW_UM = 10.0
+
+
+def give_up(message):
+    print(f"drc windows: cannot run: {message}")
+    sys.exit(2)
+
+
+def die_size(def_path):
+    try:
+        text = open(def_path).read(200000)
+    except OSError as error:
+        give_up(f"cannot read {def_path}: {error}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    area = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not area:
+        give_up(f"no UNITS or DIEAREA in {def_path}")
+    scale = float(units.group(1))
+    x0, y0, x1, y1 = (int(value) / scale for value in area.groups())
+    return x1 - x0, y1 - y0
+
+
+# A window's file holds every shape that touches it, so rails and straps
+# reach past it and cells stand over its edges. Each layer votes for the
+# windows by the share of its extent that lies in each, which long rails
+# spread evenly and the cell layers put on the window itself.
+def window_index(path, klayout_db, pitch_x, pitch_y, columns, rows):
+    layout = klayout_db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    votes_x = [0.0] * columns
+    votes_y = [0.0] * rows
+    layers = 0
+    for index in layout.layer_indexes():
+        region = klayout_db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        for votes, low, high, pitch in ((votes_x, box.left, box.right, pitch_x),
+                                        (votes_y, box.bottom, box.top, pitch_y)):
+            span = max(high - low, 1e-6)
+            for number in range(len(votes)):
+                inside = min(high, (number + 1) * pitch) - max(low, number * pitch)
+                if inside > 0:
+                    votes[number] += inside / span
+        layers += 1
+    if layers == 0:
+        raise ValueError(f"{path} holds no shapes")
+    column = max(range(columns), key=lambda number: votes_x[number])
+    row = max(range(rows), key=lambda number: votes_y[number])
+    return column, row
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--expect", type=int, default=0, help="windows each run must have drawn")
+    parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/window*.gds")
+    args = parser.parse_args()
+    try:
+        import klayout.db as klayout_db
+    except ImportError as error:
+        give_up(f"no klayout module: {error}")
+
+    width, height = die_size(args.def_path)
+    columns = math.ceil(width / WINDOW_UM - 1e-9)
+    rows = math.ceil(height / WINDOW_UM - 1e-9)
+    pitch_x = width / columns
+    pitch_y = height / rows
+
+    covered = {}
+    for run in args.runs:
+        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not files:
+            give_up(f"{run}/drc holds no window files")
+        windows = set()
+        for path in files:
+            try:
+                windows.add(window_index(path, klayout_db, pitch_x, pitch_y, columns, rows))
+            except Exception as error:
+                give_up(str(error))
+        if len(windows) != len(files):
+            give_up(f"{run}: {len(files)} files but {len(windows)} distinct windows")
+        if args.expect and len(windows) != args.expect:
+            give_up(f"{run}: {len(windows)} windows, expected {args.expect}")
+        new = windows - set().union(*covered.values()) if covered else windows
+        covered[run] = windows
+        total = len(set().union(*covered.values()))
+        print(f"run {run}: {len(windows)} windows, {len(new)} new, {total} of {columns * rows} covered")
+
+    union = set().union(*covered.values())
+    missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - union, key=lambda w: (w[1], w[0]))
+    print(f"grid {columns} x {rows} windows of {pitch_x:.3f} x {pitch_y:.3f} um")
+    print(f"covered {len(union)} of {columns * rows}, unchecked {len(missing)}")
+    for column, row in missing:
+        print(f"unchecked column {column:2d} row {row:2d}  x {column * pitch_x:7.2f} to {(column + 1) * pitch_x:7.2f}"
+              f"  y {row * pitch_y:7.2f} to {(row + 1) * pitch_y:7.2f} um")
+
+
+if __name__ == "__main__":
+    main()
