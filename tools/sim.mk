@@ -19,6 +19,9 @@ NL_SPEF_FAST ?= $(or $(wildcard $(NL_SPEF_DIR)/FF.spef),$(NL_SPEF))
 # spef, extract, or estimate for a placed layout while developing
 NL_PARASITICS ?= $(if $(NL_SPEF),spef,extract)
 NL_SDC       ?= constraints/sfu_func.sdc
+# The capture check's reference, whose registers keep the final netlist's names
+NL_REFERENCE ?= build/sfu/synth/sfu_synth.v
+NL_PATTERNS  ?= 48
 
 # The scripts fill in {top}, {files} and {plusargs}
 NL_SIMULATOR  = poppy sim -nospecify --threads $(NL_THREADS) --seed 1 --top {top} {files} {plusargs}
@@ -35,9 +38,12 @@ CHECK_SCAN  = $(NL_RUN) scripts/check_scan.py --netlist $(NL_NETLIST) --chains $
 CHECK_MBIST = $(NL_RUN) scripts/check_mbist.py --netlist $(NL_NETLIST) --cells $(NL_CELLS) --timeout $(NL_TIMEOUT)
 CHECK_XPROP = $(NL_RUN) scripts/check_xprop.py --netlist $(NL_NETLIST) --cells $(NL_CELLS) --timeout $(NL_TIMEOUT)
 CHECK_SLVT  = python3 scripts/check_slvt.py
+CHECK_CAPTURE = $(NL_RUN) scripts/check_capture.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) \
+                --reference $(NL_REFERENCE) --cells $(NL_CELLS) --patterns $(NL_PATTERNS) --timeout $(NL_TIMEOUT)
 
-NL_CHECKS = check-scan check-mbist check-xprop check-slvt check-clock
-NL_CASES  = check-scan-cases check-mbist-cases check-xprop-cases check-slvt-cases check-clock-cases check-tap-cases
+NL_CHECKS = check-scan check-mbist check-xprop check-slvt check-clock check-capture
+NL_CASES  = check-scan-cases check-mbist-cases check-xprop-cases check-slvt-cases check-clock-cases check-tap-cases \
+            check-capture-cases
 
 .PHONY: check-own check-own-cases nl-stitched $(NL_CHECKS) $(NL_CASES)
 
@@ -82,6 +88,9 @@ check-xprop: $(NL_CELLS)
 
 check-slvt:
 	$(CHECK_SLVT) --def $(NL_DEF) --netlist $(NL_NETLIST)
+
+check-capture: $(NL_CELLS)
+	$(CHECK_CAPTURE) --work $(NL_WORK)/capture
 
 # Without the sign-off's parasitics, the fast corner reuses the slow
 # corner's own extraction
@@ -159,6 +168,20 @@ check-xprop-cases: $(NL_CELLS)
 check-slvt-cases:
 	$(call expect_fault,tests/cases/bad_slvt.def,$(CHECK_SLVT) --def tests/cases/bad_slvt.def)
 	$(call expect_no_run,slvt_missing_def,$(CHECK_SLVT) --def $(NL_MISSING).def)
+
+check-capture-cases: $(NL_CELLS)
+	$(call expect_fault,tests/cases/bad_capture_chain_swap.txt,$(CHECK_CAPTURE) --work $(NL_WORK)/cases/capture \
+	    --case tests/cases/bad_capture_chain_swap.txt)
+	$(call expect_fault,tests/cases/bad_capture_gate_closed.txt,$(CHECK_CAPTURE) --work $(NL_WORK)/cases/capture \
+	    --case tests/cases/bad_capture_gate_closed.txt)
+	$(call expect_no_run,capture_unknown_register,$(CHECK_CAPTURE) --work $(NL_WORK)/cases/capture \
+	    --case tests/cases/bad_capture_unknown_register.txt)
+	$(call expect_no_run,capture_missing_reference,$(NL_RUN) scripts/check_capture.py --netlist $(NL_NETLIST) \
+	    --chains $(NL_CHAINS) --reference $(NL_MISSING).v --cells $(NL_CELLS) --work $(NL_WORK)/cases/capture)
+	$(call expect_no_run,capture_time_out,$(CHECK_CAPTURE) --work $(NL_WORK)/cases/capture --timeout 0)
+	$(call expect_no_run,capture_missing_simulator,NL_SIMULATOR='$(NL_MISSING)/simulator {top} {files}' \
+	    python3 scripts/check_capture.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) --reference $(NL_REFERENCE) \
+	    --cells $(NL_CELLS) --work $(NL_WORK)/cases/capture)
 
 # The weak leaf buffer shows most at the slow corner
 check-clock-cases:
