@@ -639,23 +639,25 @@ found gives exit code 1. Both fail the target.
 
 The checks, their inputs and their limits are listed below.
 
-================  ===================  ==================================  ===========================================
-Target            Script               Inputs                              Limit
-================  ===================  ==================================  ===========================================
-``check-scan``    ``check_scan.py``    final netlist, scan chain file      chain lengths within 2%, a lockup latch
-                                                                           before every scan_out, every bit shifted
-``check-mbist``   ``check_mbist.py``   final netlist                       IDCODE 0x15F75001, BYPASS, MBIST fail bits
-                                                                           exactly as expected
-``check-xprop``   ``check_xprop.py``   final netlist                       no unknown control output after reset
-``check-slvt``    ``check_slvt.py``    final DEF and netlist               SLVT share at most 25%
-``check-clock``   ``check_clock.tcl``  final DEF, parasitics               insertion delay at SS at most 350 ps,
-                                                                           skew at SS and FF at most 80 ps
-================  ===================  ==================================  ===========================================
+==================  =====================  ==================================  ============================================
+Target              Script                 Inputs                              Limit
+==================  =====================  ==================================  ============================================
+``check-scan``      ``check_scan.py``      final netlist, scan chain file      chain lengths within 2%, a lockup latch
+                                                                               before every scan_out, every bit shifted
+``check-mbist``     ``check_mbist.py``     final netlist                       IDCODE 0x15F75001, BYPASS, MBIST fail bits
+                                                                               exactly as expected
+``check-xprop``     ``check_xprop.py``     final netlist                       no unknown control output after reset
+``check-slvt``      ``check_slvt.py``      final DEF and netlist               SLVT share at most 25%
+``check-clock``     ``check_clock.tcl``    final DEF, parasitics               insertion delay at SS at most 350 ps,
+                                                                               skew at SS and FF at most 80 ps
+``check-capture``   ``check_capture.py``   final netlist, scan chain file,     every chain register unloaded as the
+                                           synthesized netlist                 synthesized netlist captures it, 48 patterns
+==================  =====================  ==================================  ============================================
 
 10.1 Netlist simulation
 -----------------------
 
-The three simulation checks run the final netlist in four states from an
+The simulation checks run the final netlist in four states from an
 unknown start, with no delays. The platform's Verilog cell models exist
 for RVT only, so a copy renamed for the LVT and SLVT cells is made in the
 build folder at run time. Its flip-flops and latches change their outputs
@@ -754,14 +756,66 @@ the latest less the earliest arrival at each corner. The lockup latches
 are reported apart and not limited, because the one before each
 ``scan_out`` is clocked from an early tap on purpose.
 
-10.7 Bad inputs
+10.7 Scan capture
+-----------------
+
+The capture check runs the final netlist through its scan pins as a
+tester does, and compares what it unloads with the synthesized netlist,
+whose registers have the same names. Each pattern loads a random state
+into all 16 chains with ``scan_en`` high and ``clk`` at 100 MHz, each bit
+inverted as the chain file gives from ``scan_in`` to its register.
+``scan_en`` then falls while ``clk`` is low, and two ``clk`` pulses
+1.0667 ns apart launch and capture. ``scan_en`` rises again, and the
+chains are unloaded while the next pattern is loaded. The unloaded bit of
+each register is taken back through its inversions to ``scan_out``.
+
+The synthesized netlist has no chains. Its registers take the same state
+at one ``clk`` edge with ``scan_en`` high, at which the model of every
+chain register samples the wanted value in place of its data input. The
+same two pulses follow, and its registers are then read directly. Every
+chain register must be found in both netlists, and the flops off the
+chains and the tables must be the same in both, or the check stops as
+unable to run.
+
+The state off the chains is brought to the same value in both netlists,
+as listed below.
+
+======================  ==================================================
+State                   Value in both netlists
+======================  ==================================================
+reset synchronizers     ``rst_n`` and ``trst_n`` low for four cycles at the
+                        start, then high
+TAP registers           reset by ``trst_n``, with ``tck`` held low
+clock gate latches      open while ``scan_en`` is high, then following
+                        their enables
+table contents          one random image, written into every table before
+                        each launch
+table read word         a random word for each table and pattern, set with
+                        the contents
+primary inputs          random for each pattern, applied before the launch
+                        and held
+======================  ==================================================
+
+The tables are written again before each launch because shifting clocks
+them with whatever enables the chains hold, so their contents after a
+load differ between the two netlists. The run has 48 patterns from seed 1
+(``NL_PATTERNS``). A register fails when its bit differs from the
+synthesized netlist's in any pattern, or when either is unknown, and it
+is reported with its chain, position and name. Every wrong bit is written
+to ``mismatches.txt`` in the check's work folder, by pattern. The check
+also fails when the capture changes no register of the synthesized
+netlist, which would leave nothing compared. Primary outputs are not
+compared.
+
+10.8 Bad inputs
 ---------------
 
 Every check is seen to fail on the bad inputs below, which
 ``make check-own-cases`` runs. A case passes when its check reports a
 fault (exit code 1) naming the expected item. The same target runs each
 check on a missing netlist or DEF, the scan check on a chain file it
-cannot read, and the four-state check with no time to run and with a
+cannot read, the capture check on a chain entry that names no register,
+and the four-state and capture checks with no time to run and with a
 simulator that cannot start, and expects each to stop as unable to run.
 
 ==============================  =============  ==============================================
@@ -774,10 +828,16 @@ bad_mbist_stuck_read.txt        MBIST          read register bit of macro 2 stuc
 bad_xprop_reset.txt             four-state     shader reset synchronizer fed an unknown level
 bad_slvt.def                    SLVT           three SLVT cells in eight
 bad_clock_late_branch.tcl       clock          one leaf buffer of the tree made weak
+bad_capture_chain_swap.txt      capture        registers at positions 190 and 191 of chain 3
+                                               exchanged in the chain file
+bad_capture_gate_closed.txt     capture        enable of lane 2's stage 5 clock gate held low
 ==============================  =============  ==============================================
 
 The netlist cases hold lines ``tie INSTANCE PIN VALUE``, which tie one pin
 of a named register to 0, 1 or unknown in a copy of the final netlist.
+The capture cases may also hold ``swap CHAIN POSITION POSITION``, which
+exchanges two registers of a chain as the chain file is read, and
+``rename CHAIN POSITION NAME``.
 
 11. RTL freeze
 ==============
