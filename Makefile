@@ -19,7 +19,7 @@ CHECK_PLACED  ?= 6_detail_place
 .PHONY: all layout place route final eco gds pictures check ci ci-rtl ci-place ci-equivalence \
         floorplan pdn scan-swap global-place scan-stitch detail-place cts \
         global-route detail-route check-floorplan check-cases early clean-layout signoff \
-        handoff model accuracy
+        handoff model accuracy coverage-estimate coverage-estimate-cases
 
 all: layout
 
@@ -81,6 +81,35 @@ signoff: synth $(FINAL)/sfu_final.gds handoff
 	$(MAKE) --no-print-directory check-floorplan check-cases || status=$$(( status ? status : 1 )); \
 	$(MAKE) --no-print-directory check-own check-own-cases || status=$$(( status ? status : 1 )); \
 	echo "signoff: exit $$status"; exit $$status
+
+# ----------------------------------------------------------------------------
+# Stuck-at coverage estimate
+# ----------------------------------------------------------------------------
+# Random scan patterns on a fixed sample of the final netlist's faults, for
+# the hand-off notes. It has no target and is not one of the own checks.
+COVERAGE_WORK  ?= build/coverage
+COVERAGE_CASES  = tests/cases/bad_coverage_cell.v tests/cases/bad_coverage_chains.txt
+COVERAGE_FLAGS ?=
+FAULT_SAMPLE    = python3 scripts/fault_sample.py --threads 4
+
+coverage-estimate:
+	$(FAULT_SAMPLE) --netlist $(NL_NETLIST) --chains $(NL_CHAINS) $(COVERAGE_FLAGS) \
+	    --report $(COVERAGE_WORK)/report.txt --listing $(COVERAGE_WORK)/faults.txt
+
+# Each bad input must stop the estimate with the refusal its 'expect:' line names
+coverage-estimate-cases:
+	@mkdir -p $(COVERAGE_WORK)/cases
+	@status=0; for case in $(COVERAGE_CASES); do \
+	    case $$case in \
+	        *.v) inputs="--netlist $$case --chains $(NL_CHAINS)" ;; \
+	        *)   inputs="--netlist $(NL_NETLIST) --chains $$case" ;; \
+	    esac; \
+	    word=$$(sed -n 's/^[#/]* *expect: //p' $$case); log=$(COVERAGE_WORK)/cases/$$(basename $$case).log; \
+	    $(FAULT_SAMPLE) $$inputs > $$log 2>&1; code=$$?; \
+	    if [ $$code -eq 2 ] && [ -n "$$word" ] && grep "cannot run" $$log | grep -qF "$$word"; then \
+	        echo "$$case: stops as it should: $$(grep -m1 'cannot run' $$log)"; \
+	    else echo "$$case: exit $$code, expected a refusal naming '$$word' (log $$log)"; tail -3 $$log; status=1; fi; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Reference model
