@@ -13,6 +13,47 @@
 // reads zeros and writes ones, so it shows whether that element runs in
 // address order. Coefficient words are never all ones, so table loads do
 // not set it off.
+//
+// Every instance enrolls its hierarchical name in the package below and, once
+// a bench sets listening, logs its pins at each edge of its clock.
+
+// ----------------------------------------------------------------------------
+// Pin log
+// ----------------------------------------------------------------------------
+package fakeram_256x64_log;
+
+    typedef struct {
+        int         macro;
+        logic       enable;
+        logic       write;
+        logic [7:0] address;
+    } access_t;
+
+    bit      listening = 1'b0;
+    string   macros [$];
+    access_t accesses [$];
+
+    function automatic int enroll(input string name);
+        macros.push_back(name);
+        return macros.size() - 1;
+    endfunction
+
+    function automatic void record(input int macro, input logic enable, input logic write, input logic [7:0] address);
+        access_t access;
+        if (!listening)
+            return;
+        access.macro   = macro;
+        access.enable  = enable;
+        access.write   = write;
+        access.address = address;
+        accesses.push_back(access);
+    endfunction
+
+endpackage
+
+// ----------------------------------------------------------------------------
+// Memory
+// ----------------------------------------------------------------------------
 module fakeram_256x64 (
     input  wire        clk,
     input  wire        ce_in,
@@ -69,6 +110,14 @@ module fakeram_256x64 (
         if ($value$plusargs("sram_coupling=%s", wanted))
             coupled = listed(squeeze($sformatf("%m")), wanted);
     end
+
+    int log_index;
+
+    initial
+        log_index = fakeram_256x64_log::enroll($sformatf("%m"));
+
+    always @(posedge clk)
+        fakeram_256x64_log::record(log_index, ce_in, we_in, addr_in);
 
     // Write replaces the word
     always @(posedge clk) begin

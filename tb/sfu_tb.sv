@@ -1009,6 +1009,255 @@ module sfu_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Table-read assertion
+    // ------------------------------------------------------------------------
+    // Every table model logs its pins at each edge of its clock, and the
+    // log is read at the next falling edge of clk. Each beat's operand must
+    // read exactly the table that its function and region call for (datapath
+    // document, section 3.1), in its own lane, READ_DELAY edges after the
+    // grant, or one edge later for words 2 and 3 of a pair-group beat. Any
+    // other read fails, in idle cycles too. An edge at which all twelve
+    // tables are enabled alike, with one address and one write bit, is an
+    // MBIST access, and no beat may be due to read then.
+    localparam int READ_DELAY = 4;
+
+    bit [LANES-1:0] reads_due     [2][8];
+    bit [LANES-1:0] reads_allowed [2][8];
+    bit [LANES-1:0] reads_seen    [2];
+    int             accesses_seen;
+    bit             accesses_alike;
+    bit             access_unknown;
+    logic [8:0]     access_first;
+    bit             reads_armed;
+    int             reads_grace;
+    int             reads_checked;
+    int             mbist_accesses;
+    int             macro_lane  [$];
+    int             macro_which [$];
+
+    initial begin
+        fakeram_256x64_log::listening = 1'b1;
+        clear_reads(1'b1);
+        reads_armed    = 1'b0;
+        reads_grace    = 0;
+        reads_checked  = 0;
+        mbist_accesses = 0;
+    end
+
+    function automatic void clear_reads(input bit calendar);
+        for (int t = 0; t < 2; t++) begin
+            reads_seen[t] = '0;
+            if (calendar)
+                for (int s = 0; s < 8; s++) begin
+                    reads_due[t][s]     = '0;
+                    reads_allowed[t][s] = '0;
+                end
+        end
+        accesses_seen  = 0;
+        accesses_alike = 1'b1;
+        access_unknown = 1'b0;
+    endfunction
+
+    // Table of an operand: 0 for A, 1 for B, -1 for none. A zero, or a
+    // subnormal while flush is set, takes its exponent (-127, odd) and
+    // region from the encoding, as the lane does.
+    function automatic int table_called(input logic [2:0] func, input logic [31:0] operand, input bit flush);
+        logic [22:0] fraction;
+        logic [22:0] mantissa;
+        bit          odd;
+        int          zeros;
+        if (func > FUNC_SIN)
+            return -1;
+        if (func != FUNC_RSQ)
+            return (func == FUNC_RCP) ? 0 : 1;
+        fraction = operand[22:0];
+        mantissa = fraction;
+        odd      = !operand[23];
+        if (operand[30:23] == 8'd0 && fraction != 23'd0 && !flush) begin
+            zeros = 0;
+            while (!fraction[22 - zeros])
+                zeros++;
+            mantissa = fraction << (zeros + 1);
+            odd      = (zeros % 2 == 0);
+        end
+        return (odd && mantissa[22:19] == 4'd0) ? 1 : 0;
+    endfunction
+
+    function automatic void expect_reads(input int id, input int quad, input int group, input int now);
+        int lane;
+        int which;
+        int slot;
+        for (int j = 0; j < 4; j++) begin
+            lane  = lane_of(group, j);
+            slot  = (now + READ_DELAY + ((group == PAIR_GROUP && j >= 2) ? 1 : 0)) % 8;
+            which = table_called(inst_func[id], inst_operand[id][4 * quad + j], inst_flush[id]);
+            if (which < 0)
+                continue;
+            if (reads_due[which][slot][lane])
+                fail($sformatf("bench: two reads of table %s in lane %0d due at one edge", which ? "B" : "A", lane));
+            reads_due[which][slot][lane] = 1'b1;
+        end
+    endfunction
+
+    // Lane and table of each enrolled macro, from its instance name with
+    // every character other than letters and digits removed, so that the RTL
+    // and the flattened netlists give the same text (gen_lane[3].u_lane.u_table_b
+    // gives genlane3ulaneutableb). A name that does not parse gives lane -1.
+    function automatic void place_macros();
+        string name;
+        string packed_name;
+        int    place;
+        int    number;
+        int    digits;
+        int    lane;
+        int    which;
+        while (macro_lane.size() < fakeram_256x64_log::macros.size()) begin
+            name        = fakeram_256x64_log::macros[macro_lane.size()];
+            packed_name = "";
+            for (int i = 0; i < name.len(); i++)
+                if ((name[i] >= "a" && name[i] <= "z") || (name[i] >= "A" && name[i] <= "Z") ||
+                    (name[i] >= "0" && name[i] <= "9"))
+                    packed_name = {packed_name, name.substr(i, i)};
+            lane  = -1;
+            which = -1;
+            for (int i = 0; i + 7 <= packed_name.len(); i++) begin
+                if (packed_name.substr(i, i + 6) != "genlane")
+                    continue;
+                place  = i + 7;
+                number = 0;
+                digits = 0;
+                while (place < packed_name.len() && packed_name[place] >= "0" && packed_name[place] <= "9") begin
+                    number = 10 * number + int'(packed_name[place] - "0");
+                    place++;
+                    digits++;
+                end
+                if (digits > 0 && place + 11 < packed_name.len() && packed_name.substr(place, place + 10) == "ulaneutable") begin
+                    lane  = number;
+                    which = (packed_name[place + 11] == "a") ? 0 : (packed_name[place + 11] == "b") ? 1 : -1;
+                end
+            end
+            if (lane >= LANES || which < 0)
+                lane = -1;
+            macro_lane.push_back(lane);
+            macro_which.push_back(which);
+        end
+    endfunction
+
+    function automatic void table_access(input int lane, input int which, input logic enable, input logic write,
+                                         input logic [7:0] address);
+        if (lane < 0 || lane >= LANES || which < 0)
+            return;
+        if ($isunknown({enable, write, address})) begin
+            if (enable !== 1'b0)
+                access_unknown = 1'b1;
+            return;
+        end
+        if (!enable)
+            return;
+        if (accesses_seen == 0)
+            access_first = {write, address};
+        else if (access_first !== {write, address})
+            accesses_alike = 1'b0;
+        accesses_seen++;
+        if (!write)
+            reads_seen[which][lane] = 1'b1;
+    endfunction
+
+    // Every table must be found exactly once, or the assertion cannot run
+    function automatic void check_table_macros();
+        int count [LANES][2];
+        place_macros();
+        for (int l = 0; l < LANES; l++)
+            for (int t = 0; t < 2; t++)
+                count[l][t] = 0;
+        for (int m = 0; m < macro_lane.size(); m++)
+            if (macro_lane[m] < 0)
+                fail($sformatf("bench: no lane and table in the table model name %s", fakeram_256x64_log::macros[m]));
+            else
+                count[macro_lane[m]][macro_which[m]]++;
+        for (int l = 0; l < LANES; l++)
+            for (int t = 0; t < 2; t++)
+                if (count[l][t] != 1)
+                    fail($sformatf("bench: %0d table models found for table %s of lane %0d, expected 1",
+                                   count[l][t], t ? "B" : "A", l));
+    endfunction
+
+    function automatic string lane_list(input bit [LANES-1:0] lanes_set);
+        string text;
+        text = "";
+        for (int l = 0; l < LANES; l++)
+            if (lanes_set[l])
+                text = {text, (text == "") ? "" : ",", $sformatf("%0d", l)};
+        return text;
+    endfunction
+
+    // Reads of the edge just past. A shader reset turns every read still
+    // due into one that may or may not happen, since the lanes drop their
+    // beats. The power-up reset leaves the tables' enables unknown or random
+    // for its first two edges.
+    function automatic void check_reads(input int now);
+        int             slot;
+        bit [LANES-1:0] extra;
+        bit [LANES-1:0] missing;
+        fakeram_256x64_log::access_t access;
+        slot = now % 8;
+        place_macros();
+        for (int i = 0; i < fakeram_256x64_log::accesses.size(); i++) begin
+            access = fakeram_256x64_log::accesses[i];
+            table_access(macro_lane[access.macro], macro_which[access.macro], access.enable, access.write,
+                         access.address);
+        end
+        fakeram_256x64_log::accesses.delete();
+        if (reset_event) begin
+            if (!reads_armed) begin
+                reads_armed = 1'b1;
+                reads_grace = now + 2;
+                clear_reads(1'b1);
+            end
+            for (int t = 0; t < 2; t++)
+                for (int s = 0; s < 8; s++) begin
+                    reads_allowed[t][s] = reads_allowed[t][s] | reads_due[t][s];
+                    reads_due[t][s]     = '0;
+                end
+        end
+        if (!reads_armed || now <= reads_grace) begin
+            clear_reads(1'b0);
+            for (int t = 0; t < 2; t++) begin
+                reads_due[t][slot]     = '0;
+                reads_allowed[t][slot] = '0;
+            end
+            return;
+        end
+
+        if (access_unknown)
+            fail("assertion: a table enable, write or address is unknown at a clock edge");
+        if (accesses_seen == 2 * LANES && accesses_alike) begin
+            mbist_accesses++;
+            if ((reads_due[0][slot] | reads_due[1][slot]) != '0)
+                fail($sformatf("assertion: beats due to read tables A in lanes {%s} and B in lanes {%s} at an edge of MBIST access",
+                               lane_list(reads_due[0][slot]), lane_list(reads_due[1][slot])));
+        end
+        else
+            for (int t = 0; t < 2; t++) begin
+                extra   = reads_seen[t] & ~(reads_due[t][slot] | reads_allowed[t][slot]);
+                missing = reads_due[t][slot] & ~reads_seen[t];
+                if (extra != '0)
+                    fail($sformatf("assertion: table %s read in lanes {%s} with no beat calling for it",
+                                   t ? "B" : "A", lane_list(extra)));
+                if (missing != '0)
+                    fail($sformatf("assertion: table %s not read in lanes {%s}, whose beats call for it",
+                                   t ? "B" : "A", lane_list(missing)));
+                reads_checked += $countones(reads_seen[t] & ~extra);
+            end
+
+        clear_reads(1'b0);
+        for (int t = 0; t < 2; t++) begin
+            reads_due[t][slot]     = '0;
+            reads_allowed[t][slot] = '0;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Read-port grant
     // ------------------------------------------------------------------------
     // The rule of each cycle is computed from the sampled usage register,
@@ -1044,6 +1293,7 @@ module sfu_tb;
         else
             in_flight_pair.push_back(beat);
         inst_granted[id]++;
+        expect_reads(id, quad, group, now);
         if (id == stall_id && !stall_fired && inst_granted[id] > stall_quad) begin
             mask_busy_cycles = stall_length;
             stall_fired      = 1'b1;
@@ -1353,6 +1603,7 @@ module sfu_tb;
     int debug_to   = -1;
 
     function automatic void process_cycle(input int now);
+        check_reads(now);
         if (reset_event) begin
             reset_event = 1'b0;
             drop_models();
@@ -1730,6 +1981,7 @@ module sfu_tb;
                        exact_checks, accuracy_checks));
         note($sformatf("%0d pair-group grants, %0d of them quad 0 of the next instruction, %0d cycles with both ports writing back",
                        pair_grants, pair_next_grants, dual_writebacks));
+        note($sformatf("%0d table reads matched to their beats, %0d edges of MBIST access", reads_checked, mbist_accesses));
         if (error_count == 0)
             $display("BENCH PASS");
         else
@@ -1758,6 +2010,7 @@ module sfu_tb;
         void'($value$plusargs("cases=%s", case_folder));
 
         power_up();
+        check_table_macros();
         case (test_name)
             "workload":     test_workload();
             "functions":    test_functions();
