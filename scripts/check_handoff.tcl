@@ -146,15 +146,15 @@ switch -- $check {
 
     lib {
         # --------------------------------------------------------------------
-        # Timing model of one corner
+        # Timing model of one mode at one corner
         # --------------------------------------------------------------------
-        set corner [setting HANDOFF_CORNER]
+        set library [setting HANDOFF_LIBRARY]
         read_or_give_up read_lef $tech_lef
         read_or_give_up read_lef [setting HANDOFF_LEF]
         read_or_give_up read_liberty $file
-        set cell [get_lib_cells -quiet ${design_top}_$corner/$design_top]
+        set cell [get_lib_cells -quiet $library/$design_top]
         if {[llength $cell] != 1} {
-            give_up "$file has no cell ${design_top}_$corner/$design_top"
+            give_up "$file has no cell $library/$design_top"
         }
         set arcs [llength [$cell timing_arc_sets]]
         if {$arcs == 0} {
@@ -162,7 +162,7 @@ switch -- $check {
         }
 
         dict for {name direction} $netlist_bits {
-            set pin [get_lib_pins -quiet "${design_top}_$corner/$design_top/$name"]
+            set pin [get_lib_pins -quiet "$library/$design_top/$name"]
             if {[llength $pin] != 1} {
                 give_up "$file has no pin $name"
             }
@@ -172,7 +172,7 @@ switch -- $check {
         }
 
         # A wrapper with the netlist's ports places the model alone
-        set wrapper [setting HANDOFF_WORK]/${design_top}_probe_$corner.v
+        set wrapper [setting HANDOFF_WORK]/${library}_probe.v
         set ports [lmap declaration $declarations {lindex $declaration 3}]
         set lines [list "module ${design_top}_probe ([join $ports {, }]);"]
         foreach declaration $declarations {
@@ -202,7 +202,7 @@ switch -- $check {
         set setup        [path_time max margin -from [get_ports {rd_data[0]}]]
         set hold         [path_time min margin -from [get_ports {rd_data[0]}]]
         puts [format "handoff lib %s: %d timing arcs, wb_data\[0\] clock-to-output %.1f ps (early %.1f ps) at %g fF, rd_data\[0\] setup %.1f ps, hold %.1f ps" \
-            $corner $arcs $output_late $output_early $probe_load $setup $hold]
+            $library $arcs $output_late $output_early $probe_load $setup $hold]
     }
 
     sdc {
