@@ -114,6 +114,67 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches hold the chain data for half a cycle at clock branch edges and before each scan_out"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The release in views/ must equal the views that make handoff has just
+# built from this layout. make release-views copies them.
+[[rebuilt]]
+committed = "views/sfu.lef"
+built     = "build/sfu/handoff/sfu.lef"
+
+[[rebuilt]]
+committed = "views/sfu_func_SS.lib"
+built     = "build/sfu/handoff/sfu_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/sfu_func_TT.lib"
+built     = "build/sfu/handoff/sfu_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/sfu_func_FF.lib"
+built     = "build/sfu/handoff/sfu_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/sfu_shift_SS.lib"
+built     = "build/sfu/handoff/sfu_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/sfu_shift_TT.lib"
+built     = "build/sfu/handoff/sfu_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/sfu_shift_FF.lib"
+built     = "build/sfu/handoff/sfu_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/sfu_func.sdc"
+built     = "build/sfu/handoff/sfu_func.sdc"
+
+[[rebuilt]]
+committed = "views/sfu_shift.sdc"
+built     = "build/sfu/handoff/sfu_shift.sdc"
+
+[[rebuilt]]
+committed = "views/sfu_capture.sdc"
+built     = "build/sfu/handoff/sfu_capture.sdc"
+
+[[rebuilt]]
+committed = "views/sfu_mbist.sdc"
+built     = "build/sfu/handoff/sfu_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/sfu_scan_chains.txt"
+built     = "build/sfu/handoff/sfu_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/sfu_tap.txt"
+built     = "build/sfu/handoff/sfu_tap.txt"
+
+[[rebuilt]]
+committed = "views/MANIFEST.txt"
+built     = "build/sfu/handoff/MANIFEST.txt"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # Feed points on the M9 straps under each bump of a 50 um checkerboard, as
