@@ -154,9 +154,10 @@ set detail_max_disp {40 8}
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_wire_layer M5
-# The trees, trunk and taps are SLVT, which took 23 ps off the mean arrival
-# at SS on the six-lane placement, with the SLVT share still under 11%. Pads
-# and the tck chain are LVT, since they are there for their delay.
+# The trees, trunk, taps, pads and table gates are SLVT, which took 23 ps off
+# the mean arrival at SS on the six-lane placement. Cells of other threshold
+# voltages track the tree poorly across corners and under derate. The tck
+# chain is LVT, since it is there for its delay and has no branch beside it.
 set clock_buffers   {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_root_buf  BUFx12_ASAP7_75t_SL
 set clock_max_skew  60
@@ -170,15 +171,14 @@ set trunk_layers        M6-M7
 set trunk_ndr_width     {M6:M7 *2}
 set trunk_ndr_spacing   {M6:M7 *2}
 
-# Padding of shallow branches. One BUFx4 adds about 30 ps at SS, and a
-# smaller shortfall steps the tap down through the weaker cells.
-set clock_pad_buf       BUFx4_ASAP7_75t_L
-set clock_pad_delay     30.0
+# Padding of shallow branches. One BUFx2 adds about 20 ps at SS, and a
+# smaller shortfall steps the tap down through the weaker cells. A pad is
+# fitted among the pad steps as it goes in.
+set clock_pad_buf       BUFx2_ASAP7_75t_SL
+set clock_pad_delay     20.0
 set clock_pad_rounds    8
-# A pad is fitted among these after it goes in, which brings a branch within
-# a few ps of its aim, where a BUFx4 alone overshot by up to 10 ps
-set clock_pad_steps     {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
-    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_pad_steps     {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+    BUFx6f_ASAP7_75t_SL}
 set clock_fine_step     5.0
 set clock_tap_steps     {BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
     BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
@@ -186,6 +186,10 @@ set clock_tap_steps     {BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t
 # tables are fitted to within a few ps of it, and the sign-off's extraction
 # read table margins 2.5 ps below the layout's own, so 3 ps are kept.
 set clock_table_margin  3.0
+# Table clock gate and the buffer at each table's clock pin, which gives the
+# pin an edge of about 35 ps at TT
+set clock_table_gate    ICGx1_ASAP7_75t_SL
+set clock_table_pin_buf BUFx4_ASAP7_75t_SL
 
 set early_trunk_buf BUFx16f_ASAP7_75t_SL
 # Chains between each clock port and its tree. The tck tree is only about

@@ -171,6 +171,30 @@ foreach iterm [$clock_tree_net getITerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Table clock edges
+# ----------------------------------------------------------------------------
+# The RTL's ICGx1 drove the 25 fF table clock pin with a 230 ps edge at SS,
+# which the tables' typical-only view does not model. A buffer now drives
+# each pin and the gate drives only the buffer. A larger gate gave as sharp
+# an edge, but it does not fit the gate's place at the end of its channel
+# row, and it came about 15 ps earlier at SS, which cost each table one
+# more pad. The gate is taken to the tree's SLVT in the same footprint.
+foreach entry $table_gates {
+    lassign $entry lane letter gate
+    set width [[$gate getMaster] getWidth]
+    $gate swapMaster [[ord::get_db] findMaster $clock_table_gate]
+    if {[[$gate getMaster] getWidth] != $width} {
+        error "cts: $clock_table_gate does not fit the place of [$gate getName]"
+    }
+    set pin [[dict get $tables $lane $letter] findITerm clk]
+    lassign [inst_centre $gate] x y
+    set buffer [new_clock_cell $block $clock_table_pin_buf clock_table_pin_$lane$letter [$pin getNet] \
+        clock_table_pin_net_$lane$letter $x $y]
+    $pin disconnect
+    $pin connect [[$buffer findITerm Y] getNet]
+}
+
+# ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
 # The trunk runs along the lower edge of the macro band and is fed at its
@@ -220,7 +244,7 @@ foreach tap $taps {
 create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
 foreach net [list [[$feed findITerm Y] getNet] $trunk_net] {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+    hold_net_layers $net $trunk_layers
 }
 puts [format "cts: trunk at y %.2f um from x %.2f to %.2f um, fed at %.2f um" $trunk_y $trunk_west $trunk_east $trunk_middle]
 
@@ -495,7 +519,7 @@ set early_repeater [new_clock_cell $block $early_trunk_buf clock_early_repeater 
 set early_repeater_net [[$early_repeater findITerm Y] getNet]
 foreach net [list $early_trunk_net $early_repeater_net] {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+    hold_net_layers $net $trunk_layers
 }
 foreach latch $early_latches {
     [$latch findITerm CLK] connect $early_repeater_net
@@ -508,6 +532,11 @@ global_connect
 # ----------------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------------
+# The table gates are kept as sized, since repair would take them back
+# down to the load of one buffer input
+foreach entry $table_gates {
+    [lindex $entry 2] setDoNotTouch 1
+}
 read_constraints 1
 estimate_parasitics -placement
 repair_design -max_utilization $max_util_pct
