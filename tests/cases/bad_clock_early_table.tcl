@@ -3,9 +3,9 @@
 # ============================================================================
 # expect: table
 
-# The first table's clock pin is taken off its clock gate and joined to the
-# gate's own clock input, so the table captures a gate delay earlier than
-# the registers that launch its address.
+# The first table's clock pin is taken off the buffer behind its clock gate
+# and joined to the gate's own clock input, so the table captures a gate and
+# a buffer delay earlier than the registers that launch its address.
 set block [ord::get_db_block]
 set table ""
 foreach inst [$block getInsts] {
@@ -18,10 +18,14 @@ if {$table eq ""} {
     error "no instance of $macro_master"
 }
 set clock_term [$table findITerm clk]
-set gate ""
-foreach iterm [[$clock_term getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set gate [$iterm getInst]
+set gate [macro_clock_driver $table]
+if {$gate ne "" && [$gate findITerm A] ne "NULL"} {
+    set buffer $gate
+    set gate ""
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
     }
 }
 if {$gate eq "" || [$gate findITerm CLK] eq "NULL"} {
