@@ -15,6 +15,7 @@ NL_CELLS     := $(NL_WORK)/cells/asap7_cells.v
 # an own extraction
 NL_SPEF_DIR  ?= build/signoff/sfu/parasitics
 NL_SPEF      ?= $(wildcard $(NL_SPEF_DIR)/SS.spef)
+NL_SPEF_TYPICAL ?= $(or $(wildcard $(NL_SPEF_DIR)/TT.spef),$(NL_SPEF))
 NL_SPEF_FAST ?= $(or $(wildcard $(NL_SPEF_DIR)/FF.spef),$(NL_SPEF))
 # spef, extract, or estimate for a placed layout while developing
 NL_PARASITICS ?= $(if $(NL_SPEF),spef,extract)
@@ -83,20 +84,23 @@ check-xprop: $(NL_CELLS)
 check-slvt:
 	$(CHECK_SLVT) --def $(NL_DEF) --netlist $(NL_NETLIST)
 
-# Without the sign-off's parasitics, the fast corner reuses the slow
-# corner's own extraction
+# Without the sign-off's parasitics, the typical and fast corners reuse the
+# slow corner's own extraction
 check-clock:
 	@mkdir -p $(NL_WORK)/clock
 	@NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) NL_SPEF=$(NL_SPEF) \
 	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/clock) > $(NL_WORK)/clock/slow.log 2>&1; \
 	status=$$?; sed -n '/^clock check: corner/,$$p' $(NL_WORK)/clock/slow.log; \
 	[ $$status -eq 0 ] || { grep -m3 "cannot run\|ERROR" $(NL_WORK)/clock/slow.log; exit 1; }
-	@if [ "$(NL_PARASITICS)" = extract ]; then parasitics=spef; spef=$(NL_WORK)/clock/sfu_slow.spef; \
-	else parasitics=$(NL_PARASITICS); spef=$(NL_SPEF_FAST); fi; \
-	NL_CORNER=fast NL_PARASITICS=$$parasitics NL_SPEF=$$spef \
-	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/clock) > $(NL_WORK)/clock/fast.log 2>&1; \
-	status=$$?; sed -n '/^clock check: corner/,$$p' $(NL_WORK)/clock/fast.log; \
-	[ $$status -eq 0 ] || { grep -m3 "cannot run\|ERROR" $(NL_WORK)/clock/fast.log; exit 1; }
+	@for corner in typical fast; do \
+	    if [ "$(NL_PARASITICS)" = extract ]; then parasitics=spef; spef=$(NL_WORK)/clock/sfu_slow.spef; \
+	    elif [ $$corner = typical ]; then parasitics=$(NL_PARASITICS); spef=$(NL_SPEF_TYPICAL); \
+	    else parasitics=$(NL_PARASITICS); spef=$(NL_SPEF_FAST); fi; \
+	    NL_CORNER=$$corner NL_PARASITICS=$$parasitics NL_SPEF=$$spef \
+	        $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/clock) > $(NL_WORK)/clock/$$corner.log 2>&1; \
+	    status=$$?; sed -n '/^clock check: corner/,$$p' $(NL_WORK)/clock/$$corner.log; \
+	    [ $$status -eq 0 ] || { grep -m3 "cannot run\|ERROR" $(NL_WORK)/clock/$$corner.log; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -160,13 +164,23 @@ check-slvt-cases:
 	$(call expect_fault,tests/cases/bad_slvt.def,$(CHECK_SLVT) --def tests/cases/bad_slvt.def)
 	$(call expect_no_run,slvt_missing_def,$(CHECK_SLVT) --def $(NL_MISSING).def)
 
-# The weak leaf buffer shows most at the slow corner
+# The weak leaf buffer shows most at the slow corner, and the table edge is
+# held at the typical one
 check-clock-cases:
 	$(call expect_fault,tests/cases/bad_clock_late_branch.tcl,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) \
 	    NL_SPEF=$(NL_SPEF) NL_CASE=tests/cases/bad_clock_late_branch.tcl \
 	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
 	$(call expect_fault,tests/cases/bad_clock_early_table.tcl,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) \
 	    NL_SPEF=$(NL_SPEF) NL_CASE=tests/cases/bad_clock_early_table.tcl \
+	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
+	$(call expect_fault,tests/cases/bad_clock_table_edge.tcl,NL_CORNER=typical NL_PARASITICS=$(NL_PARASITICS) \
+	    NL_SPEF=$(NL_SPEF_TYPICAL) NL_CASE=tests/cases/bad_clock_table_edge.tcl \
+	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
+	$(call expect_fault,tests/cases/bad_clock_mixed_branch.tcl,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) \
+	    NL_SPEF=$(NL_SPEF) NL_CASE=tests/cases/bad_clock_mixed_branch.tcl \
+	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
+	$(call expect_fault,tests/cases/bad_clock_trunk_layer.tcl,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) \
+	    NL_SPEF=$(NL_SPEF) NL_CASE=tests/cases/bad_clock_trunk_layer.tcl \
 	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
 	$(call expect_no_run,clock_missing_def,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) NL_SPEF=$(NL_SPEF) \
 	    $(call NL_CLOCK,$(NL_MISSING).def,$(NL_WORK)/cases/clock))
