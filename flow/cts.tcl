@@ -177,7 +177,7 @@ foreach iterm [$clock_tree_net getITerms] {
 # which the tables' typical-only view does not model. A buffer now drives
 # each pin and the gate drives only the buffer. A larger gate gave as sharp
 # an edge, but it does not fit the gate's place at the end of its channel
-# row, and it came about 15 ps earlier at SS, which cost each table one
+# row, and it came about 20 ps earlier at SS, which cost each table one
 # more pad. The gate is taken to the tree's SLVT in the same footprint.
 foreach entry $table_gates {
     lassign $entry lane letter gate
