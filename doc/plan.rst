@@ -478,18 +478,31 @@ their position, with the column edges taken from the tables. The tree
 builder then runs over the tap nets, so that each branch is one tree
 through its clock gates, of BUFx12, BUFx8, BUFx6f and BUFx4 cells with
 their wires estimated on M5. The shallow branches are padded up to the
-latest branch, and each pad is fitted to the branch's aim among eight
-buffer cells (BUFx2 to BUFx4 in SLVT, LVT and RVT) as it goes in. Each
-table is fitted over pairs of its tap cell and the buffer behind it, so
-that it arrives 3 ps after its address registers at the tree. Pads of
-one fixed BUFx4 overshot by up to 10 ps and left insertion 7 ps over its
-target (run 18). The clock cells are SLVT, which took 23 ps from the mean
-arrival at SS.
+latest branch, and each pad is fitted to the branch's aim among SLVT
+buffers (BUFx2 to BUFx6f) as it goes in. Each table is fitted over pairs
+of its tap cell and the buffer behind it, so that it arrives 3 ps after
+its address registers at the tree.
+
+Every cell of the clk tree is SLVT, pads and clock gates included, since
+cells of other threshold voltages track the tree poorly across corners
+and under derate. Run 18 had LVT and RVT pads and LVT table gates, and its
+tables led their address registers by up to 27 ps at FF. The SLVT cells
+also took 23 ps from the mean arrival at SS.
 
 Table A's clock gate stands at the north end of its channel and table B's
-halfway down, level with each table's clock pin. The gates are ICGx1
-cells and drive the 25 fF pin with an edge of about 230 ps, which the
-sign-off's clock checks, counted at register clock pins, accept.
+halfway down, level with each table's clock pin. Each gate is the RTL's
+ICGx1 in its SLVT flavour and drives one SLVT BUFx4 beside it, which
+drives the table's 25 fF clock pin. Driven by the gate alone, the pin saw
+an edge of 150 ps at TT and 231 ps at SS, where the tables' typical view
+does not say what such an edge does to their timing. A larger gate gave
+the same tree timing but did not fit the place that the floorplan keeps
+for it at the end of its channel row (run 19).
+
+The feed, the trunk and the early-tap nets are routed on M6 and M7 at
+double width and spacing. The layers are kept as a property of each net in
+the database, which every stage gives to the router again when it loads
+the database, the ECO round's included, and the clock check reads them
+from the final DEF.
 
 The targets are listed below. Each is judged on a clock-tree trial of the
 first six-lane placement, then by the project's clock check at SS and FF
@@ -649,7 +662,9 @@ Target              Script                 Inputs                              L
 ``check-xprop``     ``check_xprop.py``     final netlist                       no unknown control output after reset
 ``check-slvt``      ``check_slvt.py``      final DEF and netlist               SLVT share at most 25%
 ``check-clock``     ``check_clock.tcl``    final DEF, parasitics               insertion delay at SS at most 350 ps,
-                                                                               skew at SS and FF at most 80 ps
+                                                                               skew at SS, TT and FF at most 80 ps,
+                                                                               table clock edges at TT at most 60 ps,
+                                                                               tables not ahead at SS, trunk on M6, M7
 ``check-capture``   ``check_capture.py``   final netlist, scan chain file,     every chain register unloaded as the
                                            synthesized netlist                 synthesized netlist captures it, 48 patterns
 ==================  =====================  ==================================  ============================================
@@ -756,6 +771,16 @@ the latest less the earliest arrival at each corner. The lockup latches
 are reported apart and not limited, because the one before each
 ``scan_out`` is clocked from an early tap on purpose.
 
+The check runs at SS, TT and FF. At each corner it also gives every
+branch's mean arrival and holds the port registers' spread and every
+table's clock against its address registers (not earlier at SS). It
+holds the edge at every table clock pin to 60 ps at TT, lists the
+threshold voltage of every cell on the clk and tck trees, and holds a
+branch that mixes threshold voltages to the targets of section 8.1 at
+every corner. It reads every wire of the feed, trunk and early-tap nets
+from the final DEF, and fails on any wire below M6 farther than 1 um from
+a cell of its net, which leaves the vias and jogs into the pins.
+
 10.7 Scan capture
 -----------------
 
@@ -828,6 +853,13 @@ bad_mbist_stuck_read.txt        MBIST          read register bit of macro 2 stuc
 bad_xprop_reset.txt             four-state     shader reset synchronizer fed an unknown level
 bad_slvt.def                    SLVT           three SLVT cells in eight
 bad_clock_late_branch.tcl       clock          one leaf buffer of the tree made weak
+bad_clock_early_table.tcl       clock          one table clocked ahead of its address
+                                               registers at SS
+bad_clock_table_edge.tcl        clock          one table gate back to ICGx1 without its pin
+                                               buffer, edge over 60 ps at TT
+bad_clock_mixed_branch.tcl      clock          lane 2's tap an RVT BUFx2, a mixed branch
+                                               over the port-register target
+bad_clock_trunk_layer.tcl       clock          20 um of the trunk on M5
 bad_capture_chain_swap.txt      capture        registers at positions 190 and 191 of chain 3
                                                exchanged in the chain file
 bad_capture_gate_closed.txt     capture        enable of lane 2's stage 5 clock gate held low
