@@ -98,9 +98,9 @@ proc read_extracted {spef} {
 }
 
 # A net's routing layers are kept as a property of the net in the database
-# and given to the router again by every stage that loads it, so that no
-# later routing, the ECO round's included, depends on what the router keeps
-# of an earlier session
+# (routing_layers). The stage hook gives them to the router each time a
+# stage loads the database, so that no later routing, the ECO round's
+# included, depends on what the router keeps of an earlier session.
 proc hold_net_layers {net layers} {
     set property [odb::dbStringProperty_find $net routing_layers]
     if {$property eq "NULL"} {
@@ -108,19 +108,7 @@ proc hold_net_layers {net layers} {
     } else {
         $property setValue $layers
     }
-    set_net_routing -layers $layers [get_nets [$net getName]]
-}
-
-proc apply_net_layers {} {
-    set held 0
-    foreach net [[ord::get_db_block] getNets] {
-        set property [odb::dbStringProperty_find $net routing_layers]
-        if {$property ne "NULL"} {
-            set_net_routing -layers [$property getValue] [get_nets [$net getName]]
-            incr held
-        }
-    }
-    return $held
+    stage_hook net_layers
 }
 
 proc load_stage {name {tree_built 0}} {
@@ -128,10 +116,6 @@ proc load_stage {name {tree_built 0}} {
     read_libraries
     read_db $results_dir/$name.odb
     read_constraints $tree_built
-    set held [apply_net_layers]
-    if {$held > 0} {
-        puts "session: routing layers held on $held nets"
-    }
 }
 
 proc save_stage {name} {

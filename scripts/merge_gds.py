@@ -76,7 +76,12 @@ def main():
     if missing:
         print("merge_gds: cells left as ghosts:", ", ".join(sorted(missing)[:10]))
 
-    layout.write(gds_file)
+    # Without dates in the records, a rebuild of the same layout gives the
+    # same file, which the release manifest's checksum relies on
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print("merge_gds: wrote %s, top cell %s, %d cells" % (gds_file, top[0].name, layout.cells()))
 
 
