@@ -2,16 +2,16 @@ name,figure,value
 sfu,bench_instruction_cycles,10.667
 sfu,bench_instruction_cycles_one_port,16
 sfu,bench_result_latency,10
-sfu,cell_area_um2,7201.5
+sfu,cell_area_um2,7198.83
 sfu,core_area_um2,27010.3
 sfu,die_area_um2,27739.3
 sfu,excepted_endpoints,248
 sfu,exceptions,10
-sfu,hold_slack_ns,0.009665
+sfu,hold_slack_ns,0.009248
 sfu,max_delays_ns,1
 sfu,period_ns,1.06667
-sfu,power_mw,48.3422
-sfu,setup_slack_ns,0.025328
+sfu,power_mw,48.4484
+sfu,setup_slack_ns,0.025225
 sfu,synth_cells,44829
 sfu,timed_endpoints,50617
-sfu,wire_length_um,289010
+sfu,wire_length_um,286107
