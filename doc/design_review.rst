@@ -237,9 +237,10 @@ each function.
        Targets 320 ps insertion at SS, 60 ps skew, 25 ps among the port
        registers, no table clock ahead of its address launch.
      - clock-tree trial on the first six-lane placement (run 14); own
-       clock check, run 18: insertion 311.1 ps, skew 27.3 and 33.7 ps,
-       port registers within 18.2 ps, every table clock at or after its
-       address registers at SS (+2.0 ps); sign-off clocks and slack, run 18
+       clock check at SS, TT and FF, run 24: insertion 309.1 ps, skew
+       24.9, 20.8 and 23.9 ps, port registers within 20.5 ps, every table
+       clock at or after its address registers at SS (+1.5 ps), one
+       threshold voltage in every branch; sign-off clocks and slack, run 24
      - closed
    * - R20
      - Twelve fail flags checked by one faulty table in each of two runs

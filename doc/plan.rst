@@ -562,27 +562,29 @@ one left the scan_out paths 15 ps short at FF (runs 05 and 08).
 8.3 Figures
 -----------
 
-The figures of run 18 are listed below, with run 09 at four lanes for
-comparison. Insertion, skew, the port-register spread and the table
-margin come from the own clock check, and the slew and the sign-off's
-port-register figure from its clocks check, both on the sign-off's
-parasitics.
+The figures of run 24 are listed below, with run 09 at four lanes for
+comparison. Insertion, skew, the port-register spread, the table margin
+and the table clock edges come from the own clock check, and the slew and
+the sign-off's port-register figure from its clocks check, both on the
+sign-off's parasitics.
 
-=============================================  =========  =========  =========  ==============
-Figure                                         SS         FF         Run 09 SS  Limit
-=============================================  =========  =========  =========  ==============
-clk insertion delay                            311.1 ps   202.6 ps   306.8 ps   350 ps at SS
-clk skew at register and macro pins            27.3 ps    33.7 ps    17.9 ps    80 ps
-clk port registers, spread (own check)         18.2 ps    16.2 ps               25 ps target
-clk port registers, farthest from the mean     12.9 ps    13.1 ps    10.8 ps    53.3 ps
-least lead of a table address register         +2.0 ps    -27.4 ps              0 at SS
-clock-pin slew at TT (register pins)           34.1 ps                          60 ps
-=============================================  =========  =========  =========  ==============
+=============================================  =========  =========  =========  =========  ==============
+Figure                                         SS         TT         FF         Run 09 SS  Limit
+=============================================  =========  =========  =========  =========  ==============
+clk insertion delay                            309.1 ps   238.4 ps   205.6 ps   306.8 ps   350 ps at SS
+clk skew at register and macro pins            24.9 ps    20.8 ps    23.9 ps    17.9 ps    80 ps
+clk port registers, spread (own check)         20.5 ps    15.1 ps    14.4 ps               25 ps target
+clk port registers, farthest from the mean     12.5 ps    8.3 ps     8.4 ps     10.8 ps    53.3 ps
+least lead of a table address register         +1.5 ps    -3.8 ps    -7.5 ps               0 at SS
+table clock pin edge                           56.1 ps    39.1 ps    29.9 ps               60 ps at TT
+clock-pin slew at TT (register pins)                      33.0 ps                          60 ps
+=============================================  =========  =========  =========  =========  ==============
 
-Every target of section 8.1 is met. At FF the tables' clocks lead their
-address registers by up to 27 ps, where setup has room to spare. Run 15,
-with pads of one fixed cell, read 327.2 ps of insertion and 38.3 ps of
-skew at SS.
+Every target of section 8.1 is met. At TT and FF the tables' clocks lead
+their address registers by up to 8 ps, where setup has room to spare, and
+every branch's mean lies within 5 ps of the others at SS. Run 18, with
+LVT and RVT pads and the tables driven from their gates, read 311.1 ps of
+insertion, table edges of 150 ps at TT and tables up to 27 ps ahead at FF.
 
 9. Sizing
 =========

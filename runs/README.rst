@@ -50,6 +50,11 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 16   2026-12-20 23:25  mutants      -         -      -        -         -      -           -      other table images catch two survivors, 30 of 30
 17   2026-12-21 01:32  sign-off     +25.1     0      +7.8     1         0      7,174 um2   58.3%  clean checkout 63d8c84, SIGNOFF PASS, same figures
 18   2026-12-21 02:06  sign-off     +25.3     0      +9.7     1         0      7,202 um2   58.4%  fitted clock pads, insertion 311 ps, SIGNOFF PASS
+19   2026-12-21 03:43  slack        +25.2     0      +5.0     -         -      -           58.4%  one-Vt tree, table clock buffers, held trunk
+20   2026-12-21 03:30  coverage     -         -      -        -         -      -           -      stuck-at estimate 85.9% with the chain test
+21   2026-12-21 04:10  views        -         -      -        -         -      -           -      release views, stand-in top, outputs lose 22 ps
+22   2026-12-21 03:35  mutants      -         -      -        -         -      -           -      table enables held to beats, 30 of 30, 20 of 20
+23   2026-12-21 03:20  layout view  -         -      -        -         -      -           -      scan_out difference traced to the budget frame
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -80,4 +85,9 @@ Run    Subject
 16     surviving mutants, their proof and a better test
 17     rebuild and sign-off from a clean checkout, second DRC draw
 18     fitted clock pads bring insertion under its target
+19     table clock edges, clock cells of one kind, trunk layers held
+20     stuck-at coverage estimate of random scan patterns
+21     hand-off views released and timed at a stand-in top
+22     table enables held to their beats, the last mutant caught
+23     scan_out in the layout's view and in the sign-off's
 =====  ===========================================================
