@@ -118,6 +118,18 @@ Patterns  Detected  Coverage
 The whole universe, run once as a check, gave 76.57% in capture and
 85.47% with the chain test, inside the sample's intervals.
 
+The same sample and patterns on the final netlist of run 24, whose clock
+tree has more pads and table clock buffers, are listed below. Every
+figure lies inside the intervals of run 18's.
+
+=========================================  ========  ========  ================
+View, run 24                               Detected  Coverage  95% interval
+=========================================  ========  ========  ================
+capture alone                              3,072     76.80%    75.47 to 78.08%
+capture and chain test                     3,435     85.88%    84.76 to 86.92%
+with a table bypass                        3,553     88.83%    87.81 to 89.76%
+=========================================  ========  ========  ================
+
 5. Undetected faults
 ====================
 
