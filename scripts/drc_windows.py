@@ -34,8 +34,10 @@ def die_size(def_path):
 
 # A window's file holds every shape that touches it, so rails and straps
 # reach past it and cells stand over its edges. Each layer votes for the
-# windows by the share of its extent that lies in each, which long rails
-# spread evenly and the cell layers put on the window itself.
+# windows by the share of its extent that lies in each, weighted by its
+# count of shapes, so that long rails spread their votes evenly and a
+# cell that only touches the window's edge outweighs none of the layers
+# that fill it.
 def window_index(path, klayout_db, pitch_x, pitch_y, columns, rows):
     layout = klayout_db.Layout()
     layout.read(path)
@@ -54,7 +56,7 @@ def window_index(path, klayout_db, pitch_x, pitch_y, columns, rows):
             for number in range(len(votes)):
                 inside = min(high, (number + 1) * pitch) - max(low, number * pitch)
                 if inside > 0:
-                    votes[number] += inside / span
+                    votes[number] += region.count() * inside / span
         layers += 1
     if layers == 0:
         raise ValueError(f"{path} holds no shapes")
