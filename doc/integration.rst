@@ -10,12 +10,13 @@ Transcendental slot: integration notes
 ========
 
 ``sfu`` is one hard block, placed beside the vector register file of each
-SIMD engine. It is delivered as the views listed in section 6, built by
-``make handoff``. Its ports, packets and protocols are given in the
-interface document, and its floorplan, clocking and budgets in the
-implementation specification. The block has six lanes, two grants a
-cycle and two write-back ports. The figures below are those of the
-signed-off six-lane layout of run 18.
+SIMD engine. It is delivered as the release of views in ``views/``
+(section 7), made by ``make release-views`` from ``make handoff``. Its
+ports, packets and protocols are given in the interface document, and its
+floorplan, clocking and budgets in the implementation specification. The
+block has six lanes, two grants a cycle and two write-back ports. The
+figures below are those of the layout of run 24 (flow of commit
+618b10f) unless a table names another run.
 
 =====================  =====================================================
 Item                   Value
@@ -26,11 +27,32 @@ macros                 twelve fakeram_256x64 in two rows along the north
                        edge, one column of two for each lane
 routing layers         signals and clocks on M2 to M7
 supply                 M8 and M9 mesh of VDD and VSS, pins on M9
-workload power, TT     48.34 mW with 1.5 mW added to each table (estimate)
+workload power, TT     48.45 mW with 1.5 mW added to each table (estimate)
+clk insertion delay    309.1 ps at SS, 238.4 ps at TT, 205.6 ps at FF
 =====================  =====================================================
 
 2. Pins and neighbours
 ======================
+
+Every signal pin is on M4 (west edge) or M5 (north and south edges), and
+the supply pins are M9 straps over the whole block. The pins are listed below by edge. Positions run from the die's
+south-west corner, along the edge.
+
+===========  =====  ==========================================  =====  ================
+Edge         Layer  Pins                                        Count  Position (um)
+===========  =====  ==========================================  =====  ================
+west         M4     usage_mask                                  4      4.6 to 5.1
+west         M4     clk                                         1      68.3
+west         M4     op_data, op_valid, op_ready, rst_n          51     70.4 to 102.0
+south        M5     wb_valid, wb_reg, wb_quad                   30     9.9 to 22.8
+south        M5     rd_reg, rd_quad, rd_grant                   60     12.5 to 21.0
+south        M5     rd_data (four 128-bit ports)                512    23.9 to 200.4
+south        M5     wb_data (two 128-bit ports)                 256    24.5 to 200.5
+north        M5     scan_en, tdi, tdo, tms, trst_n, tck         6      22.0 to 22.8
+north        M5     scan_in                                     16     22.9 to 200.7
+north        M5     scan_out                                    16     33.1 to 190.8
+over block   M9     VDD, VSS straps                             2      -
+===========  =====  ==========================================  =====  ================
 
 The read ports and the write-back leave on the south edge. Word ``j`` of
 every read port and of write-back port 0 lies under lane ``j``'s column
@@ -39,9 +61,9 @@ columns of lanes 4 and 5 in the middle of the edge, words 0 and 2 under
 lane 4 and words 1 and 3 under lane 5. The columns run 0, 1, 4, 5, 2, 3
 from west to east, so the register file should sit south of the block
 with its port bits in that order. The grant, register and quad outputs
-stand at the south edge's west end. The operation port,
-usage mask, shader clock and reset enter on the west edge, from the
-sequencer. Scan and TAP pins are on the north edge.
+stand at the south edge's west end. The operation port, usage mask,
+shader clock and reset enter on the west edge, from the sequencer. Scan
+and TAP pins are on the north edge.
 
 The port budgets are the specification's, counted from the mean clock
 arrival at the block's registers, as listed below.
@@ -80,10 +102,19 @@ must confirm this figure, since the block has no way to adjust it.
 
 Results come back on two write-back ports, and the register file must be
 able to take a quad write from each in one cycle. The two writes of one
-cycle always name different quads, possibly of the same register. Port 0
-carries a quad 9 cycles after its grant, as before. Port 1 carries a quad
-10 cycles after its grant, on ``wb_valid[1]``, ``wb_reg[19:10]``,
-``wb_quad[7:4]`` and ``wb_data[255:128]``. Neither port can be held off.
+cycle always name different quads, possibly of the same register. The
+ports are listed below.
+
+====  =================================================  ==========================
+Port  Signals                                            Quad leaves
+====  =================================================  ==========================
+0     ``wb_valid[0]``, ``wb_reg[9:0]``,                  9 cycles after its grant
+      ``wb_quad[3:0]``, ``wb_data[127:0]``               (lanes 0 to 3)
+1     ``wb_valid[1]``, ``wb_reg[19:10]``,                10 cycles after its grant
+      ``wb_quad[7:4]``, ``wb_data[255:128]``             (lanes 4 and 5)
+====  =================================================  ==========================
+
+Neither port can be held off.
 
 3.2 Sequencer
 -------------
@@ -100,76 +131,160 @@ Tables and mode registers are loaded by configuration packets on the
 operation port, 1,024 table writes and one mode write in all. The stream
 is generated with the tables (``tests/cases/config_packets.hex``) and
 broadcasts every word to all six lanes. The tables must be loaded after
-power-up and after every MBIST run.
+power-up, after every MBIST run and after scan test.
 
 3.3 Clocks and resets
 ---------------------
 
 ``clk`` comes from the PLL at 937.5 MHz, and at 100 MHz in scan shift.
-``tck`` is asynchronous to it. The clock tree inside the block had an
-insertion delay of 311.1 ps at SS and 202.6 ps at FF, and its mean
-arrival at the registers is 273 ps at SS and 177 ps at FF (run 18). The
-sequencer and register-file flops at the far end of the block's ports
-should be matched to a tree of about that depth.
+``tck`` is asynchronous to it. The block's clock tree is listed below,
+from the project's clock check on the sign-off's parasitics (run 24), with
+the mean arrival from the sign-off's clocks check.
+The top's flops at the far end of the block's ports should be balanced to
+the mean arrival, from which the port budgets count.
+
+======================================  =========  =========  =========
+Figure                                  SS         TT         FF
+======================================  =========  =========  =========
+clk insertion delay (latest pin)        309.1      238.4      205.6
+clk mean arrival at the registers       272.8      212.0      179.8
+clk skew                                24.9       20.8       23.9
+======================================  =========  =========  =========
+
+Times are in ps. Every cell of the clk tree is SLVT. The scan-out lockup
+latches and the TDO register are clocked from early taps ahead of the
+tree (implementation specification, section 8.2), so the chains can be
+joined to chains on another branch of the chip's tree.
 
 ``clk`` must run while ``rst_n`` is low, for at least four cycles.
 ``trst_n`` must be asserted at power-up with at least one rising edge of
 ``clk`` while it is low, which clears the MBIST status. Either reset may
 be applied alone.
 
-3.4 Test
---------
-
-The 16 chains end on lockup latches that are clocked early, so they can be
-joined to chains on another branch of the chip's tree. The scan chain
-file of the hand-off gives each chain's cells in shift order and its
-inversions. ``rst_n`` must be held high in shift and capture.
-
-MBIST runs through the TAP: select the MBIST instruction (1000), shift a
-1 into bit 0 of its 16-bit register and update, then poll until
-``pending`` and ``busy`` are clear. ``done`` then reads 1 and ``fail``
-names any failing table, one flag for each of the twelve tables. The interface document, section 9, gives the
-register and the instruction table.
-
 4. Supply
 =========
 
-The block is fed by bumps on a 50 um pitch, VDD and VSS alternating, over
-its area. Its own static drop at the workload's power is 0.93% on VDD and
-0.63% on VSS (run 18, an estimate, since the tables have a typical view
-only). At 1.25 times that power the block takes 1.16% of the 3% allowed
-to a rail, which leaves 1.84% for the levels above it, because their drops
-add.
+The block is fed by bumps on a 50 um pitch, VDD and VSS alternating as on
+a checkerboard, over its area: four columns by three rows, the first
+(VDD) 25 um in from the core's lower-left corner, at 26.08, 26.08 um. Each
+bump feeds the M9 straps of its net under its 16 um pad, 24 points on VDD
+and 18 on VSS, and these points are the sources of the sign-off's drop
+analysis. A top level with another bump pattern must repeat that
+analysis. The block's figures are listed below (run 24, estimates, since
+the tables have a typical view only).
 
-5. Timing views
+==============================  ==========================
+Figure                          Value
+==============================  ==========================
+workload power at TT            48.45 mW
+static drop, VDD                0.93% (6.52 mV)
+static drop, VSS                0.64% (4.45 mV)
+limit per rail                  2.4% (3% at 1.25 times)
+==============================  ==========================
+
+At 1.25 times that power the block takes 1.16% of the 3% allowed
+to a rail, which leaves the rest for the levels above it, because their
+drops add.
+
+5. Test
+=======
+
+5.1 Modes
+---------
+
+The test pins in each mode are listed below. The values of the TAP pins
+in shift and capture are those that the project's netlist checks use,
+which hold the TAP in Test-Logic-Reset.
+
+=========  =========  =======  =====  ======  =====  =====  =====
+Mode       clk        scan_en  rst_n  trst_n  tck    tms    tdi
+=========  =========  =======  =====  ======  =====  =====  =====
+func       937.5 MHz  0        1      1       any    any    any
+shift      100 MHz    1        1      0       0      1      0
+capture    937.5 MHz  0        1      0       0      1      0
+mbist      937.5 MHz  0        1      1       TAP    TAP    TAP
+=========  =========  =======  =====  ======  =====  =====  =====
+
+5.2 Scan
+--------
+
+Every ``clk`` register except the two reset synchronizers is a scan flop
+(SDFH, output QN only) on one of 16 chains from ``scan_in[i]`` to
+``scan_out[i]``, of 347 or 348 flops. A chain inverts its data at every
+flop, so ``sfu_scan_chains.txt`` gives each cell's inversions from
+``scan_in`` and to ``scan_out``. Lockup latches (DLLx1, negative level)
+stand where a chain crosses from one clock branch to another and before
+every ``scan_out``. The ones before ``scan_out`` are clocked from the early
+tap, so ``scan_out`` changes shortly after the falling edge of ``clk`` and
+holds until the next falling edge. While ``scan_en`` is high every clock
+gate passes the clock.
+
+A pattern is applied as below, as the project's capture check does it on
+the final netlist.
+
+1. With ``scan_en`` high and ``clk`` at 100 MHz, shift 348 bits into every
+   chain, each bit inverted as the chain file gives.
+2. Drop ``scan_en`` while ``clk`` is low, and give a launch and a capture
+   pulse of ``clk`` 1.0667 ns apart.
+3. Raise ``scan_en`` while ``clk`` is low, and shift 348 bits out while the
+   next pattern shifts in, strobing ``scan_out`` before each rising edge.
+
+While ``scan_en`` is high the tables' clocks run, and their enable and
+write come from whatever the chains hold, so a load can write the tables.
+Their contents and read data after a load are unknown to a tester: the
+bits that depend on them must be masked, and the tables must be loaded
+again after scan test.
+
+5.3 TAP and MBIST
+-----------------
+
+The TAP follows IEEE 1149.1 (without a boundary-scan register), with a
+4-bit instruction register, ``tdi`` and ``tms`` sampled on the rising edge
+of ``tck`` and ``tdo`` changing on the falling edge. Its instructions are
+listed below, and in ``sfu_tap.txt``.
+
+=========  ========  =======  ===============================================
+Code       Name      Length   Data register
+=========  ========  =======  ===============================================
+0010       IDCODE    32       0x15F75001, selected after reset
+1000       MBIST     16       MBIST request and status
+1111       BYPASS    1        every other code too
+=========  ========  =======  ===============================================
+
+MBIST runs through the TAP: select the MBIST instruction, shift a 1 into
+bit 0 of its 16-bit register and update, then poll until ``pending``
+(bit 0) and ``busy`` (bit 1) are clear. ``done`` (bit 2) then reads 1,
+``aborted`` (bit 3) 0, and ``fail`` (bits 4 to 15) names any failing
+table, bit ``m + 4`` for table A of lane ``m/2`` when ``m`` is even and
+table B of lane ``(m-1)/2`` when it is odd (interface document, section
+9.4). A run tests all twelve tables in parallel with March C- at the
+functional clock, in 2,560 cycles of ``clk`` and a few more to fill and
+empty its pipeline, after the slot has drained, so about 2.8 us at
+937.5 MHz. ``op_ready`` is low throughout, and the tables must be loaded
+again afterwards.
+
+5.4 Coverage
+------------
+
+No ATPG patterns are part of the release. The stuck-at coverage that
+random scan patterns give is estimated in the scan test coverage
+document: 85.9% of pin faults with the chain test, 76.8% in capture alone
+(95% intervals 84.8 to 86.9% and 75.5 to 78.1%, 4,000 sampled faults of
+the final netlist of run 24, method of run 20). A table bypass would add
+about 3%. The test
+engineer's ATPG run on the final netlist sets the figure, with the tables
+as black boxes.
+
+6. Timing views
 ===============
 
-The Liberty models were written for the func mode, each in a session with
-one corner loaded and from constraints without the port driving cell.
-Their arcs leave out the 5% on-chip derate, which the top level must
-apply to the block as to its own cells, and they need propagated clocks
-at the top. The scan and MBIST modes are not in the models. Their paths
-end inside the block or at the scan and TAP pins, and the resolved SDC of
-each mode gives their context.
-
-6. Hand-off views
-=================
-
-``make handoff`` writes the views below into ``build/sfu/handoff/`` with a
-manifest of sizes and checksums, and reads each back.
-
-=========================  ===================================================
-View                       Content
-=========================  ===================================================
-GDS                        the merged layout, tables as boxes from their LEF
-netlist                    the final netlist, with scan
-abstract LEF               pins on M4, M5 and M9, obstructions
-Liberty                    SS, TT and FF models of the func mode
-SPEF                       the extracted parasitics
-SDC                        one resolved file for each of the four modes
-scan chains                cells of each chain in shift order, inversions
-TAP instruction table      plain text, from the interface document
-=========================  ===================================================
+The models cover the func and shift modes at SS, TT and FF. Their arcs
+leave out the 5% on-chip derate, which the top level must apply to the
+block as to its own cells, and they need propagated clocks at the top.
+The capture and MBIST modes have no models. Their paths end inside the
+block or at the scan and TAP pins, and the resolved SDC of each mode
+gives their context. Section 7 gives the release, how a top reads the
+models, and how they compare with the block's own timing.
 
 7. Views at a top level
 =======================
@@ -234,13 +349,13 @@ must read them as follows.
   the sign-off nor in the models.
 
 The mean clock arrival at the registers, from which the port budgets
-count, is given below for the layout of run 18.
+count, is given below for the layout of run 24.
 
 =====  ==========================  =====================================
 Clock  Model header, SS and FF     Block with the sign-off's parasitics
 =====  ==========================  =====================================
-clk    274.2 ps, 177.8 ps          272.7 ps, 177.2 ps
-tck    180.7 ps, 106.1 ps          176.9 ps, 103.9 ps
+clk    274.2 ps, 180.4 ps          272.8 ps, 179.8 ps
+tck    180.7 ps, 106.1 ps          176.5 ps, 103.7 ps
 =====  ==========================  =====================================
 
 The headers are measured on the hand-off's own extraction, over the
@@ -263,14 +378,14 @@ The stand-in flops are clocked in two frames:
 - in the reference frame, at the early and late arrival of the register
   that the block's budgets count from, which leaves the views' own error;
 - in the mean frame, on a tree of the block's mean insertion derated by
-  5% (259.1 to 286.3 ps for clk at SS, 168.3 to 186.1 ps at FF), as a top
+  5% (259.2 to 286.4 ps for clk at SS, 170.8 to 188.8 ps at FF), as a top
   level would see them.
 
 The block's own figure for each group comes from the final netlist with
 the sign-off's parasitics and the mode's constraints, one corner a
 session. The worst slack of each port group in the func mode is listed
-below for the layout of run 18 and the views of its hand-off. In the
-shift mode every setup figure lies 4.4 ns or more above zero, apart from
+below for the layout of run 24 and the views of its release. In the
+shift mode every setup figure lies 4.6 ns or more above zero, apart from
 scan_out and tdo, and every figure of those two and every hold figure
 equals the func mode's, apart from scan_out hold (4.88 ns at SS). The
 differences between block, views and top are the same as in the func
@@ -280,26 +395,26 @@ mode.
 Ports                  Check   Block    Views    Top      Block    Views    Top
                                SS       SS       SS       FF       FF       FF
 =====================  ======  =======  =======  =======  =======  =======  =======
-rd_data                setup   44.5     43.2     50.5     316.3    315.8    320.3
-rd_data                hold    70.2     69.7     77.0     26.6     26.2     30.8
-op_valid, op_data,     setup   106.3    99.6     106.8    294.0    290.7    295.2
+rd_data                setup   41.0     39.3     47.3     315.2    314.3    319.0
+rd_data                hold    52.4     51.9     59.9     13.4     14.3     19.0
+op_valid, op_data,     setup   110.1    104.0    112.0    293.2    290.2    294.9
 usage_mask
-op_valid, op_data,     hold    86.0     84.0     91.2     26.7     25.9     30.5
+op_valid, op_data,     hold    66.2     63.4     71.4     21.2     20.0     24.7
 usage_mask
-wb_*, op_ready,        setup   179.5    170.7    136.2    355.8    345.2    323.0
+wb_*, op_ready,        setup   147.6    138.8    103.5    325.7    320.6    297.9
 rd_grant, rd_reg,
 rd_quad
-wb_*, op_ready,        hold    114.7    117.2    82.6     56.8     57.9     35.6
+wb_*, op_ready,        hold    110.6    114.5    79.1     51.7     53.3     30.6
 rd_grant, rd_reg,
 rd_quad
-scan_in                setup   213.8    209.2    216.5    363.3    362.0    366.5
-scan_in                hold    62.6     64.7     71.9     24.6     24.0     28.6
-scan_out               setup   74.3     72.6     38.1     34.3     33.2     10.9
-scan_out               hold    417.0    418.0    383.4    457.5    458.3    435.9
-tms, tdi               setup   9733.8   9732.5   9738.0   9852.8   9852.2   9855.0
-tms, tdi               hold    37.3     35.8     35.6     9.9      9.2      8.8
-tdo                    setup   60.0     59.2     36.1     25.3     24.9     11.7
-tdo                    hold    9907.8   9908.3   9890.9   9938.9   9939.2   9929.2
+scan_in                setup   198.8    195.5    203.5    356.9    356.0    360.7
+scan_in                hold    50.2     46.9     55.0     19.4     17.7     22.4
+scan_out               setup   75.1     73.8     38.5     37.1     36.3     13.6
+scan_out               hold    417.3    417.7    382.4    455.1    455.5    432.8
+tms, tdi               setup   9735.0   9733.5   9738.9   9853.7   9852.9   9855.7
+tms, tdi               hold    36.4     35.0     34.7     9.2      8.6      8.2
+tdo                    setup   59.8     59.1     36.0     25.2     24.8     11.6
+tdo                    hold    9908.0   9908.4   9891.1   9939.0   9939.3   9929.3
 =====================  ======  =======  =======  =======  =======  =======  =======
 
 Slack is in ps. "Views" is the stand-in top in the reference frame and
@@ -315,34 +430,66 @@ group at both corners unless the table names one.
 ==========================  ========================  ==================================
 Cause                       Difference                Effect at the top
 ==========================  ========================  ==================================
-Views' own error on setup   -0.4 to -10.6 ps, wb_*    pessimistic, no margin needed
-                            -8.8 (SS) and -10.6 (FF)
-Views' own error on hold    -2.0 to +2.5 ps           the top keeps 3 ps of hold margin
-                                                      at every port of the block
-Output budgets              -34.5 ps (SS), -22.3 ps   shown by the top's own timing,
-                            (FF), tdo -17.4 to        not by the block's sign-off
+Views' own error on setup   -0.4 to -8.8 ps, wb_*     pessimistic, no margin needed
+                            -8.8 (SS) and -5.1 (FF)
+Views' own error on hold    -3.3 to +3.9 ps, wb_*     the top keeps 4 ps of hold margin
+                            +3.9 (SS) and +1.6 (FF)   at every port of the block
+Output budgets              -35.3 ps (SS), -22.7 ps   shown by the top's own timing,
+                            (FF), tdo -17.3 to        not by the block's sign-off
                             -23.1 (SS), -10.0 to
                             -13.2 (FF)
-Input budgets               +7.3 ps (SS), +4.6 ps     the top gains this
+Input budgets               +8.0 ps (SS), +4.7 ps     the top gains this
                             (FF), tms and tdi -0.4
-                            to +5.5
+                            to +5.4
 ==========================  ========================  ==================================
 
-The views' setup error is mostly the hand-off's extraction. Timed with
-the hand-off's SPEF instead of the sign-off's parasitics, the block's
-setup slack at SS fell by 4.4 ps for the write-back group, 5.3 ps for
-rd_data, 5.6 ps for the sequencer group and 10.3 ps for scan_in, and its
-mean arrival rose by 1.5 ps. The rest comes from the models' tables and
+The figures are those of run 24's layout and release. On run 18's layout
+(run 21) each difference came within 1.5 ps of these.
+
+The views' setup error is mostly the hand-off's extraction. In run 21,
+timed with the hand-off's SPEF instead of the sign-off's parasitics,
+the block's setup slack at SS fell by 4.4 ps for the write-back group,
+5.3 ps for rd_data, 5.6 ps for the sequencer group and 10.3 ps for
+scan_in, and its mean arrival rose by 1.5 ps. The rest comes from the models' tables and
 from the 1 to 1.5 ps that the block's timing counts for the port driver.
 
 The budget differences come from the block's own timing, not from the
 views. The block counts every budget from one register's arrival, early
-for hold and late for setup (251.8 and 293.6 ps for clk at SS). For
+for hold and late for setup (251.1 and 294.5 ps for clk at SS). For
 inputs this spread is wider than a derated tree of the mean depth, so the
 top gains. For outputs it is taken in the block's favour, while a capture
 flop at the top takes its early arrival for setup and its late arrival
 for hold, so every output loses the spread on both checks. The top
-therefore sees tdo at FF with +11.7 ps of setup slack where the block's
-sign-off reports +25.3 ps, and scan_out at FF with +10.9 ps where it
-reports +34.3 ps. These margins shrink one for one as the top's capture
+therefore sees tdo at FF with +11.6 ps of setup slack where the block's
+sign-off reports +25.2 ps, and scan_out at FF with +13.6 ps where the
+block's own timing reads +37.1 ps. These margins shrink one for one as the top's capture
 flops are clocked earlier than the block's mean arrival.
+
+8. What the top level must cover
+================================
+
+The points below are left to the top level.
+
+- The 5% on-chip derate on the block's arcs, and propagated clocks up to
+  the block's ``clk`` and ``tck`` pins (section 7.2).
+- Output margins. The block's sign-off counts each output budget from the
+  late arrival of a reference register, and a capture flop at the top
+  takes its early arrival, so every output loses the tree's derated
+  spread at the top (section 7.4). tdo and scan_out then keep 11.6 and
+  13.6 ps of setup at FF, which shrinks one for one as the top's capture flops
+  are clocked earlier than the block's mean arrival.
+- 4 ps of hold margin at every port of the block, for the views' own
+  error.
+- The tables' typical-only timing view. Paths through the tables are
+  derated by 10% at SS and FF inside the block, and the power and drop
+  figures are estimates.
+- DRC. The sign-off's deck checks a sample of the die's 294 windows a
+  run. Ten draws on the final layout checked 187 of the 294 windows, and
+  the 107 that no draw checked, 94 of them in the band of the tables, are
+  listed in the record of run 25.
+  The tables have no layout in the kit and are boxes from their LEF, and
+  LVS traces metal only, so the top's deck must check the merged layout.
+- Test. The coverage of section 5.4 is an estimate, the table data must be
+  masked after a scan load, and the tables reloaded after scan test and
+  MBIST.
+- The bump pattern of section 4, or a new drop analysis with the top's.

@@ -20,11 +20,11 @@ corners). Overflow is that of global routing after repair, in gcell edges,
 and DRC is the count of the router's checker after detailed routing. Cell
 area is that of the placed standard cells with the taps and without fill,
 and utilization that of cells and tables over the routed core. Runs 07 to
-09, 15, 17 and 18 are complete sign-offs and give the sign-off's own
-figures, and ``signoff.csv`` holds those of run 18. Their cell area
+09, 15, 17, 18, 24, 26 and 27 are complete sign-offs and give the
+sign-off's own figures, and ``signoff.csv`` holds those of run 24. Their cell area
 leaves the taps out, and their DRC count is that of the kit's deck on a
 sample of the die's windows (41 of 204 at four lanes, 59 of 294 at six).
-Runs 13 to 18 are of six lanes.
+Runs 13 to 27 are of six lanes.
 
 The runs are listed below.
 
@@ -55,6 +55,10 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 21   2026-12-21 04:10  views        -         -      -        -         -      -           -      release views, stand-in top, outputs lose 22 ps
 22   2026-12-21 03:35  mutants      -         -      -        -         -      -           -      table enables held to beats, 30 of 30, 20 of 20
 23   2026-12-21 03:20  layout view  -         -      -        -         -      -           -      scan_out difference traced to the budget frame
+24   2026-12-21 05:11  sign-off     +25.2     0      +9.2     1         0      7,199 um2   58.4%  one-Vt clock tree, SIGNOFF PASS, recorded
+25   2026-12-21 07:45  DRC draws    -         -      -        -         0      -           -      seeds 2 to 10 on the final layout, all pass
+26   2026-12-21 06:11  sign-off     +25.2     0      +9.2     1         0      7,199 um2   58.4%  release 1.0, --release, SIGNOFF PASS
+27   2026-12-21 07:11  sign-off     +25.2     0      +9.2     1         0      7,199 um2   58.4%  clean checkout 06a33e5, same files and figures
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -90,4 +94,8 @@ Run    Subject
 21     hand-off views released and timed at a stand-in top
 22     table enables held to their beats, the last mutant caught
 23     scan_out in the layout's view and in the sign-off's
+24     complete sign-off of the one-Vt clock tree, recorded
+25     DRC windows of ten draws on the final layout
+26     release 1.0, complete sign-off with the release bars
+27     release 1.0 rebuilt from a clean checkout
 =====  ===========================================================
