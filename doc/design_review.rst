@@ -21,6 +21,14 @@ design cite its runs, and the six-lane bench and layout repeat their
 tests. The accuracy proof is ``make accuracy`` over every FP32 operand of
 each function.
 
+The release 1.1 ECO, which keeps the tables idle in scan shift and raises
+the IDCODE version to 2, was reviewed once, by reading, against the
+requirements, the implementation specification (section 12) and the RTL,
+constraints and layout of release 1.0. The reading found room beside every
+table's enable pin for the new gate, and noted that the equivalence check
+with ``scan_en`` held at 0 proves functional mode only. It added R22 and
+R23, which stay open until the ECO's runs have passed.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 17 5
@@ -279,3 +287,34 @@ each function.
        below the band; detailed routing with no violation (runs 13 and
        15)
      - closed
+   * - R22
+     - A bench run that raises scan_en in mid-traffic, to show the new
+       gate, would be a thirteenth run and fail the design check, which
+       allows 12. In the gate-level simulation it would also shift the
+       5,557 scan flops of the chains, so beats that the bench never sent
+       would reach write-back.
+     - serious
+     - No new bench run. The existing runs read IDCODE 0x25F75001 from
+       the patched testbench, the shift behaviour is checked on the
+       final netlist by the own table-access check, and a surviving
+       mutant of the gate gets a test inside an existing run.
+     - sign-off design and bench checks on the patched RTL
+       (configuration sfu_eco); own table-access check
+     - open
+   * - R23
+     - Launch and capture still enable the tables. A load with the
+       intake's next valid bit set and a broadcast table write in its
+       next word makes the head valid at the launch edge and writes all
+       six A tables at the capture edge. The MBIST busy register set
+       with the slot idle starts MBIST at launch and writes word 0 of
+       all twelve tables at capture. A last unload that leaves the MBIST
+       controller active writes every table on the first edge after
+       scan_en falls, even with rst_n low.
+     - serious
+     - Every scan load, the last one included, holds the intake's head
+       and next valid bits and the MBIST busy and active registers at
+       zero, and op_valid stays low through launch and capture
+       (interface, section 9.2).
+     - own table-access check on the ECO's final netlist, with release
+       1.0's final netlist as its bad case
+     - open

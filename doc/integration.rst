@@ -14,9 +14,13 @@ SIMD engine. It is delivered as the release of views in ``views/``
 (section 7), made by ``make release-views`` from ``make handoff``. Its
 ports, packets and protocols are given in the interface document, and its
 floorplan, clocking and budgets in the implementation specification. The
-block has six lanes, two grants a cycle and two write-back ports. The
-figures below are those of the layout of run 24 (flow of commit
-618b10f) unless a table names another run.
+block has six lanes, two grants a cycle and two write-back ports.
+
+These notes describe release 1.1, an ECO on release 1.0 that changes the
+block's behaviour in scan test and its IDCODE (section 9). The ECO keeps
+the outline, pins, supply grid and clock tree of release 1.0, and the
+figures below are those of release 1.0's layout, run 24 (flow of commit
+618b10f), unless a table names another run.
 
 =====================  =====================================================
 Item                   Value
@@ -131,7 +135,8 @@ Tables and mode registers are loaded by configuration packets on the
 operation port, 1,024 table writes and one mode write in all. The stream
 is generated with the tables (``tests/cases/config_packets.hex``) and
 broadcasts every word to all six lanes. The tables must be loaded after
-power-up, after every MBIST run and after scan test.
+power-up and after every MBIST run. Scan test that keeps the rules of
+section 5.2 leaves them loaded.
 
 3.3 Clocks and resets
 ---------------------
@@ -196,14 +201,14 @@ The test pins in each mode are listed below. The values of the TAP pins
 in shift and capture are those that the project's netlist checks use,
 which hold the TAP in Test-Logic-Reset.
 
-=========  =========  =======  =====  ======  =====  =====  =====
-Mode       clk        scan_en  rst_n  trst_n  tck    tms    tdi
-=========  =========  =======  =====  ======  =====  =====  =====
-func       937.5 MHz  0        1      1       any    any    any
-shift      100 MHz    1        1      0       0      1      0
-capture    937.5 MHz  0        1      0       0      1      0
-mbist      937.5 MHz  0        1      1       TAP    TAP    TAP
-=========  =========  =======  =====  ======  =====  =====  =====
+=========  =========  =======  =====  ========  ======  =====  =====  =====
+Mode       clk        scan_en  rst_n  op_valid  trst_n  tck    tms    tdi
+=========  =========  =======  =====  ========  ======  =====  =====  =====
+func       937.5 MHz  0        1      any       1       any    any    any
+shift      100 MHz    1        1      any       0       0      1      0
+capture    937.5 MHz  0        1      0         0       0      1      0
+mbist      937.5 MHz  0        1      any       1       TAP    TAP    TAP
+=========  =========  =======  =====  ========  ======  =====  =====  =====
 
 5.2 Scan
 --------
@@ -214,26 +219,42 @@ Every ``clk`` register except the two reset synchronizers is a scan flop
 flop, so ``sfu_scan_chains.txt`` gives each cell's inversions from
 ``scan_in`` and to ``scan_out``. Lockup latches (DLLx1, negative level)
 stand where a chain crosses from one clock branch to another and before
-every ``scan_out``. The ones before ``scan_out`` are clocked from the early
-tap, so ``scan_out`` changes shortly after the falling edge of ``clk`` and
-holds until the next falling edge. While ``scan_en`` is high every clock
-gate passes the clock.
+every ``scan_out``. The ones before ``scan_out`` are clocked from the
+early tap, so ``scan_out`` changes shortly after the falling edge of
+``clk`` and holds until the next falling edge. While ``scan_en`` is high
+every clock gate passes the clock, the tables' gates included.
 
-A pattern is applied as below, as the project's capture check does it on
-the final netlist.
+No table is enabled while ``scan_en`` is high, so shifting neither reads
+nor writes a table. In the launch and capture cycles the tables work as in
+functional operation, and four control registers can write them within two
+edges. Every load must therefore hold the intake's head and next valid
+bits and the MBIST controller's busy and active registers at zero
+(interface document, section 9.2, which names their cells). This holds for
+the load shifted in during the last unload too, because the state it
+leaves is live when ``scan_en`` falls for good, and a set active register
+then accesses every table at the first edge, even with ``rst_n`` low.
+
+A pattern is applied as below.
 
 1. With ``scan_en`` high and ``clk`` at 100 MHz, shift 348 bits into every
-   chain, each bit inverted as the chain file gives.
-2. Drop ``scan_en`` while ``clk`` is low, and give a launch and a capture
-   pulse of ``clk`` 1.0667 ns apart.
+   chain, each bit inverted as the chain file gives, with the four
+   registers above at zero.
+2. Drop ``scan_en`` while ``clk`` is low, hold ``op_valid`` low, and give a
+   launch and a capture pulse of ``clk`` 1.0667 ns apart.
 3. Raise ``scan_en`` while ``clk`` is low, and shift 348 bits out while the
    next pattern shifts in, strobing ``scan_out`` before each rising edge.
 
-While ``scan_en`` is high the tables' clocks run, and their enable and
-write come from whatever the chains hold, so a load can write the tables.
-Their contents and read data after a load are unknown to a tester: the
-bits that depend on them must be masked, and the tables must be loaded
-again after scan test.
+``scan_en`` is held by case analysis in every timing mode, so no mode
+times its path to the scan enables and the table gates. The project's
+report gives that delay at SS, which must be within 2.5 ns, a quarter of
+the shift period, so that ``scan_en``, dropped while ``clk`` is low, has
+settled before the launch edge.
+
+Under these rules the tables keep their contents through scan test and
+need no reload after it. A table read in the launch cycle still returns a
+word of the loaded image, which the read data register takes in the
+capture cycle, so the bits that depend on table read data must be masked
+unless the test program models the table image.
 
 5.3 TAP and MBIST
 -----------------
@@ -246,7 +267,7 @@ listed below, and in ``sfu_tap.txt``.
 =========  ========  =======  ===============================================
 Code       Name      Length   Data register
 =========  ========  =======  ===============================================
-0010       IDCODE    32       0x15F75001, selected after reset
+0010       IDCODE    32       0x25F75001, selected after reset
 1000       MBIST     16       MBIST request and status
 1111       BYPASS    1        every other code too
 =========  ========  =======  ===============================================
@@ -271,9 +292,10 @@ random scan patterns give is estimated in the scan test coverage
 document: 85.9% of pin faults with the chain test, 76.8% in capture alone
 (95% intervals 84.8 to 86.9% and 75.5 to 78.1%, 4,000 sampled faults of
 the final netlist of run 24, method of run 20). A table bypass would add
-about 3%. The test
-engineer's ATPG run on the final netlist sets the figure, with the tables
-as black boxes.
+about 3%. The estimate is release 1.0's, with no register held in the
+loads, and does not model the four registers that release 1.1 holds at
+zero. The test engineer's ATPG run on the final netlist sets the figure,
+with the tables as black boxes and those registers constrained.
 
 6. Timing views
 ===============
@@ -346,7 +368,8 @@ must read them as follows.
   The block's own timing assumes a BUFx4 at each clock pin, and the mean
   arrivals in the model headers are measured with it.
 - ``scan_en`` is held in every mode, so it has no timed path, neither in
-  the sign-off nor in the models.
+  the sign-off nor in the models. Its delay to the scan enables and the
+  tables' chip-enable gates is the project's own figure (section 5.2).
 
 The mean clock arrival at the registers, from which the port budgets
 count, is given below for the layout of run 24.
@@ -489,7 +512,53 @@ The points below are left to the top level.
   listed in the record of run 25.
   The tables have no layout in the kit and are boxes from their LEF, and
   LVS traces metal only, so the top's deck must check the merged layout.
-- Test. The coverage of section 5.4 is an estimate, the table data must be
-  masked after a scan load, and the tables reloaded after scan test and
-  MBIST.
+- Test. The coverage of section 5.4 is an estimate. Every scan load must
+  hold the four registers of section 5.2 at zero, ``op_valid`` must stay
+  low through launch and capture, and table read data must be masked
+  unless the test program models the table image. The tables are loaded
+  again after MBIST.
 - The bump pattern of section 4, or a new drop analysis with the top's.
+
+9. Changes from release 1.0
+===========================
+
+Release 1.1 is an ECO on release 1.0's routed layout. Functional
+operation, MBIST, the ports, their protocols and their budgets do not
+change. The changes that reach a top level are listed below.
+
+==============================  ========================  ==============================
+Item                            Release 1.0               Release 1.1
+==============================  ========================  ==============================
+IDCODE                          0x15F75001                0x25F75001 (version 2)
+tables in scan shift            enabled from the chains'  never enabled, clocks still
+                                contents, may be written  running
+scan loads                      any state                 four registers at zero in
+                                                          every load, the last one
+                                                          included (section 5.2)
+op_valid in launch and capture  any                       low
+tables after scan test          reloaded, read data       kept, read data masked unless
+                                masked                    the image is modelled
+netlist                         layout of run 24          release 1.0's cells in place,
+                                                          with added gates
+pins and LEF                    release 1.0               unchanged
+scan chain file                 release 1.0               same registers and lockup
+                                                          latches in the same order
+timing models and SDC           layout of run 24          regenerated on the ECO's
+                                                          layout
+GDS, netlist and SPEF           layout of run 24          rebuilt, new checksums in the
+                                                          manifest
+==============================  ========================  ==============================
+
+The ECO adds cells and moves or removes none. Eighteen two-input AND gates
+stand ahead of the cells that drive the tables' chip-enable nets, each fed
+by one of twelve inverters of ``scan_en``, and the IDCODE bits 28 and 29
+take their new values by rewired inputs of two existing cells. The net
+into each table's enable pin keeps its wire, and the ECO's wires stay
+within release 1.0's abstract, so the abstract of release 1.0 is that of
+release 1.1 (implementation specification, section 12.2).
+
+The clock tree, outline, pins and supply grid are those of release 1.0,
+and the figures of sections 1, 3.3, 4 and 7 are release 1.0's. The ECO's
+sign-off gives release 1.1's worst setup and hold slack, workload power
+and static drop, and the project's report gives the delay from the
+``scan_en`` pin to the scan enables and table gates at SS.

@@ -37,6 +37,11 @@ All functional ports are synchronous to the rising edge of ``clk``. Cycle
 "driven in cycle n" is stable before rising edge ``n+1``, where it is
 sampled.
 
+This document describes release 1.1 of the block. It differs from release
+1.0 in test alone: no table is enabled while ``scan_en`` is high (section
+9.2), and the IDCODE carries version 2 (section 9.3). Functional and MBIST
+operation are those of release 1.0.
+
 2. Ports
 ========
 
@@ -75,7 +80,8 @@ tdo                 out    1      TAP data out
 ``scan_in`` and ``scan_out`` are connected by the scan chains that the
 implementation inserts. In the RTL, ``scan_out`` is tied low and
 ``scan_in`` is unread. ``scan_en`` also drives the test enable of every
-clock gate. It must be low in functional operation.
+clock gate and holds the chip enable of every table low. It must be low in
+functional operation.
 
 3. Operation port
 =================
@@ -378,7 +384,7 @@ reads (section 3.1). The lane that computes a thread depends on the grants
 results not to depend on the free ports. The tables are not reset. Their
 contents are undefined at power-up and after an MBIST run, and must be
 loaded before an instruction uses them. A shader reset leaves them
-unchanged.
+unchanged, and so does scan test that keeps the rules of section 9.2.
 
 7.2 Half-word writes
 --------------------
@@ -490,7 +496,7 @@ Mode        clk        Conditions
 ==========  =========  ===========================================================
 func        937.5 MHz  scan_en low, no MBIST run
 shift       100 MHz    scan_en high, rst_n high
-capture     937.5 MHz  scan_en low, rst_n high
+capture     937.5 MHz  scan_en low, rst_n high, op_valid low, loads of section 9.2
 mbist       937.5 MHz  an MBIST run in progress, started through the TAP
 ==========  =========  ===========================================================
 
@@ -503,6 +509,61 @@ in the hand-off file of scan chains, which gives for each chain its cells
 in shift order and whether each bit is inverted. While ``scan_en`` is high,
 every clock gate passes the clock, and each ``clk`` edge shifts every chain
 by one bit.
+
+No table is enabled while ``scan_en`` is high. The chip enable of each
+table is its release 1.0 enable, raised by a functional read, a
+configuration write or an MBIST access, and gated by the inverse of
+``scan_en``. The table's clock gate and read data register behave as in
+release 1.0, because in shift ``scan_en`` opens the clock gate and selects
+the scan input of the read flag whatever the enable. The
+tables' clocks keep running in shift through the test enable of their
+clock gates, and no register is clocked differently from release 1.0. The
+write enable has no gate, because a table reads or writes only while its
+chip enable is high. Scan shift therefore neither reads nor writes a
+table, the tables draw no access power in shift, and each table's read
+data output keeps the word of its last access.
+
+In the launch and capture cycles ``scan_en`` is low, and the tables behave
+as in functional operation. A table can then be read, and it can be
+written by any register that lies within two ``clk`` edges of a table
+write or an MBIST access. Every scan load, including the one shifted in
+during the last unload, must hold the registers below at zero. Zero is
+the register's own value, and the inversions in the chain file give the
+bit that must be shifted in for it. The table gives each register with
+its cell in the netlist and chain file, and what a one in it does.
+
+==========================  =====================================  ==========================================
+Register                    Cell                                   Effect of a one in the load
+==========================  =====================================  ==========================================
+u_intake.head_valid         u_intake.head_valid$_SDFF_PP0_         a table write at the head of the queue
+                                                                   can be applied in the launch cycle and
+                                                                   written at the launch edge
+u_intake.next_valid         u_intake.next_valid$_SDFF_PP0_         the second entry becomes the head at the
+                                                                   launch edge, and a broadcast high half
+                                                                   for table A there writes all six A
+                                                                   tables at the capture edge
+u_mbist.busy_reg            u_mbist.busy_reg$_SDFFE_PP0P_          with the slot idle, a run starts at the
+                                                                   launch edge and writes word 0 of all
+                                                                   twelve tables at the capture edge
+u_mbist.mbist_active_reg    u_mbist.mbist_active_reg$_SDFFE_PP0P_  the March C- sequence accesses every
+                                                                   table at the first edge after scan_en
+                                                                   falls, and writes it when the loaded
+                                                                   element and phase are a write, even
+                                                                   with rst_n low after the last unload
+==========================  =====================================  ==========================================
+
+``op_valid`` must stay low through the launch and capture cycles, so that
+no packet is accepted at the launch edge and applied at the capture edge.
+``rst_n`` stays high in shift and capture, as section 9.1 gives.
+
+Under these rules the tables keep their contents through scan test and
+need no reload after it. A read raised by the loaded state still returns
+a word of the table, and the read data register takes the table's output
+in the capture cycle. The bits that depend on it must be masked unless the
+test program models the table image that was loaded before scan test.
+
+Functional and MBIST operation do not change, since ``scan_en`` is low in
+both.
 
 9.3 TAP
 -------
@@ -524,8 +585,9 @@ Code       Name      Length   Data register
 1111       BYPASS    1        captures 0
 =========  ========  =======  ===============================================
 
-The IDCODE is 0x15F75001: version 1 (bits 31:28), part number 0x5F75
-(bits 27:12), manufacturer field 0x000 (bits 11:1) and bit 0 set. The
+The IDCODE is 0x25F75001: version 2 (bits 31:28), part number 0x5F75
+(bits 27:12), manufacturer field 0x000 (bits 11:1) and bit 0 set. Release
+1.0 read 0x15F75001, with version 1 and the same other fields. The
 manufacturer field is a parameter of the top level, set at chip
 integration.
 

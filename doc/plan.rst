@@ -883,3 +883,169 @@ branches, and the signed-off layout of run 09 was built from it, a die of
 The six-lane change of section 9.2 is the reason for the present change
 to the RTL. The six-lane RTL is not frozen yet, and once it is, a later
 change needs a reason from a report, a review or a failing test.
+
+12. Release 1.1
+===============
+
+Release 1.1 keeps the tables idle in scan shift and raises the IDCODE
+version to 2. It is built as an ECO on release 1.0's routed database.
+The RTL and testbench of release 1.0 stay locked, and every change to them
+is a patch in ``eco/``, which ``make eco-sources`` applies to a copy in the
+build folder.
+
+12.1 Function
+-------------
+
+Each table's chip enable becomes the release 1.0 enable AND NOT
+``scan_en``. The macro reads or writes only while its chip enable is high,
+so the write enable needs no gate. The macro's clock keeps running in
+shift through its clock gate's test enable, so no register is clocked
+differently and the clock tree is untouched. Scan shift therefore neither
+reads nor writes a table, and the tables draw no access power in shift.
+Where the layout gates a net that also feeds the table's clock gate and
+read flag (section 12.2), nothing changes for them: in shift ``scan_en``
+opens the clock gate and selects the read flag's scan input, and in every
+other mode it is low.
+
+In the launch and capture cycles ``scan_en`` is low and the tables work as
+in release 1.0. A table is written when the intake applies a table write
+or when the MBIST controller is active, so any register within two
+``clk`` edges of either can write a table from a scan load. The review of
+the ECO found the three cases below (design review record, R23).
+
+==========================================  ==================================================
+Loaded state                                Outcome
+==========================================  ==================================================
+intake's next valid bit set, a broadcast    the head becomes valid at the launch edge, and all
+high half for table A in the next word      six A tables are written at the capture edge
+MBIST busy register set, slot idle          MBIST starts at the launch edge, and word 0 of all
+                                            twelve tables is written at the capture edge
+MBIST controller active after the last      every table is accessed on the first edge after
+unload                                      ``scan_en`` falls, and written when the loaded
+                                            step is a write, even with ``rst_n`` low
+==========================================  ==================================================
+
+Every scan load, the last one included, must therefore hold the intake's
+``head_valid`` and ``next_valid`` and the MBIST controller's ``busy_reg``
+and ``mbist_active_reg`` at zero, and ``op_valid`` must stay low through
+launch and capture, so that no packet is accepted there. The interface
+document, section 9.2, gives these registers with their cells. Under
+these rules the tables keep their contents through scan test and need no
+reload after it. The read data register still takes the macro's output in
+the capture cycle, so captured table data stays masked unless the test
+program models the loaded table image.
+
+Functional and MBIST operation do not change, since ``scan_en`` is low in
+both. The IDCODE version field goes from 1 to 2, so release 1.1 reads
+0x25F75001 where release 1.0 read 0x15F75001. The part number 0x5F75 and
+the manufacturer field stay.
+
+12.2 Implementation
+-------------------
+
+The ECO starts from release 1.0's final database. Ports, pins and their
+order, the outline, the clock tree and the placement are frozen, and no
+existing cell moves or is removed. Only the new cells are placed, in fill
+sites near their nets, and only the nets they touch are rerouted.
+
+The abstract of release 1.0 is detailed only where its metal is sparse,
+which is beside the tables, at the die's edge and on the upper layers.
+The net into each table's enable pin runs through the strip beside the
+table, so a gate at the pin would reroute that net there and change the
+abstract. The gate therefore goes ahead of the net's last driver, which
+keeps the net and its wire as released: at the input of the hold or
+repair buffer that drives six of the tables, and at the first input of
+both AND terms of the AO32 cell that drives the other six. New cells stand
+at least 2 um beyond a table's halo. The new wires are routed with an
+obstruction over every place where release 1.0's abstract has no metal,
+shrunk by 80 nm so that the released wires keep their spacing to it. The
+ECO's own abstract is then held within release 1.0's on every layer, with
+the same pins, and release 1.0's abstract is handed off for release 1.1.
+
+==========================  ======================  ===========================================
+Cells                       Count                   Place
+==========================  ======================  ===========================================
+two-input AND ahead of a    one at a buffer, two    beside the driver of the table's enable
+table's enable driver       at an AO32, eighteen    net, in a fill site of the same threshold
+                                                    voltage
+inverter of ``scan_en``     one per table, twelve   beside its gates, fed from the nearest
+                                                    buffer net of the ``scan_en`` tree that
+                                                    has its polarity, never the port's own net
+IDCODE bits 28 and 29       none                    the A inputs of the two bits' AO32 cells
+                                                    are exchanged, and their OR2 takes bit 30
+==========================  ======================  ===========================================
+
+The IDCODE gates stay off the ``tdo`` path because ``tdo`` at FF holds
+the block's worst setup slack (+25.2 ps, run 24). Extraction, timing
+repair that only adds cells, the GDS merge and the hand-off views then
+follow release 1.0's flow. ``make eco`` builds the ECO, and ``make
+signoff`` builds release 1.0, then the ECO, and signs off both.
+
+12.3 Budgets
+------------
+
+The worst chip-enable setup slack of release 1.0 at SS is +139.5 ps, in
+the func, capture and mbist modes alike, at table A of lane 5. Where the
+gate also feeds the table's clock gate and read flag, their worst setup
+slack of release 1.0 is +107.7 ps (the clock gate of lane 1's table A and
+the read flag of lane 5's table A). The AND gate costs about 20 to 30 ps,
+which leaves about 80 ps at the least.
+
+``scan_en`` is held by case analysis in every mode, so no sign-off mode
+times its path to the new gates. ``make report-scan-enable`` gives the
+delay from the ``scan_en`` pin to every scan enable and every new table
+gate at SS, which must be within a quarter of the shift period, 2.5 ns,
+because ``scan_en`` falls while ``clk`` is low before the launch pulse.
+
+The ECO adds eighteen AND gates and twelve inverters, and the IDCODE
+change adds no cell. The limit of 60 added cells leaves room for the
+buffers that timing repair may add.
+
+12.4 Sign-off
+-------------
+
+The ECO has its own sign-off configuration, ``sfu_eco``, whose design
+file names the patched copies of the RTL and testbench. It has the same
+limits as release 1.0, a frozen table that starts from release 1.0's final
+database, and goals of its own, listed below.
+
+===============================  ==============================
+Goal                             Limit
+===============================  ==============================
+existing cells moved             none
+cells added                      at most 60
+===============================  ==============================
+
+12.5 Tests
+----------
+
+No bench run is added. The sign-off allows 12 runs and the bench has 12,
+and a run that raises ``scan_en`` would shift the chains of the final
+netlist in the gate-level simulation (design review record, R22). The
+tests of the ECO are listed below.
+
+==============================  ==========================  ================================================
+Test                            Run on                      Holds
+==============================  ==========================  ================================================
+bench, 12 runs                  patched RTL and testbench,  IDCODE 0x25F75001 in the existing runs, the
+                                synthesized and final       address of every table read and every word of
+                                netlists                    a table load
+mutants                         patched RTL                 the sign-off's bars, and a surviving mutant of
+                                                            the gate gets a test inside an existing run
+equivalence                     ECO's final netlist         equal to the patched RTL after resynthesis,
+                                                            with ``scan_en`` held at 0, so functional
+                                                            mode only
+``make check-table-access``     ECO's final netlist         over scan loads of random patterns that keep
+                                                            the rules of section 12.1, no table's chip
+                                                            enable high at any ``clk`` edge while
+                                                            ``scan_en`` is high, and no table written at a
+                                                            launch or capture edge
+``make report-scan-enable``     ECO's final layout, SS      every delay of section 12.3 within 2.5 ns
+==============================  ==========================  ================================================
+
+The table-access check carries the shift behaviour, which equivalence
+with ``scan_en`` held at 0 cannot prove. Its bad case is release 1.0's
+final netlist, which must fail it, and it stops as unable to run on a
+missing input as every check of section 10 does. The own checks of
+section 10 run on the ECO's final netlist too, the TAP check reading
+0x25F75001.
