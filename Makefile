@@ -27,6 +27,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages
