@@ -19,11 +19,17 @@ RTL, mutant and netlist runs. The bench runs in the sign-off's simulator
 from the project root, once for each plusargs entry of ``design.json``,
 and a run passes when its last line is ``BENCH PASS``.
 
+Release 1.1 runs the same twelve runs on the patched sources, with the
+IDCODE of version 2. Its runs also hold every table read to its word and
+every write of a table load to its word, table and lane.
+
 2. Runs
 =======
 
-The twelve runs are listed below. Together they took 8.7 seconds on the
-RTL in the sign-off's bench check at commit cd5a96c.
+The twelve runs are listed below. Together they took 6.4 seconds on the
+patched RTL of release 1.1 in the sign-off's bench check (8.7 seconds for
+release 1.0 at commit cd5a96c, before the checks of table addresses and
+writes).
 
 =========================  ===================================================
 Run                        Content
@@ -79,22 +85,30 @@ write-back                 every grant returns on its group's port 9 or 10
                            cycles running
 ``op_ready``               as the queue model gives it, from the third edge
                            after the release of ``rst_n``
+IDCODE                     0x25F75001 (version 2) at every read, where release
+                           1.0 reads 0x15F75001
 reset and edges            ``op_ready``, ``rd_grant`` and ``wb_valid`` low
                            from the fall of ``rst_n``; registered outputs
                            change only at a rising edge of ``clk``
 table reads                each beat reads exactly the tables its operands
-                           call for, and no table is read otherwise
+                           call for, at the words of the word map, and no
+                           table is read otherwise
+table writes               every write is the next word that the accepted
+                           table writes call for in its lane and table, and
+                           no other write happens
+table contents             after every load, each word of the twelve tables
+                           as written at their pins equals the image
 completion                 every accepted instruction writes back 16 beats
                            before a 200 us watchdog
 =========================  ===================================================
 
 Each table model enrolls its instance name in the package
-``fakeram_256x64_log`` and logs its enable, write and address pins at
-every edge of its clock while the bench listens. The bench takes the lane
-and table from the name with every character other than letters and
-digits removed, so that the RTL and the flattened netlists give the same
-text (``genlane3ulaneutableb``), and fails a run in which it does not find
-each of the twelve tables exactly once.
+``fakeram_256x64_log`` and logs its enable, write, address and write data
+pins at every edge of its clock while the bench listens. The bench takes
+the lane and table from the name with every character other than letters
+and digits removed, so that the RTL and the flattened netlists give the
+same text (``genlane3ulaneutableb``), and fails a run in which it does not
+find each of the twelve tables exactly once.
 
 Each operand of a beat must read, in its own lane, the one table that the
 datapath document (section 3.1) gives for its function and region, at the
@@ -108,6 +122,37 @@ with one address and one write bit is an MBIST access, and no beat may be
 due to read at it. A shader reset turns every read still due into one that
 may be dropped. The first two edges of the power-up reset are not judged,
 since the enables come from an unknown or random state.
+
+A read that is due must come at the word that the word map (datapath
+document, section 3.1) gives for the operand's argument, taken as the
+reference model takes it. That is the fraction ``m`` for RCP, RSQ and LOG2,
+normalized for a subnormal with flush clear, the band argument of section 5
+for LOG2 near one, and the fixed-point arguments of sections 2.4 and 2.5
+for EXP2 and SIN. The specification defines no argument for an operand
+whose result needs no table word, so such an operand is held to its table
+alone. These are NaN, the infinities, zeros and flushed subnormals,
+negative RSQ and LOG2 operands, EXP2 operands of magnitude 256 or more,
+and EXP2 of a negative integer. For the last, the lane reads word 191 of
+table B where the reference model takes word 128, and neither word reaches
+the result. In ``test=workload`` 5,725 of the 6,144 reads are held to
+their word.
+
+Each table write packet that the queue model accepts adds the word it
+completes to every lane it addresses, in acceptance order. A write at a
+table's pins must be the oldest word due in that lane and table, with the
+same address and data. A write with no word due fails, and so does a write
+while a beat of an instruction accepted ahead of the packet is in flight,
+unless that beat leaves at the edge of the write. A read for an
+instruction fails while a word accepted ahead of it is still due in that
+table. Every word due must be written once the slot has drained, and at
+most eight may be due in one table. A shader reset drops the words still
+due. No word may be due at an edge of MBIST access, so that a write to all
+twelve tables cannot pass for MBIST.
+
+The bench keeps every word as last written at the tables' pins, MBIST
+writes included. After each load of the fitted tables or of the zero or
+random image, all 3,072 words must equal the image, and a word that was
+never written fails.
 
 4. Mutant cases
 ===============
@@ -151,4 +196,51 @@ at frame 1.
 
 The sign-off's mutant check at the same commit caught 30 of 30 drawn
 mutants and 20 of 20 in control logic, against bars of 26 and 14. Mutant
-107 is caught by ``test=workload``, and no mutant survives.
+107 is caught by ``test=workload``, and no mutant survives. On the patched
+sources of release 1.1 the check again caught 30 of 30 and 20 of 20, and
+line and branch coverage stayed at 100%.
+
+5. Checks of release 1.1 on bad sources
+=======================================
+
+Each check added in release 1.1 was seen to fail on a throwaway edit of a
+copy of the patched RTL, or on the RTL of release 1.0 for the IDCODE. The
+edits are not kept. They are listed below with the run and the first
+message of the check.
+
+==================================  ============  ==============================================
+Edit                                Run           Message
+==================================  ============  ==============================================
+RTL of release 1.0                  ``mbist``     IDCODE after power-up reads 15f75001
+IDCODE part number bit 0 inverted   ``mbist``     IDCODE after power-up reads 25f74001
+read address bit 0 inverted at      ``workload``  table B of lane 0 read at address 140, ...
+the macro (``sfu_table.v``)                       calls for word 141
+write address bit 0 inverted at     ``workload``  table A of lane 0 written at address 1 ...,
+the macro                                         the table load calls for address 0
+bit 0 of the low half inverted      ``workload``  written at address 0 with ...cc, the table
+(``sfu_config.v``)                                load calls for address 0 with ...cd
+lane 0 also selected by writes to   ``config``    table A of lane 0 written at address 0 ...,
+lane 1                                            and no table load is due
+table B also written by every       ``workload``  MBIST writes with 6 words of table loads not
+broadcast                                         yet written
+table A of lane 2 never writes      ``config``    after the fitted load 1 table words differ
+address 34                                        from the image, first table A of lane 2
+                                                  address 34 holds no write
+configuration applied without the   ``config``    table A of lane 0 written while quad 8 of
+drain (``sfu_intake.v``)                          instruction 8 ... is in flight
+chip enable of the macro stuck at   ``workload``  table A of lane 0 has 8 words of table loads
+0                                                 not yet written
+==================================  ============  ==============================================
+
+The missed word also fails the check of words due after the drain, and
+later reads of that table fail while words of a load ahead are due. The
+same messages as for a chip enable stuck at 0 come from one gated by
+``scan_en`` instead of its inverse, and from the gate's output inverted. A
+chip enable stuck at 1, or the ungated enable of release 1.0, passes
+``workload``, ``config`` and ``mbist``, since it differs from the patched
+RTL only while ``scan_en`` is high. No run raises ``scan_en``, because
+every run is repeated on the final netlist, where a high ``scan_en``
+shifts the scan chains and corrupts the state that the run holds. The
+sign-off's mutant check sets such a mutant aside rather than counting it,
+by its rules for a memory's pins while idle and for a change that shows
+only when a clock gate's test pin rises.
