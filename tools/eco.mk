@@ -31,7 +31,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_RELEASED)
 ECO_SYNTH  := $(ECO)/synth
 ECO_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco-synth eco eco-layout eco-handoff eco-release-views eco-lef-cases
+.PHONY: eco-synth eco eco-layout eco-handoff eco-release-views eco-lef-cases eco-picture
 
 eco-synth: $(ECO_SYNTH)/sfu_synth.v
 
@@ -134,3 +134,23 @@ eco-lef-cases:
 	    if [ $$status -eq $$expected ]; then echo "eco-lef-cases: $$name stops the check as it should: $$(tail -n 1 $(ECO_LEF_CASES)/$$name.log)"; \
 	    else echo "eco-lef-cases: $$name gave exit $$status, not $$expected"; exit 1; fi; \
 	done
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO's cells
+# ----------------------------------------------------------------------------
+# Gates red and scan_en inverters cyan on the placement
+ECO_PICTURE := doc/images/sfu_eco_cells.png
+ECO_MARKS   := $(ECO)/picture_marks.txt
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_PNR)/14_eco_final.odb scripts/eco_picture.tcl
+	@command -v convert > /dev/null || { echo "eco-picture: ImageMagick's convert is needed for the markers"; exit 1; }
+	PICTURE_DEF=$(ECO_FINAL)/sfu_final.def PICTURE_PNG=$(ECO)/picture.png PICTURE_MARKS=$(ECO_MARKS) \
+	    QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) timeout 600 $(OPENROAD) -no_init -exit scripts/eco_picture.tcl \
+	    > $(ECO_LOGS)/picture.log 2>&1 || { tail -n 5 $(ECO_LOGS)/picture.log; exit 1; }
+	@set --; while read x y name; do \
+	    case $$name in *scan_en*) colour=cyan ;; *) colour=red ;; esac; \
+	    set -- "$$@" -stroke $$colour -strokewidth 2 -fill none -draw "circle $$x,$$y $$((x + 7)),$$y"; \
+	done < $(ECO_MARKS); \
+	convert $(ECO)/picture.png "$$@" -colors 32 $@ || { rm -f $@; exit 1; }
