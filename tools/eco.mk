@@ -31,7 +31,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_RELEASED)
 ECO_SYNTH  := $(ECO)/synth
 ECO_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco-synth eco eco-layout eco-handoff eco-release-views eco-lef-cases eco-picture
+.PHONY: eco-synth eco eco-layout eco-handoff eco-release-views eco-lef-cases eco-picture report-enable-slack
 
 eco-synth: $(ECO_SYNTH)/sfu_synth.v
 
@@ -154,3 +154,19 @@ $(ECO_PICTURE): $(ECO_PNR)/14_eco_final.odb scripts/eco_picture.tcl
 	    set -- "$$@" -stroke $$colour -strokewidth 2 -fill none -draw "circle $$x,$$y $$((x + 7)),$$y"; \
 	done < $(ECO_MARKS); \
 	convert $(ECO)/picture.png "$$@" -colors 32 $@ || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Slack of the tables' enable paths
+# ----------------------------------------------------------------------------
+# From a sign-off's layout and parasitics, at SS in the modes that time the
+# tables:  make report-enable-slack SLACK_RUN=build/signoff/sfu
+SLACK_RUN ?= build/signoff/sfu_eco
+
+report-enable-slack:
+	@for mode in func capture mbist; do \
+	    SLACK_ODB=$(SLACK_RUN)/layout/final.odb SLACK_SPEF=$(SLACK_RUN)/parasitics/SS.spef SLACK_MODE=$$mode \
+	    SLACK_CORNER=SS FLOW_HOME=$(FLOW_HOME) timeout 900 $(OPENROAD) -no_init -exit scripts/enable_slack.tcl \
+	        > $(SLACK_RUN)/enable_slack_$$mode.txt 2>&1; status=$$?; \
+	    grep -A 3 "^enable slack: mode" $(SLACK_RUN)/enable_slack_$$mode.txt || grep "cannot run" $(SLACK_RUN)/enable_slack_$$mode.txt; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
