@@ -652,24 +652,49 @@ nothing. A missing input, a line it cannot read, a tool that does not
 start or a run past its time limit stops it with exit code 2, and a fault
 found gives exit code 1. Both fail the target.
 
-The checks, their inputs and their limits are listed below.
+The checks, their inputs and their limits are listed below. The last two
+hold rules of release 1.1 and are part of ``make check-own`` for that
+release only.
 
-==================  =====================  ==================================  ============================================
-Target              Script                 Inputs                              Limit
-==================  =====================  ==================================  ============================================
-``check-scan``      ``check_scan.py``      final netlist, scan chain file      chain lengths within 2%, a lockup latch
-                                                                               before every scan_out, every bit shifted
-``check-mbist``     ``check_mbist.py``     final netlist                       IDCODE 0x15F75001, BYPASS, MBIST fail bits
-                                                                               exactly as expected
-``check-xprop``     ``check_xprop.py``     final netlist                       no unknown control output after reset
-``check-slvt``      ``check_slvt.py``      final DEF and netlist               SLVT share at most 25%
-``check-clock``     ``check_clock.tcl``    final DEF, parasitics               insertion delay at SS at most 350 ps,
-                                                                               skew at SS, TT and FF at most 80 ps,
-                                                                               table clock edges at TT at most 60 ps,
-                                                                               tables not ahead at SS, trunk on M6, M7
-``check-capture``   ``check_capture.py``   final netlist, scan chain file,     every chain register unloaded as the
-                                           synthesized netlist                 synthesized netlist captures it, 48 patterns
-==================  =====================  ==================================  ============================================
+======================  =========================  ==================================  ============================================
+Target                  Script                     Inputs                              Limit
+======================  =========================  ==================================  ============================================
+``check-scan``          ``check_scan.py``          final netlist, scan chain file      chain lengths within 2%, a lockup latch
+                                                                                       before every scan_out, every bit shifted
+``check-mbist``         ``check_mbist.py``         final netlist                       IDCODE 0x15F75001 (release 1.1:
+                                                                                       0x25F75001), BYPASS, MBIST fail bits
+                                                                                       exactly as expected
+``check-xprop``         ``check_xprop.py``         final netlist                       no unknown control output after reset
+``check-slvt``          ``check_slvt.py``          final DEF and netlist               SLVT share at most 25%
+``check-clock``         ``check_clock.tcl``        final DEF, parasitics               insertion delay at SS at most 350 ps,
+                                                                                       skew at SS, TT and FF at most 80 ps,
+                                                                                       table clock edges at TT at most 60 ps,
+                                                                                       tables not ahead at SS, trunk on M6, M7
+``check-capture``       ``check_capture.py``       final netlist, scan chain file,     every chain register unloaded as the
+                                                   synthesized netlist                 synthesized netlist captures it, 48 patterns
+``check-table-access``  ``check_table_access.py``  final netlist, scan chain file      no table enabled at a shift edge, none
+                                                                                       written at launch, capture or after the
+                                                                                       last load, 64 patterns
+``report-scan-enable``  ``scan_enable_delay.tcl``  final DEF, SS parasitics            ``scan_en`` to every pin it reaches within
+                                                                                       2.5 ns at SS, a gate on every table
+======================  =========================  ==================================  ============================================
+
+The checks read release 1.0 by default. ``NL_RELEASE=1.1`` makes them read
+release 1.1's final netlist, layout and sign-off parasitics and run the
+patched copies of the netlist benches (section 12), and the bad inputs
+of section 10.10 follow the same variable. The settings that change are
+listed below. Any of them can also be given on its own.
+
+=====================  ==================================  ======================================
+Variable               Release 1.0                         Release 1.1
+=====================  ==================================  ======================================
+``NL_FINAL``           ``build/sfu/final``                 ``build/sfu_eco/final``
+``NL_SPEF_DIR``        ``build/signoff/sfu/parasitics``    ``build/signoff/sfu_eco/parasitics``
+``NL_REFERENCE``       ``build/sfu/synth/sfu_synth.v``     ``build/sfu_eco/synth/sfu_synth.v``
+``NL_TB``              ``tb``                              ``build/sfu_eco/src/tb``
+``NL_WORK``            ``build/nl``                        ``build/nl_eco``
+``NL_GATED_TABLES``    0                                   12
+=====================  ==================================  ======================================
 
 10.1 Netlist simulation
 -----------------------
@@ -716,6 +741,9 @@ access     IDCODE after reset and after loading 0010, BYPASS with a     0x15F750
 fault b    for b = 0 to 3, every table whose index m has bit b set      done set, and fail[m] set
            reads bit 5 of word 17 as one, MBIST as above                exactly for those tables
 =========  ===========================================================  ===========================
+
+Release 1.1's copy of the bench expects 0x25F75001, the same code with
+version 2, and is otherwise the same.
 
 Together the four fault runs give each of the twelve flags its own
 pattern of four results, so a flag reported at the wrong position fails
@@ -834,44 +862,148 @@ also fails when the capture changes no register of the synthesized
 netlist, which would leave nothing compared. Primary outputs are not
 compared.
 
-10.8 Bad inputs
----------------
+10.8 Table access
+-----------------
+
+The table access check holds the rule of release 1.1 that scan shift
+neither reads nor writes a table, and that no scan load makes a table
+write in the launch and capture cycles or on the return to functional
+operation (section 12.1). It drives the final netlist through its scan
+pins as the capture check does, with the TAP held in Test-Logic-Reset as
+the integration notes give for shift and capture (``trst_n`` and ``tck``
+low, ``tms`` high). Its bench is added by release 1.1's patch of the
+netlist benches, so it runs from the patched copy for either release.
+
+Each pattern loads a random state into all 16 chains with ``scan_en``
+high and ``clk`` at 100 MHz. ``op_valid`` and then ``scan_en`` fall while
+``clk`` is low, and a launch and a capture pulse follow 1.0667 ns apart.
+``scan_en`` rises again, and the chains are unloaded while the next state
+is loaded. After the last pattern one more state is loaded, ``rst_n`` and
+``scan_en`` fall, and ``clk`` gives four edges with ``rst_n`` low and
+eight after its release. ``rst_n`` is low for four shift cycles at the
+start and high through the test. The other data inputs, ``op_valid``
+included, take random values for each load, and the tables are filled
+with random words once at the start, so that reads give known data.
+
+Every load, the last one included, holds the registers below at zero,
+each bit shifted in inverted as the chain file gives. A load that leaves
+one of them set stops the check as unable to run.
+
+==============================  ======================================================
+Register                        Final netlist instance
+==============================  ======================================================
+intake head valid               ``u_intake.head_valid$_SDFF_PP0_``
+intake next valid               ``u_intake.next_valid$_SDFF_PP0_``
+MBIST busy                      ``u_mbist.busy_reg$_SDFFE_PP0P_``
+MBIST active                    ``u_mbist.mbist_active_reg$_SDFFE_PP0P_``
+==============================  ======================================================
+
+Each table's ``ce_in`` and ``we_in`` are sampled at every rising edge of
+its own clock pin. The accesses below fail the check, and each is counted
+by table. An unknown level counts as high, because a tester cannot rule
+it out.
+
+========================  ===================================================================
+Access                    Condition at the table's clock edge
+========================  ===================================================================
+enabled in shift          ``scan_en`` high and ``ce_in`` high or unknown
+written at launch         the launch pulse, ``ce_in`` and ``we_in`` both high or unknown
+written at capture        the capture pulse, ``ce_in`` and ``we_in`` both high or unknown
+written after the last    any of the twelve edges after the last load, ``ce_in`` and
+load                      ``we_in`` both high or unknown
+========================  ===================================================================
+
+The run has 64 patterns from seed 1 (``NL_ACCESS_PATTERNS``), so
+22,624 shift edges, 64 launch and 64 capture edges and 12 edges after
+the last load. A pass shows something only if the tables would otherwise
+have worked in shift. When the netlist has table gates, the same patterns
+are therefore run again on a copy in which every ``eco_scan_en_*``
+inverter has its input tied low. That holds every gate open and gives
+each table release 1.0's enable. The check fails when a table is never
+enabled in shift in that run, or when a table's clock does not rise at
+every shift edge. Release 1.0 has no gates, and its count comes from the
+run itself. For each table the report gives the number of
+``eco_table_quiet_*`` gates found within four cells ahead of ``ce_in``,
+the shift edges, the edges at which the open gates enabled it, and its
+accesses of each kind.
+
+The check runs on release 1.0 too, where it must fail, since release 1.0
+enables a table in shift whenever the chains hold an enabling state.
+
+10.9 Scan enable delay
+----------------------
+
+``scan_en`` is held by case analysis in every sign-off mode, so the
+sign-off does not time its own delay (section 12.3). The scan enable
+report reads the final DEF, the slow corner's Liberty, the sign-off's SS
+parasitics and the shift mode's constraints without the case analysis on
+``scan_en``, whose input delay is set to zero. The port keeps the
+constraints' driving cell, and the delay includes it. The tree is traced
+from the port through buffers and inverters to every other input pin
+that it reaches, which are the SE pins of every scan flop and clock gate
+and, in release 1.1, the ``scan_en`` side of every table gate. The later
+of the rising and falling arrival at a pin is its delay.
+
+The report lists the 20 latest pins and every table gate, and writes all
+pins, worst first, to ``scan_enable_SS.rpt`` in its work folder. It fails
+when a pin is later than 2.5 ns, or when a scan flop or clock gate has its
+SE pin outside the tree. With ``NL_GATED_TABLES=12``, as release 1.1 sets
+it, it also fails when fewer than twelve tables have a gate that
+``scan_en`` reaches, each gate being named for its lane and table (such as
+``eco_table_quiet_3b``). Parasitics that leave a net of the tree without
+wires, as those of another layout do, stop it as unable to run.
+
+10.10 Bad inputs
+----------------
 
 Every check is seen to fail on the bad inputs below, which
 ``make check-own-cases`` runs. A case passes when its check reports a
 fault (exit code 1) naming the expected item. The same target runs each
 check on a missing netlist or DEF, the scan check on a chain file it
 cannot read, the capture check on a chain entry that names no register,
-and the four-state and capture checks with no time to run and with a
-simulator that cannot start, and expects each to stop as unable to run.
+the four-state, capture and table access checks with no time to run and
+with a simulator that cannot start, and the scan enable report on a
+missing SPEF, and expects each to stop as unable to run. The cases of
+the table access check and the scan enable report run with
+``NL_RELEASE=1.1``, or alone with ``make check-table-access-cases`` and
+``make report-scan-enable-cases``.
 
-==============================  =============  ==============================================
-Case                            Check          Fault
-==============================  =============  ==============================================
-bad_scan_enable_held.txt        scan           scan enable of one register held low
-bad_scan_chains.txt             scan           one chain short by 2 of 12, one without its
-                                               output lockup
-bad_mbist_stuck_read.txt        MBIST          read register bit of macro 2 stuck at one
-bad_xprop_reset.txt             four-state     shader reset synchronizer fed an unknown level
-bad_slvt.def                    SLVT           three SLVT cells in eight
-bad_clock_late_branch.tcl       clock          one leaf buffer of the tree made weak
-bad_clock_early_table.tcl       clock          one table clocked ahead of its address
-                                               registers at SS
-bad_clock_table_edge.tcl        clock          one table gate back to ICGx1 without its pin
-                                               buffer, edge over 60 ps at TT
-bad_clock_mixed_branch.tcl      clock          lane 2's tap an RVT BUFx2, a mixed branch
-                                               over the port-register target
-bad_clock_trunk_layer.tcl       clock          20 um of the trunk on M5
-bad_capture_chain_swap.txt      capture        registers at positions 190 and 191 of chain 3
-                                               exchanged in the chain file
-bad_capture_gate_closed.txt     capture        enable of lane 2's stage 5 clock gate held low
-==============================  =============  ==============================================
+================================  =============  ==============================================
+Case                              Check          Fault
+================================  =============  ==============================================
+bad_scan_enable_held.txt          scan           scan enable of one register held low
+bad_scan_chains.txt               scan           one chain short by 2 of 12, one without its
+                                                 output lockup
+bad_mbist_stuck_read.txt          MBIST          read register bit of macro 2 stuck at one
+bad_xprop_reset.txt               four-state     shader reset synchronizer fed an unknown level
+bad_slvt.def                      SLVT           three SLVT cells in eight
+bad_clock_late_branch.tcl         clock          one leaf buffer of the tree made weak
+bad_clock_early_table.tcl         clock          one table clocked ahead of its address
+                                                 registers at SS
+bad_clock_table_edge.tcl          clock          one table gate back to ICGx1 without its pin
+                                                 buffer, edge over 60 ps at TT
+bad_clock_mixed_branch.tcl        clock          lane 2's tap an RVT BUFx2, a mixed branch
+                                                 over the port-register target
+bad_clock_trunk_layer.tcl         clock          20 um of the trunk on M5
+bad_capture_chain_swap.txt        capture        registers at positions 190 and 191 of chain 3
+                                                 exchanged in the chain file
+bad_capture_gate_closed.txt       capture        enable of lane 2's stage 5 clock gate held low
+bad_table_access_release10.txt    table access   release 1.0's final netlist, whose tables are
+                                                 enabled at about half of the shift edges
+bad_table_access_enable_tied.txt  table access   ``ce_in`` of lane 2's table B tied high
+bad_scan_enable_slow.tcl          scan enable    2.6 ns on every cell that the ``scan_en`` port
+                                                 drives
+bad_scan_enable_release10.txt     scan enable    release 1.0's layout, with twelve gated tables
+                                                 expected
+================================  =============  ==============================================
 
 The netlist cases hold lines ``tie INSTANCE PIN VALUE``, which tie one pin
 of a named register to 0, 1 or unknown in a copy of the final netlist.
 The capture cases may also hold ``swap CHAIN POSITION POSITION``, which
 exchanges two registers of a chain as the chain file is read, and
-``rename CHAIN POSITION NAME``.
+``rename CHAIN POSITION NAME``. The two release 1.0 cases hold no edit.
+Their comment lines name release 1.0's files (``netlist:`` and
+``chains:``, ``def:`` and ``spef:``), on which the check is run whole.
 
 11. RTL freeze
 ==============

@@ -68,6 +68,7 @@ def main():
     # the four runs together place every fail flag
     plans = [("access", "IDCODE, BYPASS, MBIST with no fault", 0, ["+test=access"])]
     runs = []
+    idcodes = set()
     try:
         netlist = Netlist(arguments.netlist)
         if arguments.case:
@@ -95,6 +96,7 @@ def main():
             passed = bench_verdict("sfu_nl_tb", status, output, log)
             read = re.findall(r"MBIST status after \d+ reads: .* fail ([01x]{%d})" % TABLES, output)
             lines = re.findall(r"^(?:nl|NL FAIL) \[\w+\].*$", output, re.M)
+            idcodes.update(re.findall(r"IDCODE [\w ]+ ([0-9a-fx]{8})$", output, re.M))
             runs.append((title, mask, read[-1] if read else "-", passed, lines))
     except CheckError as error:
         give_up(TAG, error)
@@ -115,7 +117,9 @@ def main():
         print(f"{TAG}: FAIL {title}")
     if failed:
         sys.exit(FOUND)
-    print(f"{TAG}: PASS IDCODE 15f75001, BYPASS, MBIST clean, {FAULT_RUNS} fault runs each reading "
+    if len(idcodes) != 1:
+        give_up(TAG, CheckError(f"the runs read IDCODE {sorted(idcodes) or 'nowhere'}, not one value"))
+    print(f"{TAG}: PASS IDCODE {idcodes.pop()}, BYPASS, MBIST clean, {FAULT_RUNS} fault runs each reading "
           f"exactly the flags of its faulty tables, and a coupling fault found in every table")
 
 
