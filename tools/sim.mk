@@ -3,6 +3,23 @@
 # ============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
+
+# Release whose final netlist is checked: 1.0, or 1.1 (the test ECO), whose
+# benches are the patched copies in build/sfu_eco/src
+NL_RELEASE   ?= 1.0
+NL_ECO_SRC   := build/sfu_eco/src
+ifeq ($(NL_RELEASE),1.1)
+NL_FINAL        ?= build/sfu_eco/final
+NL_WORK         ?= build/nl_eco
+NL_SPEF_DIR     ?= build/signoff/sfu_eco/parasitics
+NL_REFERENCE    ?= build/sfu_eco/synth/sfu_synth.v
+NL_TB           ?= $(NL_ECO_SRC)/tb
+NL_GATED_TABLES ?= 12
+NL_TB_READY     := $(NL_ECO_SRC)/applied
+else ifneq ($(NL_RELEASE),1.0)
+$(error NL_RELEASE is $(NL_RELEASE), not 1.0 or 1.1)
+endif
+
 NL_FINAL     ?= build/sfu/final
 NL_NETLIST   ?= $(NL_FINAL)/sfu_final.v
 NL_DEF       ?= $(NL_FINAL)/sfu_final.def
@@ -23,6 +40,20 @@ NL_SDC       ?= constraints/sfu_func.sdc
 # The capture check's reference, whose registers keep the final netlist's names
 NL_REFERENCE ?= build/sfu/synth/sfu_synth.v
 NL_PATTERNS  ?= 48
+NL_TB        ?= tb
+NL_BENCH_DIR ?= $(NL_TB)/netlist
+NL_MACRO     ?= $(NL_TB)/fakeram_256x64.v
+
+# The table access bench exists only in the patched copy, so both releases
+# run it from there
+NL_ACCESS_BENCH    ?= $(NL_ECO_SRC)/tb/netlist/sfu_nl_access_tb.sv
+NL_ACCESS_PATTERNS ?= 64
+
+# Scan enable delay at SS, and the number of tables whose gate scan_en
+# must reach
+NL_SHIFT_SDC    ?= constraints/sfu_shift.sdc
+NL_SPEF_SLOW    ?= $(NL_SPEF_DIR)/SS.spef
+NL_GATED_TABLES ?= 0
 
 # The scripts fill in {top}, {files} and {plusargs}
 NL_SIMULATOR  = poppy sim -nospecify --threads $(NL_THREADS) --seed 1 --top {top} {files} {plusargs}
@@ -33,20 +64,35 @@ NL_RUN   = NL_SIMULATOR='$(NL_SIMULATOR)' python3
 # $(1) DEF, $(2) folder for reports and the extraction
 NL_CLOCK = FLOW_HOME=$(FLOW_HOME) NL_DEF=$(1) NL_SDC=$(NL_SDC) NL_WORK=$(2) \
            timeout $(NL_TIMEOUT) $(NL_OPENROAD) scripts/check_clock.tcl
+# $(1) DEF, $(2) SPEF, $(3) folder for the report, $(4) tables that must be gated
+NL_SCAN_ENABLE = FLOW_HOME=$(FLOW_HOME) NL_DEF=$(1) NL_SPEF=$(2) NL_SDC=$(NL_SHIFT_SDC) NL_WORK=$(3) \
+                 NL_GATED_TABLES=$(4) timeout $(NL_TIMEOUT) $(NL_OPENROAD) scripts/scan_enable_delay.tcl
 
-CHECK_SCAN  = $(NL_RUN) scripts/check_scan.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) --cells $(NL_CELLS) \
-              --timeout $(NL_TIMEOUT)
-CHECK_MBIST = $(NL_RUN) scripts/check_mbist.py --netlist $(NL_NETLIST) --cells $(NL_CELLS) --timeout $(NL_TIMEOUT)
-CHECK_XPROP = $(NL_RUN) scripts/check_xprop.py --netlist $(NL_NETLIST) --cells $(NL_CELLS) --timeout $(NL_TIMEOUT)
+NL_MODELS   = --cells $(NL_CELLS) --macro-model $(NL_MACRO)
+CHECK_SCAN  = $(NL_RUN) scripts/check_scan.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) $(NL_MODELS) \
+              --bench $(NL_BENCH_DIR)/sfu_nl_scan_tb.sv --timeout $(NL_TIMEOUT)
+CHECK_MBIST = $(NL_RUN) scripts/check_mbist.py --netlist $(NL_NETLIST) $(NL_MODELS) \
+              --bench $(NL_BENCH_DIR)/sfu_nl_tb.sv --timeout $(NL_TIMEOUT)
+CHECK_XPROP = $(NL_RUN) scripts/check_xprop.py --netlist $(NL_NETLIST) $(NL_MODELS) \
+              --bench $(NL_BENCH_DIR)/sfu_nl_tb.sv --timeout $(NL_TIMEOUT)
 CHECK_SLVT  = python3 scripts/check_slvt.py
 CHECK_CAPTURE = $(NL_RUN) scripts/check_capture.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) \
-                --reference $(NL_REFERENCE) --cells $(NL_CELLS) --patterns $(NL_PATTERNS) --timeout $(NL_TIMEOUT)
+                --reference $(NL_REFERENCE) $(NL_MODELS) --bench $(NL_BENCH_DIR)/sfu_nl_capture_tb.sv \
+                --reference-bench $(NL_BENCH_DIR)/sfu_nl_capture_ref_tb.sv --patterns $(NL_PATTERNS) \
+                --timeout $(NL_TIMEOUT)
+CHECK_TABLE_ACCESS = $(NL_RUN) scripts/check_table_access.py --chains $(NL_CHAINS) $(NL_MODELS) \
+                     --bench $(NL_ACCESS_BENCH) --patterns $(NL_ACCESS_PATTERNS) --timeout $(NL_TIMEOUT)
 
 NL_CHECKS = check-scan check-mbist check-xprop check-slvt check-clock check-capture
 NL_CASES  = check-scan-cases check-mbist-cases check-xprop-cases check-slvt-cases check-clock-cases check-tap-cases \
             check-capture-cases
+ifeq ($(NL_RELEASE),1.1)
+NL_CHECKS += check-table-access report-scan-enable
+NL_CASES  += check-table-access-cases report-scan-enable-cases
+endif
 
-.PHONY: check-own check-own-cases nl-stitched $(NL_CHECKS) $(NL_CASES)
+.PHONY: check-own check-own-cases nl-stitched $(NL_CHECKS) $(NL_CASES) check-table-access report-scan-enable \
+        check-table-access-cases report-scan-enable-cases
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -78,20 +124,33 @@ check-own:
 	if [ -n "$$failed" ]; then echo "check-own: FAIL$$failed"; exit 1; fi; \
 	echo "check-own: PASS $(NL_CHECKS)"
 
-check-scan: $(NL_CELLS)
+check-scan: $(NL_CELLS) $(NL_TB_READY)
 	$(CHECK_SCAN) --work $(NL_WORK)/scan
 
-check-mbist: $(NL_CELLS)
+check-mbist: $(NL_CELLS) $(NL_TB_READY)
 	$(CHECK_MBIST) --work $(NL_WORK)/mbist
 
-check-xprop: $(NL_CELLS)
+check-xprop: $(NL_CELLS) $(NL_TB_READY)
 	$(CHECK_XPROP) --work $(NL_WORK)/xprop
 
 check-slvt:
 	$(CHECK_SLVT) --def $(NL_DEF) --netlist $(NL_NETLIST)
 
-check-capture: $(NL_CELLS)
+check-capture: $(NL_CELLS) $(NL_TB_READY)
 	$(CHECK_CAPTURE) --work $(NL_WORK)/capture
+
+check-table-access: $(NL_CELLS) $(NL_ECO_SRC)/applied
+	$(CHECK_TABLE_ACCESS) --netlist $(NL_NETLIST) --work $(NL_WORK)/table_access
+
+# A crash or a time-out of the timer is reported as a check that could not run
+report-scan-enable:
+	@mkdir -p $(NL_WORK)/scan_enable
+	@log=$(NL_WORK)/scan_enable/report.log; \
+	$(call NL_SCAN_ENABLE,$(NL_DEF),$(NL_SPEF_SLOW),$(NL_WORK)/scan_enable,$(NL_GATED_TABLES)) > $$log 2>&1; \
+	status=$$?; sed -n '/^pin  /,$$p' $$log; \
+	if [ $$status -gt 1 ] && ! grep -q "cannot run" $$log; then \
+	    echo "scan enable report: cannot run: the timer stopped with exit $$status (log $$log)"; status=2; fi; \
+	exit $$status
 
 # Without the sign-off's parasitics, the typical and fast corners reuse the
 # slow corner's own extraction
@@ -140,7 +199,7 @@ NL_MISSING = $(NL_WORK)/cases/missing
 
 check-own-cases: $(NL_CASES)
 
-check-scan-cases: $(NL_CELLS)
+check-scan-cases: $(NL_CELLS) $(NL_TB_READY)
 	$(call expect_fault,tests/cases/bad_scan_enable_held.txt,$(CHECK_SCAN) --work $(NL_WORK)/cases/scan \
 	    --case tests/cases/bad_scan_enable_held.txt)
 	$(call expect_fault,tests/cases/bad_scan_chains.txt,$(NL_RUN) scripts/check_scan.py --netlist $(NL_NETLIST) \
@@ -150,7 +209,7 @@ check-scan-cases: $(NL_CELLS)
 	$(call expect_no_run,scan_missing_netlist,$(NL_RUN) scripts/check_scan.py --netlist $(NL_MISSING).v \
 	    --chains $(NL_CHAINS) --cells $(NL_CELLS) --work $(NL_WORK)/cases/scan)
 
-check-mbist-cases: $(NL_CELLS)
+check-mbist-cases: $(NL_CELLS) $(NL_TB_READY)
 	$(call expect_fault,tests/cases/bad_mbist_stuck_read.txt,$(CHECK_MBIST) --work $(NL_WORK)/cases/mbist \
 	    --case tests/cases/bad_mbist_stuck_read.txt)
 	$(call expect_fault,tests/cases/bad_mbist_lost_flag.txt,$(CHECK_MBIST) --work $(NL_WORK)/cases/mbist \
@@ -158,7 +217,7 @@ check-mbist-cases: $(NL_CELLS)
 	$(call expect_no_run,mbist_missing_netlist,$(NL_RUN) scripts/check_mbist.py --netlist $(NL_MISSING).v \
 	    --cells $(NL_CELLS) --work $(NL_WORK)/cases/mbist)
 
-check-xprop-cases: $(NL_CELLS)
+check-xprop-cases: $(NL_CELLS) $(NL_TB_READY)
 	$(call expect_fault,tests/cases/bad_xprop_reset.txt,$(CHECK_XPROP) --work $(NL_WORK)/cases/xprop \
 	    --case tests/cases/bad_xprop_reset.txt)
 	$(call expect_fault,tests/cases/bad_xprop_pair_valid.txt,$(CHECK_XPROP) --work $(NL_WORK)/cases/xprop \
@@ -173,7 +232,7 @@ check-slvt-cases:
 	$(call expect_fault,tests/cases/bad_slvt.def,$(CHECK_SLVT) --def tests/cases/bad_slvt.def)
 	$(call expect_no_run,slvt_missing_def,$(CHECK_SLVT) --def $(NL_MISSING).def)
 
-check-capture-cases: $(NL_CELLS)
+check-capture-cases: $(NL_CELLS) $(NL_TB_READY)
 	$(call expect_fault,tests/cases/bad_capture_chain_swap.txt,$(CHECK_CAPTURE) --work $(NL_WORK)/cases/capture \
 	    --case tests/cases/bad_capture_chain_swap.txt)
 	$(call expect_fault,tests/cases/bad_capture_gate_closed.txt,$(CHECK_CAPTURE) --work $(NL_WORK)/cases/capture \
@@ -207,6 +266,42 @@ check-clock-cases:
 	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
 	$(call expect_no_run,clock_missing_def,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) NL_SPEF=$(NL_SPEF) \
 	    $(call NL_CLOCK,$(NL_MISSING).def,$(NL_WORK)/cases/clock))
+
+# Release 1.0's final netlist and layout are bad inputs of release 1.1's
+# checks. Their case files give the files to run on.
+NL_ACCESS_RELEASE10 = tests/cases/bad_table_access_release10.txt
+NL_ACCESS_TIED      = tests/cases/bad_table_access_enable_tied.txt
+case_file = $$(sed -n 's/^\# $(2): //p' $(1))
+
+check-table-access-cases: $(NL_CELLS) $(NL_ECO_SRC)/applied
+	$(call expect_fault,$(NL_ACCESS_RELEASE10),$(CHECK_TABLE_ACCESS) --work $(NL_WORK)/cases/table_access \
+	    --netlist $(call case_file,$(NL_ACCESS_RELEASE10),netlist) \
+	    --chains $(call case_file,$(NL_ACCESS_RELEASE10),chains))
+	@grep -h "accesses:" $(NL_WORK)/cases/$(notdir $(NL_ACCESS_RELEASE10)).log
+	$(call expect_fault,$(NL_ACCESS_TIED),$(CHECK_TABLE_ACCESS) --netlist $(NL_NETLIST) \
+	    --work $(NL_WORK)/cases/table_access --case $(NL_ACCESS_TIED))
+	$(call expect_no_run,table_access_missing_netlist,$(CHECK_TABLE_ACCESS) --netlist $(NL_MISSING).v \
+	    --work $(NL_WORK)/cases/table_access)
+	$(call expect_no_run,table_access_time_out,$(CHECK_TABLE_ACCESS) --netlist $(NL_NETLIST) \
+	    --work $(NL_WORK)/cases/table_access --timeout 0)
+	$(call expect_no_run,table_access_missing_simulator,NL_SIMULATOR='$(NL_MISSING)/simulator {top} {files}' \
+	    python3 scripts/check_table_access.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) $(NL_MODELS) \
+	    --bench $(NL_ACCESS_BENCH) --work $(NL_WORK)/cases/table_access)
+
+NL_ENABLE_SLOW      = tests/cases/bad_scan_enable_slow.tcl
+NL_ENABLE_RELEASE10 = tests/cases/bad_scan_enable_release10.txt
+NL_ENABLE_CASES     = $(NL_WORK)/cases/scan_enable
+NL_ENABLE_OLD_DEF   = $(call case_file,$(NL_ENABLE_RELEASE10),def)
+NL_ENABLE_OLD_SPEF  = $(call case_file,$(NL_ENABLE_RELEASE10),spef)
+report-scan-enable-cases:
+	$(call expect_fault,$(NL_ENABLE_SLOW),NL_CASE=$(NL_ENABLE_SLOW) \
+	    $(call NL_SCAN_ENABLE,$(NL_DEF),$(NL_SPEF_SLOW),$(NL_ENABLE_CASES),$(NL_GATED_TABLES)))
+	$(call expect_fault,$(NL_ENABLE_RELEASE10),\
+	    $(call NL_SCAN_ENABLE,$(NL_ENABLE_OLD_DEF),$(NL_ENABLE_OLD_SPEF),$(NL_ENABLE_CASES),12))
+	$(call expect_no_run,scan_enable_missing_def,\
+	    $(call NL_SCAN_ENABLE,$(NL_MISSING).def,$(NL_SPEF_SLOW),$(NL_ENABLE_CASES),$(NL_GATED_TABLES)))
+	$(call expect_no_run,scan_enable_missing_spef,\
+	    $(call NL_SCAN_ENABLE,$(NL_DEF),$(NL_MISSING).spef,$(NL_ENABLE_CASES),$(NL_GATED_TABLES)))
 
 # The TAP table must refuse a document that still gives the MBIST register
 # another length than the design's 16 bits
