@@ -16,7 +16,7 @@ LAST_STAGE    ?= 11_eco
 # The placed stage held to the floorplan and scan targets
 CHECK_PLACED  ?= 6_detail_place
 
-.PHONY: all layout place route final eco gds pictures check ci ci-rtl ci-place ci-equivalence \
+.PHONY: all layout place route final eco-round gds pictures check ci ci-rtl ci-place ci-equivalence \
         floorplan pdn scan-swap global-place scan-stitch detail-place cts \
         global-route detail-route check-floorplan check-cases early clean-layout signoff \
         handoff model accuracy drc-windows drc-windows-cases coverage-estimate coverage-estimate-cases
@@ -42,7 +42,7 @@ cts:           $(PNR)/7_cts.odb
 global-route:  $(PNR)/8_global_route.odb
 detail-route:  $(PNR)/9_detail_route.odb
 final:         $(PNR)/10_final.odb
-eco:           $(PNR)/11_eco.odb
+eco-round:     $(PNR)/11_eco.odb
 
 place:  detail-place
 route:  detail-route
@@ -57,14 +57,16 @@ ci-place: detail-place check-floorplan check-cases
 
 check: check-floorplan check-cases
 
-# Continuous integration: the sign-off's checks of the RTL and bench, the
-# flow through placement and scan stitching held to the floorplan and scan
+# Continuous integration: the sign-off's checks of the RTL and bench, of
+# release 1.0 and of the patched RTL and bench of release 1.1, the flow
+# through placement and scan stitching held to the floorplan and scan
 # targets, the placed netlist proved equal to the RTL, and the early
 # sign-off of the placed design
 ci: ci-rtl ci-place ci-equivalence early
 
-ci-rtl:
+ci-rtl: eco-sources
 	signoff run signoff/sfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/sfu_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
 
 ci-equivalence: $(PNR)/6_detail_place.odb
 	$(MAKE) --no-print-directory nl-stitched NL_STAGE_DEF=$(PNR)/6_detail_place.def
@@ -73,14 +75,19 @@ ci-equivalence: $(PNR)/6_detail_place.odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# From the RTL to the GDS through the ECO round, then the sign-off and the
-# own checks. The sign-off's exit status is its verdict: OPEN, with every
+# Release 1.0 from the RTL to the GDS through the ECO round, then release
+# 1.1 by its ECO on release 1.0's database, each with its sign-off and the
+# own checks. A sign-off's exit status is its verdict: OPEN, with every
 # failure pending, exits 0 and FAIL exits 1. A failed own check fails the
-# target too.
+# target too, and every step runs whatever an earlier one gave.
 signoff: synth $(FINAL)/sfu_final.gds handoff
-	@signoff run signoff/sfu.toml; status=$$?; \
-	$(MAKE) --no-print-directory check-floorplan check-cases || status=$$(( status ? status : 1 )); \
-	$(MAKE) --no-print-directory check-own check-own-cases || status=$$(( status ? status : 1 )); \
+	@status=0; \
+	signoff run signoff/sfu.toml || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-cases || status=1; \
+	$(MAKE) --no-print-directory check-own check-own-cases || status=1; \
+	$(MAKE) --no-print-directory eco eco-lef-cases || status=1; \
+	signoff run signoff/sfu_eco.toml || status=1; \
+	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=1.1 || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 # ----------------------------------------------------------------------------
