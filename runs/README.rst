@@ -24,7 +24,9 @@ and utilization that of cells and tables over the routed core. Runs 07 to
 sign-off's own figures, and ``signoff.csv`` holds those of run 24. Their cell area
 leaves the taps out, and their DRC count is that of the kit's deck on a
 sample of the die's windows (41 of 204 at four lanes, 59 of 294 at six).
-Runs 13 to 27 are of six lanes.
+Runs 13 to 27 are of six lanes. Runs 28 on are of release 1.1, the ECO
+on release 1.0's layout, whose overflow is not given since it routes only
+the nets it touches.
 
 The runs are listed below.
 
@@ -59,6 +61,8 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 25   2026-12-21 07:45  DRC draws    -         -      -        -         0      -           -      seeds 2 to 10 on the final layout, all pass
 26   2026-12-21 06:11  sign-off     +25.2     0      +9.2     1         0      7,199 um2   58.4%  release 1.0, --release, SIGNOFF PASS
 27   2026-12-21 07:11  sign-off     +25.2     0      +9.2     1         0      7,199 um2   58.4%  clean checkout 06a33e5, same files and figures
+28   2026-12-21 09:30  ECO, views   +9.0      0      +10.2    -         0      -           58.4%  release 1.1 ECO, 30 cells, abstract within 1.0's
+29   2026-12-21 09:58  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  release 1.1, all pass but the record, 59 nets
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -98,4 +102,6 @@ Run    Subject
 25     DRC windows of ten draws on the final layout
 26     release 1.0, complete sign-off with the release bars
 27     release 1.0 rebuilt from a clean checkout
+28     release 1.1 ECO: where the gates go, and the released abstract
+29     first complete sign-off of the release 1.1 ECO
 =====  ===========================================================
