@@ -15,3 +15,19 @@ sfu,setup_slack_ns,0.025225
 sfu,synth_cells,44829
 sfu,timed_endpoints,50617
 sfu,wire_length_um,286107
+sfu_eco,bench_instruction_cycles,10.667
+sfu_eco,bench_instruction_cycles_one_port,16
+sfu_eco,bench_result_latency,10
+sfu_eco,cell_area_um2,7200.93
+sfu_eco,core_area_um2,27010.3
+sfu_eco,die_area_um2,27739.3
+sfu_eco,excepted_endpoints,248
+sfu_eco,exceptions,10
+sfu_eco,hold_slack_ns,0.009214
+sfu_eco,max_delays_ns,1
+sfu_eco,period_ns,1.06667
+sfu_eco,power_mw,48.4499
+sfu_eco,setup_slack_ns,0.025225
+sfu_eco,synth_cells,45383
+sfu_eco,timed_endpoints,49493
+sfu_eco,wire_length_um,286193
