@@ -21,7 +21,7 @@ and DRC is the count of the router's checker after detailed routing. Cell
 area is that of the placed standard cells with the taps and without fill,
 and utilization that of cells and tables over the routed core. Runs 07 to
 09, 15, 17, 18, 24, 26 and 27 are complete sign-offs and give the
-sign-off's own figures, and ``signoff.csv`` holds those of run 24. Their cell area
+sign-off's own figures, and ``signoff.csv`` holds those of run 24 (``sfu``) and run 30 (``sfu_eco``). Their cell area
 leaves the taps out, and their DRC count is that of the kit's deck on a
 sample of the die's windows (41 of 204 at four lanes, 59 of 294 at six).
 Runs 13 to 27 are of six lanes. Runs 28 on are of release 1.1, the ECO
@@ -63,6 +63,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 27   2026-12-21 07:11  sign-off     +25.2     0      +9.2     1         0      7,199 um2   58.4%  clean checkout 06a33e5, same files and figures
 28   2026-12-21 09:30  ECO, views   +9.0      0      +10.2    -         0      -           58.4%  release 1.1 ECO, 30 cells, abstract within 1.0's
 29   2026-12-21 09:58  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  release 1.1, all pass but the record, 59 nets
+30   2026-12-21 10:29  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  release 1.1 recorded, SIGNOFF PASS, own checks
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -104,4 +105,5 @@ Run    Subject
 27     release 1.0 rebuilt from a clean checkout
 28     release 1.1 ECO: where the gates go, and the released abstract
 29     first complete sign-off of the release 1.1 ECO
+30     release 1.1 sign-off recorded, and its own checks
 =====  ===========================================================
