@@ -27,7 +27,7 @@ requirements, the implementation specification (section 12) and the RTL,
 constraints and layout of release 1.0. The reading found room beside every
 table's enable pin for the new gate, and noted that the equivalence check
 with ``scan_en`` held at 0 proves functional mode only. It added R22 and
-R23, which stay open until the ECO's runs have passed.
+R23.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +299,10 @@ R23, which stay open until the ECO's runs have passed.
        final netlist by the own table-access check, and a surviving
        mutant of the gate gets a test inside an existing run.
      - sign-off design and bench checks on the patched RTL
-       (configuration sfu_eco); own table-access check
-     - open
+       (configuration sfu_eco, runs 29 and 30: 12 runs, IDCODE
+       0x25F75001, mutants 30 of 30 and 20 of 20); own table-access check
+       (run 30)
+     - closed
    * - R23
      - Launch and capture still enable the tables. A load with the
        intake's next valid bit set and a broadcast table write in its
@@ -316,5 +318,7 @@ R23, which stay open until the ECO's runs have passed.
        zero, and op_valid stays low through launch and capture
        (interface, section 9.2).
      - own table-access check on the ECO's final netlist, with release
-       1.0's final netlist as its bad case
-     - open
+       1.0's final netlist as its bad case (run 30: no access in 64
+       loads and a last one; release 1.0 enabled the tables 138,808
+       times in shift)
+     - closed

@@ -248,7 +248,8 @@ A pattern is applied as below.
 times its path to the scan enables and the table gates. The project's
 report gives that delay at SS, which must be within 2.5 ns, a quarter of
 the shift period, so that ``scan_en``, dropped while ``clk`` is low, has
-settled before the launch edge.
+settled before the launch edge. On release 1.1's layout it is at most
+319.0 ps to a scan enable and 299.6 ps to a table gate (run 30).
 
 Under these rules the tables keep their contents through scan test and
 need no reload after it. A table read in the launch cycle still returns a
@@ -549,7 +550,8 @@ GDS, netlist and SPEF           layout of run 24          rebuilt, new checksums
                                                           manifest
 ==============================  ========================  ==============================
 
-The ECO adds cells and moves or removes none. Eighteen two-input AND gates
+The ECO adds 30 cells, against a limit of 60, and moves, removes or
+resizes none (run 30). Eighteen two-input AND gates
 stand ahead of the cells that drive the tables' chip-enable nets, each fed
 by one of twelve inverters of ``scan_en``, and the IDCODE bits 28 and 29
 take their new values by rewired inputs of two existing cells. The net
@@ -558,7 +560,20 @@ within release 1.0's abstract, so the abstract of release 1.0 is that of
 release 1.1 (implementation specification, section 12.2).
 
 The clock tree, outline, pins and supply grid are those of release 1.0,
-and the figures of sections 1, 3.3, 4 and 7 are release 1.0's. The ECO's
-sign-off gives release 1.1's worst setup and hold slack, workload power
-and static drop, and the project's report gives the delay from the
-``scan_en`` pin to the scan enables and table gates at SS.
+and the figures of sections 1, 3.3, 4 and 7 are release 1.0's, which
+release 1.1's sign-off and own checks repeated (run 30). Its figures are
+listed below.
+
+==============================  ======================  ======================
+Figure                          Release 1.0 (run 24)    Release 1.1 (run 30)
+==============================  ======================  ======================
+worst setup, every mode         +25.2 ps (tdo, FF)      +25.2 ps (tdo, FF)
+worst hold, every mode          +9.2 ps (tdi, FF)       +9.2 ps (tdi, FF)
+workload power at TT            48.45 mW (estimate)     48.45 mW (estimate)
+static drop, worst rail         0.93% (estimate)        0.93% (estimate)
+clk insertion at SS, skew       309.1 ps, 24.9 ps       309.1 ps, 24.9 ps
+``scan_en`` to a scan enable    314.9 ps                319.0 ps
+at SS, worst
+least setup of a table's        +139.5 ps               +121.7 ps
+chip enable at SS
+==============================  ======================  ======================

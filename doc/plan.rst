@@ -1121,13 +1121,17 @@ the func, capture and mbist modes alike, at table A of lane 5. Where the
 gate also feeds the table's clock gate and read flag, their worst setup
 slack of release 1.0 is +107.7 ps (the clock gate of lane 1's table A and
 the read flag of lane 5's table A). The AND gate costs about 20 to 30 ps,
-which leaves about 80 ps at the least.
+which leaves about 80 ps at the least. On the ECO's layout the least
+chip-enable setup slack at SS is +121.7 ps and the least of all enable
+paths +90.3 ps (run 28).
 
 ``scan_en`` is held by case analysis in every mode, so no sign-off mode
 times its path to the new gates. ``make report-scan-enable`` gives the
 delay from the ``scan_en`` pin to every scan enable and every new table
 gate at SS, which must be within a quarter of the shift period, 2.5 ns,
 because ``scan_en`` falls while ``clk`` is low before the launch pulse.
+On the ECO's layout it is at most 319.0 ps to a scan enable and 299.6 ps
+to a table gate (run 30).
 
 The ECO adds eighteen AND gates and twelve inverters, and the IDCODE
 change adds no cell. The limit of 60 added cells leaves room for the
