@@ -67,6 +67,7 @@ ci: ci-rtl ci-place ci-equivalence early
 ci-rtl: eco-sources
 	signoff run signoff/sfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run signoff/sfu_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
+	$(MAKE) --no-print-directory eco-bench-cases
 
 ci-equivalence: $(PNR)/6_detail_place.odb
 	$(MAKE) --no-print-directory nl-stitched NL_STAGE_DEF=$(PNR)/6_detail_place.def
@@ -85,7 +86,7 @@ signoff: synth $(FINAL)/sfu_final.gds handoff
 	signoff run signoff/sfu.toml || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-cases || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases || status=1; \
-	$(MAKE) --no-print-directory eco eco-lef-cases || status=1; \
+	$(MAKE) --no-print-directory eco eco-lef-cases eco-bench-cases || status=1; \
 	signoff run signoff/sfu_eco.toml || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=1.1 || status=1; \
 	echo "signoff: exit $$status"; exit $$status

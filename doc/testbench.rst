@@ -204,9 +204,15 @@ line and branch coverage stayed at 100%.
 =======================================
 
 Each check added in release 1.1 was seen to fail on a throwaway edit of a
-copy of the patched RTL, or on the RTL of release 1.0 for the IDCODE. The
-edits are not kept. They are listed below with the run and the first
-message of the check.
+copy of the patched RTL, or on the RTL of release 1.0 for the IDCODE. They
+are listed below with the run and the first message of the check, as the
+Verilator build of the sign-off's bench gave them. Seven of the edits are
+kept as patches in ``tests/cases/eco_bench_*.patch``, each with the run
+it needs and the text its failure must name, and ``make eco-bench-cases``
+(part of ``make ci`` and ``make signoff``) applies each to a copy of the
+patched sources and runs that one run in the simulator. Their first
+messages there can differ from the table's, because the simulator's
+random choices differ, but each names the check that the table gives.
 
 ==================================  ============  ==============================================
 Edit                                Run           Message
