@@ -31,7 +31,8 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_RELEASED)
 ECO_SYNTH  := $(ECO)/synth
 ECO_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco-synth eco eco-layout eco-handoff eco-release-views eco-lef-cases eco-picture report-enable-slack
+.PHONY: eco-synth eco eco-layout eco-handoff eco-release-views eco-lef-cases eco-picture report-enable-slack \
+        eco-bench-cases
 
 eco-synth: $(ECO_SYNTH)/sfu_synth.v
 
@@ -170,3 +171,28 @@ report-enable-slack:
 	    grep -A 3 "^enable slack: mode" $(SLACK_RUN)/enable_slack_$$mode.txt || grep "cannot run" $(SLACK_RUN)/enable_slack_$$mode.txt; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Bad inputs of release 1.1's bench checks
+# ----------------------------------------------------------------------------
+# Each case patches a copy of the patched sources, runs the one bench run
+# that its 'run:' line names, and must end in a BENCH FAIL that names the
+# text of its 'expect:' line
+ECO_BENCH_CASES := $(sort $(wildcard tests/cases/eco_bench_*.patch))
+ECO_BENCH_WORK  := $(ECO)/bench_cases
+
+eco-bench-cases: $(ECO_SRC)/applied
+	@status=0; for case in $(ECO_BENCH_CASES); do \
+	    name=$$(basename $$case .patch); work=$(ECO_BENCH_WORK)/$$name; \
+	    rm -rf $$work && mkdir -p $$work && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$work/; \
+	    patch -s -p1 -d $$work < $$case || { echo "$$case: does not apply"; status=1; continue; }; \
+	    run=$$(sed -n 's/^# run: //p' $$case); word=$$(sed -n 's/^# expect: //p' $$case); \
+	    files="$$work/tb/fakeram_256x64.v $$work/tb/cells/ICGx1_ASAP7_75t_L.v \
+	        $$(echo $(ECO_RTL) | sed 's#$(ECO_SRC)/#'$$work'/#g') $$work/tb/sfu_tb.sv"; \
+	    timeout 300 poppy sim --threads 4 --seed 1 --timescale 1ns/1ps -I $$work --top sfu_tb $$files \
+	        $$run +period_ns=1.066667 > $$work/run.log 2>&1; \
+	    if [ -n "$$word" ] && grep "BENCH FAIL" $$work/run.log | grep -qF "$$word" && \
+	        [ "$$(tail -n 1 $$work/run.log)" != "BENCH PASS" ]; then \
+	        echo "$$case: fails as it should: $$(grep "BENCH FAIL" $$work/run.log | grep -F "$$word" | head -n 1 | cut -c1-120)"; \
+	    else echo "$$case: no BENCH FAIL naming '$$word' (log $$work/run.log)"; status=1; fi; \
+	done; [ -n "$(ECO_BENCH_CASES)" ] || { echo "eco-bench-cases: no case found"; status=1; }; exit $$status
