@@ -64,6 +64,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 28   2026-12-21 09:30  ECO, views   +9.0      0      +10.2    -         0      -           58.4%  release 1.1 ECO, 30 cells, abstract within 1.0's
 29   2026-12-21 09:58  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  release 1.1, all pass but the record, 59 nets
 30   2026-12-21 10:29  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  release 1.1 recorded, SIGNOFF PASS, own checks
+31   2026-12-21 11:40  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  both releases with the release bars, SIGNOFF PASS
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -106,4 +107,5 @@ Run    Subject
 28     release 1.1 ECO: where the gates go, and the released abstract
 29     first complete sign-off of the release 1.1 ECO
 30     release 1.1 sign-off recorded, and its own checks
+31     releases 1.0 and 1.1 signed off with the release bars
 =====  ===========================================================
