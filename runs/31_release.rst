@@ -56,8 +56,9 @@ Nothing is open for either: there is no ``signoff/pending``.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS sfu_eco: 31 passed; not applicable: antenna, levels, faults
 
-Release 1.0 took 40 minutes and release 1.1 28, the first beside the
-layout of run 32. Both held every recorded figure within its bar, so
+Release 1.0 took 40 minutes and release 1.1 28, the first beside a
+clean-checkout build that did not finish, since its machine was shut
+down; run 32 rebuilt both releases again. Both held every recorded figure within its bar, so
 release 1.0's figures are those of run 24 and release 1.1's those of run
 30: setup +25.2 ps and hold +9.2 ps for both, 48.45 and 48.45 mW. The
 committed views of each release equalled those just built, release 1.0's

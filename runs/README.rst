@@ -65,6 +65,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 29   2026-12-21 09:58  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  release 1.1, all pass but the record, 59 nets
 30   2026-12-21 10:29  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  release 1.1 recorded, SIGNOFF PASS, own checks
 31   2026-12-21 11:40  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  both releases with the release bars, SIGNOFF PASS
+32   2026-12-21 14:30  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  clean checkout 568487b, both releases, same files
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -108,4 +109,5 @@ Run    Subject
 29     first complete sign-off of the release 1.1 ECO
 30     release 1.1 sign-off recorded, and its own checks
 31     releases 1.0 and 1.1 signed off with the release bars
+32     releases 1.0 and 1.1 rebuilt and signed off from a clean checkout
 =====  ===========================================================
