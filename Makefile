@@ -19,7 +19,7 @@ CHECK_PLACED  ?= 6_detail_place
 .PHONY: all layout place route final eco-round gds pictures check ci ci-rtl ci-place ci-equivalence \
         floorplan pdn scan-swap global-place scan-stitch detail-place cts \
         global-route detail-route check-floorplan check-cases early clean-layout signoff \
-        handoff model accuracy drc-windows drc-windows-cases coverage-estimate coverage-estimate-cases
+        handoff model accuracy drc-windows drc-windows-cases drc-eco-windows drc-eco-windows-cases coverage-estimate coverage-estimate-cases
 
 all: layout
 
@@ -103,12 +103,36 @@ DRC_WINDOWS  = $(KLAYOUT_PY) scripts/drc_windows.py --def $(FINAL)/sfu_final.def
 drc-windows:
 	$(DRC_WINDOWS) $(DRC_RUNS)
 
-# A run folder without window files must stop the count
+# Release 1.1: the windows that hold a cell added or a net changed since
+# release 1.0's final DEF, and whether the runs checked each; it fails if
+# one is left unchecked
+#   make drc-eco-windows DRC_ECO_RUNS="build/signoff/sfu_eco build/signoff/eco_drc_seed2"
+DRC_ECO_RUNS    ?= build/signoff/sfu_eco
+DRC_ECO_WINDOWS  = $(KLAYOUT_PY) scripts/drc_windows.py --def $(ECO_FINAL)/sfu_final.def --expect 59 \
+                   --changed-from $(FINAL)/sfu_final.def
+
+drc-eco-windows:
+	$(DRC_ECO_WINDOWS) $(DRC_ECO_RUNS)
+
+# A run folder without window files must stop the count, and a DEF compared
+# with itself must stop the list of changed windows
 drc-windows-cases:
 	@rm -rf $(BUILD)/drc_windows_case && mkdir -p $(BUILD)/drc_windows_case/drc
 	@$(DRC_WINDOWS) $(BUILD)/drc_windows_case > $(LOGS)/drc_windows_case.log 2>&1; status=$$?; \
 	if [ $$status -eq 2 ]; then echo "drc-windows-cases: an empty run stops the count as it should"; \
 	else echo "drc-windows-cases: an empty run gave exit $$status, not 2"; exit 1; fi
+
+# The release run's draw alone leaves windows of release 1.1's changes
+# unchecked, which must fail, and release 1.0's DEF against itself changes
+# nothing, which must stop the list
+drc-eco-windows-cases:
+	@$(DRC_ECO_WINDOWS) build/signoff/sfu_eco > $(LOGS)/drc_eco_windows_case.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "drc-eco-windows-cases: the release run's draw alone fails as it should: $$(tail -n 2 $(LOGS)/drc_eco_windows_case.log | head -n 1)"; \
+	else echo "drc-eco-windows-cases: the release run's draw alone gave exit $$status, not 1"; exit 1; fi
+	@$(KLAYOUT_PY) scripts/drc_windows.py --def $(FINAL)/sfu_final.def --expect 59 --changed-from $(FINAL)/sfu_final.def \
+	    build/signoff/sfu > $(LOGS)/drc_eco_windows_same.log 2>&1; status=$$?; \
+	if [ $$status -eq 2 ]; then echo "drc-eco-windows-cases: a DEF against itself stops as it should: $$(tail -n 1 $(LOGS)/drc_eco_windows_same.log)"; \
+	else echo "drc-eco-windows-cases: a DEF against itself gave exit $$status, not 2"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Stuck-at coverage estimate

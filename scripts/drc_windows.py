@@ -65,10 +65,79 @@ def window_index(path, klayout_db, pitch_x, pitch_y, columns, rows):
     return column, row
 
 
+# Components and nets of a DEF, each as the text of its statement
+def def_sections(def_path):
+    try:
+        text = open(def_path).read()
+    except OSError as error:
+        give_up(f"cannot read {def_path}: {error}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    sections = {}
+    for name in ("COMPONENTS", "NETS"):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+        if not units or not match:
+            give_up(f"no UNITS or {name} section in {def_path}")
+        statements = {}
+        for statement in match.group(1).split(";\n"):
+            words = statement.split()
+            if len(words) >= 2 and words[0] == "-":
+                statements[words[1]] = " ".join(words)
+        if not statements:
+            give_up(f"{name} of {def_path} holds no statement")
+        sections[name] = statements
+    return float(units.group(1)), sections
+
+
+# Windows that a changed net's wires or a new cell's origin touch
+def changed_windows(release_def, eco_def, pitch_x, pitch_y, columns, rows):
+    scale, before = def_sections(release_def)
+    _, after = def_sections(eco_def)
+    windows = {}
+
+    def mark(x_low, y_low, x_high, y_high, what):
+        for column in range(int(x_low / scale // pitch_x), int(x_high / scale // pitch_x) + 1):
+            for row in range(int(y_low / scale // pitch_y), int(y_high / scale // pitch_y) + 1):
+                if 0 <= column < columns and 0 <= row < rows:
+                    windows.setdefault((column, row), set()).add(what)
+
+    cells = [name for name in after["COMPONENTS"] if name not in before["COMPONENTS"]]
+    for name in cells:
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", after["COMPONENTS"][name])
+        if not place:
+            give_up(f"new cell {name} has no placement")
+        x, y = int(place.group(1)), int(place.group(2))
+        mark(x, y, x, y, f"cell {name}")
+    nets = [name for name, text in after["NETS"].items() if before["NETS"].get(name) != text]
+    for name in nets:
+        words = after["NETS"][name].split()
+        points = []
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "+"):
+                points = []
+            elif word == "(" and words[index - 1] != "RECT" and index + 3 < len(words):
+                previous = points[-1] if points else (None, None)
+                x = previous[0] if words[index + 1] == "*" else words[index + 1]
+                y = previous[1] if words[index + 2] == "*" else words[index + 2]
+                if x is None or y is None or not re.fullmatch(r"-?\d+", str(x)) \
+                        or not re.fullmatch(r"-?\d+", str(y)):
+                    continue
+                point = (int(x), int(y))
+                low = points[-1] if points else point
+                mark(min(low[0], point[0]), min(low[1], point[1]),
+                     max(low[0], point[0]), max(low[1], point[1]), f"net {name}")
+                points.append(point)
+    removed = len([name for name in before["COMPONENTS"] if name not in after["COMPONENTS"]])
+    masters = {name: after["COMPONENTS"][name] for name in cells}
+    return cells, nets, windows, removed, masters
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--expect", type=int, default=0, help="windows each run must have drawn")
+    parser.add_argument("--changed-from", dest="release_def",
+                        help="earlier DEF: list the windows of cells added and nets changed since, "
+                             "and fail if a run left one unchecked")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/window*.gds")
     args = parser.parse_args()
     try:
@@ -109,6 +178,25 @@ def main():
     for column, row in missing:
         print(f"unchecked column {column:2d} row {row:2d}  x {column * pitch_x:7.2f} to {(column + 1) * pitch_x:7.2f}"
               f"  y {row * pitch_y:7.2f} to {(row + 1) * pitch_y:7.2f} um")
+
+    if args.release_def:
+        cells, nets, windows, removed, after_masters = changed_windows(args.release_def, args.def_path, pitch_x, pitch_y, columns, rows)
+        if not cells and not nets:
+            give_up(f"{args.def_path} adds no cell and changes no net against {args.release_def}")
+        left = sorted(set(windows) - union, key=lambda w: (w[1], w[0]))
+        for column, row in sorted(windows, key=lambda w: (w[1], w[0])):
+            held = sorted(windows[(column, row)])
+            state = "unchecked" if (column, row) in left else "checked"
+            print(f"changed column {column:2d} row {row:2d}  {state:9s}  {len(held)} cells and nets: "
+                  + " ".join(held[:4]) + (" ..." if len(held) > 4 else ""))
+        fill = [name for name in cells if re.match(r"- \S+ (FILLER|DECAP)", after_masters[name])]
+        print(f"changed: {len(cells)} cells added ({len(fill)} of them fill and decap), {removed} removed, "
+              f"{len(nets)} nets changed, in {len(windows)} windows, "
+              f"{len(windows) - len(left)} checked, {len(left)} unchecked")
+        if left:
+            print("drc windows: FAIL windows with added cells or changed nets that no run checked")
+            sys.exit(1)
+        print("drc windows: PASS every window with added cells or changed nets was checked")
 
 
 if __name__ == "__main__":
