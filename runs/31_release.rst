@@ -67,5 +67,5 @@ check of release 1.1 again found release 1.0's ports, pins, pin order,
 outline, clock tree and placement unchanged, with 30 cells added and none
 moved.
 
-The DRC deck ran on its usual draw of 59 of the die's 294 windows, and no
-other seed was drawn on release 1.1's layout.
+The DRC deck ran on its usual draw of 59 of the die's 294 windows;
+run 33 drew nineteen more seeds on release 1.1's layout.

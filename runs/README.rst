@@ -66,6 +66,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 30   2026-12-21 10:29  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  release 1.1 recorded, SIGNOFF PASS, own checks
 31   2026-12-21 11:40  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  both releases with the release bars, SIGNOFF PASS
 32   2026-12-21 14:30  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  clean checkout 568487b, both releases, same files
+33   2026-12-21 15:40  DRC draws    -         -      -        -         0      -           -      19 more seeds on release 1.1, 48 of 58 ECO windows
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -110,4 +111,5 @@ Run    Subject
 30     release 1.1 sign-off recorded, and its own checks
 31     releases 1.0 and 1.1 signed off with the release bars
 32     releases 1.0 and 1.1 rebuilt and signed off from a clean checkout
+33     DRC windows of release 1.1's layout and of its changes
 =====  ===========================================================
