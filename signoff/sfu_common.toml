@@ -1,30 +1,10 @@
 # ============================================================================
-# sfu_common.toml : modes, timing, crossings and power of every release
+# sfu_common.toml : timing, crossings and power of every release
 # ============================================================================
-# Release 1.1 is an ECO on release 1.0's layout, so both releases share the
-# modes, exceptions, crossings, scan insertion and power settings below.
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/sfu_func.sdc"]
-
-[[mode]]
-name    = "shift"
-sdc     = ["constraints/sfu_shift.sdc"]
-corners = ["SS", "FF"]
-
-[[mode]]
-name    = "capture"
-sdc     = ["constraints/sfu_capture.sdc"]
-corners = ["SS", "FF"]
-
-[[mode]]
-name    = "mbist"
-sdc     = ["constraints/sfu_mbist.sdc"]
-corners = ["SS", "FF"]
+# Release 1.1 is an ECO on release 1.0's layout, and release 2.0 is the same
+# logic laid out again on release 1.0's floorplan and grid, so all three
+# share the exceptions, crossings, scan insertion and power settings below.
+# The modes of releases 1.0 and 1.1 are in sfu_modes.toml.
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -1,0 +1,48 @@
+# ============================================================================
+# sfu_1ghz.toml : sign-off configuration of release 2.0, the 1.0 GHz grade
+# ============================================================================
+include = ["signoff/sfu_1ghz.limits.toml", "signoff/sfu_common.toml"]
+design  = "speed/design.json"
+
+# Release 1.1's RTL with release 2.0's patch, synthesized and laid out
+# again at 1.0 GHz on release 1.0's floorplan
+[files]
+synth = "build/sfu_1ghz/synth/sfu_synth.v"
+def   = "build/sfu_1ghz/final/sfu_final.def"
+gds   = "build/sfu_1ghz/final/sfu_final.gds"
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["build/sfu_1ghz/src/tb/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/1ghz/sfu_func.sdc"]
+
+[[mode]]
+name    = "shift"
+sdc     = ["constraints/1ghz/sfu_shift.sdc"]
+corners = ["SS", "FF"]
+
+[[mode]]
+name    = "capture"
+sdc     = ["constraints/1ghz/sfu_capture.sdc"]
+corners = ["SS", "FF"]
+
+[[mode]]
+name    = "mbist"
+sdc     = ["constraints/1ghz/sfu_mbist.sdc"]
+corners = ["SS", "FF"]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Placed anew, but the engine's floorplan takes the block unchanged: ports,
+# pins, their order and the outline stay release 1.0's
+[frozen]
+start  = "build/sfu/final/sfu_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is laid out again in release 1.0's outline with its pins, so that the engine's floorplan takes it unchanged"
