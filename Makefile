@@ -28,6 +28,7 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 include tools/eco.mk
+include tools/speed.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages

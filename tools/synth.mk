@@ -6,6 +6,7 @@ FLOW_HOME       ?= /opt/orfs/flow
 SYNTH_DIR       ?= build/sfu/synth
 SYNTH_NETLIST   ?= $(SYNTH_DIR)/sfu_synth.v
 SYNTH_FLOORPLAN ?=
+SYNTH_SDC       ?= constraints/sfu_impl.sdc
 RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SS_LIBS   = $(foreach flavour,LVT RVT SLVT,$(foreach group,SIMPLE AO OA INVBUF SEQ, \
@@ -27,7 +28,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_FLOORPLAN=$(SYNTH_FLOORPLAN) gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_FLOORPLAN=$(SYNTH_FLOORPLAN) SYNTH_SDC=$(SYNTH_SDC) gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|SLVT)' $(SYNTH_DIR)/synth.log
 

@@ -48,7 +48,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff constraints/sfu_impl.sdc
+# Release 1.0's constraints unless the make names a speed grade's
+set sdc_file constraints/sfu_impl.sdc
+if {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne ""} {
+    set sdc_file $env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -75,6 +80,9 @@ foreach {clock outputs} $clock_outputs {
     set worst 1e30
     foreach pin [concat [all_registers -clock $clock -data_pins] [get_ports $outputs]] {
         set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    if {$worst >= 1e29} {
+        error "no path of clock $clock is timed, so the constraints were not read"
     }
     puts [format "worst slack %s %.1f ps, ideal clocks" $clock $worst]
 }
