@@ -29,6 +29,7 @@ include tools/handoff.mk
 include tools/sim.mk
 include tools/eco.mk
 include tools/speed.mk
+include tools/speed_bench.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages

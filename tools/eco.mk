@@ -177,7 +177,10 @@ report-enable-slack:
 # ----------------------------------------------------------------------------
 # Each case patches a copy of the patched sources, runs the one bench run
 # that its 'run:' line names, and must end in a BENCH FAIL that names the
-# text of its 'expect:' line
+# text of its 'expect:' line. The simulator looks for the bench's includes
+# (tb/...) in the current folder ahead of -I, so each copy runs in its own
+# folder, with a link to the bench's data in tests/; run from the project
+# root, the cases read the released headers, whose IDCODE is release 1.0's.
 ECO_BENCH_CASES := $(sort $(wildcard tests/cases/eco_bench_*.patch))
 ECO_BENCH_WORK  := $(ECO)/bench_cases
 
@@ -187,10 +190,11 @@ eco-bench-cases: $(ECO_SRC)/applied
 	    rm -rf $$work && mkdir -p $$work && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$work/; \
 	    patch -s -p1 -d $$work < $$case || { echo "$$case: does not apply"; status=1; continue; }; \
 	    run=$$(sed -n 's/^# run: //p' $$case); word=$$(sed -n 's/^# expect: //p' $$case); \
-	    files="$$work/tb/fakeram_256x64.v $$work/tb/cells/ICGx1_ASAP7_75t_L.v \
-	        $$(echo $(ECO_RTL) | sed 's#$(ECO_SRC)/#'$$work'/#g') $$work/tb/sfu_tb.sv"; \
-	    timeout 300 poppy sim --threads 4 --seed 1 --timescale 1ns/1ps -I $$work --top sfu_tb $$files \
-	        $$run +period_ns=1.066667 > $$work/run.log 2>&1; \
+	    files="tb/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_L.v \
+	        $$(echo $(ECO_RTL) | sed 's#$(ECO_SRC)/##g') tb/sfu_tb.sv"; \
+	    ln -s $(CURDIR)/tests $$work/tests; \
+	    (cd $$work && timeout 300 poppy sim --threads 4 --seed 1 --timescale 1ns/1ps -I . --top sfu_tb $$files \
+	        $$run +period_ns=1.066667 > run.log 2>&1); \
 	    if [ -n "$$word" ] && grep "BENCH FAIL" $$work/run.log | grep -qF "$$word" && \
 	        [ "$$(tail -n 1 $$work/run.log)" != "BENCH PASS" ]; then \
 	        echo "$$case: fails as it should: $$(grep "BENCH FAIL" $$work/run.log | grep -F "$$word" | head -n 1 | cut -c1-120)"; \
