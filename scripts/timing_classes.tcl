@@ -54,9 +54,10 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Classes
 # ----------------------------------------------------------------------------
-# By the path's ends: output ports by group, inputs by their source, the
-# tables' pins, the MBIST controller, the pair group and the lanes by the
-# stage that the capturing register's name ends in
+# By the path's ends: output ports by group, inputs by their source (rd_data
+# into lanes 4 and 5 passes the pair group's port select), the tables' pins,
+# the MBIST controller, the pair group, the write-back registers and the
+# lanes by the stage that the capturing register's name ends in
 proc path_class {start end} {
     if {[regexp {^(rd_grant)} $end]} {
         return rd_grant
@@ -77,7 +78,7 @@ proc path_class {start end} {
         return table_input
     }
     if {[regexp {^rd_data} $start]} {
-        if {[string match u_pair.* $end]} {
+        if {[string match u_pair.* $end] || [regexp {^gen_lane\[[45]\]} $end]} {
             return rd_data_pair
         }
         return rd_data_quad
@@ -96,6 +97,9 @@ proc path_class {start end} {
     }
     if {[string match u_pair.* $end]} {
         return pair_group
+    }
+    if {[string match u_writeback.* $end]} {
+        return write_back
     }
     return control
 }
