@@ -88,7 +88,7 @@ $(eval $(call speed_stage,5_scan_stitch,flow/scan_stitch.tcl,$(SPEED_PNR)/4_glob
 $(eval $(call speed_stage,6_detail_place,flow/detail_place.tcl,$(SPEED_PNR)/5_scan_stitch.odb))
 $(eval $(call speed_stage,7_cts,flow/cts.tcl,$(SPEED_PNR)/6_detail_place.odb \
     scripts/clock_report.tcl $(SPEED_QUERY)))
-$(eval $(call speed_stage,8_global_route,flow/global_route.tcl,$(SPEED_PNR)/7_cts.odb))
+$(eval $(call speed_stage,8_global_route,flow/speed/global_route.tcl,$(SPEED_PNR)/7_cts.odb))
 $(eval $(call speed_stage,9_detail_route,flow/detail_route.tcl,$(SPEED_PNR)/8_global_route.odb))
 $(eval $(call speed_stage,10_final,flow/final.tcl,$(SPEED_PNR)/9_detail_route.odb scripts/scan.tcl \
     scripts/clock_report.tcl))
@@ -127,3 +127,30 @@ speed-timing:
 speed-first:
 	$(MAKE) --no-print-directory speed-timing TC_NETLIST=$(ECO_FINAL)/sfu_final.v TC_SPEF=$(ECO_FINAL)/sfu_final.spef \
 	    TC_DIR=$(SPEED)/first
+
+# ----------------------------------------------------------------------------
+# GDS and pictures
+# ----------------------------------------------------------------------------
+.PHONY: speed-gds speed-pictures
+
+speed-gds: $(SPEED_FINAL)/sfu_final.gds
+
+$(SPEED_FINAL)/sfu_final.gds: $(SPEED_PNR)/11_eco.odb scripts/merge_gds.py
+	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PY) scripts/merge_gds.py $(SPEED_FINAL)/sfu_final.def $@ > $(SPEED_LOGS)/gds.log 2>&1 || \
+	    { tail -n 20 $(SPEED_LOGS)/gds.log; exit 1; }
+
+SPEED_PICTURES = $(IMAGES)/sfu_1ghz_placement.png $(IMAGES)/sfu_1ghz_routing.png
+
+speed-pictures: $(SPEED_PICTURES)
+
+$(IMAGES)/sfu_1ghz_placement.png: $(SPEED_PNR)/6_detail_place.odb scripts/layout_picture.tcl
+	@mkdir -p $(IMAGES)
+	PICTURE_DEF=$(SPEED_PNR)/6_detail_place.def PICTURE_PNG=$@ PICTURE_MODE=placement $(PICTURE) \
+	    > $(SPEED_LOGS)/picture_placement.log 2>&1
+	@$(SHRINK)
+
+$(IMAGES)/sfu_1ghz_routing.png: $(SPEED_PNR)/11_eco.odb scripts/layout_picture.tcl
+	@mkdir -p $(IMAGES)
+	PICTURE_DEF=$(SPEED_FINAL)/sfu_final.def PICTURE_PNG=$@ PICTURE_MODE=routing $(PICTURE) \
+	    > $(SPEED_LOGS)/picture_routing.log 2>&1
+	@$(SHRINK)
