@@ -41,6 +41,12 @@ set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place
 if {$stage ni {floorplan placed}} {
     give_up "unknown stage $stage"
 }
+# A layout made again in an earlier release's floorplan is held to that
+# release's final DEF
+set reference [expr {[info exists ::env(CHECK_REFERENCE_DEF)] ? $::env(CHECK_REFERENCE_DEF) : ""}]
+if {$reference ne "" && ![file readable $reference]} {
+    give_up "cannot read the reference layout $reference"
+}
 foreach lef [concat [list $tech_lef] $cell_lefs [list $macro_lef]] {
     if {[catch {read_lef $lef} message]} {
         give_up "cannot read $lef: $message"
@@ -364,6 +370,186 @@ if {$high_wires > 0} {
 }
 record routing_layers [expr {[llength $layer_faults] == 0}] \
     [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] {; }] : "signals, clocks and pins on $top_signal or below"}]
+
+# ----------------------------------------------------------------------------
+# Reference outline and pins
+# ----------------------------------------------------------------------------
+# Pin shapes of a DEF are relative to the pin's place and turned by its
+# orientation
+proc placed_shape {layer x0 y0 x1 y1 x y orient} {
+    set corners {}
+    foreach {px py} [list $x0 $y0 $x1 $y1] {
+        lassign [dict get [dict create \
+            N  [list $px $py]   S  [list [expr {-$px}] [expr {-$py}]] \
+            W  [list [expr {-$py}] $px]   E  [list $py [expr {-$px}]] \
+            FN [list [expr {-$px}] $py]   FS [list $px [expr {-$py}]] \
+            FW [list $py $px]   FE [list [expr {-$py}] [expr {-$px}]]] $orient] turned_x turned_y
+        lappend corners [expr {$turned_x + $x}] [expr {$turned_y + $y}]
+    }
+    lassign $corners ax ay bx by
+    return [list $layer [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+}
+
+# Units, die, core and pins of a DEF, read from its text up to the end of
+# its PINS section. Rows give the core, as they do in the database.
+proc read_reference {path} {
+    set units ""
+    set die {}
+    set core {}
+    set stated ""
+    set text ""
+    set in_pins 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {$in_pins} {
+            if {[regexp {^\s*END\s+PINS} $line]} {
+                set in_pins 2
+                break
+            }
+            append text " " $line
+        } elseif {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> units]} {
+        } elseif {[regexp {^\s*DIEAREA\s+(.*);} $line -> points]} {
+            set die [regexp -all -inline -- {-?\d+} $points]
+        } elseif {[regexp {^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)} \
+                $line -> site_name x y across up step_x step_y]} {
+            set site NULL
+            foreach library [[ord::get_db] getLibs] {
+                if {[set site [$library findSite $site_name]] ne "NULL"} {
+                    break
+                }
+            }
+            if {$site eq "NULL"} {
+                give_up "no site $site_name of $path in the libraries"
+            }
+            set right [expr {$x + ($across - 1) * $step_x + [$site getWidth]}]
+            set top [expr {$y + ($up - 1) * $step_y + [$site getHeight]}]
+            if {[llength $core] == 0} {
+                set core [list $x $y $right $top]
+            } else {
+                lassign $core left bottom old_right old_top
+                set core [list [expr {min($left, $x)}] [expr {min($bottom, $y)}] \
+                    [expr {max($old_right, $right)}] [expr {max($old_top, $top)}]]
+            }
+        } elseif {[regexp {^\s*PINS\s+(\d+)\s*;} $line -> stated]} {
+            set in_pins 1
+        }
+    }
+    close $channel
+    if {$units eq "" || [llength $die] != 4 || [llength $core] != 4 || $in_pins != 2} {
+        give_up "$path lacks its units, a rectangular die, rows or a PINS section"
+    }
+
+    set pins [dict create]
+    foreach statement [split $text ";"] {
+        set statement [string trim [regsub -all {\s+} $statement " "]]
+        if {$statement eq ""} {
+            continue
+        }
+        set clauses [lmap clause [split [string map {" + " "\x1f"} $statement] "\x1f"] {string trim $clause}]
+        if {![regexp {^- (\S+)$} [lindex $clauses 0] -> name]} {
+            give_up "cannot read the pin '[string range $statement 0 60]' of $path"
+        }
+        set name [string map {\\ {}} $name]
+        set use SIGNAL
+        set boxes {}
+        set shapes {}
+        set place {}
+        foreach clause [concat [lrange $clauses 1 end] PORT] {
+            if {[regexp {^USE (\S+)$} $clause -> use] || [regexp {^(NET|DIRECTION) \S+$|^SPECIAL$} $clause]} {
+                continue
+            }
+            if {[regexp {^LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$} $clause -> layer x0 y0 x1 y1]} {
+                lappend shapes [list $layer $x0 $y0 $x1 $y1]
+            } elseif {[regexp {^(?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (N|S|E|W|FN|FS|FE|FW)$} $clause -> x y orient]} {
+                set place [list $x $y $orient]
+            } elseif {$clause eq "PORT"} {
+                if {[llength $shapes] > 0 && [llength $place] == 0} {
+                    give_up "pin $name of $path is not placed"
+                }
+                foreach shape $shapes {
+                    lappend boxes [placed_shape {*}$shape {*}$place]
+                }
+                set shapes {}
+                set place {}
+            } else {
+                give_up "cannot read '$clause' of pin $name in $path"
+            }
+        }
+        dict set pins $name [list $use [lsort $boxes]]
+    }
+    if {[dict size $pins] != $stated} {
+        give_up "$path states $stated pins, [dict size $pins] were read"
+    }
+    return [dict create units $units die $die core $core pins $pins]
+}
+
+proc box_text {box} {
+    return [join [lmap value $box {format %.3f [um $value]}] " "]
+}
+
+if {$reference ne ""} {
+    set released [read_reference $reference]
+    set reference_name [file tail $reference]
+    if {[dict get $released units] != [$block getDbUnitsPerMicron]} {
+        give_up "$reference counts [dict get $released units] units a micron, the layout [$block getDbUnitsPerMicron]"
+    }
+    set outline_faults {}
+    foreach {area rect} [list die $die core $core] {
+        set here [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        if {$here ne [dict get $released $area]} {
+            lappend outline_faults "$area ([box_text $here]) against ([box_text [dict get $released $area]]) um"
+        }
+    }
+    record reference_outline [expr {[llength $outline_faults] == 0}] \
+        [expr {[llength $outline_faults] ? [join $outline_faults {; }] : "die and core as in $reference_name"}]
+
+    # The floorplan has no supply pins yet, since the power grid stage makes
+    # them
+    set layout_pins [dict create]
+    foreach bterm [$block getBTerms] {
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set layout_pins [$bterm getName] [lsort $boxes]
+    }
+    set reference_faults {}
+    set compared 0
+    set supply_later 0
+    dict for {name entry} [dict get $released pins] {
+        lassign $entry use boxes
+        if {![dict exists $layout_pins $name]} {
+            if {$stage eq "floorplan" && $use in {POWER GROUND}} {
+                incr supply_later
+            } else {
+                lappend reference_faults "$name is missing"
+            }
+            continue
+        }
+        set here [dict get $layout_pins $name]
+        incr compared
+        if {$here eq $boxes} {
+            continue
+        }
+        if {[llength $here] == 1 && [llength $boxes] == 1} {
+            lappend reference_faults [format "%s on %s at (%s), not on %s at (%s)" $name \
+                [lindex $here 0 0] [box_text [lrange [lindex $here 0] 1 end]] \
+                [lindex $boxes 0 0] [box_text [lrange [lindex $boxes 0] 1 end]]]
+        } else {
+            lappend reference_faults "$name has [llength $here] shapes that differ from its [llength $boxes]"
+        }
+    }
+    foreach name [dict keys $layout_pins] {
+        if {![dict exists [dict get $released pins] $name]} {
+            lappend reference_faults "$name is not in $reference_name"
+        }
+    }
+    record reference_pins [expr {[llength $reference_faults] == 0}] [expr {[llength $reference_faults] ? \
+        "[llength $reference_faults] of [dict size [dict get $released pins]] pins differ, first [lindex $reference_faults 0]" : \
+        "$compared pins on the layer, shape and place of $reference_name[expr {$supply_later ? ", $supply_later supply pins not yet made" : ""}]"}]
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -96,8 +96,9 @@ def main():
             passed = bench_verdict("sfu_nl_tb", status, output, log)
             read = re.findall(r"MBIST status after \d+ reads: .* fail ([01x]{%d})" % TABLES, output)
             lines = re.findall(r"^(?:nl|NL FAIL) \[\w+\].*$", output, re.M)
+            reasons = re.findall(r"^NL FAIL \[\w+\] [\d.]+ ns: (.*)$", output, re.M)
             idcodes.update(re.findall(r"IDCODE [\w ]+ ([0-9a-fx]{8})$", output, re.M))
-            runs.append((title, mask, read[-1] if read else "-", passed, lines))
+            runs.append((title, mask, read[-1] if read else "-", passed, lines, reasons[0] if reasons else ""))
     except CheckError as error:
         give_up(TAG, error)
 
@@ -106,15 +107,17 @@ def main():
     for index in range(TABLES):
         print(f"{index:>5}  {names[index]}")
     print(f"{'run':<44}  {'expected fail':>13}  {'read fail':>13}  result")
-    for title, mask, read, passed, _ in runs:
+    for title, mask, read, passed, _, _ in runs:
         print(f"{title:<44}  {flags_text(mask):>13}  {read:>13}  {'pass' if passed else 'FAIL'}")
-    for title, _, _, passed, lines in runs:
+    for title, _, _, passed, lines, _ in runs:
         print(f"{TAG}: run '{title}': {'pass' if passed else 'FAIL'}")
         for line in lines:
             print(f"    {line}")
-    failed = [title for title, _, _, passed, _ in runs if not passed]
-    for title in failed:
-        print(f"{TAG}: FAIL {title}")
+    # The bench's first complaint goes on the verdict line, so that a test
+    # case can tell an IDCODE mismatch from any other fault of the run
+    failed = [(title, reason) for title, _, _, passed, _, reason in runs if not passed]
+    for title, reason in failed:
+        print(f"{TAG}: FAIL {title}" + (f": {reason}" if reason else ""))
     if failed:
         sys.exit(FOUND)
     if len(idcodes) != 1:

@@ -55,7 +55,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", default="")
     parser.add_argument("--netlist", default="")
+    parser.add_argument("--target", type=float, default=None)
     arguments = parser.parse_args()
+    target = arguments.target
 
     rows = []
     try:
@@ -72,20 +74,28 @@ def main():
         for source, path, logic, slvt, other in rows:
             if logic == 0:
                 raise CheckError(f"no standard cells in {path}")
+        if target is not None and not 0 < target <= LIMIT:
+            raise CheckError(f"target {target:g}% is not between 0 and the {LIMIT:.0f}% limit")
     except CheckError as error:
         give_up(TAG, error)
 
-    print(f"{'source':<12} {'cells':>8} {'SLVT':>8} {'share':>7} {'limit':>6} {'macros etc.':>11}")
+    # Own target beside the limit
+    target_title = f" {'target':>6}" if target is not None else ""
+    print(f"{'source':<12} {'cells':>8} {'SLVT':>8} {'share':>7} {'limit':>6}{target_title} {'macros etc.':>11}")
     failures = 0
     for source, path, logic, slvt, other in rows:
         share = 100.0 * slvt / logic
-        print(f"{source:<12} {logic:>8} {slvt:>8} {share:>6.2f}% {LIMIT:>5.0f}% {other:>11}")
+        target_column = f" {target:>5g}%" if target is not None else ""
+        print(f"{source:<12} {logic:>8} {slvt:>8} {share:>6.2f}% {LIMIT:>5.0f}%{target_column} {other:>11}")
         if share > LIMIT:
             print(f"{TAG}: FAIL share {share:.2f}% of {path} above {LIMIT:.0f}%")
             failures += 1
+        if target is not None and share > target:
+            print(f"{TAG}: FAIL share {share:.2f}% of {path} above the {target:g}% target")
+            failures += 1
     if failures:
         sys.exit(FOUND)
-    print(f"{TAG}: PASS")
+    print(f"{TAG}: PASS" + (f" within the {target:g}% target" if target is not None else ""))
 
 
 if __name__ == "__main__":

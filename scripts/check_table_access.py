@@ -22,6 +22,8 @@ RESET_CYCLES = 4
 AFTER_EDGES = 12
 GATE_PREFIX = "eco_table_quiet_"
 INVERTER_PREFIX = "eco_scan_en_"
+SCAN_ENABLE = "scan_en"
+TREE_CELL = re.compile(r"^(BUF|HB\dx|INV|CKINV)")
 CONE_DEPTH = 4
 SEQUENTIAL = re.compile(r"(SDF|DFF|DLL|DHL|ICG|fakeram)")
 
@@ -65,6 +67,61 @@ def table_gates(netlist, names):
     if any(gates.values()) and not inverters:
         raise CheckError(f"the netlist has {GATE_PREFIX}* gates but no {INVERTER_PREFIX}* inverter")
     return gates, inverters
+
+
+def scan_enable_tree(netlist):
+    """Nets of the scan_en buffer and inverter tree, each with its level
+    while scan_en is low."""
+    loads = {}
+    for cell, name, pins in netlist.instances():
+        if TREE_CELL.match(cell) and "A" in pins and "Y" in pins:
+            loads.setdefault(pins["A"], []).append((cell, pins["Y"]))
+    aliases = {}
+    for left, right in netlist.assigns().items():
+        aliases.setdefault(right, []).append(left)
+    levels = {SCAN_ENABLE: 0}
+    pending = [SCAN_ENABLE]
+    while pending:
+        net = pending.pop()
+        ahead = [(alias, levels[net]) for alias in aliases.get(net, [])]
+        ahead += [(output, levels[net] ^ cell.startswith(("INV", "CKINV"))) for cell, output in loads.get(net, [])]
+        for output, level in ahead:
+            if output not in levels:
+                levels[output] = int(level)
+                pending.append(output)
+    return levels
+
+
+def traced_gates(netlist, names):
+    """Inputs that the scan_en tree drives within a few cells ahead of each
+    table's ce_in, as synthesis builds the gate from the RTL, with the level
+    that holds each gate open."""
+    drivers = driver_map(netlist)
+    tree = scan_enable_tree(netlist)
+    macros = {name: pins for cell, name, pins in netlist.instances() if cell == TABLE_CELL}
+    gates = {}
+    for index, name in names.items():
+        pins = macros[name]
+        if "ce_in" not in pins:
+            raise CheckError(f"table {name} has no ce_in")
+        found = set()
+        nets = [pins["ce_in"]]
+        for _ in range(CONE_DEPTH):
+            ahead = []
+            for net in nets:
+                driver = drivers.get(net)
+                if driver is None or SEQUENTIAL.match(driver[0]) or net in tree:
+                    continue
+                for pin, source in driver[2].items():
+                    if pin in OUTPUT_PINS:
+                        continue
+                    if source in tree:
+                        found.add((driver[1], pin, tree[source]))
+                    else:
+                        ahead.append(source)
+            nets = ahead
+        gates[index] = sorted(found)
+    return gates
 
 
 def held_positions(chains):
@@ -172,6 +229,7 @@ def main():
     parser.add_argument("--patterns", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--gates", choices=("named", "traced"), default="named")
     arguments = parser.parse_args()
 
     count = arguments.patterns
@@ -184,7 +242,15 @@ def main():
         if arguments.case:
             netlist.apply_edits(arguments.case)
         names = table_names(netlist)
-        gates, inverters = table_gates(netlist, names)
+        # The test ECO's gates go by name, and are opened at their scan_en
+        # inverters. Gates from the RTL are found on the scan_en tree and
+        # opened at the input it drives.
+        if arguments.gates == "traced":
+            gates = traced_gates(netlist, names)
+            openers = sorted({entry for found in gates.values() for entry in found})
+        else:
+            gates, inverters = table_gates(netlist, names)
+            openers = [(name, "A", 0) for name in inverters]
         held = held_positions(chains)
 
         # One load more than patterns: the last is left in the chains
@@ -203,9 +269,9 @@ def main():
 
         # The same patterns with every table gate held open show how often
         # release 1.0's enable would have let a table work in shift
-        if inverters:
+        if openers:
             ties = os.path.join(work, "opened_ties.txt")
-            write_lines(ties, [f"tie {name} A 0" for name in inverters])
+            write_lines(ties, [f"tie {name} {pin} {level}" for name, pin, level in openers])
             netlist.apply_edits(ties)
             opened = run_bench(netlist, "opened", arguments, plusargs, expected)
         else:
@@ -241,11 +307,15 @@ def main():
     observed = sum(row["edges"] for row in rows.values())
     totals = {kind: sum(row[kind] for row in rows.values()) for kind in ("enabled", "unknown", "launch", "capture", "after")}
     gated = sum(1 for found in gates.values() if found)
+    if arguments.gates == "traced":
+        gating = f"tables behind gates on the {SCAN_ENABLE} tree, {len(openers)} gate inputs"
+    else:
+        gating = f"tables behind {GATE_PREFIX}* gates, {len(openers)} {INVERTER_PREFIX}* inverters"
     print(f"{TAG}: {count} patterns and a last load, seed {arguments.seed}, {sum(expected.values())} clk edges "
           f"(shift {expected['shift']}, launch {count}, capture {count}, after {AFTER_EDGES}), {gated} of {TABLES} "
-          f"tables behind {GATE_PREFIX}* gates, {len(inverters)} {INVERTER_PREFIX}* inverters")
+          f"{gating}")
     print(f"{TAG}: release 1.0 enable high at {released} of {observed} table edges in shift"
-          f"{' (gates held open)' if inverters else ''}; accesses: enabled in shift {totals['enabled']}, "
+          f"{' (gates held open)' if openers else ''}; accesses: enabled in shift {totals['enabled']}, "
           f"unknown in shift {totals['unknown']}, written at launch {totals['launch']}, at capture "
           f"{totals['capture']}, after the last load {totals['after']}")
     for fault in faults:

@@ -4,6 +4,7 @@
 
 set script_dir [file dirname [info script]]
 source [file join $script_dir .. flow config.tcl]
+source [file join $script_dir design_query.tcl]
 
 # A quarter of the 100 MHz shift period, in ps
 set delay_limit   2500.0
@@ -35,6 +36,12 @@ set work_dir     [setting NL_WORK]
 set gated_count  [setting NL_GATED_TABLES 0]
 if {![string is integer -strict $gated_count] || $gated_count < 0 || $gated_count > 2 * $lane_count} {
     give_up "NL_GATED_TABLES is $gated_count, not a count of tables"
+}
+# The test ECO's table gates go by name, and those that synthesis builds
+# from the RTL are traced from the tables
+set gate_mode    [setting NL_TABLE_GATES named]
+if {$gate_mode ni {named traced}} {
+    give_up "NL_TABLE_GATES is $gate_mode, not named or traced"
 }
 foreach file [list $def_file $spef_file $sdc] {
     if {![file readable $file]} {
@@ -118,9 +125,50 @@ proc reached_pins {net} {
     return [list $buffers $pins $drivers]
 }
 
+# Cells that the tree reaches within a few cells ahead of a table's ce_in,
+# by the table they gate, as in 3b
+proc traced_gates {block reached} {
+    global macro_master
+    set gates [dict create]
+    if {[catch {find_tables $block $macro_master} tables]} {
+        give_up $tables
+    }
+    dict for {lane pair} $tables {
+        dict for {table macro} $pair {
+            set nets [list [[$macro findITerm ce_in] getNet]]
+            for {set depth 0} {$depth < 4} {incr depth} {
+                set ahead {}
+                foreach net $nets {
+                    if {$net eq "NULL"} {
+                        continue
+                    }
+                    foreach iterm [$net getITerms] {
+                        set driver [$iterm getInst]
+                        if {![$iterm isOutputSignal] || [regexp {^(SDF|DFF|DLL|DHL|ICG|fakeram)} [[$driver getMaster] getName]]} {
+                            continue
+                        }
+                        foreach input [$driver getITerms] {
+                            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                                continue
+                            }
+                            if {[dict exists $reached "[$driver getName]/[[$input getMTerm] getName]"]} {
+                                dict set gates [$driver getName] $lane$table
+                            } else {
+                                lappend ahead [$input getNet]
+                            }
+                        }
+                    }
+                }
+                set nets $ahead
+            }
+        }
+    }
+    return $gates
+}
+
 proc pin_kind {inst master pin} {
-    global table_gate
-    if {[string match $table_gate [$inst getName]]} {
+    global table_gate gate_mode traced
+    if {$gate_mode eq "traced" ? [dict exists $traced [$inst getName]] : [string match $table_gate [$inst getName]]} {
         return "table gate"
     }
     if {[string match SDFH* $master] && $pin eq "SE"} {
@@ -156,6 +204,15 @@ if {[llength $unannotated] > 0} {
         driven by [lindex $unannotated 0]"
 }
 
+set reached [dict create]
+foreach iterm $iterms {
+    dict set reached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+}
+set traced [dict create]
+if {$gate_mode eq "traced"} {
+    set traced [traced_gates $block $reached]
+}
+
 set rows {}
 set kinds [dict create]
 set gates {}
@@ -185,10 +242,12 @@ foreach iterm $iterms {
 set rows [lsort -real -decreasing -index 3 $rows]
 set gates [lsort -unique $gates]
 
-# A gate's name gives its lane and table, as in eco_table_quiet_3b
+# A named gate gives its lane and table, as in eco_table_quiet_3b
 set gated_tables {}
 foreach gate $gates {
-    if {[regexp {^eco_table_quiet_([0-9]+[ab])} $gate -> table]} {
+    if {$gate_mode eq "traced"} {
+        lappend gated_tables [dict get $traced $gate]
+    } elseif {[regexp {^eco_table_quiet_([0-9]+[ab])} $gate -> table]} {
         lappend gated_tables $table
     }
 }
@@ -204,10 +263,6 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 
 # Scan flops and clock gates whose scan enable lies outside the tree
 set unreached {}
-set reached [dict create]
-foreach iterm $iterms {
-    dict set reached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
-}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(SDFH|ICG)} $master] && ![dict exists $reached "[$inst getName]/SE"]} {
@@ -264,7 +319,7 @@ if {[llength $unreached] > 0} {
     lappend faults "unreached: [llength $unreached] scan flops and clock gates with SE off the scan_en tree, first [lindex $unreached 0]"
 }
 if {$gated_count > 0 && [llength $gated_tables] < $gated_count} {
-    lappend faults "table gates: scan_en reaches [llength $gates] $table_gate gates on [llength $gated_tables]\
+    lappend faults "table gates: scan_en reaches [llength $gates] [expr {$gate_mode eq "traced" ? "traced" : $table_gate}] gates on [llength $gated_tables]\
         tables, expected $gated_count tables, none on [join $ungated {, }]"
 }
 foreach fault $faults {
