@@ -4,10 +4,12 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 
-# Release whose final netlist is checked: 1.0, or 1.1 (the test ECO), whose
-# benches are the patched copies in build/sfu_eco/src
+# Release whose final netlist is checked: 1.0, 1.1 (the test ECO) or 2.0
+# (the 1.0 GHz speed grade). Releases 1.1 and 2.0 run the patched benches
+# of build/sfu_eco/src and build/sfu_1ghz/src.
 NL_RELEASE   ?= 1.0
 NL_ECO_SRC   := build/sfu_eco/src
+NL_SPEED_SRC := build/sfu_1ghz/src
 ifeq ($(NL_RELEASE),1.1)
 NL_FINAL        ?= build/sfu_eco/final
 NL_WORK         ?= build/nl_eco
@@ -16,8 +18,25 @@ NL_REFERENCE    ?= build/sfu_eco/synth/sfu_synth.v
 NL_TB           ?= $(NL_ECO_SRC)/tb
 NL_GATED_TABLES ?= 12
 NL_TB_READY     := $(NL_ECO_SRC)/applied
+else ifeq ($(NL_RELEASE),2.0)
+NL_FINAL        ?= build/sfu_1ghz/final
+NL_WORK         ?= build/nl_1ghz
+NL_SPEF_DIR     ?= build/signoff/sfu_1ghz/parasitics
+NL_REFERENCE    ?= build/sfu_1ghz/synth/sfu_synth.v
+NL_TB           ?= $(NL_SPEED_SRC)/tb
+NL_GATED_TABLES ?= 12
+NL_TB_READY     := $(NL_SPEED_SRC)/applied
+NL_ACCESS_BENCH ?= $(NL_SPEED_SRC)/tb/netlist/sfu_nl_access_tb.sv
+NL_ACCESS_READY := $(NL_SPEED_SRC)/applied
+NL_SDC          ?= constraints/1ghz/sfu_func.sdc
+NL_SHIFT_SDC    ?= constraints/1ghz/sfu_shift.sdc
+# The layout's own SLVT target, below the limit
+NL_SLVT_TARGET  ?= 20
+# The table gates come from the RTL, with names of synthesis, so the checks
+# find them on the scan_en tree
+NL_TABLE_GATES  ?= traced
 else ifneq ($(NL_RELEASE),1.0)
-$(error NL_RELEASE is $(NL_RELEASE), not 1.0 or 1.1)
+$(error NL_RELEASE is $(NL_RELEASE), not 1.0, 1.1 or 2.0)
 endif
 
 NL_FINAL     ?= build/sfu/final
@@ -44,9 +63,10 @@ NL_TB        ?= tb
 NL_BENCH_DIR ?= $(NL_TB)/netlist
 NL_MACRO     ?= $(NL_TB)/fakeram_256x64.v
 
-# The table access bench exists only in the patched copy, so both releases
-# run it from there
+# The table access bench exists only in the patched copies, so release 1.0
+# runs release 1.1's
 NL_ACCESS_BENCH    ?= $(NL_ECO_SRC)/tb/netlist/sfu_nl_access_tb.sv
+NL_ACCESS_READY    ?= $(NL_ECO_SRC)/applied
 NL_ACCESS_PATTERNS ?= 64
 
 # Scan enable delay at SS, and the number of tables whose gate scan_en
@@ -66,7 +86,8 @@ NL_CLOCK = FLOW_HOME=$(FLOW_HOME) NL_DEF=$(1) NL_SDC=$(NL_SDC) NL_WORK=$(2) \
            timeout $(NL_TIMEOUT) $(NL_OPENROAD) scripts/check_clock.tcl
 # $(1) DEF, $(2) SPEF, $(3) folder for the report, $(4) tables that must be gated
 NL_SCAN_ENABLE = FLOW_HOME=$(FLOW_HOME) NL_DEF=$(1) NL_SPEF=$(2) NL_SDC=$(NL_SHIFT_SDC) NL_WORK=$(3) \
-                 NL_GATED_TABLES=$(4) timeout $(NL_TIMEOUT) $(NL_OPENROAD) scripts/scan_enable_delay.tcl
+                 NL_GATED_TABLES=$(4) $(if $(NL_TABLE_GATES),NL_TABLE_GATES=$(NL_TABLE_GATES) )timeout $(NL_TIMEOUT) \
+                 $(NL_OPENROAD) scripts/scan_enable_delay.tcl
 
 NL_MODELS   = --cells $(NL_CELLS) --macro-model $(NL_MACRO)
 CHECK_SCAN  = $(NL_RUN) scripts/check_scan.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) $(NL_MODELS) \
@@ -75,18 +96,19 @@ CHECK_MBIST = $(NL_RUN) scripts/check_mbist.py --netlist $(NL_NETLIST) $(NL_MODE
               --bench $(NL_BENCH_DIR)/sfu_nl_tb.sv --timeout $(NL_TIMEOUT)
 CHECK_XPROP = $(NL_RUN) scripts/check_xprop.py --netlist $(NL_NETLIST) $(NL_MODELS) \
               --bench $(NL_BENCH_DIR)/sfu_nl_tb.sv --timeout $(NL_TIMEOUT)
-CHECK_SLVT  = python3 scripts/check_slvt.py
+CHECK_SLVT  = python3 scripts/check_slvt.py$(if $(NL_SLVT_TARGET), --target $(NL_SLVT_TARGET))
 CHECK_CAPTURE = $(NL_RUN) scripts/check_capture.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) \
                 --reference $(NL_REFERENCE) $(NL_MODELS) --bench $(NL_BENCH_DIR)/sfu_nl_capture_tb.sv \
                 --reference-bench $(NL_BENCH_DIR)/sfu_nl_capture_ref_tb.sv --patterns $(NL_PATTERNS) \
                 --timeout $(NL_TIMEOUT)
 CHECK_TABLE_ACCESS = $(NL_RUN) scripts/check_table_access.py --chains $(NL_CHAINS) $(NL_MODELS) \
-                     --bench $(NL_ACCESS_BENCH) --patterns $(NL_ACCESS_PATTERNS) --timeout $(NL_TIMEOUT)
+                     --bench $(NL_ACCESS_BENCH) --patterns $(NL_ACCESS_PATTERNS) \
+                     --timeout $(NL_TIMEOUT)$(if $(NL_TABLE_GATES), --gates $(NL_TABLE_GATES))
 
 NL_CHECKS = check-scan check-mbist check-xprop check-slvt check-clock check-capture
 NL_CASES  = check-scan-cases check-mbist-cases check-xprop-cases check-slvt-cases check-clock-cases check-tap-cases \
             check-capture-cases
-ifeq ($(NL_RELEASE),1.1)
+ifneq ($(NL_RELEASE),1.0)
 NL_CHECKS += check-table-access report-scan-enable
 NL_CASES  += check-table-access-cases report-scan-enable-cases
 endif
@@ -139,7 +161,7 @@ check-slvt:
 check-capture: $(NL_CELLS) $(NL_TB_READY)
 	$(CHECK_CAPTURE) --work $(NL_WORK)/capture
 
-check-table-access: $(NL_CELLS) $(NL_ECO_SRC)/applied
+check-table-access: $(NL_CELLS) $(NL_ACCESS_READY)
 	$(CHECK_TABLE_ACCESS) --netlist $(NL_NETLIST) --work $(NL_WORK)/table_access
 
 # A crash or a time-out of the timer is reported as a check that could not run
@@ -216,6 +238,11 @@ check-mbist-cases: $(NL_CELLS) $(NL_TB_READY)
 	    --case tests/cases/bad_mbist_lost_flag.txt)
 	$(call expect_no_run,mbist_missing_netlist,$(NL_RUN) scripts/check_mbist.py --netlist $(NL_MISSING).v \
 	    --cells $(NL_CELLS) --work $(NL_WORK)/cases/mbist)
+ifeq ($(NL_RELEASE),2.0)
+	$(call expect_fault,$(NL_MBIST_RELEASE11),$(NL_RUN) scripts/check_mbist.py \
+	    --netlist $(call case_file,$(NL_MBIST_RELEASE11),netlist) $(NL_MODELS) --bench $(NL_BENCH_DIR)/sfu_nl_tb.sv \
+	    --timeout $(NL_TIMEOUT) --work $(NL_WORK)/cases/mbist_release11)
+endif
 
 check-xprop-cases: $(NL_CELLS) $(NL_TB_READY)
 	$(call expect_fault,tests/cases/bad_xprop_reset.txt,$(CHECK_XPROP) --work $(NL_WORK)/cases/xprop \
@@ -228,8 +255,12 @@ check-xprop-cases: $(NL_CELLS) $(NL_TB_READY)
 	$(call expect_no_run,xprop_missing_simulator,NL_SIMULATOR='$(NL_MISSING)/simulator {top} {files}' \
 	    python3 scripts/check_xprop.py --netlist $(NL_NETLIST) --cells $(NL_CELLS) --work $(NL_WORK)/cases/xprop)
 
+# A share between the release's target and the limit must fail the target
 check-slvt-cases:
 	$(call expect_fault,tests/cases/bad_slvt.def,$(CHECK_SLVT) --def tests/cases/bad_slvt.def)
+ifneq ($(NL_SLVT_TARGET),)
+	$(call expect_fault,tests/cases/bad_slvt_target.def,$(CHECK_SLVT) --def tests/cases/bad_slvt_target.def)
+endif
 	$(call expect_no_run,slvt_missing_def,$(CHECK_SLVT) --def $(NL_MISSING).def)
 
 check-capture-cases: $(NL_CELLS) $(NL_TB_READY)
@@ -267,13 +298,15 @@ check-clock-cases:
 	$(call expect_no_run,clock_missing_def,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) NL_SPEF=$(NL_SPEF) \
 	    $(call NL_CLOCK,$(NL_MISSING).def,$(NL_WORK)/cases/clock))
 
-# Release 1.0's final netlist and layout are bad inputs of release 1.1's
-# checks. Their case files give the files to run on.
+# Release 1.0's final netlist and layout are bad inputs of the table access
+# and scan enable checks of releases 1.1 and 2.0, and release 1.1's netlist
+# one of release 2.0's MBIST check. Their case files give the files to run on.
 NL_ACCESS_RELEASE10 = tests/cases/bad_table_access_release10.txt
 NL_ACCESS_TIED      = tests/cases/bad_table_access_enable_tied.txt
+NL_MBIST_RELEASE11  = tests/cases/bad_mbist_release11.txt
 case_file = $$(sed -n 's/^\# $(2): //p' $(1))
 
-check-table-access-cases: $(NL_CELLS) $(NL_ECO_SRC)/applied
+check-table-access-cases: $(NL_CELLS) $(NL_ACCESS_READY)
 	$(call expect_fault,$(NL_ACCESS_RELEASE10),$(CHECK_TABLE_ACCESS) --work $(NL_WORK)/cases/table_access \
 	    --netlist $(call case_file,$(NL_ACCESS_RELEASE10),netlist) \
 	    --chains $(call case_file,$(NL_ACCESS_RELEASE10),chains))
