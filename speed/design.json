@@ -65,18 +65,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=functions",
-      "+test=pairs",
-      "+test=config",
-      "+test=stall",
-      "+test=reset",
-      "+test=mbist +coupling_tables=fff +sram_coupling=genlane",
-      "+test=mbist_reset",
-      "+test=mbist_fault +fault_tables=aaa +sram_fault=genlane0ulaneutableb,genlane1ulaneutableb,genlane2ulaneutableb,genlane3ulaneutableb,genlane4ulaneutableb,genlane5ulaneutableb",
-      "+test=mbist_fault +fault_tables=ccc +sram_fault=genlane1ulaneutablea,genlane1ulaneutableb,genlane3ulaneutablea,genlane3ulaneutableb,genlane5ulaneutablea,genlane5ulaneutableb",
-      "+test=mbist_fault +fault_tables=0f0 +sram_fault=genlane2ulaneutablea,genlane2ulaneutableb,genlane3ulaneutablea,genlane3ulaneutableb",
-      "+test=mbist_fault +fault_tables=f00 +sram_fault=genlane4ulaneutablea,genlane4ulaneutableb,genlane5ulaneutablea,genlane5ulaneutableb"
+      "+test=workload +period_ns=0.995",
+      "+test=functions +period_ns=0.995",
+      "+test=pairs +period_ns=0.995",
+      "+test=config +period_ns=0.995",
+      "+test=stall +period_ns=0.995",
+      "+test=reset +period_ns=0.995",
+      "+test=mbist +coupling_tables=fff +sram_coupling=genlane +period_ns=0.995",
+      "+test=mbist_reset +period_ns=0.995",
+      "+test=mbist_fault +fault_tables=aaa +sram_fault=genlane0ulaneutableb,genlane1ulaneutableb,genlane2ulaneutableb,genlane3ulaneutableb,genlane4ulaneutableb,genlane5ulaneutableb +period_ns=0.995",
+      "+test=mbist_fault +fault_tables=ccc +sram_fault=genlane1ulaneutablea,genlane1ulaneutableb,genlane3ulaneutablea,genlane3ulaneutableb,genlane5ulaneutablea,genlane5ulaneutableb +period_ns=0.995",
+      "+test=mbist_fault +fault_tables=0f0 +sram_fault=genlane2ulaneutablea,genlane2ulaneutableb,genlane3ulaneutablea,genlane3ulaneutableb +period_ns=0.995",
+      "+test=mbist_fault +fault_tables=f00 +sram_fault=genlane4ulaneutablea,genlane4ulaneutableb,genlane5ulaneutablea,genlane5ulaneutableb +period_ns=0.995"
     ]
   },
   "spec": "doc/interface.rst",
