@@ -16,7 +16,7 @@ LAST_STAGE    ?= 11_eco
 # The placed stage held to the floorplan and scan targets
 CHECK_PLACED  ?= 6_detail_place
 
-.PHONY: all layout place route final eco-round gds pictures check ci ci-rtl ci-place ci-equivalence \
+.PHONY: all layout place route final eco-round gds pictures check ci ci-rtl ci-place ci-equivalence ci-speed-rtl ci-speed-place \
         floorplan pdn scan-swap global-place scan-stitch detail-place cts \
         global-route detail-route check-floorplan check-cases early clean-layout signoff \
         handoff model accuracy drc-windows drc-windows-cases drc-eco-windows drc-eco-windows-cases coverage-estimate coverage-estimate-cases
@@ -30,6 +30,7 @@ include tools/sim.mk
 include tools/eco.mk
 include tools/speed.mk
 include tools/speed_bench.mk
+include tools/speed_checks.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -60,16 +61,28 @@ ci-place: detail-place check-floorplan check-cases
 check: check-floorplan check-cases
 
 # Continuous integration: the sign-off's checks of the RTL and bench, of
-# release 1.0 and of the patched RTL and bench of release 1.1, the flow
-# through placement and scan stitching held to the floorplan and scan
-# targets, the placed netlist proved equal to the RTL, and the early
-# sign-off of the placed design
-ci: ci-rtl ci-place ci-equivalence early
+# release 1.0 and of the patched RTL and bench of releases 1.1 and 2.0, the
+# flow through placement and scan stitching of releases 1.0 and 2.0 held to
+# the floorplan and scan targets, release 1.0's placed netlist proved equal
+# to the RTL, and the early sign-off of both placed designs
+ci: ci-rtl ci-place ci-equivalence early ci-speed-rtl ci-speed-place
 
 ci-rtl: eco-sources
 	signoff run signoff/sfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run signoff/sfu_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
 	$(MAKE) --no-print-directory eco-bench-cases
+
+# Release 2.0 in continuous integration: the sign-off's checks of its
+# patched RTL and bench with the testbench diff and bench bad input, and its
+# flow through placement held to the floorplan and scan targets and release
+# 1.0's outline and pins, with the early sign-off. Its floorplan reads
+# release 1.0's, which must be made first.
+ci-speed-rtl: speed-sources
+	signoff run signoff/sfu_1ghz.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_1ghz
+	$(MAKE) --no-print-directory speed-tb-diff speed-tb-diff-cases speed-bench-cases
+
+ci-speed-place: $(PNR)/1_floorplan.odb
+	$(MAKE) --no-print-directory speed-place speed-check-floorplan speed-check-cases speed-early
 
 ci-equivalence: $(PNR)/6_detail_place.odb
 	$(MAKE) --no-print-directory nl-stitched NL_STAGE_DEF=$(PNR)/6_detail_place.def
@@ -79,8 +92,9 @@ ci-equivalence: $(PNR)/6_detail_place.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 # Release 1.0 from the RTL to the GDS through the ECO round, then release
-# 1.1 by its ECO on release 1.0's database, each with its sign-off and the
-# own checks. A sign-off's exit status is its verdict: OPEN, with every
+# 1.1 by its ECO on release 1.0's database, then release 2.0 laid out again
+# at 1.0 GHz on release 1.0's floorplan, each with its sign-off and the own
+# checks. A sign-off's exit status is its verdict: OPEN, with every
 # failure pending, exits 0 and FAIL exits 1. A failed own check fails the
 # target too, and every step runs whatever an earlier one gave.
 signoff: synth $(FINAL)/sfu_final.gds handoff
@@ -91,6 +105,11 @@ signoff: synth $(FINAL)/sfu_final.gds handoff
 	$(MAKE) --no-print-directory eco eco-lef-cases eco-bench-cases || status=1; \
 	signoff run signoff/sfu_eco.toml || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=1.1 || status=1; \
+	$(MAKE) --no-print-directory speed-synth speed-layout speed-gds speed-handoff || status=1; \
+	$(MAKE) --no-print-directory speed-tb-diff speed-tb-diff-cases speed-bench-cases || status=1; \
+	signoff run signoff/sfu_1ghz.toml || status=1; \
+	$(MAKE) --no-print-directory speed-check-floorplan speed-check-cases || status=1; \
+	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=2.0 || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -59,7 +59,7 @@ SPEED_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_NETLIST=$(SPEED_SYNTH)/sfu_synth.v FLOW_
             FLOW_HOOKS=flow/speed/hooks.tcl FLOW_THREADS=$(SPEED_THREADS) FLOW_ECO_EDITS=$(SPEED_ECO_EDITS)
 SPEED_COMMON = flow/config.tcl flow/session.tcl tools/pnr_hooks.tcl flow/speed/hooks.tcl flow/speed/config.tcl \
                constraints/sfu_common.sdc $(wildcard $(SPEED_SDC_DIR)/*.sdc)
-SPEED_ECO_EDITS ?=
+SPEED_ECO_EDITS ?= flow/speed/eco_edits.tcl
 
 speed_stamp = $(patsubst %,$(SPEED_STAMPS)/%.sha,$(1))
 
@@ -154,3 +154,11 @@ $(IMAGES)/sfu_1ghz_routing.png: $(SPEED_PNR)/11_eco.odb scripts/layout_picture.t
 	PICTURE_DEF=$(SPEED_FINAL)/sfu_final.def PICTURE_PNG=$@ PICTURE_MODE=routing $(PICTURE) \
 	    > $(SPEED_LOGS)/picture_routing.log 2>&1
 	@$(SHRINK)
+
+# ----------------------------------------------------------------------------
+# Early sign-off of the placed design
+# ----------------------------------------------------------------------------
+.PHONY: speed-early
+
+speed-early: $(SPEED_PNR)/6_detail_place.odb
+	signoff run signoff/sfu_1ghz.toml --early $(SPEED_PNR)/6_detail_place.def --out build/signoff/early_1ghz
