@@ -37,10 +37,13 @@ All functional ports are synchronous to the rising edge of ``clk``. Cycle
 "driven in cycle n" is stable before rising edge ``n+1``, where it is
 sampled.
 
-This document describes release 1.1 of the block. It differs from release
-1.0 in test alone: no table is enabled while ``scan_en`` is high (section
-9.2), and the IDCODE carries version 2 (section 9.3). Functional and MBIST
-operation are those of release 1.0.
+This document describes release 2.0 of the block, the 1.0 GHz speed grade.
+Release 1.1 differs from release 1.0 in test alone: no table is enabled
+while ``scan_en`` is high (section 9.2), and the IDCODE carries version 2.
+Release 2.0 is release 1.1's logic laid out again for ``clk`` at 1.0 GHz
+with the same pins. Its scan chains are its own, and its IDCODE carries
+version 3 (section 9.3). Functional and MBIST operation, the latencies and
+the cycle counts are those of release 1.0.
 
 2. Ports
 ========
@@ -53,7 +56,7 @@ field of a port is named by its index, ``k`` for a read port (0 to 3) and
 ==================  =====  =====  ===========================================
 Port                Dir    Width  Description
 ==================  =====  =====  ===========================================
-clk                 in     1      shader clock, 937.5 MHz
+clk                 in     1      shader clock, 1.0 GHz (937.5 MHz up to 1.1)
 rst_n               in     1      shader reset, active low, asynchronous assert
 op_valid            in     1      a packet is offered on op_data
 op_data             in     48     operation or configuration packet
@@ -494,10 +497,10 @@ at T3 at the earliest.
 ==========  =========  ===========================================================
 Mode        clk        Conditions
 ==========  =========  ===========================================================
-func        937.5 MHz  scan_en low, no MBIST run
+func        1.0 GHz    scan_en low, no MBIST run
 shift       100 MHz    scan_en high, rst_n high
-capture     937.5 MHz  scan_en low, rst_n high, op_valid low, loads of section 9.2
-mbist       937.5 MHz  an MBIST run in progress, started through the TAP
+capture     1.0 GHz    scan_en low, rst_n high, op_valid low, loads of section 9.2
+mbist       1.0 GHz    an MBIST run in progress, started through the TAP
 ==========  =========  ===========================================================
 
 9.2 Scan
@@ -585,9 +588,10 @@ Code       Name      Length   Data register
 1111       BYPASS    1        captures 0
 =========  ========  =======  ===============================================
 
-The IDCODE is 0x25F75001: version 2 (bits 31:28), part number 0x5F75
+The IDCODE is 0x35F75001: version 3 (bits 31:28), part number 0x5F75
 (bits 27:12), manufacturer field 0x000 (bits 11:1) and bit 0 set. Release
-1.0 read 0x15F75001, with version 1 and the same other fields. The
+1.1 read 0x25F75001 and release 1.0 0x15F75001, with versions 2 and 1 and
+the same other fields. The
 manufacturer field is a parameter of the top level, set at chip
 integration.
 

@@ -9,6 +9,9 @@ synth = "build/sfu/synth/sfu_synth.v"
 def   = "build/sfu/final/sfu_final.def"
 gds   = "build/sfu/final/sfu_final.gds"
 
+[power]
+workload = "test=workload"
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]

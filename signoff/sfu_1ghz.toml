@@ -11,6 +11,10 @@ synth = "build/sfu_1ghz/synth/sfu_synth.v"
 def   = "build/sfu_1ghz/final/sfu_final.def"
 gds   = "build/sfu_1ghz/final/sfu_final.gds"
 
+# The bench runs at 0.995 ns (run 37), and a run's name follows its plusargs
+[power]
+workload = "test=workload,period_ns=0.995"
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["build/sfu_1ghz/src/tb/fakeram_256x64.v"]

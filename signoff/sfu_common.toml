@@ -88,9 +88,9 @@ reason = "lockup latches hold the chain data for half a cycle at clock branch ed
 # Power
 # ----------------------------------------------------------------------------
 # Feed points on the M9 straps under each bump of a 50 um checkerboard, as
-# written by signoff/bump_sources.py from the final DEF
+# written by signoff/bump_sources.py from the final DEF. Each release names
+# its workload run, whose name follows its plusargs.
 [power]
-workload    = "test=workload"
 # The specification takes each table at 1.5 mW. The workload reads each
 # table in only part of its cycles and gates the other, so its Liberty
 # power averages about 1.1 mW. The full 1.5 mW is added on top of it,

@@ -10,6 +10,9 @@ synth = "build/sfu_eco/synth/sfu_synth.v"
 def   = "build/sfu_eco/final/sfu_final.def"
 gds   = "build/sfu_eco/final/sfu_final.gds"
 
+[power]
+workload = "test=workload"
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["build/sfu_eco/src/tb/fakeram_256x64.v"]
