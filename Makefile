@@ -96,18 +96,22 @@ ci-equivalence: $(PNR)/6_detail_place.odb
 # at 1.0 GHz on release 1.0's floorplan, each with its sign-off and the own
 # checks. A sign-off's exit status is its verdict: OPEN, with every
 # failure pending, exits 0 and FAIL exits 1. A failed own check fails the
-# target too, and every step runs whatever an earlier one gave.
+# target too, and every step runs whatever an earlier one gave. For a
+# release, make signoff SIGNOFF_FLAGS=--release holds all three to the
+# release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: synth $(FINAL)/sfu_final.gds handoff
 	@status=0; \
-	signoff run signoff/sfu.toml || status=1; \
+	signoff run signoff/sfu.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-cases || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases || status=1; \
 	$(MAKE) --no-print-directory eco eco-lef-cases eco-bench-cases || status=1; \
-	signoff run signoff/sfu_eco.toml || status=1; \
+	signoff run signoff/sfu_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=1.1 || status=1; \
 	$(MAKE) --no-print-directory speed-synth speed-layout speed-gds speed-handoff || status=1; \
 	$(MAKE) --no-print-directory speed-tb-diff speed-tb-diff-cases speed-bench-cases || status=1; \
-	signoff run signoff/sfu_1ghz.toml || status=1; \
+	signoff run signoff/sfu_1ghz.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory speed-check-floorplan speed-check-cases || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=2.0 || status=1; \
 	echo "signoff: exit $$status"; exit $$status

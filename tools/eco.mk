@@ -98,7 +98,7 @@ eco-layout: $(ECO_PNR)/14_eco_final.odb
 # The hand-off rules serve the ECO with its own build folder, its last stage
 # and the interface document of release 1.1
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) LAST_STAGE=14_eco_final SYNTH_NETLIST=$(ECO_SYNTH)/sfu_synth.v \
-           HANDOFF_TAP_DOC=doc/interface.rst RELEASE_DIR=views
+           HANDOFF_TAP_DOC=doc/release_1.1/interface_tap.rst RELEASE_DIR=views
 ECO_HANDOFF  := $(ECO)/handoff
 LEF_REGIONS   = $(KLAYOUT_PY) scripts/lef_regions.py
 RELEASED_LEF := views/release_1.0/sfu.lef
