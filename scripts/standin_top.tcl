@@ -30,6 +30,18 @@ proc read_or_give_up {command file} {
     }
 }
 
+# clk's period as a mode file sets it
+proc sdc_clk_period {file} {
+    need_file $file
+    set channel [open $file]
+    set found [regexp -all -inline -line {^\s*set\s+sfu_clk_period\s+(\S+)\s*$} [read $channel]]
+    close $channel
+    if {[llength $found] != 2 || ![string is double -strict [lindex $found 1]]} {
+        give_up "$file does not set sfu_clk_period once"
+    }
+    return [lindex $found 1]
+}
+
 set step   [setting STANDIN_STEP]
 set mode   [setting STANDIN_MODE]
 set corner [setting STANDIN_CORNER]
@@ -38,12 +50,18 @@ set output [setting STANDIN_OUT]
 # ----------------------------------------------------------------------------
 # Port groups and their budgets
 # ----------------------------------------------------------------------------
+# The mode files are release 1.0's unless the make names a speed grade's
+# folder. clk's period is the one the mode file sets, tck's is 20 ns.
+set sdc_dir  [expr {[info exists ::env(STANDIN_SDC_DIR)] ? $::env(STANDIN_SDC_DIR) : "constraints"}]
+set mode_sdc $sdc_dir/${design_top}_$mode.sdc
+if {$mode ni {func shift}} {
+    give_up "no mode $mode"
+}
+set clock_periods [dict create $mode [list clk [sdc_clk_period $mode_sdc] tck 20000]]
+
 # name, clock, direction, ports, late budget in ps or "half" for half the
 # clock period; every early budget is 0. scan_en is held in every mode and
 # has no timed path.
-set clock_periods [dict create \
-    func  {clk 1066.67 tck 20000} \
-    shift {clk 10000   tck 20000}]
 set port_groups {
     rd_data    clk input  {rd_data*}                                  430
     sequencer  clk input  {op_valid op_data* usage_mask*}             530
@@ -61,9 +79,6 @@ set port_load         5
 set port_driver       BUFx4_ASAP7_75t_R
 set standin_flop      DFFHQNx1_ASAP7_75t_R
 
-if {![dict exists $clock_periods $mode]} {
-    give_up "no mode $mode"
-}
 set scan_enable [dict get {func 0 shift 1} $mode]
 set code_corner [lindex [dict filter $corner_code value $corner] 0]
 if {$code_corner eq ""} {
@@ -152,7 +167,7 @@ switch -- $step {
         }
 
         set ::clock_tree_built 1
-        read_or_give_up read_sdc constraints/${design_top}_$mode.sdc
+        read_or_give_up read_sdc $mode_sdc
         set_propagated_clock [all_clocks]
 
         set lines {}

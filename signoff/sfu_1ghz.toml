@@ -50,3 +50,65 @@ corners = ["SS", "FF"]
 start  = "build/sfu/final/sfu_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 is laid out again in release 1.0's outline with its pins, so that the engine's floorplan takes it unchanged"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Release 2.0's views in views/release_2.0/ must equal the views that make
+# speed-handoff has just built from the 1.0 GHz layout. make
+# speed-release-views copies them.
+[[rebuilt]]
+committed = "views/release_2.0/sfu.lef"
+built     = "build/sfu_1ghz/handoff/sfu.lef"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_func_SS.lib"
+built     = "build/sfu_1ghz/handoff/sfu_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_func_TT.lib"
+built     = "build/sfu_1ghz/handoff/sfu_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_func_FF.lib"
+built     = "build/sfu_1ghz/handoff/sfu_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_shift_SS.lib"
+built     = "build/sfu_1ghz/handoff/sfu_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_shift_TT.lib"
+built     = "build/sfu_1ghz/handoff/sfu_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_shift_FF.lib"
+built     = "build/sfu_1ghz/handoff/sfu_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_func.sdc"
+built     = "build/sfu_1ghz/handoff/sfu_func.sdc"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_shift.sdc"
+built     = "build/sfu_1ghz/handoff/sfu_shift.sdc"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_capture.sdc"
+built     = "build/sfu_1ghz/handoff/sfu_capture.sdc"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_mbist.sdc"
+built     = "build/sfu_1ghz/handoff/sfu_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_scan_chains.txt"
+built     = "build/sfu_1ghz/handoff/sfu_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/release_2.0/sfu_tap.txt"
+built     = "build/sfu_1ghz/handoff/sfu_tap.txt"
+
+[[rebuilt]]
+committed = "views/release_2.0/MANIFEST.txt"
+built     = "build/sfu_1ghz/handoff/MANIFEST.txt"
