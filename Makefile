@@ -31,6 +31,7 @@ include tools/eco.mk
 include tools/speed.mk
 include tools/speed_bench.mk
 include tools/speed_checks.mk
+include tools/speed_handoff.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages

@@ -7,6 +7,9 @@ HANDOFF_WORK    := $(BUILD)/handoff_work
 HANDOFF_CASES   := $(HANDOFF_WORK)/cases
 HANDOFF_DB      ?= $(PNR)/$(LAST_STAGE).odb
 HANDOFF_THREADS ?= 4
+# A speed grade names its own script, which sources flow/handoff.tcl
+HANDOFF_SCRIPT  ?= flow/handoff.tcl
+HANDOFF_INPUTS  ?= $(HANDOFF_SCRIPT) $(FLOW_COMMON)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift capture mbist
 # The top times its own paths to the block in func mode, and its chain
@@ -32,26 +35,26 @@ handoff: $(HANDOFF)/MANIFEST.txt
 define handoff_session
 @mkdir -p $(HANDOFF) $(HANDOFF_WORK) $(LOGS)
 @echo "handoff: $(1)"
-@$(HANDOFF_ENV) $(2) $(ROUTER) -exit flow/handoff.tcl > $(LOGS)/handoff_$(1).log 2>&1 || \
+@$(HANDOFF_ENV) $(2) $(ROUTER) -exit $(HANDOFF_SCRIPT) > $(LOGS)/handoff_$(1).log 2>&1 || \
     { tail -n 30 $(LOGS)/handoff_$(1).log; rm -f $(3); exit 1; }
 @if grep -E "$(SDC_FAULTS)" $(LOGS)/handoff_$(1).log; then rm -f $(3); exit 1; fi
 endef
 
 HANDOFF_BASE = $(HANDOFF)/sfu.v $(HANDOFF)/sfu.lef $(HANDOFF)/sfu.spef
 
-$(HANDOFF_BASE) &: $(HANDOFF_DB) flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF_BASE) &: $(HANDOFF_DB) $(HANDOFF_INPUTS)
 	$(call handoff_session,views,HANDOFF_STEP=views,$(HANDOFF_BASE))
 
 # Each mode also gives the constraints of its timing models
 # $(1) mode
 define handoff_sdc_rule
-$(HANDOFF)/sfu_$(1).sdc $(HANDOFF_WORK)/sfu_model_$(1).sdc &: $(HANDOFF)/sfu.spef flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF)/sfu_$(1).sdc $(HANDOFF_WORK)/sfu_model_$(1).sdc &: $(HANDOFF)/sfu.spef $(HANDOFF_INPUTS)
 	$$(call handoff_session,sdc_$(1),HANDOFF_STEP=sdc HANDOFF_MODE=$(1),$(HANDOFF)/sfu_$(1).sdc $(HANDOFF_WORK)/sfu_model_$(1).sdc)
 endef
 
 # $(1) mode, the corner is the stem
 define handoff_model_rule
-$(HANDOFF)/sfu_$(1)_%.lib: $(HANDOFF_WORK)/sfu_model_$(1).sdc $(HANDOFF)/sfu.spef flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF)/sfu_$(1)_%.lib: $(HANDOFF_WORK)/sfu_model_$(1).sdc $(HANDOFF)/sfu.spef $(HANDOFF_INPUTS)
 	$$(call handoff_session,model_$(1)_$$*,HANDOFF_STEP=model HANDOFF_MODE=$(1) HANDOFF_CORNER=$$*,$$@)
 endef
 
@@ -200,7 +203,8 @@ STANDIN          := $(BUILD)/standin
 STANDIN_MODES    := func shift
 STANDIN_CORNERS  := SS FF
 STANDIN_SPEF_DIR ?= build/signoff/sfu/parasitics
-STANDIN_RUN       = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit scripts/standin_top.tcl
+STANDIN_SDC_DIR  ?= constraints
+STANDIN_RUN       = FLOW_HOME=$(FLOW_HOME) STANDIN_SDC_DIR=$(STANDIN_SDC_DIR) $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit scripts/standin_top.tcl
 
 .PHONY: views-at-top standin-cases
 

@@ -135,9 +135,12 @@ speed-first:
 
 speed-gds: $(SPEED_FINAL)/sfu_final.gds
 
+# The hand-off's make, whose build folder is this one, has pnr.mk's rule
+ifneq ($(FINAL),$(SPEED_FINAL))
 $(SPEED_FINAL)/sfu_final.gds: $(SPEED_PNR)/11_eco.odb scripts/merge_gds.py
 	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PY) scripts/merge_gds.py $(SPEED_FINAL)/sfu_final.def $@ > $(SPEED_LOGS)/gds.log 2>&1 || \
 	    { tail -n 20 $(SPEED_LOGS)/gds.log; exit 1; }
+endif
 
 SPEED_PICTURES = $(IMAGES)/sfu_1ghz_placement.png $(IMAGES)/sfu_1ghz_routing.png
 
