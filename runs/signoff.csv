@@ -15,6 +15,22 @@ sfu,setup_slack_ns,0.025225
 sfu,synth_cells,44829
 sfu,timed_endpoints,50617
 sfu,wire_length_um,286107
+sfu_1ghz,bench_instruction_cycles,10.667
+sfu_1ghz,bench_instruction_cycles_one_port,16
+sfu_1ghz,bench_result_latency,10
+sfu_1ghz,cell_area_um2,7318.33
+sfu_1ghz,core_area_um2,27010.3
+sfu_1ghz,die_area_um2,27739.3
+sfu_1ghz,excepted_endpoints,248
+sfu_1ghz,exceptions,10
+sfu_1ghz,hold_slack_ns,0.00957
+sfu_1ghz,max_delays_ns,1
+sfu_1ghz,period_ns,1
+sfu_1ghz,power_mw,50.8195
+sfu_1ghz,setup_slack_ns,0.016617
+sfu_1ghz,synth_cells,45184
+sfu_1ghz,timed_endpoints,50589
+sfu_1ghz,wire_length_um,281491
 sfu_eco,bench_instruction_cycles,10.667
 sfu_eco,bench_instruction_cycles_one_port,16
 sfu_eco,bench_result_latency,10
