@@ -77,12 +77,13 @@ ci-rtl: eco-sources
 # patched RTL and bench with the testbench diff and bench bad input, and its
 # flow through placement held to the floorplan and scan targets and release
 # 1.0's outline and pins, with the early sign-off. Its floorplan reads
-# release 1.0's, which must be made first.
+# release 1.0's, and its floorplan check compares with release 1.0's power
+# grid stage, which must be made first.
 ci-speed-rtl: speed-sources
 	signoff run signoff/sfu_1ghz.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_1ghz
 	$(MAKE) --no-print-directory speed-tb-diff speed-tb-diff-cases speed-bench-cases
 
-ci-speed-place: $(PNR)/1_floorplan.odb
+ci-speed-place: $(PNR)/2_pdn.odb
 	$(MAKE) --no-print-directory speed-place speed-check-floorplan speed-check-cases speed-early
 
 ci-equivalence: $(PNR)/6_detail_place.odb

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Release 2.0 keeps release 1.0's outline and pins, so its layouts are also
-# held to release 1.0's final DEF
-SPEED_REFERENCE_DEF ?= build/sfu/final/sfu_final.def
+# held to release 1.0's. Its power grid stage has them all, supply pins
+# included, and CI builds it, where release 1.0's final DEF is not made.
+SPEED_REFERENCE_DEF ?= $(PNR)/2_pdn.def
 SPEED_CHECK = FLOW_HOME=$(FLOW_HOME) CHECK_REFERENCE_DEF=$(SPEED_REFERENCE_DEF) \
               $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
