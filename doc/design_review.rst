@@ -29,6 +29,20 @@ table's enable pin for the new gate, and noted that the equivalence check
 with ``scan_en`` held at 0 proves functional mode only. It added R22 and
 R23.
 
+Release 2.0, which lays release 1.1's logic out again at 1.0 GHz, was
+reviewed once, by reading, against the requirements, the implementation
+specification (section 13) and release 2.0's locked limits. The locked
+periods, uncertainties and port budgets were checked mode by mode and
+held. So did the drop bar (2.4% is 3% over 1.25), the input windows
+(about 493 ps for rd_data and 393 ps for the sequencer's inputs), the
+pair group's 10-cycle latency, the scan-out and TDO paths on their early
+clock tap, hold at FF, the 100 MHz shift and the scan_en delay report.
+The expected slack shifts held as well, from +30.4 ps to about -36 ps on
+the worst functional path, from +90.3 ps to about +24 ps at the tables'
+read flag and from +121.7 ps to about +55 ps at their chip enable, the
+last an estimate on the tables' typical view. The reading added R24 to
+R28 and the risk C2, raised without a failing case.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 17 5
@@ -321,4 +335,95 @@ R23.
        1.0's final netlist as its bad case (run 30: no access in 64
        loads and a last one; release 1.0 enabled the tables 138,808
        times in shift)
+     - closed
+   * - R24
+     - The output window, T - 480 - 32, is 554.7 ps at 937.5 MHz and
+       488 ps at 1.0 GHz. The grant path had about 450 ps and now has
+       about 385 ps. rd_reg and rd_quad (56 pins) hang on the same one-hot
+       grant through a fan-out of 14 and a two-way select, about two more
+       gate levels, so their path is about 510 ps against 385. Placement
+       gains nothing, and the grant may not take a second cycle.
+     - serious
+     - rd_grant, rd_reg and rd_quad are named as outputs with logic behind
+       the usage register. If the first timing at 1.0 GHz shows them
+       short, the free-port decode moves ahead of the usage register, into
+       the 393 ps input window, and cycle 0 keeps only the gating and the
+       field select.
+     - release 1.1's layout timed at 1.0 GHz by output group (run 34: all
+       three met at SS, rd_grant +107.5 ps, rd_reg and rd_quad +76.5 ps,
+       so the decode stays where it is); sign-off slack of sfu_1ghz in
+       func and capture at SS (run 38: +16.6 ps over all endpoints); the
+       locked bench's grant and latency checks on the patched RTL (run 38:
+       10.667 and 16 cycles, latency 10)
+     - closed
+   * - R25
+     - Release 2.0 is placed and stitched again, so its chains differ from
+       release 1.1's. With the IDCODE left at 0x25F75001, a tester that
+       picks its patterns by IDCODE loads release 1.1's chain map. The four
+       registers that every load must hold at zero then sit elsewhere, and
+       a table can be written at launch or capture. With the version moved
+       to 3 and the testbench locked, every bench run reads the wrong
+       IDCODE and fails.
+     - serious
+     - IDCODE 0x35F75001, as a patch of its own on release 1.1's RTL. The
+       locked testbench takes a patch of release 2.0 that changes the
+       expected IDCODE and nothing else, and any other RTL change must pass
+       it.
+     - bench on release 2.0's patched RTL (run 38, 12 runs); testbench
+       diff against release 1.1's (make speed-tb-diff: one line, the
+       IDCODE); own MBIST and TAP check on the final netlist reading
+       35f75001, with release 1.1's netlist failing it; own table-access
+       check on release 2.0's chains (run 38: no access in 22,624 shift
+       edges)
+     - closed
+   * - R26
+     - The size check allows 1.5 times the limits' cell count, so the
+       locked 102,000 lets 153,000 synthesized cells pass, three times the
+       planned count.
+     - minor
+     - No change to the bar, which is a ceiling on synthesis set at twice
+       the planned count, as for release 1.0, because synthesis settings
+       alone move the count by half. The placed count is reported against
+       the 51,000 estimate.
+     - targets table of the project overview; release 2.0's run records
+       (run 38: 45,184 synthesized cells, 50,992 placed without taps)
+     - closed
+   * - R27
+     - The plan counted about 6,700 cells of SLVT headroom. With the share
+       held under 20% in the layout only about 4,250 are free, and the
+       rebuilt clock tree takes its 1,151 SLVT cells again.
+     - minor
+     - 4,250 cells are counted, and the failing cones' cells from the
+       first timing are set against them before SLVT becomes the main
+       means (implementation specification, sections 13.3 to 13.5).
+     - first timing at 1.0 GHz (run 34: 6,088 cells on failing cones,
+       4,546 of them not SLVT); own SLVT share check on release 2.0's final
+       netlist (run 38: 17.77%, under the 20% target)
+     - closed
+   * - R28
+     - One set of scripts that takes the period and the build folder as
+       variables edits release 1.0's scripts. A release 2.0 setting that is
+       not fully guarded moves release 1.0's final DEF, the ECO's start
+       database and both checksums.
+     - minor
+     - Release 1.0's flow scripts and constraints stay exactly as they
+       are. Release 2.0 has constraints, a floorplan stage that reads
+       release 1.0's floorplan, a global routing stage and repair-round
+       edits of its own, and runs release 1.0's other stage scripts
+       unchanged with its settings given through the stage hook.
+     - clean-checkout rebuild of releases 1.0 and 1.1 with their final DEF
+       checksums (run 40); revision history of release 1.0's scripts in
+       flow/ and constraints/ since release 1.0 (no change)
+     - closed
+   * - C2
+     - No failing case. The limits hold no bar on insertion delay or skew,
+       although the sign-off reports a clock latency and skew figure. That
+       figure does not measure the specification's insertion and skew,
+       which count every register and macro clock pin at SS and FF.
+     - risk
+     - The project's clock check stays the measure of insertion and skew
+       on release 2.0's final netlist (implementation specification,
+       section 13.6).
+     - own clock check on release 2.0's final layout at SS, TT and FF
+       (run 38: insertion 313.8 ps at SS, skew 39.1, 22.6 and 18.4 ps)
      - closed

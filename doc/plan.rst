@@ -39,8 +39,9 @@ arithmetic are given in the lane datapath document, unchanged from four
 lanes. The ports, packets and protocols are given in the interface
 document.
 
-The block is built in ASAP7 at 937.5 MHz as one flat level, ``sfu``. It
-has full scan in 16 chains, an IEEE 1149.1 TAP on ``tck`` and a March C-
+The block is built in ASAP7 as one flat level, ``sfu``, at 937.5 MHz in
+releases 1.0 and 1.1 and at 1.0 GHz in release 2.0 (section 13). It has
+full scan in 16 chains, an IEEE 1149.1 TAP on ``tck`` and a March C-
 MBIST for its twelve macros. The number of lanes is the parameter
 ``LANES`` of ``sfu``, and only the value 6 is built and signed off
 (section 9.2).
@@ -136,6 +137,8 @@ half quad leaves after a reset.
 ``clk`` runs at 937.5 MHz (1066.67 ps), one sixteenth of the 15 Gb/s
 GDDR6 pin rate, in the functional, capture and MBIST modes, and at 100 MHz
 in scan shift. ``tck`` runs at 50 MHz and is asynchronous to ``clk``.
+Release 2.0 runs ``clk`` at 1.0 GHz (1000 ps), one sixteenth of the
+16 Gb/s GDDR6 pin rate, in the same three modes (section 13).
 
 The shader reset ``rst_n`` enters an asynchronous-assert,
 synchronous-release synchronizer. Its output gates op_ready, rd_grant and
@@ -653,8 +656,8 @@ start or a run past its time limit stops it with exit code 2, and a fault
 found gives exit code 1. Both fail the target.
 
 The checks, their inputs and their limits are listed below. The last two
-hold rules of release 1.1 and are part of ``make check-own`` for that
-release only.
+hold rules of release 1.1, which release 2.0 keeps, and are part of
+``make check-own`` for those two releases only.
 
 ======================  =========================  ==================================  ============================================
 Target                  Script                     Inputs                              Limit
@@ -662,10 +665,13 @@ Target                  Script                     Inputs                       
 ``check-scan``          ``check_scan.py``          final netlist, scan chain file      chain lengths within 2%, a lockup latch
                                                                                        before every scan_out, every bit shifted
 ``check-mbist``         ``check_mbist.py``         final netlist                       IDCODE 0x15F75001 (release 1.1:
-                                                                                       0x25F75001), BYPASS, MBIST fail bits
-                                                                                       exactly as expected
+                                                                                       0x25F75001, release 2.0: 0x35F75001),
+                                                                                       BYPASS, MBIST fail bits exactly as
+                                                                                       expected
 ``check-xprop``         ``check_xprop.py``         final netlist                       no unknown control output after reset
-``check-slvt``          ``check_slvt.py``          final DEF and netlist               SLVT share at most 25%
+``check-slvt``          ``check_slvt.py``          final DEF and netlist               SLVT share at most 25%, and within the
+                                                                                       layout target where one is set
+                                                                                       (release 2.0: 20%)
 ``check-clock``         ``check_clock.tcl``        final DEF, parasitics               insertion delay at SS at most 350 ps,
                                                                                        skew at SS, TT and FF at most 80 ps,
                                                                                        table clock edges at TT at most 60 ps,
@@ -679,22 +685,26 @@ Target                  Script                     Inputs                       
                                                                                        2.5 ns at SS, a gate on every table
 ======================  =========================  ==================================  ============================================
 
-The checks read release 1.0 by default. ``NL_RELEASE=1.1`` makes them read
-release 1.1's final netlist, layout and sign-off parasitics and run the
-patched copies of the netlist benches (section 12), and the bad inputs
-of section 10.10 follow the same variable. The settings that change are
-listed below. Any of them can also be given on its own.
+The checks read release 1.0 by default. ``NL_RELEASE=1.1`` and
+``NL_RELEASE=2.0`` make them read that release's final netlist, layout
+and sign-off parasitics and run its patched copies of the netlist benches
+(sections 12 and 13), and the bad inputs of section 10.10 follow the same
+variable. The settings that change are listed below. Any of them can also
+be given on its own.
 
-=====================  ==================================  ======================================
-Variable               Release 1.0                         Release 1.1
-=====================  ==================================  ======================================
-``NL_FINAL``           ``build/sfu/final``                 ``build/sfu_eco/final``
-``NL_SPEF_DIR``        ``build/signoff/sfu/parasitics``    ``build/signoff/sfu_eco/parasitics``
-``NL_REFERENCE``       ``build/sfu/synth/sfu_synth.v``     ``build/sfu_eco/synth/sfu_synth.v``
-``NL_TB``              ``tb``                              ``build/sfu_eco/src/tb``
-``NL_WORK``            ``build/nl``                        ``build/nl_eco``
-``NL_GATED_TABLES``    0                                   12
-=====================  ==================================  ======================================
+=====================  ================================  ====================================  =====================================
+Variable               Release 1.0                       Release 1.1                           Release 2.0
+=====================  ================================  ====================================  =====================================
+``NL_FINAL``           ``build/sfu/final``               ``build/sfu_eco/final``               ``build/sfu_1ghz/final``
+``NL_SPEF_DIR``        ``build/signoff/sfu/parasitics``  ``build/signoff/sfu_eco/parasitics``  ``build/signoff/sfu_1ghz/parasitics``
+``NL_REFERENCE``       ``build/sfu/synth/sfu_synth.v``   ``build/sfu_eco/synth/sfu_synth.v``   ``build/sfu_1ghz/synth/sfu_synth.v``
+``NL_TB``              ``tb``                            ``build/sfu_eco/src/tb``              ``build/sfu_1ghz/src/tb``
+``NL_WORK``            ``build/nl``                      ``build/nl_eco``                      ``build/nl_1ghz``
+``NL_SDC``             ``constraints/sfu_func.sdc``      ``constraints/sfu_func.sdc``          ``constraints/1ghz/sfu_func.sdc``
+``NL_SHIFT_SDC``       ``constraints/sfu_shift.sdc``     ``constraints/sfu_shift.sdc``         ``constraints/1ghz/sfu_shift.sdc``
+``NL_GATED_TABLES``    0                                 12                                    12
+``NL_SLVT_TARGET``     none                              none                                  20
+=====================  ================================  ====================================  =====================================
 
 10.1 Netlist simulation
 -----------------------
@@ -743,7 +753,8 @@ fault b    for b = 0 to 3, every table whose index m has bit b set      done set
 =========  ===========================================================  ===========================
 
 Release 1.1's copy of the bench expects 0x25F75001, the same code with
-version 2, and is otherwise the same.
+version 2. Release 2.0's copy expects 0x35F75001, with version 3, and runs
+``clk`` at 1.0 GHz. The copies are otherwise the same.
 
 Together the four fault runs give each of the twelve flags its own
 pattern of four results, so a flag reported at the wrong position fails
@@ -820,9 +831,10 @@ whose registers have the same names. Each pattern loads a random state
 into all 16 chains with ``scan_en`` high and ``clk`` at 100 MHz, each bit
 inverted as the chain file gives from ``scan_in`` to its register.
 ``scan_en`` then falls while ``clk`` is low, and two ``clk`` pulses
-1.0667 ns apart launch and capture. ``scan_en`` rises again, and the
-chains are unloaded while the next pattern is loaded. The unloaded bit of
-each register is taken back through its inversions to ``scan_out``.
+1.0667 ns apart (1.0 ns in release 2.0) launch and capture. ``scan_en``
+rises again, and the chains are unloaded while the next pattern is
+loaded. The unloaded bit of each register is taken back through its
+inversions to ``scan_out``.
 
 The synthesized netlist has no chains. Its registers take the same state
 at one ``clk`` edge with ``scan_en`` high, at which the model of every
@@ -872,11 +884,13 @@ operation (section 12.1). It drives the final netlist through its scan
 pins as the capture check does, with the TAP held in Test-Logic-Reset as
 the integration notes give for shift and capture (``trst_n`` and ``tck``
 low, ``tms`` high). Its bench is added by release 1.1's patch of the
-netlist benches, so it runs from the patched copy for either release.
+netlist benches. Release 1.0 runs it from release 1.1's copy, and release
+2.0 from its own.
 
 Each pattern loads a random state into all 16 chains with ``scan_en``
 high and ``clk`` at 100 MHz. ``op_valid`` and then ``scan_en`` fall while
-``clk`` is low, and a launch and a capture pulse follow 1.0667 ns apart.
+``clk`` is low, and a launch and a capture pulse follow 1.0667 ns apart
+(1.0 ns in release 2.0).
 ``scan_en`` rises again, and the chains are unloaded while the next state
 is loaded. After the last pattern one more state is loaded, ``rst_n`` and
 ``scan_en`` fall, and ``clk`` gives four edges with ``rst_n`` low and
@@ -941,14 +955,14 @@ parasitics and the shift mode's constraints without the case analysis on
 constraints' driving cell, and the delay includes it. The tree is traced
 from the port through buffers and inverters to every other input pin
 that it reaches, which are the SE pins of every scan flop and clock gate
-and, in release 1.1, the ``scan_en`` side of every table gate. The later
-of the rising and falling arrival at a pin is its delay.
+and, in releases 1.1 and 2.0, the ``scan_en`` side of every table gate.
+The later of the rising and falling arrival at a pin is its delay.
 
 The report lists the 20 latest pins and every table gate, and writes all
 pins, worst first, to ``scan_enable_SS.rpt`` in its work folder. It fails
 when a pin is later than 2.5 ns, or when a scan flop or clock gate has its
-SE pin outside the tree. With ``NL_GATED_TABLES=12``, as release 1.1 sets
-it, it also fails when fewer than twelve tables have a gate that
+SE pin outside the tree. With ``NL_GATED_TABLES=12``, as releases 1.1 and
+2.0 set it, it also fails when fewer than twelve tables have a gate that
 ``scan_en`` reaches, each gate being named for its lane and table (such as
 ``eco_table_quiet_3b``). Parasitics that leave a net of the tree without
 wires, as those of another layout do, stop it as unable to run.
@@ -965,8 +979,10 @@ the four-state, capture and table access checks with no time to run and
 with a simulator that cannot start, and the scan enable report on a
 missing SPEF, and expects each to stop as unable to run. The cases of
 the table access check and the scan enable report run with
-``NL_RELEASE=1.1``, or alone with ``make check-table-access-cases`` and
-``make report-scan-enable-cases``.
+``NL_RELEASE=1.1`` or ``NL_RELEASE=2.0``, or alone with ``make
+check-table-access-cases`` and ``make report-scan-enable-cases``. The
+MBIST case of release 1.1's netlist runs with ``NL_RELEASE=2.0`` only, and
+the SLVT target case wherever a layout target is set.
 
 ================================  =============  ==============================================
 Case                              Check          Fault
@@ -975,8 +991,13 @@ bad_scan_enable_held.txt          scan           scan enable of one register hel
 bad_scan_chains.txt               scan           one chain short by 2 of 12, one without its
                                                  output lockup
 bad_mbist_stuck_read.txt          MBIST          read register bit of macro 2 stuck at one
+bad_mbist_release11.txt           MBIST          release 1.1's final netlist, which reads
+                                                 0x25F75001 where release 2.0's bench expects
+                                                 0x35F75001
 bad_xprop_reset.txt               four-state     shader reset synchronizer fed an unknown level
 bad_slvt.def                      SLVT           three SLVT cells in eight
+bad_slvt_target.def               SLVT           two SLVT cells in nine, under the limit and
+                                                 over the 20% target
 bad_clock_late_branch.tcl         clock          one leaf buffer of the tree made weak
 bad_clock_early_table.tcl         clock          one table clocked ahead of its address
                                                  registers at SS
@@ -1001,9 +1022,10 @@ The netlist cases hold lines ``tie INSTANCE PIN VALUE``, which tie one pin
 of a named register to 0, 1 or unknown in a copy of the final netlist.
 The capture cases may also hold ``swap CHAIN POSITION POSITION``, which
 exchanges two registers of a chain as the chain file is read, and
-``rename CHAIN POSITION NAME``. The two release 1.0 cases hold no edit.
-Their comment lines name release 1.0's files (``netlist:`` and
-``chains:``, ``def:`` and ``spef:``), on which the check is run whole.
+``rename CHAIN POSITION NAME``. The two release 1.0 cases and the
+release 1.1 case hold no edit. Their comment lines name the files of that
+release (``netlist:`` and ``chains:``, ``def:`` and ``spef:``), on which
+the check is run whole.
 
 11. RTL freeze
 ==============
@@ -1012,9 +1034,11 @@ The four-lane RTL was frozen at commit ddc4186, the last change to
 ``rtl/`` before the lane decision. The bench reached 100% of its lines and
 branches, and the signed-off layout of run 09 was built from it, a die of
 165.888 x 111.780 um (18,543 um2) around a core of 163.728 x 109.620 um.
-The six-lane change of section 9.2 is the reason for the present change
-to the RTL. The six-lane RTL is not frozen yet, and once it is, a later
-change needs a reason from a report, a review or a failing test.
+The six-lane change of section 9.2 was the reason for the next change to
+the RTL. The six-lane RTL was frozen at commit 8f25d43 for release 1.0,
+and a later change needs a reason from a report, a review or a failing
+test. Releases 1.1 and 2.0 change it only through their patches
+(sections 12 and 13.1).
 
 12. Release 1.1
 ===============
@@ -1111,7 +1135,8 @@ The IDCODE gates stay off the ``tdo`` path because ``tdo`` at FF holds
 the block's worst setup slack (+25.2 ps, run 24). Extraction, timing
 repair that only adds cells, the GDS merge and the hand-off views then
 follow release 1.0's flow. ``make eco`` builds the ECO, and ``make
-signoff`` builds release 1.0, then the ECO, and signs off both.
+signoff`` builds and signs off release 1.0, the ECO and release 2.0
+(section 13.6).
 
 12.3 Budgets
 ------------
@@ -1185,3 +1210,362 @@ final netlist, which must fail it, and it stops as unable to run on a
 missing input as every check of section 10 does. The own checks of
 section 10 run on the ECO's final netlist too, the TAP check reading
 0x25F75001.
+
+13. Release 2.0
+===============
+
+Release 2.0 runs ``clk`` at 1.0 GHz. The engine's next board pairs it
+with 16 Gb/s GDDR6, whose pin rate over sixteen is 1.0 GHz, so one PLL
+still serves both. It is release 1.1's logic laid out again for a period
+of 1000 ps in release 1.0's outline and with the same pins, and the
+engine's floorplan takes it unchanged. Releases 1.0 and 1.1 stay as
+released and still rebuild byte for byte.
+
+13.1 Function and identity
+--------------------------
+
+The RTL and testbench are release 1.1's, that is ``rtl/`` with
+``eco/rtl.patch`` and ``tb/`` with ``eco/tb.patch``. The function, the
+latencies and the cycle counts do not change. ``clk`` runs at 1.0 GHz in
+the func, capture and mbist modes and at 100 MHz in shift, and ``tck``
+stays at 50 MHz.
+
+Release 2.0 is placed and its chains are stitched again, so its chains
+and test patterns differ from release 1.1's. The IDCODE version field
+goes from 2 to 3, because a tester and the chip's boot code must tell
+the two releases apart. Release 2.0 reads 0x35F75001, and the part
+number 0x5F75 and the manufacturer field stay. The testbench stays
+locked, and release 2.0's patch of it changes the expected IDCODE and
+nothing else (design review record, R25). ``make speed-sources`` applies
+release 1.1's patches and then release 2.0's, listed below, to a copy in
+``build/sfu_1ghz/src``.
+
+============================  ===================================================
+Patch                         Change
+============================  ===================================================
+``speed/rtl.patch``           IDCODE version field 3 in the TAP
+``speed/tb.patch``            expected IDCODE 0x35F75001
+``speed/tb_netlist.patch``    netlist benches with IDCODE 0x35F75001 and ``clk``
+                              at 1.0 GHz, launch and capture 1.0 ns apart
+============================  ===================================================
+
+A further change to the RTL is allowed only where a path report shows
+that no placement, threshold voltage or sizing fix reaches the path. It
+must keep all stage counts, because the pair group is at its 10-cycle
+latency limit, and it must pass the locked testbench with release 2.0's
+patch.
+
+13.2 Floorplan
+--------------
+
+The die, the pins and their order, the places and orientations of the
+tables, the power grid and the bump array are release 1.0's (sections 6
+and 7). Release 2.0's floorplan stage reads release 1.0's floorplan and
+takes from it the die, rows, tracks and pins, the tables and their clock
+gates at their places, the tap and end cells, and the soft keep-outs
+under the channel mouths. Standard-cell placement, the clock tree below
+its pre-placed trunk drivers (section 8.1), scan stitching, routing and
+timing repair are done again for 1000 ps.
+
+13.3 Budgets at 1.0 GHz
+-----------------------
+
+The corners, the 5% on-chip variation, the uncertainties (32 ps for
+setup and 8 ps for hold) and the port budgets are given in picoseconds,
+because they come from the flops and wires of the neighbouring blocks.
+They do not change with the period. The clock targets and limits of
+section 8.1, the layers and the drop limit of section 7, the 16 chains
+within 2% and the outline goal of section 6.1 hold release 2.0
+unchanged. Release 2.0's locked sign-off limits are release 1.0's with a
+period of 1.0 ns in the func, capture and mbist modes.
+
+A stage keeps the period less the items of section 5.1. They are listed
+below at both clocks, with the on-chip variation taken as 5% of about
+1000 ps at 1.0 GHz.
+
+=====================================  ================  ================
+Item                                   937.5 MHz (ps)    1.0 GHz (ps)
+=====================================  ================  ================
+period                                 1066.7            1000
+setup uncertainty                      -32               -32
+on-chip variation                      -55               -50
+clock to output, LVT scan flip-flop    -75               -75
+setup                                  -30               -30
+logic and wire                         875               813
+=====================================  ================  ================
+
+A stage at 1.0 GHz holds about 810 ps of logic and wire, about 27 LVT
+gate levels of 30 ps and about 62 ps less than at 937.5 MHz. A path of a
+given layout keeps its delays and derates and loses the whole 66.7 ps of
+period. Every path with less than 66.7 ps of setup slack at 937.5 MHz
+therefore fails at 1.0 GHz unless it is made faster. The sign-off read
++30.4 ps on the worst functional path at SS on release 1.0's layout (run
+24), which release 1.1 keeps, and +90.3 ps at the tables' read flag and
++121.7 ps at their chip enable on release 1.1's (run 28). At 1.0 GHz
+these become about -36 ps, +24 ps and +55 ps. The lanes need closure,
+and the tables' enables keep a margin. The chip-enable figure rests on
+the tables' typical timing view and is an estimate.
+
+An input keeps the period less its budget, the setup uncertainty and
+about 45 ps of derates on the clock and data paths. An output keeps
+T - 480 - 32 ps from its register's clock pin. The windows are listed
+below at both clocks.
+
+=========================================  =======  ===========  ===========  ===========================================
+Path                                       Budget   937.5 MHz    1.0 GHz      Holds
+                                           (ps)     (ps)         (ps)
+=========================================  =======  ===========  ===========  ===========================================
+rd_data to the lane's register             430      about 560    about 493    pin buffer, about 100 um of buffered wire,
+                                                                              the pair group's four-way port select
+op_valid, op_data, usage_mask              530      about 460    about 393    pin buffer and wire to a register at the pin
+wb_*, op_ready, rd_grant, rd_reg,          480      554.7        488          clock to output, derates, logic, pin
+rd_quad, from the register's clock pin                                        buffer
+rd_grant, rd_reg, rd_quad after the        480      about 450    about 385    free-port decode, gating, field select
+usage register
+=========================================  =======  ===========  ===========  ===========================================
+
+Of an output's 488 ps, about 390 ps remain after the clock to output and
+the derates. The scan and TAP pins keep half the period of their clock,
+and the early taps of section 8.2 stay as they are.
+
+rd_grant, rd_reg and rd_quad are the outputs with logic behind the usage
+register. The lowest and second-lowest free port are gated with the
+groups' state, and the one-hot grant selects each granted port's
+register and quad fields onto the 56 pins of rd_reg and rd_quad. These
+two hang on the grant through a fan-out of 14 and a two-way select,
+about two gate levels more than rd_grant, and their path was estimated
+at about 510 ps against the 385 ps left (design review record, R24).
+Placement gains nothing on this path, and the grant may not take a
+second cycle. The free-port decode can instead move ahead of the usage
+register, into the 393 ps window of the sequencer's inputs, which leaves
+cycle 0 only the gating and the field select. It moves only if the first
+timing at 1.0 GHz shows these outputs short. Run 34 shows them met
+(section 13.4), and the decode stays where it is.
+
+Release 1.1 has 5,764 SLVT cells of 50,061, 11.51% (run 30), and its
+clock tree holds 1,151 of them (run 24), which the rebuilt tree takes
+again. The specification's 25% limit allows about 12,500. The layout
+holds the share under 20%, about 10,000, to leave room for the last
+repair, which leaves about 4,250 cells free for the failing cones
+(design review record, R27).
+
+Power rises about 7% with the clock, and further with the leakage of the
+added SLVT cells, from release 1.1's 48.45 mW at TT (run 30) to an
+estimated 52 to 55 mW. The static drop rises with it to about 1.0%, far
+under the 2.4% limit. Both are estimates on the tables' typical view
+with 1.5 mW added to each table.
+
+13.4 First timing at 1.0 GHz
+----------------------------
+
+Release 1.1's final layout was timed at 1.0 GHz on the parasitics of the
+layout's extraction, in every mode at SS and FF, before any change
+(``make speed-first``, run 34). The report counts the failing setup
+endpoints by class, after the register or pin at which they end. The
+func and capture modes read the same at SS, as listed below.
+
+=======================  =========  ==========  ==========  ================================================
+Class                    Endpoints  Worst (ps)  Total (ps)  Worst path
+=======================  =========  ==========  ==========  ================================================
+lane stage 5             15         -44.2       -329.3      lane 4's squarer, ``multiplier4`` to ``square5``
+table address            1          -41.1       -41.1       ``operand3`` to table B's ``addr_in`` in lane 0
+                                                            (estimate)
+lane stage 6             71         -37.8       -850.2      table read word to ``sum6``
+rd_data into lane 4      1          -31.7       -31.7       through the pair group's port select
+lane stage 7             144        -30.9       -1635.9
+lane stage 8             8          -18.1       -85.5
+write-back registers     3          -12.9       -16.9       ``biased8`` into ``u_writeback.out_result``
+all classes              243        -44.2       -2990.6
+=======================  =========  ==========  ==========  ================================================
+
+The failing endpoints lie in all six lanes, 36 to 43 in each, besides the
+three write-back registers. The table address path ends at a macro pin,
+and its figure is an estimate on the tables' typical view. The mbist mode
+does not time that path, and at SS it reads 242 endpoints, worst
+-44.2 ps and -2949.5 ps in total. No endpoint fails setup at FF in
+any mode, nor in shift at SS. The worst hold slack is +10.2 ps at FF in
+func, capture and mbist, +10.3 ps at FF in shift and +26.6 ps at SS.
+
+The worst slack, -44.2 ps, lies close to the layout's own last report at
+SS, +21.8 ps (run 24), less the 66.7 ps of period. The estimate of about
+-36 ps in section 13.3 starts from the +30.4 ps of the sign-off's
+extraction.
+
+The output groups at SS in func all meet their budgets, as listed below.
+
+=======================  ==================
+Output group             Worst setup slack
+=======================  ==================
+rd_grant                 +107.5 ps
+rd_reg, rd_quad          +76.5 ps
+wb_*, op_ready           +76.5 ps
+scan_out                 +77.4 ps
+tdo                      +60.3 ps
+=======================  ==================
+
+The free-port decode therefore stays behind the usage register, and
+release 2.0 changes the RTL only in its IDCODE (design review record,
+R24).
+
+The failing setup paths at SS in func pass through 6,088 cells, of which
+502 are registers and 1,542 are SLVT already. About 4,546 cells would
+have to change threshold voltage, against the about 4,250 that the 20%
+target leaves free (section 13.3). SLVT alone on all failing cones does
+not fit, which is why synthesis and placement at 1.0 GHz come first.
+
+13.5 Closure
+------------
+
+Release 2.0 is closed by the means below, cheapest first. A later means
+is taken only for the paths that the earlier ones leave failing.
+
+=====  =====================================  ==============================================================
+Step   Means                                  Bound
+=====  =====================================  ==============================================================
+1      synthesis and placement at 1.0 GHz     lane 4's cells under their column, where release 1.0's
+                                              placement left them half a column west of it, the pair
+                                              group's half-quad register in the middle of the south band,
+                                              and a region for each lane column where the paths show wire
+2      SLVT on the failing cones              share under the 20% layout target
+3      sizing and buffering
+4      useful skew                            only where a path report shows that it pays, within the
+                                              insertion and skew limits of section 8.1, and not on the
+                                              tables' clocks
+5      retiming within a stage, in the RTL    the rule of section 13.1
+=====  =====================================  ==============================================================
+
+Short paths that take SLVT make hold at FF worse, and hold is
+repaired at FF in every mode after each step of threshold voltage. The
+tables' clocks are left out of useful skew because their fit, 1.5 ps
+after their address registers at SS (section 8.3), would have to be
+derived again, and that fit is an estimate on the tables' typical view.
+Registers that synthesis moves, if any, are listed in the sign-off
+configuration as retimed, each with its reason.
+
+A target that three different, well-founded attempts miss stays pending
+in the sign-off with its best figure and its cause. Release 2.0 then
+goes on from its best routed database, and the project overview states
+that it is not signed off.
+
+Release 1.0's flow scripts and constraints are the base of release 1.1's
+ECO and stay exactly as they are (design review record, R28). Release
+2.0 has separate constraints for each mode in ``constraints/1ghz/``,
+which set the period and read the common constraints, and a separate
+floorplan stage (``flow/speed/floorplan.tcl``, section 13.2). Its global
+routing stage is its own too (``flow/speed/global_route.tcl``): after the
+repair on the global routes, SLVT cells with slack to spare go back to
+LVT, most slack first, until 18% of the cells are SLVT, and a swap that
+leaves less than 15 ps on the cell's paths or its drivers' is taken back.
+Its repair round on the routed database first refits each table's clock
+on extracted wires to at least 4 ps after its latest address register
+(``flow/speed/eco_edits.tcl``). It runs release 1.0's other stage scripts
+as they stand and gives them its settings through the stage hook
+(``flow/speed/hooks.tcl`` and ``flow/speed/config.tcl``), which also lets
+its chain tracer pass up to sixteen repeaters between two chain elements.
+Synthesis runs at 1.0 GHz from release 1.0's script, and the layout is
+built into ``build/sfu_1ghz``.
+
+13.6 Sign-off and tests
+-----------------------
+
+Release 2.0 is signed off with the configuration ``sfu_1ghz``. It
+includes release 2.0's locked limits and the settings common to all
+releases, and it sets its modes at 1.0 GHz. Its design file names the
+patched copies of the RTL and testbench, and its frozen table holds the
+ports, pins, pin order and outline equal to release 1.0's final DEF. The
+sign-off must give SIGNOFF PASS in every mode at SS and FF with its
+figures recorded, and ``sfu`` and ``sfu_eco`` must still pass on the
+same checkout.
+
+The size check allows 1.5 times the limits' cell count. The locked
+102,000 is a ceiling on synthesis, set as for release 1.0 at twice the
+planned count, because synthesis settings alone move the count by half.
+The placed count is reported against the 51,000 estimate of section 9.1
+(design review record, R26).
+
+The limits hold no bar on insertion delay or skew. The sign-off reports
+a clock latency and skew figure, but that figure does not measure the
+specification's insertion and skew, which count every register and macro
+clock pin at SS and FF. The project's clock check of section 10.6 stays
+the measure (design review record, C2).
+
+No bench run is added. The bench runs of release 1.1 run on release
+2.0's patched RTL and testbench, and the own checks of section 10 run on
+release 2.0's final netlist and layout with ``NL_RELEASE=2.0``. The
+tests are listed below.
+
+==============================  ===============================  ===============================================
+Test                            Run on                           Holds
+==============================  ===============================  ===============================================
+bench, 12 runs                  patched RTL and testbench,       release 1.1's runs, reading IDCODE 0x35F75001
+                                synthesized and final netlists
+``make speed-tb-diff``          patched testbench against        no difference other than the expected IDCODE
+                                release 1.1's
+scan shift                      final netlist, chain file        every bit of the 16 chains shifted (section
+                                                                 10.2)
+scan capture                    final netlist, chain file,       every chain register, launch and capture
+                                synthesized netlist              1.0 ns apart
+MBIST and TAP                   final netlist                    MBIST at 1.0 GHz under TAP control, IDCODE
+                                                                 0x35F75001, release 1.1's netlist failing
+four-state after reset          final netlist                    no unknown control output after reset
+SLVT share                      final DEF and netlist            at most 25%, and under the 20% target
+clock                           final DEF, parasitics            the limits and targets of section 10.6
+table access                    final netlist, release 2.0's     the rules of section 10.8
+                                chains
+scan enable delay               final layout, SS parasitics      2.5 ns to each pin that ``scan_en`` reaches
+floorplan and scan              floorplan and placed layout      outline and pins equal to release 1.0's power
+                                                                 grid stage, whose die and pins its final DEF
+                                                                 keeps, 16 chains within 2%
+==============================  ===============================  ===============================================
+
+Release 2.0's hand-off views are built by make into
+``views/release_2.0``, and the views of releases 1.0 and 1.1 stay where
+they are. ``make signoff`` from a clean checkout builds and signs off all
+three releases. Continuous integration adds release 2.0's lock check, its
+flow through placement, its early sign-off and the floorplan and scan
+check.
+
+The bench runs at 0.995 ns, within the sign-off's 1% of the period.
+The testbench drops ``rst_n`` at an absolute 1 ns in its power-up, which
+at a 1.0 ns period is the falling clock edge at which it checks that the
+outputs are quiet, and gate-level runs from a random start read the
+outputs there before the reset gating has acted (run 37). Each run gives
+``+period_ns=0.995`` ahead of the sign-off's own, which the testbench
+reads first.
+
+13.7 Results
+------------
+
+Release 2.0 was closed by synthesis and placement at 1.0 GHz, SLVT back
+to LVT after global routing, and the tables' clocks refitted on the
+routed layout (runs 35 to 38). No region, useful skew or RTL change was
+needed, and the worst functional path at SS is again lane 4's squarer,
+with its slack in hand. The sign-off of run 38 passed in every mode at SS
+and FF, and its figures and those of the own checks on its final netlist
+are listed below.
+
+=====================================  ==================================================
+Figure                                 Release 2.0 (run 38)
+=====================================  ==================================================
+setup, func, capture and mbist         +16.6 ps at SS, +30.6 ps at FF
+setup, shift                           +69.1 ps at SS, +30.6 ps at FF
+hold, every mode                       +24.5 ps at SS, +9.6 ps at FF
+workload power at TT                   50.82 mW (estimate), 48.45 mW for release 1.1
+static drop, worst rail                0.97% (estimate)
+SLVT share                             9,062 of 50,992 cells, 17.77%
+clk insertion at SS, TT and FF         313.8, 239.9 and 202.1 ps
+clk skew at SS, TT and FF              39.1, 22.6 and 18.4 ps
+port register spread at SS             25.4 ps, against the 25 ps target
+table clock after address registers    +3.4 ps at SS (estimate)
+table clock edge at TT                 37.4 to 37.8 ps
+chains                                 347 and 348 registers, 0.29% apart
+``scan_en`` to a scan enable at SS     306.9 ps at worst
+synthesized cells                      45,184 (sign-off count)
+placed cells without taps              50,992, against the 51,000 estimate
+=====================================  ==================================================
+
+The port register spread misses the plan's 25 ps target by 0.4 ps at SS
+and meets it at TT and FF (18.0 and 16.4 ps). The clock check measures
+that target but does not enforce it, and no branch mixes threshold
+voltages.
+
