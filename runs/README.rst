@@ -24,9 +24,11 @@ and utilization that of cells and tables over the routed core. Runs 07 to
 sign-off's own figures, and ``signoff.csv`` holds those of run 24 (``sfu``) and run 30 (``sfu_eco``). Their cell area
 leaves the taps out, and their DRC count is that of the kit's deck on a
 sample of the die's windows (41 of 204 at four lanes, 59 of 294 at six).
-Runs 13 to 27 are of six lanes. Runs 28 on are of release 1.1, the ECO
-on release 1.0's layout, whose overflow is not given since it routes only
-the nets it touches.
+Runs 13 to 27 are of six lanes. Runs 28 to 33 are of release 1.1, the
+ECO on release 1.0's layout, whose overflow is not given since it routes
+only the nets it touches. Runs 34 on are of release 2.0 at 1.0 GHz, and
+``signoff.csv`` holds run 38's figures (``sfu_1ghz``); run 35 stopped
+before extraction and gives the layout's view at global route.
 
 The runs are listed below.
 
@@ -67,6 +69,11 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 31   2026-12-21 11:40  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  both releases with the release bars, SIGNOFF PASS
 32   2026-12-21 14:30  sign-off     +25.2     0      +9.2     -         0      7,201 um2   58.4%  clean checkout 568487b, both releases, same files
 33   2026-12-21 15:40  DRC draws    -         -      -        -         0      -           -      19 more seeds on release 1.1, 48 of 58 ECO windows
+34   2026-12-21 16:50  timing       -44.2     -2991  +10.2    -         -      -           -      release 1.1's layout at 1.0 GHz, 243 ends short
+35   2026-12-21 16:58  routing      +8.9      0      +10.0    1         0      -           58.8%  1.0 GHz on release 1.0's floorplan, SLVT 22.5%
+36   2026-12-21 17:09  ECO round    +6.8      0      +8.7     1         0      -           58.8%  SLVT back to LVT at global route, 17.8%
+37   2026-12-21 17:49  sign-off     +16.6     0      +9.6     1         0      7,318 um2   58.8%  gate-level race at 1.000 ns, five tables early
+38   2026-12-21 18:40  sign-off     +16.6     0      +9.6     1         0      7,318 um2   58.8%  table clocks refitted, SIGNOFF PASS, recorded
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -112,4 +119,9 @@ Run    Subject
 31     releases 1.0 and 1.1 signed off with the release bars
 32     releases 1.0 and 1.1 rebuilt and signed off from a clean checkout
 33     DRC windows of release 1.1's layout and of its changes
+34     release 1.1's layout timed at 1.0 GHz, failing endpoints by class
+35     first layout at 1.0 GHz on release 1.0's floorplan
+36     SLVT back to LVT after global routing
+37     first sign-off at 1.0 GHz, a testbench race and early tables
+38     release 2.0 signed off and recorded, and its own checks
 =====  ===========================================================
