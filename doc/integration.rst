@@ -17,7 +17,9 @@ floorplan, clocking and budgets in the implementation specification. The
 block has six lanes, two grants a cycle and two write-back ports.
 
 These notes describe release 1.1, an ECO on release 1.0 that changes the
-block's behaviour in scan test and its IDCODE (section 9). The ECO keeps
+block's behaviour in scan test and its IDCODE (section 9), and release
+2.0, the 1.0 GHz speed grade laid out again in release 1.0's outline
+(section 10). The ECO keeps
 the outline, pins, supply grid and clock tree of release 1.0, and the
 figures below are those of release 1.0's layout, run 24 (flow of commit
 618b10f), unless a table names another run.
@@ -577,3 +579,104 @@ at SS, worst
 least setup of a table's        +139.5 ps               +121.7 ps
 chip enable at SS
 ==============================  ======================  ======================
+
+10. Release 2.0 at 1.0 GHz
+==========================
+
+Release 2.0 is the 1.0 GHz speed grade: release 1.1's logic laid out
+again for a 1000 ps period in release 1.0's outline, with the same pins,
+pin order, table places, power grid and bumps, so that the engine's
+floorplan takes it unchanged. Its views are in ``views/release_2.0``, and
+its figures are those of run 38.
+
+10.1 What changes for a top level
+---------------------------------
+
+The changes that reach a top level are listed below.
+
+==============================  ============================  ==============================
+Item                            Release 1.1                   Release 2.0
+==============================  ============================  ==============================
+``clk`` in func, capture and    937.5 MHz (1066.67 ps)        1.0 GHz (1000 ps)
+mbist
+``clk`` in shift, ``tck``       100 MHz, 50 MHz               unchanged
+port budgets                    430, 530 and 480 ps, half     unchanged, in ps
+                                the period at scan and TAP
+                                pins
+IDCODE                          0x25F75001                    0x35F75001 (version 3)
+die, pins, pin order, supply    release 1.0's                 unchanged (frozen check)
+pins and bumps
+LEF                             release 1.0's                 release 2.0's: same pins and
+                                                              outline, its own obstructions
+scan chains                     release 1.0's order           its own order and lockups,
+                                                              347 and 348 cells
+test rules of section 5.2       four registers at zero,       unchanged, at the positions of
+                                ``op_valid`` low              release 2.0's chain file
+timing models, SDC              937.5 MHz                     1.0 GHz
+GDS, netlist, SPEF              release 1.1's                 new, checksums in the manifest
+==============================  ============================  ==============================
+
+A tester and the chip's boot code tell the releases apart by the IDCODE.
+Patterns of release 1.1 must not be loaded into release 2.0: the four
+registers that every load holds at zero sit at other places of its chains.
+
+The clock figures at the block's registers are listed below, from the
+project's clock check on the sign-off's parasitics.
+
+============  ===============  ===========  ===========
+Corner        Mean arrival     Insertion    Skew
+============  ===============  ===========  ===========
+SS            268.6 ps         313.8 ps     39.1 ps
+TT            208.8 ps         239.9 ps     22.6 ps
+FF            177.2 ps         202.1 ps     18.4 ps
+============  ===============  ===========  ===========
+
+The workload power at TT is 50.82 mW, against 48.45 mW for release 1.1,
+with 1.5 mW added to each table, and the static drop 0.97% on the worst
+rail. Both rest on the tables' typical view and are estimates. The bumps
+and grid are release 1.0's (section 4).
+
+10.2 Views at a stand-in top
+----------------------------
+
+``make speed-views-at-top`` times release 2.0's views in the stand-in top
+of section 7.3, with the 1.0 GHz mode files. The worst slack of each port
+group in the func mode is listed below in ps. In the shift mode the
+figures equal these but for the setup of the paths that shift relaxes.
+
+=====================  ======  =======  =======  =======  =======  =======  =======
+Ports                  Check   Block    Views    Top      Block    Views    Top
+                               SS       SS       SS       FF       FF       FF
+=====================  ======  =======  =======  =======  =======  =======  =======
+rd_data                setup   54.2     53.3     61.3     271.6    271.5    276.6
+rd_data                hold    62.2     56.6     64.4     19.5     17.9     23.0
+op_valid, op_data,     setup   81.1     75.2     83.2     243.1    239.8    244.9
+usage_mask
+op_valid, op_data,     hold    68.6     66.2     74.1     21.0     19.4     24.5
+usage_mask
+wb_*, op_ready,        setup   111.4    103.4    68.6     286.1    282.2    259.4
+rd_grant, rd_reg,
+rd_quad
+wb_*, op_ready,        hold    99.4     101.5    66.7     49.7     50.6     27.8
+rd_grant, rd_reg,
+rd_quad
+scan_in                setup   116.1    118.2    126.1    300.5    301.0    306.1
+scan_in                hold    52.6     52.7     60.6     21.0     19.3     24.3
+scan_out               setup   76.8     76.6     41.8     38.8     38.5     15.8
+scan_out               hold    381.6    381.7    347.0    420.9    420.9    398.2
+tms, tdi               setup   9713.2   9711.5   9717.3   9839.1   9837.6   9840.7
+tms, tdi               hold    32.9     26.7     26.2     10.2     7.3      6.8
+tdo                    setup   69.1     68.3     44.0     30.6     30.2     16.3
+tdo                    hold    9899.7   9900.2   9882.2   9934.2   9934.5   9924.2
+=====================  ======  =======  =======  =======  =======  =======  =======
+
+The differences have the causes of section 7.4. Outputs lose the spread
+of the block's reference register at a top, 34.8 ps at SS and 22.8 ps at
+FF (tdo 24.3 and 13.9 ps), so at a top whose capture flops sit at the
+block's mean arrival the write-back group keeps 68.6 ps of setup at SS,
+``scan_out`` 15.8 ps and ``tdo`` 16.3 ps at FF. Inputs gain 8.0 ps at SS
+and 5.1 ps at FF. The views' own hold error reaches -6.2 ps at SS for
+``tms`` and ``tdi`` and -5.6 ps for ``rd_data``, so the top keeps 7 ps of
+hold margin at every input of the block. ``tdi`` into the TAP at FF is
+the block's thinnest hold, +6.8 ps at the top and +9.6 ps in the block's
+sign-off.
