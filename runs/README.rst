@@ -75,6 +75,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 37   2026-12-21 17:49  sign-off     +16.6     0      +9.6     1         0      7,318 um2   58.8%  gate-level race at 1.000 ns, five tables early
 38   2026-12-21 18:40  sign-off     +16.6     0      +9.6     1         0      7,318 um2   58.8%  table clocks refitted, SIGNOFF PASS, recorded
 39   2026-12-21 19:00  views        -         -      -        -         -      -           -      release 2.0 views, stand-in top at 1.0 GHz
+40   2026-12-21 21:51  sign-off     +16.6     0      +9.6     1         0      7,318 um2   58.8%  clean checkout c65b759, three releases, --release
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -126,4 +127,5 @@ Run    Subject
 37     first sign-off at 1.0 GHz, a testbench race and early tables
 38     release 2.0 signed off and recorded, and its own checks
 39     release 2.0 views released and timed at a stand-in top
+40     three releases rebuilt and signed off from a clean checkout
 =====  ===========================================================
