@@ -32,6 +32,7 @@ include tools/speed.mk
 include tools/speed_bench.mk
 include tools/speed_checks.mk
 include tools/speed_handoff.mk
+include tools/compact.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages
