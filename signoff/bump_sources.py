@@ -1,11 +1,12 @@
 # ============================================================================
 # bump_sources.py : supply feed points under the bump array
 # ============================================================================
-"""python3 signoff/bump_sources.py [--check] LAYOUT.def signoff/sfu.toml
+"""python3 signoff/bump_sources.py [--check] [--centred COLUMNSxROWS] LAYOUT.def CONFIG.toml
 
 Bumps stand on a 50 um grid over the block, the first half a pitch in from
-the lower left corner of the core rows, with VDD and VSS alternating as on a
-checkerboard (VDD where column plus row is even). Each bump of a net feeds
+the lower left corner of the core rows, or with --centred an array of the
+given columns and rows centred on the core rows, with VDD and VSS
+alternating as on a checkerboard (VDD where column plus row is even). Each bump of a net feeds
 the M9 straps of that net that pass under its 16 um pad, at the height of
 the bump. A bump with no such strap feeds the nearest one. The lines
 sources.VDD and sources.VSS of the configuration are rewritten, or with
@@ -22,7 +23,7 @@ NETS = ("VDD", "VSS")
 
 
 def read_def(path):
-    """Die, core rows' corner and {net: [(x0, y0, x1, y1)]} of the straps, in um."""
+    """Die, core rows' corners and {net: [(x0, y0, x1, y1)]} of the straps, in um."""
     text = open(path).read()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [float(value) / units for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
@@ -30,6 +31,12 @@ def read_def(path):
     if not rows:
         sys.exit(f"{path}: no ROW statements")
     corner = (min(x for x, _ in rows), min(y for _, y in rows))
+    # The far corner: the east end of the longest row, and the top of the
+    # highest row, one row height above its origin
+    runs = re.findall(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+-?\d+\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M)
+    heights = sorted({y for _, y in rows})
+    row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    far = (max((int(x) + int(across) * int(step)) / units for x, across, step in runs), heights[-1] + row_height)
     section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
     if not section:
         sys.exit(f"{path}: no SPECIALNETS")
@@ -55,23 +62,33 @@ def read_def(path):
     for net, found in straps.items():
         if not found:
             sys.exit(f"{path}: no {LAYER} straps on {net}")
-    return die, corner, straps
+    return die, corner, far, straps
 
 
-def feed_points(die, corner, straps):
+def bump_centres(low, high, count):
+    """Bump centres along one axis of the core rows: from half a pitch in up
+    to the die's edge, or count of them centred."""
+    if count is None:
+        return [low + PITCH_UM / 2 + index * PITCH_UM for index in range(int((high - low) // PITCH_UM) + 2)]
+    first = low + (high - low - (count - 1) * PITCH_UM) / 2
+    return [first + index * PITCH_UM for index in range(count)]
+
+
+def feed_points(die, corner, far, straps, array):
     points = {net: [] for net in NETS}
-    column = 0
-    while (x := corner[0] + PITCH_UM / 2 + column * PITCH_UM) < die[2]:
-        row = 0
-        while (y := corner[1] + PITCH_UM / 2 + row * PITCH_UM) < die[3]:
+    xs, ys = (bump_centres(corner[axis], far[axis], array and array[axis]) for axis in (0, 1))
+    for column, x in enumerate(xs):
+        if x >= die[2]:
+            break
+        for row, y in enumerate(ys):
+            if y >= die[3]:
+                break
             net = NETS[(column + row) % 2]
             crossing = [box for box in straps[net] if box[1] <= y <= box[3]]
             under = [box for box in crossing if box[0] <= x + PAD_UM / 2 and box[2] >= x - PAD_UM / 2]
             if not under and crossing:
                 under = [min(crossing, key=lambda box: abs((box[0] + box[2]) / 2 - x))]
             points[net] += [(round((box[0] + box[2]) / 2, 3), round(y, 3)) for box in under]
-            row += 1
-        column += 1
     for net, found in points.items():
         if not found:
             sys.exit(f"no bump of {net} reaches a {LAYER} strap")
@@ -82,10 +99,18 @@ def main():
     arguments = sys.argv[1:]
     check = "--check" in arguments
     arguments = [word for word in arguments if word != "--check"]
+    array = None
+    if "--centred" in arguments:
+        at = arguments.index("--centred")
+        shape = re.fullmatch(r"(\d+)x(\d+)", arguments[at + 1] if at + 1 < len(arguments) else "")
+        if not shape:
+            sys.exit(__doc__)
+        array = (int(shape.group(1)), int(shape.group(2)))
+        del arguments[at:at + 2]
     if len(arguments) != 2:
         sys.exit(__doc__)
     layout, config = arguments
-    points = feed_points(*read_def(layout))
+    points = feed_points(*read_def(layout), array)
     text = open(config).read()
     updated = text
     for net in NETS:

@@ -1,7 +1,7 @@
 # ============================================================================
 # sfu.toml : sign-off configuration of the transcendental slot, release 1.0
 # ============================================================================
-include = ["signoff/sfu.limits.toml", "signoff/sfu_modes.toml", "signoff/sfu_common.toml"]
+include = ["signoff/sfu.limits.toml", "signoff/sfu_modes.toml", "signoff/sfu_common.toml", "signoff/sfu_bumps.toml"]
 design  = "design.json"
 
 [files]

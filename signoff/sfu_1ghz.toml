@@ -1,7 +1,7 @@
 # ============================================================================
 # sfu_1ghz.toml : sign-off configuration of release 2.0, the 1.0 GHz grade
 # ============================================================================
-include = ["signoff/sfu_1ghz.limits.toml", "signoff/sfu_common.toml"]
+include = ["signoff/sfu_1ghz.limits.toml", "signoff/sfu_common.toml", "signoff/sfu_bumps.toml"]
 design  = "speed/design.json"
 
 # Release 1.1's RTL with release 2.0's patch, synthesized and laid out

@@ -1,10 +1,11 @@
 # ============================================================================
 # sfu_common.toml : timing, crossings and power of every release
 # ============================================================================
-# Release 1.1 is an ECO on release 1.0's layout, and release 2.0 is the same
-# logic laid out again on release 1.0's floorplan and grid, so all three
-# share the exceptions, crossings, scan insertion and power settings below.
-# The modes of releases 1.0 and 1.1 are in sfu_modes.toml.
+# Release 1.1 is an ECO on release 1.0's layout, release 2.0 the same logic
+# laid out again on release 1.0's floorplan and grid, and release 3.0 that
+# logic in a smaller outline, so all four share the exceptions, crossings,
+# scan insertion and power settings below. The modes at 937.5 MHz are in
+# sfu_modes.toml, and each bump array's feed points in a file of its own.
 
 # ----------------------------------------------------------------------------
 # Timing
@@ -87,14 +88,11 @@ reason = "lockup latches hold the chain data for half a cycle at clock branch ed
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Feed points on the M9 straps under each bump of a 50 um checkerboard, as
-# written by signoff/bump_sources.py from the final DEF. Each release names
-# its workload run, whose name follows its plusargs.
+# Each release names its workload run, whose name follows its plusargs, and
+# includes the feed points of its own bump array.
 [power]
 # The specification takes each table at 1.5 mW. The workload reads each
 # table in only part of its cycles and gates the other, so its Liberty
 # power averages about 1.1 mW. The full 1.5 mW is added on top of it,
 # which overstates the tables and keeps the drop figure pessimistic.
 macro_mw.fakeram_256x64 = 1.5
-sources.VDD = [["M9", 19.08, 26.08], ["M9", 19.08, 126.08], ["M9", 24.08, 26.08], ["M9", 24.08, 126.08], ["M9", 29.08, 26.08], ["M9", 29.08, 126.08], ["M9", 34.08, 26.08], ["M9", 34.08, 126.08], ["M9", 69.08, 76.08], ["M9", 74.08, 76.08], ["M9", 79.08, 76.08], ["M9", 84.08, 76.08], ["M9", 119.08, 26.08], ["M9", 119.08, 126.08], ["M9", 124.08, 26.08], ["M9", 124.08, 126.08], ["M9", 129.08, 26.08], ["M9", 129.08, 126.08], ["M9", 134.08, 26.08], ["M9", 134.08, 126.08], ["M9", 169.08, 76.08], ["M9", 174.08, 76.08], ["M9", 179.08, 76.08], ["M9", 184.08, 76.08]]
-sources.VSS = [["M9", 21.58, 76.08], ["M9", 26.58, 76.08], ["M9", 31.58, 76.08], ["M9", 71.58, 26.08], ["M9", 71.58, 126.08], ["M9", 76.58, 26.08], ["M9", 76.58, 126.08], ["M9", 81.58, 26.08], ["M9", 81.58, 126.08], ["M9", 121.58, 76.08], ["M9", 126.58, 76.08], ["M9", 131.58, 76.08], ["M9", 171.58, 26.08], ["M9", 171.58, 126.08], ["M9", 176.58, 26.08], ["M9", 176.58, 126.08], ["M9", 181.58, 26.08], ["M9", 181.58, 126.08]]

@@ -1,7 +1,7 @@
 # ============================================================================
 # sfu_eco.toml : sign-off configuration of release 1.1, the test ECO
 # ============================================================================
-include = ["signoff/sfu_eco.limits.toml", "signoff/sfu_modes.toml", "signoff/sfu_common.toml"]
+include = ["signoff/sfu_eco.limits.toml", "signoff/sfu_modes.toml", "signoff/sfu_common.toml", "signoff/sfu_bumps.toml"]
 design  = "eco/design.json"
 
 # The patched RTL resynthesized, and the ECO's layout on release 1.0's
