@@ -588,12 +588,11 @@ Code       Name      Length   Data register
 1111       BYPASS    1        captures 0
 =========  ========  =======  ===============================================
 
-The IDCODE is 0x35F75001: version 3 (bits 31:28), part number 0x5F75
+The IDCODE is 0x45F75001: version 4 (bits 31:28), part number 0x5F75
 (bits 27:12), manufacturer field 0x000 (bits 11:1) and bit 0 set. Release
-1.1 read 0x25F75001 and release 1.0 0x15F75001, with versions 2 and 1 and
-the same other fields. The
-manufacturer field is a parameter of the top level, set at chip
-integration.
+2.0 read 0x35F75001, release 1.1 0x25F75001 and release 1.0 0x15F75001,
+with versions 3, 2 and 1 and the same other fields. The manufacturer field
+is a parameter of the top level, set at chip integration.
 
 9.4 MBIST register
 ------------------
