@@ -5,7 +5,7 @@
 SPEED_HANDOFF_BUILD  ?= $(SPEED)
 SPEED_HANDOFF         = $(SPEED_HANDOFF_BUILD)/handoff
 SPEED_CASES           = $(SPEED_HANDOFF_BUILD)/handoff_work/speed_cases
-SPEED_TAP_DOC        ?= doc/interface.rst
+SPEED_TAP_DOC        ?= doc/release_2.0/interface_tap.rst
 SPEED_IDCODE         := 0x35F75001
 SPEED_RELEASE_DIR    ?= views/release_2.0
 SPEED_SPEF_DIR       ?= build/signoff/sfu_1ghz/parasitics
@@ -29,12 +29,14 @@ SPEED_HANDOFF_MAKE = $(MAKE) --no-print-directory BUILD=$(SPEED_HANDOFF_BUILD) L
     STANDIN_SDC_DIR=$(SPEED_SDC_DIR) STANDIN_SPEF_DIR=$(SPEED_SPEF_DIR) \
     layout_stage= speed_stage=
 
-# Wherever the TAP table reads "IDCODE is 0x...", it must give release
-# 2.0's IDCODE and no other value
-# $(1) table
-speed_idcode = found=$$(tr '\n' ' ' < $(1) | grep -o 'IDCODE is 0x[0-9A-Fa-f]*' | sed 's/IDCODE is //' | tr a-f A-F | sort -u); \
-    [ "$$found" = "$(SPEED_IDCODE)" ] || \
-    { echo "speed-handoff: $(1) gives the IDCODE as $$(echo $${found:-nothing}), not $(SPEED_IDCODE)"; false; }
+# Wherever a TAP table reads "IDCODE is 0x...", it must give the release's
+# IDCODE and no other value
+# $(1) table, $(2) IDCODE, $(3) target named in the message
+tap_idcode = found=$$(tr '\n' ' ' < $(1) | grep -o 'IDCODE is 0x[0-9A-Fa-f]*' | sed 's/IDCODE is //' | tr a-f A-F | sort -u); \
+    [ "$$found" = "$(2)" ] || \
+    { echo "$(3): $(1) gives the IDCODE as $$(echo $${found:-nothing}), not $(2)"; false; }
+
+speed_idcode = $(call tap_idcode,$(1),$(SPEED_IDCODE),speed-handoff)
 
 # ----------------------------------------------------------------------------
 # Views, checks and release
@@ -71,13 +73,18 @@ speed-views-at-top: speed-handoff
 	$(SPEED_HANDOFF_MAKE) views-at-top
 
 # A mode file without its clk period must stop the stand-in timing
+# $(1) folder of the mode files, $(2) folder of the case, $(3) target named in the message
+define standin_no_period
+@mkdir -p $(2)/no_period
+@sed '/^ *set  *sfu_clk_period /d' $(1)/sfu_func.sdc > $(2)/no_period/sfu_func.sdc
+@STANDIN_STEP=top STANDIN_MODE=func STANDIN_CORNER=SS STANDIN_OUT=$(2)/no_period.tsv \
+    STANDIN_SDC_DIR=$(2)/no_period FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit scripts/standin_top.tcl \
+    > $(2)/no_period.log 2>&1; status=$$?; \
+if [ $$status -eq 1 ] && grep -q "does not set sfu_clk_period" $(2)/no_period.log; then \
+    echo "$(3): a mode file without its period stops the timing as it should"; \
+else echo "$(3): a mode file without its period gave exit $$status (log $(2)/no_period.log)"; exit 1; fi
+endef
+
 speed-standin-cases: speed-handoff
 	$(SPEED_HANDOFF_MAKE) standin-cases
-	@mkdir -p $(SPEED_CASES)/no_period
-	@sed '/^ *set  *sfu_clk_period /d' $(SPEED_SDC_DIR)/sfu_func.sdc > $(SPEED_CASES)/no_period/sfu_func.sdc
-	@STANDIN_STEP=top STANDIN_MODE=func STANDIN_CORNER=SS STANDIN_OUT=$(SPEED_CASES)/no_period.tsv \
-	    STANDIN_SDC_DIR=$(SPEED_CASES)/no_period FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit scripts/standin_top.tcl \
-	    > $(SPEED_CASES)/no_period.log 2>&1; status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "does not set sfu_clk_period" $(SPEED_CASES)/no_period.log; then \
-	    echo "speed-standin-cases: a mode file without its period stops the timing as it should"; \
-	else echo "speed-standin-cases: a mode file without its period gave exit $$status (log $(SPEED_CASES)/no_period.log)"; exit 1; fi
+	$(call standin_no_period,$(SPEED_SDC_DIR),$(SPEED_CASES),speed-standin-cases)
