@@ -43,6 +43,21 @@ read flag and from +121.7 ps to about +55 ps at their chip enable, the
 last an estimate on the tables' typical view. The reading added R24 to
 R28 and the risk C2, raised without a failing case.
 
+Release 3.0, which lays release 1.1's logic out again at 937.5 MHz in a
+1.5:1 outline 20% smaller than release 1.0's, with every port on its
+release 1.0 edge and in its order along it, was reviewed once, by
+reading, against the requirements, the implementation specification
+(section 14), release 3.0's locked limits and the released design's
+scripts and run records. The die area, the room beside the tables and
+the density in it, the depth of the south strip, the channel widths,
+the width of each pin group, the bump count and the distances to the
+bumps were recomputed and held. The low end of the drop estimate was
+also questioned without a failing case. Each VDD feed point carries
+about 1.6 times release 1.0's current, which takes the drop from 0.93%
+to about 1.5% before the two-row array is counted, so the specification
+now gives about 1.5% or more, under the 2.4% limit (section 14.6). The
+reading added R29 to R34.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 17 5
@@ -427,3 +442,86 @@ R28 and the risk C2, raised without a failing case.
      - own clock check on release 2.0's final layout at SS, TT and FF
        (run 38: insertion 313.8 ps at SS, skew 39.1, 22.6 and 18.4 ps)
      - closed
+   * - R29
+     - The floorplan rounds the core to whole row pairs and macro steps.
+       At 68% of release 1.0's 6,161 um2 of cells that gives 221 row pairs
+       by 416 steps, a die of 22,097 um2, but from 6,205 um2 (0.7% more)
+       it rounds to 222 row pairs, 181.872 x 122.040 um or 22,196 um2,
+       over the 22,190 um2 goal. Release 1.1's netlist already counts
+       1.2% more cells.
+     - serious
+     - The core is fixed at 416 macro steps by 221 row pairs (179.712 x
+       119.340 um, a die of 22,097 um2) whatever the netlist, and the
+       starting utilization is reported, not targeted (implementation
+       specification, section 14.3).
+     - die_area_um2 goal of sfu_compact; floorplan check on release 3.0's
+       placed design
+     - open
+   * - R30
+     - The sign-off's feed points stood in the settings that every release
+       includes and none can override. Nine VDD and seven VSS points of
+       release 1.0's array lie off release 3.0's core (y = 126.08 um
+       against a core top near 120.4 um, x = 184.08 and 181.58 um against
+       an east edge near 180.8 um), so the drop check either fails or
+       feeds the table A row from a bump row that does not exist, which
+       hides the real weakness of the two-row array. Rewriting the shared
+       settings moves the earlier releases' sources.
+     - serious
+     - Release 1.0's feed points move into a file that releases 1.0, 1.1
+       and 2.0 include, and release 3.0 takes its own from its final
+       layout. The two bump rows are centred on the core, and the
+       integration notes state the offset for the top level
+       (implementation specification, section 14.6).
+     - drop check of sfu_compact with its own feed points; drop of sfu,
+       sfu_eco and sfu_1ghz equal to run 40's
+     - open
+   * - R31
+     - Every six-lane layout on record ended global routing after repair
+       with one overflowed gcell edge (usage 12 against 11, near the top
+       of a table B) and then routed with no violation. A rule of no
+       overflow would reject release 1.0's own floorplan at 42% density,
+       and at 63% it would count routable floorplans as misses and grow
+       the die after three.
+     - serious
+     - A floorplan is accepted when its overflow after repair stays at
+       release 1.0's level, a few isolated gcell edges, and detailed
+       routing ends with no violation (implementation specification,
+       section 14.8).
+     - run records of release 3.0's floorplan trials, with their overflow
+       and detailed-route violations
+     - open
+   * - R32
+     - At columns of 64 macro steps the west band is 13.48 um. Its south
+       stretch beyond the pin placer's 2 um corner keep-out holds 88 pin
+       places at 0.144 um for the 90 grant and write-back pins, and
+       release 1.0's settings stop the floorplan under a 20 um band.
+     - minor
+     - Columns of 63 steps (27.216 um, channels of 10.496 um), a west band
+       of 16.072 um and a least band width of 14 um (implementation
+       specification, section 14.4).
+     - floorplan check and pin placement of release 3.0
+     - open
+   * - R33
+     - With only the ports kept in the frozen table, SIGNOFF PASS says
+       nothing about the edge and order that the engine's wiring relies
+       on, and an own check of the order would repeat one that the
+       sign-off makes.
+     - minor
+     - The frozen table of sfu_compact keeps ports and pin_order (the edge
+       and the order along it) against release 1.0's final DEF, and the
+       own floorplan check keeps the pin sides, outline, keep-outs and
+       chains (implementation specification, section 14.9).
+     - frozen check of sfu_compact
+     - open
+   * - R34
+     - The repair steps' utilization counts the tables. Release 1.1's
+       cells read (7,201 + 8,427) / 21,447 = 72.9% of the new core, so
+       release 1.0's limit of 75% leaves about 450 um2 for repair, while a
+       limit taken from the density beside the tables (about 63%) would
+       stop every repair step at once.
+     - minor
+     - The repair limit counts the tables and stands at 82%, above the
+       73% of release 1.1's cells, and the floorplan check's placed bound
+       follows it (implementation specification, section 14.7).
+     - run records of release 3.0's repair steps; floorplan check
+     - open

@@ -40,7 +40,8 @@ lanes. The ports, packets and protocols are given in the interface
 document.
 
 The block is built in ASAP7 as one flat level, ``sfu``, at 937.5 MHz in
-releases 1.0 and 1.1 and at 1.0 GHz in release 2.0 (section 13). It has
+releases 1.0 and 1.1, at 1.0 GHz in release 2.0 (section 13), and at
+937.5 MHz in the smaller outline of release 3.0 (section 14). It has
 full scan in 16 chains, an IEEE 1149.1 TAP on ``tck`` and a March C-
 MBIST for its twelve macros. The number of lanes is the parameter
 ``LANES`` of ``sfu``, and only the value 6 is built and signed off
@@ -1037,8 +1038,8 @@ branches, and the signed-off layout of run 09 was built from it, a die of
 The six-lane change of section 9.2 was the reason for the next change to
 the RTL. The six-lane RTL was frozen at commit 8f25d43 for release 1.0,
 and a later change needs a reason from a report, a review or a failing
-test. Releases 1.1 and 2.0 change it only through their patches
-(sections 12 and 13.1).
+test. Releases 1.1, 2.0 and 3.0 change it only through their patches
+(sections 12, 13.1 and 14.1).
 
 12. Release 1.1
 ===============
@@ -1569,3 +1570,375 @@ and meets it at TT and FF (18.0 and 16.4 ps). The clock check measures
 that target but does not enforce it, and no branch mixes threshold
 voltages.
 
+14. Release 3.0
+===============
+
+Release 3.0 is the compact derivative. The block is placed 96 times on
+the chip, and release 1.0's outline was sized at 54% starting
+utilization, so its standard cells fill less than half of the room left
+beside the tables. The chip's cost-down derivative keeps the engine's
+arrangement and the 937.5 MHz clock and takes a block whose die is 20%
+smaller, which saves about 0.54 mm2 over the 96 blocks. Release 3.0 is
+release 1.1's logic laid out again in that outline. Releases 1.0, 1.1
+and 2.0 stay as released and keep rebuilding to their checksums.
+
+14.1 Function and identity
+--------------------------
+
+The RTL and testbench are release 1.1's, that is ``rtl/`` with
+``eco/rtl.patch`` and ``tb/`` with ``eco/tb.patch``. The function, the
+latencies and the cycle counts do not change. ``clk`` runs at 937.5 MHz
+in the func, capture and mbist modes and at 100 MHz in shift, and
+``tck`` at 50 MHz, as in release 1.0.
+
+Release 3.0 is placed and its chains are stitched again in a new
+outline, so its chains and test patterns differ from those of every
+earlier release. A tester and the chip's boot code tell the releases
+apart by their IDCODE, so the version field goes to 4 and release 3.0
+reads 0x45F75001. The part number 0x5F75 and the manufacturer field
+stay. The testbench stays locked, and release 3.0's patch of it changes
+the expected IDCODE and nothing else. ``make compact-sources`` applies
+release 1.1's patches and then release 3.0's, listed below, to a copy in
+``build/sfu_compact/src``, and ``compact/design.json`` names the patched
+copies.
+
+============================  ===================================================
+Patch                         Change
+============================  ===================================================
+``compact/rtl.patch``         IDCODE version field 4 in the TAP, on release 1.1's
+                              RTL
+``compact/tb.patch``          expected IDCODE 0x45F75001
+``compact/tb_netlist.patch``  netlist benches with IDCODE 0x45F75001
+============================  ===================================================
+
+No other RTL change is planned. A further change needs a path or
+congestion report showing that no floorplan, placement or sizing fix
+reaches the problem. It must keep every stage count and pass the locked
+testbench with release 3.0's patch.
+
+14.2 What stays and what changes
+--------------------------------
+
+The clocks, modes, corners, uncertainties and port budgets are release
+1.0's, so release 1.0's constraint files serve unchanged. Release 3.0's
+locked limits are release 1.0's with the die area goal at most 22,190
+um2 (80% of 27,739 um2) in place of 27,740 um2. The outline is still a
+1.5:1 rectangle with the 1.08 um core margin, and every port keeps
+release 1.0's edge and its order along that edge, so the engine's wiring
+keeps its topology and only the pin coordinates change.
+
+What is kept and what is done again is listed below.
+
+====================================================  ==================================================
+Item                                                  Release 3.0
+====================================================  ==================================================
+function, clocks, modes, budgets, constraint files    release 1.0's
+outline                                               1.5:1, smaller and fixed (section 14.3)
+column order, table orientation, pin edges and order  release 1.0's
+tables' places, pin coordinates                       done again (sections 14.4 and 14.5)
+power grid                                            release 1.0's layers, widths and pitches over a
+                                                      new bump array (section 14.6)
+clock tree structure and targets                      section 8.1's
+placement, clock tree, scan stitching, routing        done again
+timing repair and the tables' clock fit               done again (section 14.7)
+16 chains within 2%                                   kept
+====================================================  ==================================================
+
+Release 1.0's flow scripts and constraints stay exactly as they are.
+Release 3.0 has a floorplan stage of its own,
+``flow/compact/floorplan.tcl``, and settings of its own in
+``flow/compact/config.tcl``. The stage hook, ``flow/compact/hooks.tcl``,
+gives those settings to release 1.0's other stage scripts, which it runs
+as they stand from the power grid to the repair round, and it centres
+the bump array on the core (section 14.6). Synthesis runs at 937.5 MHz
+from release 1.0's script and constraints, and the layout is built into
+``build/sfu_compact``.
+
+The settings that differ from release 1.0's are listed below by stage.
+
+============  ================================  ====================  =======================
+Stage         Setting                           Release 1.0           Release 3.0
+============  ================================  ====================  =======================
+floorplan     core                              sized at 54%          416 macro steps by 221
+                                                                      row pairs, fixed
+floorplan     least west band                   20 um                 14 um
+floorplan     pins                              placed by edge        release 1.0's, moved
+                                                                      along their edges
+power grid    bump array                        half a pitch in from  four columns by two
+                                                the core's corner     rows, centred
+placement     global placement density          0.62                  0.70
+repair        utilization limit, with tables    75%                   82%
+============  ================================  ====================  =======================
+
+14.3 Outline
+------------
+
+The core is fixed at 416 macro steps of 0.432 um by 221 row pairs of
+0.54 um, 179.712 x 119.340 um, whatever the netlist. With the 1.08 um
+margin the die is 181.872 x 121.500 um, 22,097 um2 against the 22,190
+um2 goal. The floorplan reports the starting utilization and does not
+target it.
+
+The outline is not derived from the netlist because the rounding to
+whole row pairs and macro steps would push a die sized from a slightly
+larger netlist over the goal. At 68% of release 1.0's 6,161 um2 of cells
+the derivation gives 221 row pairs by 416 steps, but from 6,205 um2
+(0.7% more) it rounds to 222 row pairs, 181.872 x 122.040 um or 22,196
+um2 (design review record, R29). Release 1.1's netlist already counts
+1.2% more cells than release 1.0's.
+
+The outline is compared with release 1.0's below. Release 1.1's placed
+standard cells take about 7,200 um2.
+
+============================================  ==================================  ==================================
+Item                                          Release 1.0                         Release 3.0
+============================================  ==================================  ==================================
+die                                           203.040 x 136.620 um, 27,739 um2    181.872 x 121.500 um, 22,097 um2
+core                                          200.880 x 134.460 um, 1.494:1       179.712 x 119.340 um, 1.506:1
+starting utilization, release 1.0's netlist   54.0%                               about 68%
+room beside the tables and their halos        about 17,000 um2                    about 11,500 um2
+release 1.1's placed standard cells           about 42% of that room              about 63% of that room
+placed cells and tables over the core         about 58%                           about 73%
+depth under the two table rows                about 48 um                         about 33 um
+============================================  ==================================  ==================================
+
+14.4 Floorplan
+--------------
+
+The floorplan keeps release 1.0's topology, because it follows the data
+flow (section 6.2). The two table rows stand against the north edge, one
+column per lane in the order 0, 1, 4, 5, 2, 3 from west to east, with
+table A above table B and both tables' pins facing the lane's channel.
+The control band lies on the west edge, and the capture and write-back
+registers along the south edge under their lanes.
+
+A column is 63 macro steps, 27.216 um, so its channel is 10.496 um, and
+8.34 um between the halos. That is the widest column that leaves the
+west band its least width of 14 um. The band is 16.072 um wide. Its 90
+grant and write-back pins on the south edge need 13 um at three M5
+tracks, and the pin placer keeps 2 um clear of the die's corner. At 14
+um the stretch from that keep-out to the band's east end holds 91 pin
+places. At 64 steps the band would be 13.48 um with 88 places, and
+release 1.0's least band of 20 um would stop the floorplan (design
+review record, R32).
+
+The columns are listed below. The tables sit at y = 78.384 um (table A)
+and y = 35.280 um (table B), on the M4 track step, so the macro band is
+85.1 um deep as before.
+
+=================  ===========  ===========
+Item               x (um)       Width (um)
+=================  ===========  ===========
+west band          1.080        16.072
+lane 0 column      17.152       27.216
+lane 1 column      44.368       27.216
+lane 4 column      71.584       27.216
+lane 5 column      98.800       27.216
+lane 2 column      126.016      27.216
+lane 3 column      153.232      27.216
+east margin        180.448      0.344
+=================  ===========  ===========
+
+The south strip is a third shallower than release 1.0's and the channels
+a fifth narrower, so each lane's first stages move further into its
+channel. The halos (1.08 um), the soft keep-out 4.32 um deep under each
+channel mouth and the tap cells' halo are release 1.0's. Each table's
+clock gate stands in its channel on the row level with the table's clock
+pin, its east side four sites short of the row's east end, as in release
+1.0. The narrower channels put a tap cell on some of those places, and a
+gate that would overlap a tap stands one site west of it.
+
+14.5 Pins
+---------
+
+Every port stays on release 1.0's edge and in release 1.0's order along
+it. The floorplan reads release 1.0's floorplan
+(``build/sfu/pnr/1_floorplan.def``) and takes each group of pins in its
+order along the edge. Each place is mapped linearly from release 1.0's
+stretch onto the new one and put on the layer's tracks, and the pins are
+then pushed apart to three tracks, forward and, where the stretch's end
+is reached, back from it. The order therefore never changes, and only
+the coordinates do. The stage stops when a group does not fit its
+stretch or when the pin count differs from release 1.0's. The pin layers
+and spacing stay release 1.0's (M4 on the west edge, M5 on the others,
+at least three tracks apart) unless the pin access report shows a fault.
+
+The groups and their stretches are listed below, with x measured from
+the die's west edge and y from its south edge.
+
+======  ========================================  ===============================  ===============================
+Edge    Ports                                     Release 1.0 stretch (um)         Release 3.0 stretch (um)
+======  ========================================  ===============================  ===============================
+south   rd_data and write-back words of each      the lane's column, 29.808 wide   the lane's column, 27.216 wide
+        lane column (section 6.3)                 from x = 22.768                  from x = 17.152
+south   rd_grant, rd_reg, rd_quad, wb_valid,      up to the west band's east end   the same distances from the
+        wb_reg, wb_quad                           at x = 22.768                    band's east end at x = 17.152
+west    clk                                       y = 68.31, the middle            y = 60.75, the middle
+west    usage_mask                                y = 4 to 16                      y = 4 to 16
+west    op_valid, op_data, op_ready, rst_n        y = 70.31 to 132.62              y = 62.75 to 117.50
+north   tck, trst_n, tms, tdi, tdo, scan_en       up to the west band's east end   the same distances from the
+                                                  at x = 22.768                    band's east end at x = 17.152
+north   scan_in[k], scan_out[k]                   x = 22.768 to 201.960            x = 17.152 to 180.792
+======  ========================================  ===============================  ===============================
+
+The south edge holds release 1.0's 858 pins in a core 21.2 um narrower.
+The span of each column's pins, as the mapping places them, is listed
+below.
+
+======================  ======  ==========================  ======================  ====================
+Column                  Pins    Release 1.0 span            Release 3.0 span        Release 3.0 pitch
+======================  ======  ==========================  ======================  ====================
+west band               90      x = 9.948 to 22.764         x = 4.332 to 17.148     as release 1.0's
+lanes 0 to 3, each      160     27.6 um, 0.144 or 0.192 um  25.2 um                 0.144 or 0.192 um
+                                apart
+lanes 4 and 5, each     64      27.4 um, 0.432 or 0.480 um  25.0 um                 0.384 or 0.432 um
+                                apart
+======================  ======  ==========================  ======================  ====================
+
+Every data port keeps a buffer of its own at the pin.
+
+14.6 Bumps and power grid
+-------------------------
+
+The bumps keep the chip's 50 um array, VDD and VSS alternating. Over
+release 3.0's core the array has four columns and two rows, four bumps
+of each net where release 1.0 had six, and it is centred on the core.
+The bump centres lie at x = 15.936, 65.936, 115.936 and 165.936 um and y
+= 35.750 and 85.750 um in die coordinates. The first is 14.856 um and
+34.670 um from the core's lower-left corner, where release 1.0's was 25
+um in both. VDD stands where column plus row is even, counted from 0 at
+the first bump. The top level must place the block so that its first
+bump centre falls on a bump of the chip's array, and the integration
+notes state that offset.
+
+The farthest point of the core, its north-west corner, lies about 73.5
+um from a VDD bump (release 1.0: about 79 um), but most of the table A
+row lies above the upper bump row. Each feed point carries about 1.6
+times release 1.0's current and the power per unit area rises by about a
+quarter, so the drop is expected to rise from 0.93% to about 1.5% or
+more, under the 2.4% limit. The grid's layers, widths and pitches stay
+those of section 7 unless the drop map calls for more, most likely over
+the table A row.
+
+The sign-off's feed points are the M9 straps of each net under each
+bump's 16 um pad. Release 3.0's stand in
+``signoff/sfu_compact_bumps.toml``, written by ``signoff/bump_sources.py
+--centred 4x2`` from release 3.0's final DEF. Release 1.0's stood in the
+sign-off settings that every release shares, where nine VDD and seven
+VSS points would lie off release 3.0's core. They now stand in
+``signoff/sfu_bumps.toml``, which releases 1.0, 1.1 and 2.0 include, so
+their feed points and drop do not change (design review record, R30).
+
+14.7 Clock, timing and repair
+-----------------------------
+
+The trunk, its midpoint feed, the pre-placed table drivers, the padding
+of the shallow branches and the targets of section 8.1 stay. The trunk
+is about 21 um shorter, so insertion should fall. The tables' clock fit
+to their address registers is derived again on the new layout, and the
+repair round refits each table's clock on extracted wires as release
+2.0's does (``flow/speed/eco_edits.tcl``). Useful skew is not used on
+the tables' clocks.
+
+Denser placement shortens the wires but leaves repair less room. Release
+1.1's worst functional path, lane 4's squarer (+30.4 ps at SS), is the
+one to watch. The repair steps' utilization limit counts the tables, as
+the floorplan check's placed figure does. Release 1.1's cells and the
+tables read (7,201 + 8,427) / 21,447 = 72.9% of this core before any
+repair. Release 1.0's limit of 75% would leave about 450 um2 for repair,
+and a limit taken from the density beside the tables (about 63%) would
+stop every repair step at once (design review record, R34). The limit is
+therefore 82%, which leaves about 1,960 um2 for repair, and the
+floorplan check's placed bound follows it. SLVT is held under 20% in the
+layout, as for release 2.0, against the 25% limit.
+
+14.8 Closure order and floorplan acceptance
+-------------------------------------------
+
+The floorplan is closed first, at global placement and global route,
+then timing by placement, threshold voltage, sizing and buffering, as in
+section 13.5. A floorplan is judged on its congestion map and
+global-route overflow, channel by channel and in the south strip, before
+any timing work.
+
+Every six-lane layout on record ended global routing after repair with
+one overflowed gcell edge near the top of a table B (usage 12 against
+11) and then routed with no violation. A floorplan is therefore accepted
+when its overflow after repair stays at that level, a few isolated gcell
+edges, and detailed routing ends with no violation (design review
+record, R31). Where the map shows a hot spot, the floorplan is changed
+at its cause (column pitch, channel width, halo and channel-mouth
+blockage, the west band's width, or a region for the pair group's port
+select) and judged again at placement. The run records give each trial's
+overflow and detailed-route violations.
+
+A die area that three different, well-founded floorplans miss stays in
+the pending list. The die is then grown in steps until a layout closes,
+and that release carries the area goal as pending with its figure and
+the cause.
+
+14.9 Sign-off and tests
+-----------------------
+
+Release 3.0 is signed off with the configuration ``sfu_compact``
+(``signoff/sfu_compact.toml``). It includes release 3.0's locked limits,
+the modes at 937.5 MHz, the settings common to all releases and its own
+feed points. Its design file names the patched copies of the RTL and
+testbench. Its frozen table starts from release 1.0's final DEF and
+keeps ``ports`` and ``pin_order``, the edge of every port and its order
+along that edge (design review record, R33). The outline and pin
+coordinates are new and are not frozen. The sign-off must give SIGNOFF
+PASS in every mode at SS and FF with its figures recorded, and ``sfu``,
+``sfu_eco`` and ``sfu_1ghz`` must still pass on the same checkout.
+
+The project's floorplan check runs with release 3.0's settings on its
+floorplan and placed layout. It holds the pin sides, the 1.5:1 outline,
+the keep-outs and the chains as for the earlier releases, reports the
+starting utilization of the fixed core, and bounds the placed figure by
+the repair limit of section 14.7. The order of the pins along each edge
+is left to the sign-off's frozen check, which already makes it.
+
+No bench run is added. The bench runs of release 1.1 run on release
+3.0's patched RTL and testbench, and the own checks of section 10 run on
+release 3.0's final netlist and layout as for release 2.0, at 937.5 MHz
+and with IDCODE 0x45F75001. The tests are listed below.
+
+==============================  ===============================  ===============================================
+Test                            Run on                           Holds
+==============================  ===============================  ===============================================
+bench, 12 runs                  patched RTL and testbench,       release 1.1's runs, reading IDCODE 0x45F75001
+                                synthesized and final netlists
+testbench diff                  patched testbench against        no difference other than the expected IDCODE
+                                release 1.1's
+frozen ports and pin order      final DEF against release        every port on release 1.0's edge and in its
+                                1.0's final DEF                  order along it
+die area                        final DEF                        at most 22,190 um2
+static drop                     final layout, release 3.0's      at most 2.4% on each rail
+                                feed points
+scan shift                      final netlist, chain file        every bit of the 16 chains shifted (section
+                                                                 10.2)
+scan capture                    final netlist, chain file,       every chain register, launch and capture
+                                synthesized netlist              1.0667 ns apart
+MBIST and TAP                   final netlist                    MBIST at 937.5 MHz under TAP control, IDCODE
+                                                                 0x45F75001
+four-state after reset          final netlist                    no unknown control output after reset
+SLVT share                      final DEF and netlist            at most 25%, and under the 20% target
+clock                           final DEF, parasitics            the limits and targets of section 10.6
+table access                    final netlist, release 3.0's     the rules of section 10.8
+                                chains
+scan enable delay               final layout, SS parasitics      2.5 ns to each pin that ``scan_en`` reaches
+floorplan and scan              floorplan and placed layout      pin sides, 1.5:1 outline, keep-outs, placed
+                                                                 utilization at most 82%, 16 chains within 2%
+utilization and density         final DEF                        utilization over the core with the tables,
+                                                                 and the standard cells' density in the room
+                                                                 beside them, reported
+==============================  ===============================  ===============================================
+
+Continuous integration adds release 3.0's lock, design, bench, coverage
+and mutant checks, the testbench diff with its bad inputs, and its flow
+through placement with the floorplan and scan check and its early
+sign-off (``make compact-early``). The hand-off views of release 3.0 are
+built by make into a folder of their own, and the integration notes say
+what a top level must change: the die, the pin coordinates, the bump
+offset of section 14.6, the IDCODE and the chains. ``make signoff`` from
+a clean checkout builds and signs off all four releases.
