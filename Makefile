@@ -33,6 +33,7 @@ include tools/speed_bench.mk
 include tools/speed_checks.mk
 include tools/speed_handoff.mk
 include tools/compact.mk
+include tools/compact_bench.mk
 include tools/compact_handoff.mk
 
 # ----------------------------------------------------------------------------
