@@ -19,8 +19,10 @@ set min_west_band   14.0
 set released_floorplan [expr {[info exists ::env(FLOW_RELEASED_FLOORPLAN)] ? \
     $::env(FLOW_RELEASED_FLOORPLAN) : "build/sfu/pnr/1_floorplan.def"}]
 
-# Bump rows centred on the core, on the chip's 50 um array
-set bump_centred    1
+# The chip's 50 um array over the core: four columns and two rows, centred
+# on it, so four bumps of each net
+set bump_columns    4
+set bump_rows       2
 
 # ----------------------------------------------------------------------------
 # Placement and repair

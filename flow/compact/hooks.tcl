@@ -7,20 +7,19 @@ source tools/pnr_hooks.tcl
 source [file join flow compact config.tcl]
 
 # Release 1.0's grid puts the first bump half a pitch in from the core's
-# lower left corner. The compact core is 179.7 um wide and 119.3 um tall,
-# so that would leave a strip of table A above the upper bump row with no
-# bump over it. The bump array is centred on the core instead, four columns
-# by two rows, and the straps under each bump follow it.
-if {$bump_centred && [info commands bump_array] ne "" && [info commands released_bump_array] eq ""} {
+# lower left corner. The compact block sits on the chip's array with its
+# bump rows centred on the core instead, so that the table A row is not
+# left above the upper row, and the straps under each bump follow it.
+if {[info commands bump_array] ne "" && [info commands released_bump_array] eq ""} {
     rename bump_array released_bump_array
     proc bump_array {block pitch} {
+        global bump_columns bump_rows
         set dbu [$block getDbUnitsPerMicron]
         set core [$block getCoreArea]
         set result {}
-        foreach {low high} [list [$core xMin] [$core xMax] [$core yMin] [$core yMax]] {
+        foreach {low high} [list [$core xMin] [$core xMax] [$core yMin] [$core yMax]] count [list $bump_columns $bump_rows] {
             set low [expr {$low / double($dbu)}]
             set high [expr {$high / double($dbu)}]
-            set count [expr {int(floor(($high - $low) / $pitch)) + 1}]
             set first [expr {$low + ($high - $low - ($count - 1) * $pitch) / 2.0}]
             set centres {}
             for {set index 0} {$index < $count} {incr index} {
