@@ -138,3 +138,23 @@ $(IMAGES)/sfu_compact_routing.png: $(COMPACT_PNR)/11_eco.odb scripts/layout_pict
 # ----------------------------------------------------------------------------
 compact-early: $(COMPACT_PNR)/6_detail_place.odb
 	signoff run signoff/sfu_compact.toml --early $(COMPACT_PNR)/6_detail_place.def --out build/signoff/early_compact
+
+# ----------------------------------------------------------------------------
+# Congestion and density by region
+# ----------------------------------------------------------------------------
+# The usage map comes from the viewer's heat map, so the session runs under
+# an offscreen display, where its exit status is not kept: the report's last
+# line is the verdict.
+#   make compact-congestion MAP_STAGE=8_global_route
+MAP_STAGE ?= 8_global_route
+MAP_OUT    = $(COMPACT_REPORTS)/congestion_$(MAP_STAGE)
+
+compact-congestion: $(COMPACT_PNR)/$(MAP_STAGE).odb
+	@rm -f $(MAP_OUT).txt $(MAP_OUT).txt.csv
+	@MAP_DEF=$(COMPACT_PNR)/$(MAP_STAGE).def MAP_OUT=$(MAP_OUT).txt FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    timeout 900 $(OPENROAD) -gui -no_init -threads 4 scripts/congestion_map.tcl > $(COMPACT_LOGS)/congestion_$(MAP_STAGE).log 2>&1; \
+	grep -q "cannot run" $(COMPACT_LOGS)/congestion_$(MAP_STAGE).log && { grep "cannot run" $(COMPACT_LOGS)/congestion_$(MAP_STAGE).log; exit 1; }; \
+	tail -n 1 $(MAP_OUT).txt 2>/dev/null | grep -q "^beside the tables" || \
+	    { echo "compact-congestion: no verdict in $(MAP_OUT).txt (log $(COMPACT_LOGS)/congestion_$(MAP_STAGE).log)"; exit 1; }
+	@cat $(MAP_OUT).txt
+	@python3 scripts/congestion_png.py $(MAP_OUT).txt.csv $(COMPACT_PNR)/$(MAP_STAGE).def $(MAP_OUT).png
