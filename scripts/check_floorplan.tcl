@@ -47,6 +47,17 @@ set reference [expr {[info exists ::env(CHECK_REFERENCE_DEF)] ? $::env(CHECK_REF
 if {$reference ne "" && ![file readable $reference]} {
     give_up "cannot read the reference layout $reference"
 }
+# A later release's settings over release 1.0's
+set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : ""}]
+if {$settings ne ""} {
+    if {![file readable $settings]} {
+        give_up "cannot read the settings $settings"
+    }
+    if {[catch {source $settings} message]} {
+        give_up "cannot read the settings $settings: $message"
+    }
+}
+set fixed_core [expr {[info exists core_steps] && [info exists core_row_pairs]}]
 foreach lef [concat [list $tech_lef] $cell_lefs [list $macro_lef]] {
     if {[catch {read_lef $lef} message]} {
         give_up "cannot read $lef: $message"
@@ -82,6 +93,29 @@ set ratio [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
 record outline_ratio [near $ratio $aspect_ratio 0.02] [format "core %.3f x %.3f um, ratio %.3f" \
     [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $ratio]
 
+# A fixed core is exactly its macro steps by its row pairs, inside the
+# core margin
+if {$fixed_core} {
+    set dbu [$block getDbUnitsPerMicron]
+    set fixed_width [expr {round($core_steps * $macro_x_step * $dbu)}]
+    set fixed_height [expr {round($core_row_pairs * 2 * $row_height * $dbu)}]
+    set margin [expr {round($core_margin * $dbu)}]
+    set core_faults {}
+    if {[$core dx] != $fixed_width || [$core dy] != $fixed_height} {
+        lappend core_faults [format "core %.3f x %.3f um, not %.3f x %.3f um" [um [$core dx]] [um [$core dy]] \
+            [um $fixed_width] [um $fixed_height]]
+    }
+    set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+        [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+    if {[lsort -unique $margins] ne [list $margin]} {
+        lappend core_faults "core [join [lmap value $margins {format %.3f [um $value]}] {, }] um in from the west,\
+            south, east and north die edges, not [format %.3f $core_margin]"
+    }
+    record fixed_core [expr {[llength $core_faults] == 0}] [expr {[llength $core_faults] ? [join $core_faults {; }] : \
+        [format "%d macro steps by %d row pairs, %.3f x %.3f um, die %.3f x %.3f um" $core_steps $core_row_pairs \
+            [um $fixed_width] [um $fixed_height] $die_width $die_height]}]
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -97,16 +131,66 @@ set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 # A netlist too small for the lane columns at the target gets the narrowest
 # core that holds them, and the check says so
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && !$fixed_core} {
     set table_width [um [[[ord::get_db] findMaster $macro_master] getWidth]]
     set row_width [expr {$lane_count * ($table_width + $min_channel + $macro_x_step) + $min_west_band}]
     set widened [expr {$utilization < $target_util && $core_right - $core_left <= $row_width + $macro_x_step}]
     record start_utilization [expr {[near $utilization $target_util 0.01] || $widened}] \
         [format "%.2f%% of the core, target %.0f%%%s" [expr {100 * $utilization}] [expr {100 * $target_util}] \
             [expr {$widened ? ", core widened to hold the lane columns" : ""}]]
+} elseif {$stage eq "floorplan"} {
+    record start_utilization 1 [format "%.2f%% of the fixed core, reported, not targeted" [expr {100 * $utilization}]]
 } else {
     record placed_utilization [expr {$utilization <= $max_util_pct / 100.0}] \
-        [format "%.2f%% of the core, limit %d%%" [expr {100 * $utilization}] $max_util_pct]
+        [format "%.2f%% of the core, limit %g%%" [expr {100 * $utilization}] $max_util_pct]
+}
+
+# Density beside the tables: standard cells over the core less every table
+# and its halo. Only a later release's settings report it, so the earlier
+# releases' records stay as they were.
+if {$stage eq "placed" && $settings ne ""} {
+    set halo_width [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend kept [list [expr {max([$box xMin] - $halo_width, [$core xMin])}] \
+                [expr {max([$box yMin] - $halo_width, [$core yMin])}] \
+                [expr {min([$box xMax] + $halo_width, [$core xMax])}] \
+                [expr {min([$box yMax] + $halo_width, [$core yMax])}]]
+        }
+    }
+    # Halos of stacked tables overlap, so the kept area is their union,
+    # summed strip by strip between the boxes' west and east edges
+    set edges [lsort -integer -unique [concat {*}[lmap box $kept {list [lindex $box 0] [lindex $box 2]}]]]
+    set kept_area 0
+    foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+        set spans [lsort -integer -index 0 [lmap box $kept {
+            if {[lindex $box 0] > $west || [lindex $box 2] < $east || [lindex $box 1] >= [lindex $box 3]} {
+                continue
+            }
+            list [lindex $box 1] [lindex $box 3]
+        }]]
+        set covered 0
+        set reached ""
+        foreach span $spans {
+            lassign $span low high
+            if {$reached eq "" || $low > $reached} {
+                incr covered [expr {$high - $low}]
+                set reached $high
+            } elseif {$high > $reached} {
+                incr covered [expr {$high - $reached}]
+                set reached $high
+            }
+        }
+        incr kept_area [expr {($east - $west) * $covered}]
+    }
+    set room [expr {$core_area - $kept_area / double([$block getDbUnitsPerMicron]) ** 2}]
+    if {$room <= 0} {
+        give_up "the tables and their halos leave no room in the core"
+    }
+    record density_beside_tables 1 [format "%.2f%% of the %.1f um2 beside the tables and halos, %.1f um2 of cells" \
+        [expr {100 * $cell_area / $room}] $room $cell_area]
 }
 
 # ----------------------------------------------------------------------------
