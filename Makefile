@@ -35,6 +35,7 @@ include tools/speed_handoff.mk
 include tools/compact.mk
 include tools/compact_bench.mk
 include tools/compact_handoff.mk
+include tools/compact_checks.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages
