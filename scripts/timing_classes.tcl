@@ -4,7 +4,9 @@
 
 # Times a layout's netlist on its parasitics at one corner in one mode and
 # writes every endpoint with negative setup or hold slack, its class and the
-# cells of the failing cones.
+# cells of the failing cones. With TC_MARGIN (ps), endpoints with less slack
+# than the margin are classed too, so that a layout that meets timing still
+# shows its worst slack by class.
 proc give_up {message} {
     puts "timing classes: cannot run: $message"
     exit 2
@@ -22,6 +24,10 @@ set spef    [setting TC_SPEF]
 set sdc     [setting TC_SDC]
 set corner  [setting TC_CORNER]
 set out     [setting TC_OUT]
+set margin  [expr {[info exists ::env(TC_MARGIN)] && $::env(TC_MARGIN) ne "" ? $::env(TC_MARGIN) : 0}]
+if {![string is double -strict $margin]} {
+    give_up "TC_MARGIN is $margin, not a number of ps"
+}
 foreach file [list $netlist $spef $sdc] {
     if {![file readable $file]} {
         give_up "cannot read $file"
@@ -114,7 +120,7 @@ set counts {}
 set totals {}
 set worst {}
 foreach {kind delay} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
     foreach path $paths {
         set slack [get_property $path slack]
         set start [pin_name [get_property $path startpoint]]
