@@ -117,7 +117,8 @@ $(COMPACT_FINAL)/sfu_final.gds: $(COMPACT_PNR)/11_eco.odb scripts/merge_gds.py
 	    { tail -n 20 $(COMPACT_LOGS)/gds.log; exit 1; }
 endif
 
-COMPACT_PICTURES = $(IMAGES)/sfu_compact_placement.png $(IMAGES)/sfu_compact_routing.png
+COMPACT_PICTURES = $(IMAGES)/sfu_compact_placement.png $(IMAGES)/sfu_compact_routing.png \
+                   $(IMAGES)/sfu_compact_congestion.png
 
 compact-pictures: $(COMPACT_PICTURES)
 
@@ -158,3 +159,10 @@ compact-congestion: $(COMPACT_PNR)/$(MAP_STAGE).odb
 	    { echo "compact-congestion: no verdict in $(MAP_OUT).txt (log $(COMPACT_LOGS)/congestion_$(MAP_STAGE).log)"; exit 1; }
 	@cat $(MAP_OUT).txt
 	@python3 scripts/congestion_png.py $(MAP_OUT).txt.csv $(COMPACT_PNR)/$(MAP_STAGE).def $(MAP_OUT).png
+
+# The first floorplan's map at global route, for the documents
+$(IMAGES)/sfu_compact_congestion.png: $(COMPACT_PNR)/8_global_route.odb scripts/congestion_map.tcl scripts/congestion_png.py
+	$(MAKE) --no-print-directory compact-congestion MAP_STAGE=8_global_route
+	@mkdir -p $(IMAGES)
+	cp $(COMPACT_REPORTS)/congestion_8_global_route.png $@
+	@$(SHRINK)

@@ -109,11 +109,12 @@ TC_MODES   ?= func shift capture mbist
 TC_CORNERS ?= SS FF
 TC_DIR     ?= $(SPEED)/classes
 TC_THREADS ?= 2
+TC_MARGIN  ?=
 
 speed-timing:
 	@mkdir -p $(TC_DIR)
 	@for mode in $(TC_MODES); do for corner in $(TC_CORNERS); do \
-	    TC_NETLIST=$(TC_NETLIST) TC_SPEF=$(TC_SPEF) TC_SDC=$(SPEED_SDC_DIR)/sfu_$$mode.sdc TC_CORNER=$$corner \
+	    TC_NETLIST=$(TC_NETLIST) TC_SPEF=$(TC_SPEF) TC_SDC=$(SPEED_SDC_DIR)/sfu_$$mode.sdc TC_CORNER=$$corner TC_MARGIN=$(TC_MARGIN) \
 	    TC_OUT=$(TC_DIR)/$${mode}_$$corner.tsv FLOW_HOME=$(FLOW_HOME) \
 	    timeout 3600 $(OPENROAD) -no_init -threads $(TC_THREADS) -exit scripts/timing_classes.tcl \
 	        > $(TC_DIR)/$${mode}_$$corner.log 2>&1 & \
