@@ -76,6 +76,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 38   2026-12-21 18:40  sign-off     +16.6     0      +9.6     1         0      7,318 um2   58.8%  table clocks refitted, SIGNOFF PASS, recorded
 39   2026-12-21 19:00  views        -         -      -        -         -      -           -      release 2.0 views, stand-in top at 1.0 GHz
 40   2026-12-21 21:51  sign-off     +16.6     0      +9.6     1         0      7,318 um2   58.8%  clean checkout c65b759, three releases, --release
+41   2026-12-21 23:15  ECO round    +23.5     0      +10.0    4         0      7,341 um2   73.5%  compact die 22,097 um2, first floorplan, kept
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -128,4 +129,5 @@ Run    Subject
 38     release 2.0 signed off and recorded, and its own checks
 39     release 2.0 views released and timed at a stand-in top
 40     three releases rebuilt and signed off from a clean checkout
+41     first floorplan of the compact derivative, congestion by region
 =====  ===========================================================
