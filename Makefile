@@ -17,7 +17,7 @@ LAST_STAGE    ?= 11_eco
 CHECK_PLACED  ?= 6_detail_place
 
 .PHONY: all layout place route final eco-round gds pictures check ci ci-rtl ci-place ci-equivalence ci-speed-rtl ci-speed-place \
-        floorplan pdn scan-swap global-place scan-stitch detail-place cts \
+        ci-compact-place floorplan pdn scan-swap global-place scan-stitch detail-place cts \
         global-route detail-route check-floorplan check-cases early clean-layout signoff \
         handoff model accuracy drc-windows drc-windows-cases drc-eco-windows drc-eco-windows-cases coverage-estimate coverage-estimate-cases
 
@@ -66,11 +66,11 @@ ci-place: detail-place check-floorplan check-cases
 check: check-floorplan check-cases
 
 # Continuous integration: the sign-off's checks of the RTL and bench, of
-# release 1.0 and of the patched RTL and bench of releases 1.1 and 2.0, the
-# flow through placement and scan stitching of releases 1.0 and 2.0 held to
-# the floorplan and scan targets, release 1.0's placed netlist proved equal
-# to the RTL, and the early sign-off of both placed designs
-ci: ci-rtl ci-place ci-equivalence early ci-speed-rtl ci-speed-place
+# release 1.0 and of the patched RTL and bench of releases 1.1, 2.0 and 3.0,
+# the flow through placement and scan stitching of releases 1.0, 2.0 and
+# 3.0 held to the floorplan and scan targets, release 1.0's placed netlist
+# proved equal to the RTL, and the early sign-off of the three placed designs
+ci: ci-rtl ci-place ci-equivalence early ci-speed-rtl ci-speed-place ci-compact-rtl ci-compact-place
 
 ci-rtl: eco-sources
 	signoff run signoff/sfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -89,6 +89,14 @@ ci-speed-rtl: speed-sources
 
 ci-speed-place: $(PNR)/2_pdn.odb
 	$(MAKE) --no-print-directory speed-place speed-check-floorplan speed-check-cases speed-early
+
+# Release 3.0 in continuous integration: its flow through placement in the
+# compact outline, held to the floorplan and scan targets with its own
+# settings, and its early sign-off. Its floorplan reads release 1.0's pins,
+# so release 1.0's floorplan must be made first.
+ci-compact-place: $(PNR)/1_floorplan.odb
+	$(MAKE) --no-print-directory compact-place COMPACT_THREADS=4
+	$(MAKE) --no-print-directory compact-check-floorplan compact-check-cases compact-early
 
 ci-equivalence: $(PNR)/6_detail_place.odb
 	$(MAKE) --no-print-directory nl-stitched NL_STAGE_DEF=$(PNR)/6_detail_place.def
