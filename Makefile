@@ -105,30 +105,61 @@ ci-equivalence: $(PNR)/6_detail_place.odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Release 1.0 from the RTL to the GDS through the ECO round, then release
-# 1.1 by its ECO on release 1.0's database, then release 2.0 laid out again
-# at 1.0 GHz on release 1.0's floorplan, each with its sign-off and the own
-# checks. A sign-off's exit status is its verdict: OPEN, with every
-# failure pending, exits 0 and FAIL exits 1. A failed own check fails the
-# target too, and every step runs whatever an earlier one gave. For a
-# release, make signoff SIGNOFF_FLAGS=--release holds all three to the
-# release bars.
+# Release 1.0 from the RTL to the GDS through the ECO round first, since
+# every later release starts from its floorplan or its final layout. Then
+# three chains side by side, each with a log of its own: release 1.0's
+# sign-off and own checks followed by release 1.1's ECO, release 2.0 laid
+# out again at 1.0 GHz on release 1.0's floorplan, and release 3.0 in the
+# compact outline, each with its sign-off and own checks. The sign-off runs
+# take turns, one at a time, for memory, while the other chains build and
+# check. A sign-off's exit status is its verdict: OPEN, with every failure
+# pending, exits 0 and FAIL exits 1. A failed own check fails the target
+# too, and every step runs whatever an earlier one gave. For a release,
+# make signoff SIGNOFF_FLAGS=--release holds all four to the release bars.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  := build/signoff_chains
+SIGNOFF_RUN    = flock $(SIGNOFF_LOGS)/turn signoff run
 
 signoff: synth $(FINAL)/sfu_final.gds handoff
+	@mkdir -p $(SIGNOFF_LOGS)
+	@pids=""; for chain in release_1.0 release_2.0 release_3.0; do \
+	    $(MAKE) --no-print-directory signoff-$$chain > $(SIGNOFF_LOGS)/$$chain.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for chain in release_1.0 release_2.0 release_3.0; do \
+	    echo "== $$chain"; grep -E "^(SIGNOFF|signoff-)" $(SIGNOFF_LOGS)/$$chain.log; \
+	done; \
+	echo "signoff: exit $$status"; exit $$status
+
+.PHONY: signoff-release_1.0 signoff-release_2.0 signoff-release_3.0
+
+signoff-release_1.0:
 	@status=0; \
-	signoff run signoff/sfu.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/sfu.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-cases || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases || status=1; \
 	$(MAKE) --no-print-directory eco eco-lef-cases eco-bench-cases || status=1; \
-	signoff run signoff/sfu_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/sfu_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=1.1 || status=1; \
+	echo "signoff-release_1.0: releases 1.0 and 1.1, exit $$status"; exit $$status
+
+signoff-release_2.0:
+	@status=0; \
 	$(MAKE) --no-print-directory speed-synth speed-layout speed-gds speed-handoff || status=1; \
 	$(MAKE) --no-print-directory speed-tb-diff speed-tb-diff-cases speed-bench-cases || status=1; \
-	signoff run signoff/sfu_1ghz.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/sfu_1ghz.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory speed-check-floorplan speed-check-cases || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=2.0 || status=1; \
-	echo "signoff: exit $$status"; exit $$status
+	echo "signoff-release_2.0: exit $$status"; exit $$status
+
+signoff-release_3.0:
+	@status=0; \
+	$(MAKE) --no-print-directory compact-synth compact-layout compact-gds compact-handoff || status=1; \
+	$(MAKE) --no-print-directory compact-tb-diff compact-tb-diff-cases compact-bench-cases || status=1; \
+	$(SIGNOFF_RUN) signoff/sfu_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-check-floorplan compact-check-cases compact-handoff-cases || status=1; \
+	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=3.0 || status=1; \
+	echo "signoff-release_3.0: exit $$status"; exit $$status
 
 # ----------------------------------------------------------------------------
 # DRC windows
