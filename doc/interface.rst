@@ -37,13 +37,18 @@ All functional ports are synchronous to the rising edge of ``clk``. Cycle
 "driven in cycle n" is stable before rising edge ``n+1``, where it is
 sampled.
 
-This document describes release 2.0 of the block, the 1.0 GHz speed grade.
+This document describes release 3.0 of the block, the compact derivative.
 Release 1.1 differs from release 1.0 in test alone: no table is enabled
 while ``scan_en`` is high (section 9.2), and the IDCODE carries version 2.
-Release 2.0 is release 1.1's logic laid out again for ``clk`` at 1.0 GHz
-with the same pins. Its scan chains are its own, and its IDCODE carries
-version 3 (section 9.3). Functional and MBIST operation, the latencies and
-the cycle counts are those of release 1.0.
+Release 3.0 is release 1.1's logic laid out again in a die 20% smaller,
+with ``clk`` at 937.5 MHz and every port on release 1.0's edge and in
+release 1.0's order along it. Its scan chains are its own, and its IDCODE
+carries version 4 (section 9.3). Functional and MBIST operation, the
+latencies and the cycle counts are those of release 1.0.
+
+Release 2.0, the speed grade, is the same logic laid out in release 1.0's
+outline for ``clk`` at 1.0 GHz, with chains of its own and the IDCODE
+0x35F75001.
 
 2. Ports
 ========
@@ -56,7 +61,7 @@ field of a port is named by its index, ``k`` for a read port (0 to 3) and
 ==================  =====  =====  ===========================================
 Port                Dir    Width  Description
 ==================  =====  =====  ===========================================
-clk                 in     1      shader clock, 1.0 GHz (937.5 MHz up to 1.1)
+clk                 in     1      shader clock, 937.5 MHz (1066.67 ps)
 rst_n               in     1      shader reset, active low, asynchronous assert
 op_valid            in     1      a packet is offered on op_data
 op_data             in     48     operation or configuration packet
@@ -497,10 +502,10 @@ at T3 at the earliest.
 ==========  =========  ===========================================================
 Mode        clk        Conditions
 ==========  =========  ===========================================================
-func        1.0 GHz    scan_en low, no MBIST run
+func        937.5 MHz  scan_en low, no MBIST run
 shift       100 MHz    scan_en high, rst_n high
-capture     1.0 GHz    scan_en low, rst_n high, op_valid low, loads of section 9.2
-mbist       1.0 GHz    an MBIST run in progress, started through the TAP
+capture     937.5 MHz  scan_en low, rst_n high, op_valid low, loads of section 9.2
+mbist       937.5 MHz  an MBIST run in progress, started through the TAP
 ==========  =========  ===========================================================
 
 9.2 Scan

@@ -277,3 +277,32 @@ the outputs in the time step in which ``rst_n`` falls, before the reset
 gating has acted, and every run failed at cycle 1 (run 37). At 0.995 ns
 the edge comes 5 ps earlier, within the sign-off's 1% of the period. The
 race stays in the locked testbench and is listed among the open items.
+
+7. Release 3.0
+==============
+
+Release 3.0 runs the same twelve runs on release 1.1's patched sources
+with release 3.0's patch, which changes the expected IDCODE to 0x45F75001
+and nothing else. ``make compact-tb-diff`` holds the patched testbench to
+release 1.1's patched testbench, where that one line alone may differ. Its
+bad input changes the MBIST instruction code beside the IDCODE and must be
+refused, and a testbench folder that does not exist must stop the check.
+``make compact-bench-cases`` runs ``test=mbist`` on a copy whose RTL puts
+the IDCODE version back to 3, release 2.0's, which must fail with
+"IDCODE after power-up reads 35f75001".
+
+The runs take the sign-off's own ``+period_ns=1.06667`` and clock ``clk``
+at 937.5 MHz, without release 2.0's 0.995 ns period. At that period the
+power-up drops ``rst_n`` 67 ps ahead of the falling edge of ``clk`` at
+which the outputs are checked, as in releases 1.0 and 1.1, and not at
+that edge as at 1.0 GHz.
+
+The partial sign-off run of release 3.0's RTL checks (CI's step
+``ci-compact-rtl``) passed the lock, design, bench, coverage and mutant
+checks. The bench check passed 16 of 16 items, the twelve runs among them,
+and gave 10.667 cycles an instruction with two or more free ports, 16
+cycles with one, and a result latency of 10 cycles. Coverage reached 482
+of 482 lines and 368 of 368 branches, and the mutant check caught 30 of 30
+drawn mutants and 20 of 20 in control logic, with no survivor. In the same
+step the testbench diff passed on the patched testbench and failed on its
+bad input, and the bench bad input failed as it should.
