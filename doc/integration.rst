@@ -17,9 +17,10 @@ floorplan, clocking and budgets in the implementation specification. The
 block has six lanes, two grants a cycle and two write-back ports.
 
 These notes describe release 1.1, an ECO on release 1.0 that changes the
-block's behaviour in scan test and its IDCODE (section 9), and release
-2.0, the 1.0 GHz speed grade laid out again in release 1.0's outline
-(section 10). The ECO keeps
+block's behaviour in scan test and its IDCODE (section 9), release 2.0,
+the 1.0 GHz speed grade laid out again in release 1.0's outline (section
+10), and release 3.0, release 1.1's logic laid out again in a die 20%
+smaller (section 11). The ECO keeps
 the outline, pins, supply grid and clock tree of release 1.0, and the
 figures below are those of release 1.0's layout, run 24 (flow of commit
 618b10f), unless a table names another run.
@@ -680,3 +681,209 @@ and 5.1 ps at FF. The views' own hold error reaches -6.2 ps at SS for
 hold margin at every input of the block. ``tdi`` into the TAP at FF is
 the block's thinnest hold, +6.8 ps at the top and +9.6 ps in the block's
 sign-off.
+
+11. Release 3.0, the compact derivative
+=======================================
+
+Release 3.0 is the block of the chip's cost-down derivative, release 1.1's
+logic at 937.5 MHz laid out again in a die 20% smaller. Its function,
+latencies, cycle counts, ports, protocols and port budgets are release
+1.1's. The notes of sections 3.1 and 3.2 on the register file and the
+sequencer hold as they stand, as do the clock and reset rules of section
+3.3 and the test modes and rules of section 5. The views are in
+``views/release_3.0``, made by ``make compact-release-views`` from the
+final layout of run 41. Run 42 is release 3.0's first sign-off, which
+passed every check but the sign-off record, not yet written for this
+release.
+
+11.1 What changes for a top level
+---------------------------------
+
+The changes that reach a top level are listed below. Release 1.1 has the
+outline, pins and bumps of release 1.0.
+
+==============================  ============================  ================================
+Item                            Release 1.1                   Release 3.0
+==============================  ============================  ================================
+die, the abstract's SIZE        203.040 x 136.620 um,         181.872 x 121.500 um,
+                                27,739 um2                    22,097 um2
+core, 1.08 um margin            200.880 x 134.460 um          179.712 x 119.340 um
+pins                            release 1.0's                 same edges, layers and order,
+                                                              new coordinates (section 11.2)
+bumps over the block            four columns by three rows    four columns by two rows, new
+                                                              offset (section 11.3)
+IDCODE                          0x25F75001                    0x45F75001 (version 4)
+scan chains                     release 1.0's order           own order and lockups, same
+                                                              lengths (section 11.5)
+``clk`` arrival at registers    section 3.3                   earlier (section 11.4)
+timing models, SDC              release 1.1's layout          release 3.0's layout, same
+                                                              clocks and budgets
+GDS, netlist, SPEF              release 1.1's                 new, checksums in the manifest
+==============================  ============================  ================================
+
+The die and core are those of run 42. The tables keep their two rows
+along the north edge and the lanes' column order of section 2, in
+columns of 27.216 um from x = 17.152 um (release 1.0: 29.808 um from x =
+22.768 um), run 41.
+
+11.2 Pins
+---------
+
+Every port stays on release 1.0's edge and layer, M4 on the west edge
+and M5 on the south and north edges, and in release 1.0's order along
+that edge, so the engine's wiring keeps its topology and only the pin
+coordinates change. Run 42's frozen check found no change of edge or
+order against release 1.0's final layout. Every pin of
+``views/release_3.0/sfu.lef`` lies on its edge of the 181.872 x 121.500
+um outline, with centres at least 0.144 um apart and 2.1 um or more from
+the die's corners. The supply pins remain M9 straps over the block.
+
+The span of each group's pin centres is listed below, read from the two
+abstracts, in um from the die's south-west corner along the edge.
+
+=====  =====  ====================================  =====  ==================  ==================
+Edge   Layer  Pins                                  Count  Release 1.0         Release 3.0
+=====  =====  ====================================  =====  ==================  ==================
+west   M4     usage_mask                            4      4.620 to 5.052      4.620 to 5.052
+west   M4     clk                                   1      68.316              60.732
+west   M4     op_data, op_valid, op_ready, rst_n    51     70.428 to 101.964   62.844 to 90.876
+south  M5     wb_valid, wb_reg, wb_quad             30     9.948 to 22.764     4.332 to 17.148
+south  M5     rd_reg, rd_quad, rd_grant             60     12.540 to 21.036    6.924 to 15.420
+south  M5     rd_data (four 128-bit ports)          512    23.868 to 200.364   18.156 to 179.292
+south  M5     wb_data (two 128-bit ports)           256    24.540 to 200.508   18.780 to 179.436
+north  M5     scan_en, tdi, tdo, tms, trst_n, tck   6      22.044 to 22.764    16.428 to 17.148
+north  M5     scan_in                               16     22.908 to 200.748   17.292 to 179.676
+north  M5     scan_out                              16     33.132 to 190.812   26.604 to 170.604
+=====  =====  ====================================  =====  ==================  ==================
+
+``clk`` stays at the middle of the west edge, on the nearest M4 track.
+The read and write-back words keep the lanes of section 2, and each
+lane's pins stay within its column, as listed below.
+
+==============  =====  ====================  ====================
+Column          Pins   Release 1.0 (um)      Release 3.0 (um)
+==============  =====  ====================  ====================
+lane 0          160    23.868 to 51.468      18.156 to 43.356
+lane 1          160    53.676 to 81.276      45.372 to 70.572
+lane 4          64     83.580 to 110.988     72.684 to 97.692
+lane 5          64     113.388 to 140.796    99.900 to 124.908
+lane 2          160    143.100 to 170.700    127.020 to 152.220
+lane 3          160    172.908 to 200.508    154.236 to 179.436
+==============  =====  ====================  ====================
+
+11.3 Bumps and supply
+---------------------
+
+The supply grid is an M8 and M9 mesh as in release 1.0, laid out again
+under the bumps, and the chip's 50 um bump array still feeds it, VDD and
+VSS alternating. Over the smaller core the array has four columns by two
+rows, centred on the core, with four bumps of each net. The top level must
+place the block so that its first bump centre, column 0 and row 0, falls
+on a VDD bump of the chip's array. That centre lies at x = 15.936 um, y =
+35.750 um in the block's die coordinates (release 1.0: 26.080, 26.080 um),
+so the block's origin stands 15.936 um west and 35.750 um south of that
+bump. VDD is where column plus row is even. The eight centres are listed
+below, from the bump report of run 41.
+
+======  ===  ==========  ==========  =====
+Column  Row  x (um)      y (um)      Net
+======  ===  ==========  ==========  =====
+0       0    15.936      35.750      VDD
+0       1    15.936      85.750      VSS
+1       0    65.936      35.750      VSS
+1       1    65.936      85.750      VDD
+2       0    115.936     35.750      VDD
+2       1    115.936     85.750      VSS
+3       0    165.936     35.750      VSS
+3       1    165.936     85.750      VDD
+======  ===  ==========  ==========  =====
+
+The sign-off's drop analysis takes as sources the M9 straps of each net
+under each bump's 16 um pad, 16 points on VDD and 12 on VSS. A top level
+with another bump pattern or offset must repeat that analysis. The
+block's figures are listed below (run 42, at TT on the workload run,
+with 1.5 mW added to each table). Both are estimates, since the tables
+have a typical view only.
+
+==============================  ==================================================
+Figure                          Value
+==============================  ==================================================
+workload power at TT            48.18 mW
+static drop, VDD                1.17% (8.16 mV), worst at ``clock_early_repeater``
+                                (100.872, 119.610 um)
+static drop, VSS                0.94% (6.55 mV), worst at
+                                ``clkbuf_leaf_8_clock_tap_net_west`` (7.776,
+                                8.100 um)
+==============================  ==================================================
+
+The worst VDD point lies near the middle of the north edge, in the table A
+row and about 34 um north of the upper bump row. Both rails stay under the
+2.4% limit of section 4. Scaled linearly to 1.25 times the power, the VDD
+drop reaches about 1.46% of the 3% allowed.
+
+11.4 Clocks and timing
+----------------------
+
+The clocks, modes and port budgets are release 1.1's (sections 2, 3.3 and
+5.1). ``views/release_3.0`` holds the files of section 7.1 for release
+3.0's layout: the abstract, the func and shift models at SS, TT and FF,
+the resolved SDC of each mode, the chain file, the TAP table and the
+manifest. The models are read as section 7.2 gives.
+
+The clock figures at the block's registers are listed below. The mean
+arrivals come from the sign-off's clocks check (run 42), the insertion
+delay at the latest pin and the skew of ``clk`` from the project's clock
+check on the final layout of run 41, with its own extraction.
+
+======  ============  ============  =============  ==========
+Corner  clk mean      tck mean      clk insertion  clk skew
+======  ============  ============  =============  ==========
+SS      262.2         181.3         294.9          31.8
+TT      203.9         134.6         222.2          17.3
+FF      173.1         107.4         186.0          16.0
+======  ============  ============  =============  ==========
+
+Times are in ps. The mean arrival of ``clk`` is 6.7 to 10.6 ps earlier
+than release 1.1's, so a top whose flops at the far end of the block's
+ports are balanced to release 1.1's arrival must move them to these
+figures, from which the port budgets count. Run 42 signed off every mode
+at SS and FF with at least +29.2 ps of setup (``tdo`` at FF) and +9.7 ps
+of hold (a chain link in lane 4 at FF).
+
+11.5 Test
+---------
+
+Release 3.0 was placed and its chains stitched again, so they hold the
+registers in another order, with lockup latches of their own. The 16
+chains keep release 1.0's lengths, as listed below from
+``views/release_3.0/sfu_scan_chains.txt``, 5,557 flops and 231 lockup
+latches in all.
+
+==============  ==============
+Chains          Flops each
+==============  ==============
+0 to 4          348
+5 to 15         347
+==============  ==============
+
+A tester and the chip's boot code tell release 3.0 apart by its IDCODE.
+Patterns of releases 1.0, 1.1 and 2.0 do not apply, because their bits
+would reach other registers. The rules of release 1.1 and 2.0 stand.
+Every load holds the four registers of section 5.2 at zero, the one
+shifted in during the last unload included, and ``op_valid`` stays low
+through launch and capture. The four registers stand at the places below
+in release 3.0's chains, counted from ``scan_in``.
+
+==================================  =====  ========
+Register                            Chain  Position
+==================================  =====  ========
+``u_intake.head_valid``             1      16
+``u_intake.next_valid``             1      18
+``u_mbist.mbist_active_reg``        4      40
+``u_mbist.busy_reg``                5      315
+==================================  =====  ========
+
+The TAP instructions and the MBIST register are those of section 5.3, and
+``views/release_3.0/sfu_tap.txt`` differs from release 2.0's table only
+in the IDCODE. The coverage estimate of section 5.4 was not repeated on
+release 3.0's netlist.
