@@ -4,12 +4,14 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 
-# Release whose final netlist is checked: 1.0, 1.1 (the test ECO) or 2.0
-# (the 1.0 GHz speed grade). Releases 1.1 and 2.0 run the patched benches
-# of build/sfu_eco/src and build/sfu_1ghz/src.
-NL_RELEASE   ?= 1.0
-NL_ECO_SRC   := build/sfu_eco/src
-NL_SPEED_SRC := build/sfu_1ghz/src
+# Release whose final netlist is checked: 1.0, 1.1 (the test ECO), 2.0
+# (the 1.0 GHz speed grade) or 3.0 (the compact derivative). Releases 1.1,
+# 2.0 and 3.0 run the patched benches of build/sfu_eco/src,
+# build/sfu_1ghz/src and build/sfu_compact/src.
+NL_RELEASE     ?= 1.0
+NL_ECO_SRC     := build/sfu_eco/src
+NL_SPEED_SRC   := build/sfu_1ghz/src
+NL_COMPACT_SRC := build/sfu_compact/src
 ifeq ($(NL_RELEASE),1.1)
 NL_FINAL        ?= build/sfu_eco/final
 NL_WORK         ?= build/nl_eco
@@ -35,8 +37,29 @@ NL_SLVT_TARGET  ?= 20
 # The table gates come from the RTL, with names of synthesis, so the checks
 # find them on the scan_en tree
 NL_TABLE_GATES  ?= traced
+NL_MBIST_EARLIER := tests/cases/bad_mbist_release11.txt
+else ifeq ($(NL_RELEASE),3.0)
+NL_FINAL        ?= build/sfu_compact/final
+NL_WORK         ?= build/nl_compact
+NL_SPEF_DIR     ?= build/signoff/sfu_compact/parasitics
+NL_REFERENCE    ?= build/sfu_compact/synth/sfu_synth.v
+NL_TB           ?= $(NL_COMPACT_SRC)/tb
+NL_GATED_TABLES ?= 12
+NL_TB_READY     := $(NL_COMPACT_SRC)/applied
+NL_ACCESS_BENCH ?= $(NL_COMPACT_SRC)/tb/netlist/sfu_nl_access_tb.sv
+NL_ACCESS_READY := $(NL_COMPACT_SRC)/applied
+NL_SDC          ?= constraints/sfu_func.sdc
+NL_SHIFT_SDC    ?= constraints/sfu_shift.sdc
+NL_SLVT_TARGET  ?= 20
+NL_TABLE_GATES  ?= traced
+NL_MBIST_EARLIER := tests/cases/bad_mbist_release20.txt
+# Lane 2's branch holds no port or address register here, so the mixed
+# branch is made on lane 1 and judged at FF, where the tables are not held
+NL_MIXED_CASE   ?= tests/cases/bad_clock_mixed_lane1.tcl
+NL_MIXED_CORNER ?= fast
+NL_MIXED_SPEF   ?= $(NL_SPEF_FAST)
 else ifneq ($(NL_RELEASE),1.0)
-$(error NL_RELEASE is $(NL_RELEASE), not 1.0, 1.1 or 2.0)
+$(error NL_RELEASE is $(NL_RELEASE), not 1.0, 1.1, 2.0 or 3.0)
 endif
 
 NL_FINAL     ?= build/sfu/final
@@ -238,10 +261,10 @@ check-mbist-cases: $(NL_CELLS) $(NL_TB_READY)
 	    --case tests/cases/bad_mbist_lost_flag.txt)
 	$(call expect_no_run,mbist_missing_netlist,$(NL_RUN) scripts/check_mbist.py --netlist $(NL_MISSING).v \
 	    --cells $(NL_CELLS) --work $(NL_WORK)/cases/mbist)
-ifeq ($(NL_RELEASE),2.0)
-	$(call expect_fault,$(NL_MBIST_RELEASE11),$(NL_RUN) scripts/check_mbist.py \
-	    --netlist $(call case_file,$(NL_MBIST_RELEASE11),netlist) $(NL_MODELS) --bench $(NL_BENCH_DIR)/sfu_nl_tb.sv \
-	    --timeout $(NL_TIMEOUT) --work $(NL_WORK)/cases/mbist_release11)
+ifneq ($(NL_MBIST_EARLIER),)
+	$(call expect_fault,$(NL_MBIST_EARLIER),$(NL_RUN) scripts/check_mbist.py \
+	    --netlist $(call case_file,$(NL_MBIST_EARLIER),netlist) $(NL_MODELS) --bench $(NL_BENCH_DIR)/sfu_nl_tb.sv \
+	    --timeout $(NL_TIMEOUT) --work $(NL_WORK)/cases/mbist_$(subst bad_mbist_,,$(basename $(notdir $(NL_MBIST_EARLIER)))))
 endif
 
 check-xprop-cases: $(NL_CELLS) $(NL_TB_READY)
@@ -279,6 +302,9 @@ check-capture-cases: $(NL_CELLS) $(NL_TB_READY)
 
 # The weak leaf buffer shows most at the slow corner, and the table edge is
 # held at the typical one
+NL_MIXED_CASE   ?= tests/cases/bad_clock_mixed_branch.tcl
+NL_MIXED_CORNER ?= slow
+NL_MIXED_SPEF   ?= $(NL_SPEF)
 check-clock-cases:
 	$(call expect_fault,tests/cases/bad_clock_late_branch.tcl,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) \
 	    NL_SPEF=$(NL_SPEF) NL_CASE=tests/cases/bad_clock_late_branch.tcl \
@@ -289,8 +315,8 @@ check-clock-cases:
 	$(call expect_fault,tests/cases/bad_clock_table_edge.tcl,NL_CORNER=typical NL_PARASITICS=$(NL_PARASITICS) \
 	    NL_SPEF=$(NL_SPEF_TYPICAL) NL_CASE=tests/cases/bad_clock_table_edge.tcl \
 	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
-	$(call expect_fault,tests/cases/bad_clock_mixed_branch.tcl,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) \
-	    NL_SPEF=$(NL_SPEF) NL_CASE=tests/cases/bad_clock_mixed_branch.tcl \
+	$(call expect_fault,$(NL_MIXED_CASE),NL_CORNER=$(NL_MIXED_CORNER) NL_PARASITICS=$(NL_PARASITICS) \
+	    NL_SPEF=$(NL_MIXED_SPEF) NL_CASE=$(NL_MIXED_CASE) \
 	    $(call NL_CLOCK,$(NL_DEF),$(NL_WORK)/cases/clock))
 	$(call expect_fault,tests/cases/bad_clock_trunk_layer.tcl,NL_CORNER=slow NL_PARASITICS=$(NL_PARASITICS) \
 	    NL_SPEF=$(NL_SPEF) NL_CASE=tests/cases/bad_clock_trunk_layer.tcl \
@@ -299,11 +325,11 @@ check-clock-cases:
 	    $(call NL_CLOCK,$(NL_MISSING).def,$(NL_WORK)/cases/clock))
 
 # Release 1.0's final netlist and layout are bad inputs of the table access
-# and scan enable checks of releases 1.1 and 2.0, and release 1.1's netlist
-# one of release 2.0's MBIST check. Their case files give the files to run on.
+# and scan enable checks of releases 1.1, 2.0 and 3.0. The release before
+# 2.0 and 3.0 gives a netlist of another IDCODE to their MBIST check. The
+# case files give the files to run on.
 NL_ACCESS_RELEASE10 = tests/cases/bad_table_access_release10.txt
 NL_ACCESS_TIED      = tests/cases/bad_table_access_enable_tied.txt
-NL_MBIST_RELEASE11  = tests/cases/bad_mbist_release11.txt
 case_file = $$(sed -n 's/^\# $(2): //p' $(1))
 
 check-table-access-cases: $(NL_CELLS) $(NL_ACCESS_READY)
