@@ -38,7 +38,9 @@ if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
     give_up "cannot read the layout ([expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : {CHECK_DEF unset}}])"
 }
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
-if {$stage ni {floorplan placed}} {
+# A routed layout is checked as a placed one, with its tree's buffers
+# between each table and its clock gate
+if {$stage ni {floorplan placed routed}} {
     give_up "unknown stage $stage"
 }
 # A layout made again in an earlier release's floorplan is held to that
@@ -148,7 +150,7 @@ if {$stage eq "floorplan" && !$fixed_core} {
 # Density beside the tables: standard cells over the core less every table
 # and its halo. Only a later release's settings report it, so the earlier
 # releases' records stay as they were.
-if {$stage eq "placed" && $settings ne ""} {
+if {$stage in {placed routed} && $settings ne ""} {
     set halo_width [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
     set kept {}
     foreach inst [$block getInsts] {
@@ -281,6 +283,15 @@ set gate_faults {}
 dict for {lane pair} $tables {
     dict for {table macro} $pair {
         set gate [macro_clock_driver $macro]
+        while {$stage eq "routed" && $gate ne "" && [string match BUF* [[$gate getMaster] getName]]} {
+            set input [[$gate findITerm A] getNet]
+            set gate ""
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set gate [$iterm getInst]
+                }
+            }
+        }
         if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
             lappend gate_faults "lane $lane table $table has no clock gate of its own"
             continue
@@ -638,7 +649,7 @@ if {$reference ne ""} {
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
     set chains [trace_scan_chains $block $scan_chains]
     set lengths {}
     set chain_faults {}
