@@ -157,7 +157,7 @@ signoff-release_3.0:
 	$(MAKE) --no-print-directory compact-synth compact-layout compact-gds compact-handoff || status=1; \
 	$(MAKE) --no-print-directory compact-tb-diff compact-tb-diff-cases compact-bench-cases || status=1; \
 	$(SIGNOFF_RUN) signoff/sfu_compact.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory compact-check-floorplan compact-check-cases compact-handoff-cases || status=1; \
+	$(MAKE) --no-print-directory compact-check-floorplan compact-check-final compact-check-cases compact-handoff-cases || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=3.0 || status=1; \
 	echo "signoff-release_3.0: exit $$status"; exit $$status
 

@@ -8,7 +8,7 @@ COMPACT_SETTINGS ?= flow/compact/config.tcl
 COMPACT_CHECK     = FLOW_HOME=$(FLOW_HOME) CHECK_SETTINGS=$(COMPACT_SETTINGS) \
                     $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: compact-check-floorplan compact-check-cases
+.PHONY: compact-check-floorplan compact-check-final compact-check-cases
 
 # ----------------------------------------------------------------------------
 # Floorplan and placed stages
@@ -24,6 +24,18 @@ compact-check-floorplan:
 	    sed -n '/^check /,$$p; /^floorplan check:/p' $(COMPACT_LOGS)/check_$${stage%%:*}.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+
+# The final layout, with its fill, taps and repair cells: utilization and
+# the standard cells' density beside the tables as routed
+compact-check-final:
+	@mkdir -p $(COMPACT_LOGS)
+	@CHECK_STAGE=routed CHECK_DEF=$(COMPACT_FINAL)/sfu_final.def $(COMPACT_CHECK) > $(COMPACT_LOGS)/check_final.log 2>&1; \
+	status=$$?; sed -n '/^check /,$$p; /^floorplan check:/p' $(COMPACT_LOGS)/check_final.log; [ $$status -eq 0 ] || exit 1
+	@CHECK_STAGE=routed CHECK_DEF=$(COMPACT_FINAL)/sfu_final.def CHECK_CASE=tests/cases/compact_gate_far.tcl \
+	    $(COMPACT_CHECK) > $(COMPACT_LOGS)/check_final_gate_far.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^table_clock_gates *FAIL" $(COMPACT_LOGS)/check_final_gate_far.log; then \
+	    echo "compact-check-final: a table gate moved away from its clock pin fails the routed check as it should"; \
+	else echo "compact-check-final: the moved table gate gave exit $$status (log $(COMPACT_LOGS)/check_final_gate_far.log)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Bad inputs
