@@ -31,6 +31,22 @@ sfu_1ghz,setup_slack_ns,0.016617
 sfu_1ghz,synth_cells,45184
 sfu_1ghz,timed_endpoints,50589
 sfu_1ghz,wire_length_um,281491
+sfu_compact,bench_instruction_cycles,10.667
+sfu_compact,bench_instruction_cycles_one_port,16
+sfu_compact,bench_result_latency,10
+sfu_compact,cell_area_um2,7205.16
+sfu_compact,core_area_um2,21446.8
+sfu_compact,die_area_um2,22097.4
+sfu_compact,excepted_endpoints,248
+sfu_compact,exceptions,10
+sfu_compact,hold_slack_ns,0.009705
+sfu_compact,max_delays_ns,1
+sfu_compact,period_ns,1.06667
+sfu_compact,power_mw,48.1841
+sfu_compact,setup_slack_ns,0.029156
+sfu_compact,synth_cells,44717
+sfu_compact,timed_endpoints,50721
+sfu_compact,wire_length_um,281537
 sfu_eco,bench_instruction_cycles,10.667
 sfu_eco,bench_instruction_cycles_one_port,16
 sfu_eco,bench_result_latency,10
