@@ -8,7 +8,7 @@ COMPACT_SRC     := $(COMPACT)/src
 COMPACT_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard compact/*.patch))
 
 .PHONY: compact-sources compact-synth compact-layout compact-place compact-global-route compact-route \
-        compact-timing compact-gds compact-pictures compact-early
+        compact-timing compact-gds compact-pictures compact-early compact-congestion compact-drop-map
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -165,4 +165,15 @@ $(IMAGES)/sfu_compact_congestion.png: $(COMPACT_PNR)/8_global_route.odb scripts/
 	$(MAKE) --no-print-directory compact-congestion MAP_STAGE=8_global_route
 	@mkdir -p $(IMAGES)
 	cp $(COMPACT_REPORTS)/congestion_8_global_route.png $@
+	@$(SHRINK)
+
+# ----------------------------------------------------------------------------
+# Drop map
+# ----------------------------------------------------------------------------
+# Each rail's worst instance and the worst drop by band, from the sign-off's
+# drop check, with the picture for the documents
+compact-drop-map: build/signoff/sfu_compact/ir/VDD.voltage.csv
+	python3 scripts/drop_map.py build/signoff/sfu_compact $(COMPACT_FINAL)/sfu_final.def $(COMPACT_REPORTS)/drop_map
+	@mkdir -p $(IMAGES)
+	cp $(COMPACT_REPORTS)/drop_map.png $(IMAGES)/sfu_compact_drop.png
 	@$(SHRINK)
