@@ -176,4 +176,4 @@ compact-drop-map: build/signoff/sfu_compact/ir/VDD.voltage.csv
 	python3 scripts/drop_map.py build/signoff/sfu_compact $(COMPACT_FINAL)/sfu_final.def $(COMPACT_REPORTS)/drop_map
 	@mkdir -p $(IMAGES)
 	cp $(COMPACT_REPORTS)/drop_map.png $(IMAGES)/sfu_compact_drop.png
-	@$(SHRINK)
+	@if command -v convert > /dev/null; then convert $(IMAGES)/sfu_compact_drop.png -colors 16 $(IMAGES)/sfu_compact_drop.png; fi
