@@ -28,7 +28,10 @@ Runs 13 to 27 are of six lanes. Runs 28 to 33 are of release 1.1, the
 ECO on release 1.0's layout, whose overflow is not given since it routes
 only the nets it touches. Runs 34 on are of release 2.0 at 1.0 GHz, and
 ``signoff.csv`` holds run 38's figures (``sfu_1ghz``); run 35 stopped
-before extraction and gives the layout's view at global route.
+before extraction and gives the layout's view at global route. Runs 41 on
+are of release 3.0, the compact derivative, and ``signoff.csv`` holds run
+43's figures (``sfu_compact``); run 41 gives the layout's own view after
+extraction.
 
 The runs are listed below.
 
@@ -77,6 +80,8 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 39   2026-12-21 19:00  views        -         -      -        -         -      -           -      release 2.0 views, stand-in top at 1.0 GHz
 40   2026-12-21 21:51  sign-off     +16.6     0      +9.6     1         0      7,318 um2   58.8%  clean checkout c65b759, three releases, --release
 41   2026-12-21 23:15  ECO round    +23.5     0      +10.0    4         0      7,341 um2   73.5%  compact die 22,097 um2, first floorplan, kept
+42   2026-12-21 23:55  sign-off     +29.2     0      +9.7     4         0      7,205 um2   73.5%  release 3.0, all pass but the record (none yet)
+43   2026-12-22 00:49  sign-off     +29.2     0      +9.7     4         0      7,205 um2   73.5%  release 3.0 recorded, SIGNOFF PASS, own checks
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -130,4 +135,6 @@ Run    Subject
 39     release 2.0 views released and timed at a stand-in top
 40     three releases rebuilt and signed off from a clean checkout
 41     first floorplan of the compact derivative, congestion by region
+42     first sign-off of the compact derivative
+43     release 3.0 signed off and recorded, and its own checks
 =====  ===========================================================
