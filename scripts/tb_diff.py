@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# tb_diff.py : release 2.0 testbench against release 1.1's
+# tb_diff.py : a later release's testbench against release 1.1's
 # ============================================================================
 
 import argparse
@@ -69,8 +69,8 @@ def show(line):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old", help="release 1.1's patched testbench folder")
-    parser.add_argument("new", help="release 2.0's patched testbench folder")
-    parser.add_argument("--idcode", required=True, help="release 2.0's IDCODE, for example 0x35F75001")
+    parser.add_argument("new", help="the later release's patched testbench folder")
+    parser.add_argument("--idcode", required=True, help="the later release's IDCODE, for example 0x45F75001")
     arguments = parser.parse_args()
 
     try:
@@ -85,7 +85,7 @@ def main():
     refused = []
     idcode_changes = 0
     for name in sorted(old_files ^ new_files):
-        side = "release 1.1" if name in old_files else "release 2.0"
+        side = "release 1.1" if name in old_files else "the later release"
         print(f"{name}: only in {side}'s testbench")
         differences += 1
         refused.append(name)
