@@ -454,9 +454,10 @@ reading added R29 to R34.
        119.340 um, a die of 22,097 um2) whatever the netlist, and the
        starting utilization is reported, not targeted (implementation
        specification, section 14.3).
-     - die_area_um2 goal of sfu_compact; floorplan check on release 3.0's
-       placed design
-     - open
+     - die_area_um2 goal of sfu_compact (run 43: 22,097 um2); floorplan
+       check on release 3.0's placed and routed design (runs 41 and 43:
+       416 steps by 221 row pairs, starting utilization 68.01%)
+     - closed
    * - R30
      - The sign-off's feed points stood in the settings that every release
        includes and none can override. Nine VDD and seven VSS points of
@@ -472,8 +473,9 @@ reading added R29 to R34.
        layout. The two bump rows are centred on the core, and the
        integration notes state the offset for the top level
        (implementation specification, section 14.6).
-     - drop check of sfu_compact with its own feed points; drop of sfu,
-       sfu_eco and sfu_1ghz equal to run 40's
+     - drop check of sfu_compact with its own feed points (run 43: 1.17%
+       on VDD, worst on the north edge of the table A row); drop of sfu,
+       sfu_eco and sfu_1ghz equal to run 40's (run 44)
      - open
    * - R31
      - Every six-lane layout on record ended global routing after repair
@@ -488,8 +490,9 @@ reading added R29 to R34.
        routing ends with no violation (implementation specification,
        section 14.8).
      - run records of release 3.0's floorplan trials, with their overflow
-       and detailed-route violations
-     - open
+       and detailed-route violations (run 41: 4 isolated gcell edges after
+       repair, no violation, the first floorplan kept)
+     - closed
    * - R32
      - At columns of 64 macro steps the west band is 13.48 um. Its south
        stretch beyond the pin placer's 2 um corner keep-out holds 88 pin
@@ -499,8 +502,9 @@ reading added R29 to R34.
      - Columns of 63 steps (27.216 um, channels of 10.496 um), a west band
        of 16.072 um and a least band width of 14 um (implementation
        specification, section 14.4).
-     - floorplan check and pin placement of release 3.0
-     - open
+     - floorplan check and pin placement of release 3.0 (run 41: west band
+       16.072 um, 90 pins at 0.144 um from x = 4.332 to 17.148 um)
+     - closed
    * - R33
      - With only the ports kept in the frozen table, SIGNOFF PASS says
        nothing about the edge and order that the engine's wiring relies
@@ -511,8 +515,9 @@ reading added R29 to R34.
        and the order along it) against release 1.0's final DEF, and the
        own floorplan check keeps the pin sides, outline, keep-outs and
        chains (implementation specification, section 14.9).
-     - frozen check of sfu_compact
-     - open
+     - frozen check of sfu_compact (runs 42 and 43: 2 of 2, ports and pin
+       order equal to release 1.0's)
+     - closed
    * - R34
      - The repair steps' utilization counts the tables. Release 1.1's
        cells read (7,201 + 8,427) / 21,447 = 72.9% of the new core, so
@@ -523,5 +528,7 @@ reading added R29 to R34.
      - The repair limit counts the tables and stands at 82%, above the
        73% of release 1.1's cells, and the floorplan check's placed bound
        follows it (implementation specification, section 14.7).
-     - run records of release 3.0's repair steps; floorplan check
-     - open
+     - run records of release 3.0's repair steps; floorplan check (runs 41
+       and 43: 73.5% after repair at global route, 72.89% routed, under
+       82%)
+     - closed

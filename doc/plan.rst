@@ -1942,3 +1942,50 @@ built by make into a folder of their own, and the integration notes say
 what a top level must change: the die, the pin coordinates, the bump
 offset of section 14.6, the IDCODE and the chains. ``make signoff`` from
 a clean checkout builds and signs off all four releases.
+
+The own checks' bad inputs of release 3.0 are those of release 2.0, with
+release 2.0's final netlist (IDCODE 0x35F75001) as the earlier release's
+netlist of the MBIST and TAP check, and a clock branch of mixed threshold
+voltage on lane 1, since lane 2's branch on this layout holds no port or
+address register. The floorplan check adds a core one macro step wider,
+columns of 64 steps that leave a 13.48 um west band, cells past the
+utilization limit and a table clock gate 20 um from its table, which the
+routed layout's check must also fail.
+
+14.10 Results
+-------------
+
+Release 3.0 closed on its first floorplan (run 41), was signed off in run
+42 but for its record, and signed off with its figures recorded in run 43
+at commit 645c627. The figures below are run 43's unless named otherwise.
+
+=====================================  ======================  ======================
+Figure                                 Release 3.0             Release 1.1 (run 30)
+=====================================  ======================  ======================
+die                                    22,097 um2              27,739 um2
+core                                   21,447 um2              27,010 um2
+starting utilization                   68.01% (run 41)         54.0%
+utilization of the routed core         73.52%                  58.41%
+standard cells beside the tables       61.4% of 11,743 um2     about 42%
+global-route overflow after repair     4 gcell edges (run 41)  1 gcell edge
+detailed-route violations              0 (run 41)              0
+setup, func, capture and mbist, SS     +33.6 ps                +30.4 ps
+setup, shift, SS                       +64.8 ps                +59.8 ps
+setup, every mode, FF                  +29.2 ps                +25.2 ps
+hold, every mode, SS                   +25.1 ps                +26.2 ps
+hold, every mode, FF                   +9.7 ps                 +9.2 ps
+workload power, TT (estimate)          48.18 mW                48.45 mW
+static drop, VDD and VSS (estimate)    1.17%, 0.94%            0.93%
+SLVT share                             11.16%                  11.51%
+clk insertion at SS                    300.6 ps                309.1 ps
+clk skew at SS, TT and FF              27.7, 18.4, 17.9 ps     24.9, 20.8, 23.9 ps
+port registers' group at SS            23.2 ps                 20.5 ps
+tables after their address, SS         at least +2.7 ps        at least +1.5 ps
+placed cells without taps              50,073                  50,061
+wire length                            281,537 um              286,193 um
+=====================================  ======================  ======================
+
+The worst setup path at SS runs through a lane's squarer, as in release
+1.1 (lane 2's on this layout). The worst drop on VDD lies on the north
+edge of the table A row, about 34 um above the upper bump row, and the
+grid keeps the layers, widths and pitches of section 7.
