@@ -693,8 +693,8 @@ sequencer hold as they stand, as do the clock and reset rules of section
 3.3 and the test modes and rules of section 5. The views are in
 ``views/release_3.0``, made by ``make compact-release-views`` from the
 final layout of run 41. Run 42 is release 3.0's first sign-off, which
-passed every check but the sign-off record, not yet written for this
-release.
+passed every check but the sign-off record, and run 43 signed it off with
+its figures recorded (SIGNOFF PASS).
 
 11.1 What changes for a top level
 ---------------------------------
@@ -831,22 +831,22 @@ the resolved SDC of each mode, the chain file, the TAP table and the
 manifest. The models are read as section 7.2 gives.
 
 The clock figures at the block's registers are listed below. The mean
-arrivals come from the sign-off's clocks check (run 42), the insertion
+arrivals come from the sign-off's clocks check (run 43), the insertion
 delay at the latest pin and the skew of ``clk`` from the project's clock
-check on the final layout of run 41, with its own extraction.
+check on the final layout with the sign-off's parasitics (run 43).
 
 ======  ============  ============  =============  ==========
 Corner  clk mean      tck mean      clk insertion  clk skew
 ======  ============  ============  =============  ==========
-SS      262.2         181.3         294.9          31.8
-TT      203.9         134.6         222.2          17.3
-FF      173.1         107.4         186.0          16.0
+SS      262.2         181.3         300.6          27.7
+TT      203.9         134.6         230.7          18.4
+FF      173.1         107.4         196.5          17.9
 ======  ============  ============  =============  ==========
 
 Times are in ps. The mean arrival of ``clk`` is 6.7 to 10.6 ps earlier
 than release 1.1's, so a top whose flops at the far end of the block's
 ports are balanced to release 1.1's arrival must move them to these
-figures, from which the port budgets count. Run 42 signed off every mode
+figures, from which the port budgets count. Run 43 signed off every mode
 at SS and FF with at least +29.2 ps of setup (``tdo`` at FF) and +9.7 ps
 of hold (a chain link in lane 4 at FF).
 
@@ -887,3 +887,28 @@ The TAP instructions and the MBIST register are those of section 5.3, and
 ``views/release_3.0/sfu_tap.txt`` differs from release 2.0's table only
 in the IDCODE. The coverage estimate of section 5.4 was not repeated on
 release 3.0's netlist.
+
+11.6 Views at a stand-in top
+----------------------------
+
+``make compact-views-at-top`` times release 3.0's views in the stand-in
+top of section 7.3 at 937.5 MHz on the parasitics of run 43, and compares
+them with the block's own timing. The figures are listed below.
+
+===================================  ==========  ==========
+Figure                               SS          FF
+===================================  ==========  ==========
+loss of every output at a top        34.5 ps     21.7 ps
+write-back setup left at the top     113.5 ps    -
+``scan_out`` setup left at the top   -           13.5 ps
+``tdo`` setup left at the top        -           15.0 ps
+gain of every input at a top         8.3 ps      4.3 ps
+worst hold error of the views        8.0 ps      -
+===================================  ==========  ==========
+
+The outputs lose the spread between the block's late reference arrival
+and a top's early capture, as for release 2.0 (34.8 and 22.8 ps). The
+views' hold error is at most 8.0 ps (``tms`` and ``tdi`` at SS), so a top
+keeps 8 ps of hold margin at every input of release 3.0, where release
+2.0 asked for 7. The thinnest hold at the top is ``tdi`` at FF, 13.1 ps
+against 17.6 ps in the block.
