@@ -1650,7 +1650,11 @@ Release 3.0 has a floorplan stage of its own,
 ``flow/compact/config.tcl``. The stage hook, ``flow/compact/hooks.tcl``,
 gives those settings to release 1.0's other stage scripts, which it runs
 as they stand from the power grid to the repair round, and it centres
-the bump array on the core (section 14.6). Synthesis runs at 937.5 MHz
+the bump array on the core (section 14.6). Release 1.0's floorplan script
+derives its outline from the netlist and places the pins by the pin
+placer, so release 3.0's repeats its track, table row, keep-out, tap and
+table gate steps with a fixed outline and its own pin step, and release
+1.0's stays as released. Synthesis runs at 937.5 MHz
 from release 1.0's script and constraints, and the layout is built into
 ``build/sfu_compact``.
 
