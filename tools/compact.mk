@@ -8,7 +8,7 @@ COMPACT_SRC     := $(COMPACT)/src
 COMPACT_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard compact/*.patch))
 
 .PHONY: compact-sources compact-synth compact-layout compact-place compact-global-route compact-route \
-        compact-timing compact-gds compact-pictures compact-early compact-congestion compact-drop-map
+        compact-timing compact-gds compact-pictures compact-early compact-congestion compact-drop-map compact-drc-windows
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -177,3 +177,14 @@ compact-drop-map: build/signoff/sfu_compact/ir/VDD.voltage.csv
 	@mkdir -p $(IMAGES)
 	cp $(COMPACT_REPORTS)/drop_map.png $(IMAGES)/sfu_compact_drop.png
 	@if command -v convert > /dev/null; then convert $(IMAGES)/sfu_compact_drop.png -colors 16 $(IMAGES)/sfu_compact_drop.png; fi
+
+# ----------------------------------------------------------------------------
+# DRC windows
+# ----------------------------------------------------------------------------
+# The windows that release 3.0's sign-off runs drew, and those that none of
+# them checked:
+#   make compact-drc-windows COMPACT_DRC_RUNS="build/signoff/sfu_compact build/signoff/drc_compact_seed2"
+COMPACT_DRC_RUNS ?= build/signoff/sfu_compact
+
+compact-drc-windows:
+	$(KLAYOUT_PY) scripts/drc_windows.py --def $(COMPACT_FINAL)/sfu_final.def --expect 50 $(COMPACT_DRC_RUNS)
