@@ -1777,7 +1777,7 @@ south   rd_data and write-back words of each      the lane's column, 29.808 wide
         lane column (section 6.3)                 from x = 22.768                  from x = 17.152
 south   rd_grant, rd_reg, rd_quad, wb_valid,      up to the west band's east end   the same distances from the
         wb_reg, wb_quad                           at x = 22.768                    band's east end at x = 17.152
-west    clk                                       y = 68.31, the middle            y = 60.75, the middle
+west    clk                                       y = 68.316, the middle           y = 60.732, the middle
 west    usage_mask                                y = 4 to 16                      y = 4 to 16
 west    op_valid, op_data, op_ready, rst_n        y = 70.31 to 132.62              y = 62.75 to 117.50
 north   tck, trst_n, tms, tdi, tdo, scan_en       up to the west band's east end   the same distances from the
