@@ -106,7 +106,9 @@ ci-equivalence: $(PNR)/6_detail_place.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 # Release 1.0 from the RTL to the GDS through the ECO round first, since
-# every later release starts from its floorplan or its final layout. Then
+# every later release starts from its floorplan or its final layout, and
+# release 1.1's patched sources, which the testbench diffs of releases 2.0
+# and 3.0 read, so that no two chains make them at once. Then
 # three chains side by side, each with a log of its own: release 1.0's
 # sign-off and own checks followed by release 1.1's ECO, release 2.0 laid
 # out again at 1.0 GHz on release 1.0's floorplan, and release 3.0 in the
@@ -120,7 +122,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := build/signoff_chains
 SIGNOFF_RUN    = flock $(SIGNOFF_LOGS)/turn signoff run
 
-signoff: synth $(FINAL)/sfu_final.gds handoff
+signoff: synth $(FINAL)/sfu_final.gds handoff eco-sources
 	@mkdir -p $(SIGNOFF_LOGS)
 	@pids=""; for chain in release_1.0 release_2.0 release_3.0; do \
 	    $(MAKE) --no-print-directory signoff-$$chain > $(SIGNOFF_LOGS)/$$chain.log 2>&1 & pids="$$pids $$!"; \
