@@ -475,8 +475,9 @@ reading added R29 to R34.
        (implementation specification, section 14.6).
      - drop check of sfu_compact with its own feed points (run 43: 1.17%
        on VDD, worst on the north edge of the table A row); drop of sfu,
-       sfu_eco and sfu_1ghz equal to run 40's (run 44)
-     - open
+       sfu_eco and sfu_1ghz equal to run 40's (run 44: 0.93%, 0.93% and
+       0.97%, the same to the microvolt)
+     - closed
    * - R31
      - Every six-lane layout on record ended global routing after repair
        with one overflowed gcell edge (usage 12 against 11, near the top

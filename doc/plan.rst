@@ -1961,7 +1961,8 @@ routed layout's check must also fail.
 
 Release 3.0 closed on its first floorplan (run 41), was signed off in run
 42 but for its record, and signed off with its figures recorded in run 43
-at commit 645c627. The figures below are run 43's unless named otherwise.
+at commit 645c627. A clean checkout rebuilt it byte for byte and signed it
+off with the release bars beside the three earlier releases (run 44). The figures below are run 43's unless named otherwise.
 
 =====================================  ======================  ======================
 Figure                                 Release 3.0             Release 1.1 (run 30)

@@ -82,6 +82,8 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 41   2026-12-21 23:15  ECO round    +23.5     0      +10.0    4         0      7,341 um2   73.5%  compact die 22,097 um2, first floorplan, kept
 42   2026-12-21 23:55  sign-off     +29.2     0      +9.7     4         0      7,205 um2   73.5%  release 3.0, all pass but the record (none yet)
 43   2026-12-22 00:49  sign-off     +29.2     0      +9.7     4         0      7,205 um2   73.5%  release 3.0 recorded, SIGNOFF PASS, own checks
+44   2026-12-22 03:32  sign-off     +29.2     0      +9.7     4         0      7,205 um2   73.5%  clean checkout d3448dd, four releases, --release
+45   2026-12-22 02:27  DRC draws    -         -      -        -         0      -           -      release 3.0, seeds 2 to 4, 121 of 247 windows
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -137,4 +139,6 @@ Run    Subject
 41     first floorplan of the compact derivative, congestion by region
 42     first sign-off of the compact derivative
 43     release 3.0 signed off and recorded, and its own checks
+44     four releases rebuilt and signed off from a clean checkout
+45     DRC draws on release 3.0's layout
 =====  ===========================================================
