@@ -35,9 +35,10 @@ to commit 645c627, which adds only that row to ``runs/signoff.csv``,
 before any of its sign-off runs began. A hold on the turn's lock from
 outside the clone kept its first sign-off from starting while run 43
 still ran, for memory, and was let go by hand a few minutes after run 43
-ended. Later commits change documents, run records, the
-testbench diff's messages and make signoff's order of making release
-1.1's sources (section 3).
+ended. Later commits add run records, documents, the drop map and DRC
+window reports, the testbench diff's release-neutral messages, and make
+signoff's making of release 1.1's sources before its chains (section 3),
+none of which changes a layout.
 
 2. Result
 =========
