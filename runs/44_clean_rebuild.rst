@@ -99,3 +99,7 @@ the same time. Release 3.0's chain made them once, and they were checked
 equal to a fresh copy of the RTL and testbench with the ECO's patches
 before release 1.1's ECO read them. ``make signoff`` now makes them
 before its chains start.
+
+After it, ``.ci/run`` ran in another clean clone of commit 529b9e4 with an
+empty HOME and passed its eight steps (8 passed, 0 failed) in 12 minutes.
+That clone had no lock beside it, so its lock check was not applicable.
