@@ -533,3 +533,166 @@ reading added R29 to R34.
        and 43: 73.5% after repair at global route, 72.89% routed, under
        82%)
      - closed
+
+2. Review of release 3.1
+========================
+
+Release 3.1, which lays release 3.0 out again with spare cells and a
+version field that metal alone can change, and the metal-only rehearsal
+on it were reviewed once, by reading, against the requirements, the
+implementation specification (section 15), the locked limits, release
+3.0's scripts and run records and the sign-off's notes on ECOs. Shift,
+capture, MBIST, traffic and reset on release 3.1 held, as did the IDCODEs
+0x55F75001 and 0x65F75001, which differ in bits 28 and 29 only. So did
+the placed cells and tables over the core (about 74%, under the 82%
+repair limit), the insertion delay (300.6 ps on release 3.0 and about 100
+more sinks, under 350 ps), the drop (1.17% on release 3.0 and about 1%
+more power, under 2.4%) and the kinds that the frozen tables keep. The
+reading added R35 to R43. Each row is open until its test or run exists
+and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R35
+     - Spare flip-flops left off the chains. A later fix wires one in the
+       west band with its scan enable and scan input on the tie (for
+       example, to hold op_ready low for a cycle after a configuration
+       packet). Through the 348 shift cycles it takes whatever its data
+       logic makes of the shifting chains, so its value at launch is not
+       controlled. Where it feeds the intake's valid bits, which every
+       load must hold at zero (R23), a capture edge can start a table
+       write, and the new logic is never tested. Stitching it in later by
+       metal means wiring its scan enable from the scan_en tree and
+       breaking a chain.
+     - serious
+     - The spare flip-flops are stitched into the 16 chains when the
+       chains are built, in placement order with lockup latches by the
+       same rules and with their data input on the tie, so a fix moves
+       only the data input and the output. The chains hold about 353 to
+       355 registers each, within 2% (implementation specification,
+       section 15.5).
+     - own scan shift and capture checks on release 3.1's final netlist;
+       spare check (make spares-check), flip-flops on the chains
+     - open
+   * - R36
+     - A rehearsal that edits only the two tie nets of the version bits
+       in the west band exercises no timing. Cutting a spare's input off
+       its group's tie, routing in channel 2 (243 gcells at 90% or more
+       in run 41), timing a spare gate at SS and FF with no repair,
+       equivalence with a spare flip-flop in a register's place and the
+       gate-level runs would all be tried for the first time with masks
+       at stake.
+     - serious
+     - The rehearsal adds two changes that keep the function. A spare
+       buffer in channel 2 takes over an existing buffer's loads, and a
+       spare flip-flop clones a lane register on a path with at least
+       40 ps of setup slack at SS. It has its own configuration,
+       sfu_metal, and a testbench patch to 0x65F75001, so the whole
+       sign-off runs on it (implementation specification, section 15.8).
+     - sfu_metal sign-off; own MBIST and TAP check reading 0x65F75001 on
+       the rehearsal's netlist, with release 3.1's netlist as its bad
+       input
+     - open
+   * - R37
+     - When a few nets are routed again, the router also moves their
+       neighbours and the clock trunks, and a frozen table of the base
+       layers still passes. A change of two nets can then come back with
+       the double-width trunk on M6 and M7 moved, with no repair allowed.
+       The sign-off's DRC checks 50 of the 247 windows a draw, so the few
+       windows that hold the change are checked about one time in five.
+     - serious
+     - Only the touched nets are routed, with every other net held. The
+       frozen table of sfu_metal also holds every metal and via layer
+       that the changes do not need, and further DRC draws run until
+       every window with a changed shape has been checked
+       (implementation specification, section 15.8).
+     - frozen check of sfu_metal; DRC windows of the rehearsal (make
+       metal-drc-windows)
+     - open
+   * - R38
+     - A fix that adds one gate to a stage 5 or stage 7 cone takes an LVT
+       NAND2 up to 15 um away. That costs about 27 ps at SS, and about
+       40 ps with the detour, against +23.8 and +31.5 ps there (run 41).
+       The fix misses, and a metal-only change cannot resize a cell,
+       change its threshold voltage or add a buffer.
+     - serious
+     - The logic gates of the channel and south-strip groups are SLVT,
+       about 0.6 points of SLVT share. A fix with spares needs about
+       40 ps of setup slack at SS, so the tightest lane cones take a
+       base-layer change, and the rehearsal's clone sits on a path with
+       that slack (implementation specification, sections 15.3, 15.7
+       and 15.8).
+     - sfu_metal sign-off, timing at SS and FF with no repair;
+       integration notes, section 12; SLVT share check
+     - open
+   * - R39
+     - A 15 um rule that counts groups of either clock lets the clk MBIST
+       controller at the north end of the west band have only tck
+       flip-flops near it while the check passes. The TAP's registers
+       clear asynchronously on trst_n, which a plain scan flip-flop
+       cannot stand in for.
+     - minor
+     - Groups of tck stand beside the TAP, with flip-flops that have the
+       TAP registers' asynchronous set and reset held inactive, and the
+       rule is counted on each register's own clock (implementation
+       specification, sections 15.3 and 15.4).
+     - spare check (make spares-check)
+     - open
+   * - R40
+     - The spares go in after global placement and before the clock
+       tree, when no nearest clk leaf exists for a spare flip-flop to
+       join. One hung on a clock gate's output would be clocked only
+       while that gate is enabled.
+     - minor
+     - The spare flip-flops' clock pins join the clk port net before the
+       tree is built, so the tree builder balances them on an ungated
+       leaf, and they are fixed only after the tree (implementation
+       specification, section 15.5).
+     - spare check (make spares-check), flip-flops on the tree; own clock
+       check
+     - open
+   * - R41
+     - Synthesis optimizes through instantiated cells of constant
+       function, so without a keep mark the version bits fold as before
+       and the unloaded tie cell of the other value is removed.
+     - minor
+     - The revision cells are marked so that neither synthesis nor the
+       layout folds a bit or removes a cell (implementation
+       specification, section 15.6).
+     - spare check (make spares-check), with a netlist whose version
+       bits synthesis folded as its bad input
+     - open
+   * - R42
+     - The first spare figures were high. About 45 groups meet the 15 um
+       rule and a group takes about 1.8 um2, while 60 to 80 groups would
+       give 120 to 160 clock sinks, not the 140 to 160 given beside 150
+       to 220 um2.
+     - minor
+     - About 45 to 60 groups, 80 to 110 um2, a density beside the tables
+       of about 62.3% and about 100 more clock sinks (implementation
+       specification, section 15.7).
+     - release 3.1's first trial (run 46), with groups, cells and density
+       by region
+     - open
+   * - R43
+     - The requirements ask that every cell serve the function, and
+       spares serve none of it. The version bits change on M1 or M2
+       only, so a fix made wholly on higher layers must change those
+       masks too.
+     - minor
+     - The spares are added in the layout and not in the RTL, serve the
+       chip's repair and are counted apart in every figure. A fix with
+       spares touches M1 and M2 anyway, since the cells' pins are on M1,
+       and a fix wholly on higher layers pays for those two masks
+       (implementation specification, sections 15 and 15.6).
+     - implementation specification, section 15; spare counts in release
+       3.1's first trial (run 46)
+     - open

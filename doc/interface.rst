@@ -37,14 +37,21 @@ All functional ports are synchronous to the rising edge of ``clk``. Cycle
 "driven in cycle n" is stable before rising edge ``n+1``, where it is
 sampled.
 
-This document describes release 3.0 of the block, the compact derivative.
-Release 1.1 differs from release 1.0 in test alone: no table is enabled
-while ``scan_en`` is high (section 9.2), and the IDCODE carries version 2.
-Release 3.0 is release 1.1's logic laid out again in a die 20% smaller,
-with ``clk`` at 937.5 MHz and every port on release 1.0's edge and in
-release 1.0's order along it. Its scan chains are its own, and its IDCODE
-carries version 4 (section 9.3). Functional and MBIST operation, the
-latencies and the cycle counts are those of release 1.0.
+This document describes release 3.1 of the block, the base of the chip's
+cost-down derivative. Release 1.1 differs from release 1.0 in test
+alone: no table is enabled while ``scan_en`` is high (section 9.2), and
+the IDCODE carries version 2. Release 3.0, the compact derivative, is
+release 1.1's logic laid out again in a die 20% smaller, with ``clk`` at
+937.5 MHz and every port on release 1.0's edge and in release 1.0's order
+along it. Its scan chains are its own, and its IDCODE carries version 4.
+Functional and MBIST operation, the latencies and the cycle counts are
+those of release 1.0.
+
+Release 3.1 is release 3.0 laid out again in the same outline and with
+the same pins, with spare cells for repairs made in metal. Its ports and
+their operation are release 3.0's. Its scan chains are its own and also
+hold the spare flip-flops, and its IDCODE carries version 5 (section
+9.3).
 
 Release 2.0, the speed grade, is the same logic laid out in release 1.0's
 outline for ``clk`` at 1.0 GHz, with chains of its own and the IDCODE
@@ -593,11 +600,17 @@ Code       Name      Length   Data register
 1111       BYPASS    1        captures 0
 =========  ========  =======  ===============================================
 
-The IDCODE is 0x45F75001: version 4 (bits 31:28), part number 0x5F75
+The IDCODE is 0x55F75001: version 5 (bits 31:28), part number 0x5F75
 (bits 27:12), manufacturer field 0x000 (bits 11:1) and bit 0 set. Release
-2.0 read 0x35F75001, release 1.1 0x25F75001 and release 1.0 0x15F75001,
-with versions 3, 2 and 1 and the same other fields. The manufacturer field
-is a parameter of the top level, set at chip integration.
+3.0 read 0x45F75001, release 2.0 0x35F75001, release 1.1 0x25F75001 and
+release 1.0 0x15F75001, with versions 4, 3, 2 and 1 and the same other
+fields. The manufacturer field is a parameter of the top level, set at
+chip integration.
+
+Each version bit is driven by a tie cell that abuts a tie cell of the
+other value, so a change of metal alone can set a later version. The
+metal-only rehearsal on release 3.1, which is not a release, reads
+0x65F75001 (version 6, with bits 28 and 29 changed).
 
 9.4 MBIST register
 ------------------

@@ -41,11 +41,13 @@ document.
 
 The block is built in ASAP7 as one flat level, ``sfu``, at 937.5 MHz in
 releases 1.0 and 1.1, at 1.0 GHz in release 2.0 (section 13), and at
-937.5 MHz in the smaller outline of release 3.0 (section 14). It has
-full scan in 16 chains, an IEEE 1149.1 TAP on ``tck`` and a March C-
-MBIST for its twelve macros. The number of lanes is the parameter
-``LANES`` of ``sfu``, and only the value 6 is built and signed off
-(section 9.2).
+937.5 MHz in the smaller outline of release 3.0 (section 14). Release
+3.1, the current release, is release 3.0 laid out again in the same
+outline with spare cells and a version field that metal alone can change
+(section 15). The block has full scan in 16 chains, an IEEE 1149.1 TAP
+on ``tck`` and a March C- MBIST for its twelve macros. The number of
+lanes is the parameter ``LANES`` of ``sfu``, and only the value 6 is
+built and signed off (section 9.2).
 
 2. Units
 ========
@@ -1038,8 +1040,8 @@ branches, and the signed-off layout of run 09 was built from it, a die of
 The six-lane change of section 9.2 was the reason for the next change to
 the RTL. The six-lane RTL was frozen at commit 8f25d43 for release 1.0,
 and a later change needs a reason from a report, a review or a failing
-test. Releases 1.1, 2.0 and 3.0 change it only through their patches
-(sections 12, 13.1 and 14.1).
+test. Releases 1.1, 2.0, 3.0 and 3.1 change it only through their
+patches (sections 12, 13.1, 14.1 and 15.1).
 
 12. Release 1.1
 ===============
@@ -1994,3 +1996,365 @@ The worst setup path at SS runs through a lane's squarer, as in release
 1.1 (lane 2's on this layout). The worst drop on VDD lies on the north
 edge of the table A row, about 34 um above the upper bump row, and the
 grid keeps the layers, widths and pitches of section 7.
+
+15. Release 3.1
+===============
+
+Release 3.1 is the base of the cost-down chip, which places the block 96
+times. A logic fault found after the base masks are made can be mended
+cheaply only by a change of metal and via shapes, and only where the base
+layers already hold unused gates to wire in. Releases 1.0 to 3.0 hold
+none, since every placed cell other than the fill, decap and tap cells is
+in use. Their IDCODE version is also a constant that synthesis folds into
+the TAP's capture logic, so a metal-only change could not show a tester
+that it was made. Release 3.1 is release 3.0 with spare cells spread over
+every standard-cell region and a version field that metal alone can
+change, laid out again in release 3.0's outline with release 3.0's pins.
+Releases 1.0 to 3.0 stay as released and keep rebuilding to the checksums
+of run 44.
+
+The spares are added in the layout and not in the RTL, whose every cell
+still serves the function. They serve the chip's repair, so every figure
+of release 3.1 counts them apart from the design's cells. The placed count
+set against the 51,000 estimate of section 9.1, the SLVT share and the
+stuck-at universe each state how many spares they include or leave out.
+
+15.1 Function and identity
+--------------------------
+
+The function, the latencies and the cycle counts are release 3.0's.
+``clk`` runs at 937.5 MHz in the func, capture and mbist modes and at
+100 MHz in shift, and ``tck`` at 50 MHz.
+
+Release 3.1 is placed and its chains are stitched again with the spare
+flip-flops, so its chains and test patterns differ from release 3.0's.
+The IDCODE version field goes to 5, and release 3.1 reads 0x55F75001. The
+part number 0x5F75 and the manufacturer field stay. The four version bits
+are no longer a constant but come from revision cells in the layout
+(section 15.6). The testbench stays locked, and release 3.1's patch of it
+changes the expected IDCODE and nothing else. ``make spares-sources``
+applies release 1.1's patches, then release 3.0's and then release 3.1's,
+listed below, to a copy in ``build/sfu_spares/src``, and
+``spares/design.json`` names the patched copies.
+
+============================  ===================================================
+Patch                         Change
+============================  ===================================================
+``spares/rtl.patch``          IDCODE version field from the revision cells of
+                              ``sfu_revision``, set to 5, on release 3.0's RTL
+``spares/tb.patch``           expected IDCODE 0x55F75001
+``spares/tb_netlist.patch``   netlist benches with IDCODE 0x55F75001
+============================  ===================================================
+
+No other RTL change is planned. A further change needs a report showing
+that no layout fix reaches the problem, and it must pass the locked
+testbench with release 3.1's patch.
+
+15.2 What stays and what changes
+--------------------------------
+
+The clocks, modes, corners, uncertainties and port budgets are release
+3.0's, so release 1.0's constraint files serve unchanged. Release 3.1's
+locked limits are release 3.0's, with the die area at most 22,190 um2, and
+those of the metal-only rehearsal (section 15.8) are the same.
+
+What is kept and what is done again is listed below.
+
+======================================================  ==================================================
+Item                                                    Release 3.1
+======================================================  ==================================================
+function, clocks, modes, budgets, constraint files      release 3.0's
+outline, every pin's shape, layer and place             release 3.0's
+tables' places and orientations                         release 3.0's
+floorplan regions (west band, channels, south strips)   release 3.0's
+power grid, bump array and feed points                  release 3.0's
+spare groups and revision cells                         added (sections 15.3 to 15.6)
+placement, clock tree, scan stitching, routing          done again with the spares in place
+timing repair and the tables' clock fit                 done again, as for release 3.0
+16 chains within 2%                                     kept, with the spare flip-flops
+======================================================  ==================================================
+
+Release 3.0's flow scripts and settings stay exactly as they are. Release
+3.1 has settings and a stage hook of its own in ``flow/spares``, with
+stages of its own that place the spare groups and stitch the chains with
+their flip-flops. It runs release 3.0's floorplan stage and release 1.0's
+other stage scripts as they stand, and it builds into
+``build/sfu_spares``.
+
+15.3 Spare groups
+-----------------
+
+A spare group of ``clk`` holds the twelve cells below and a tie-low cell
+that holds every input of the group other than the clock and scan pins.
+The flip-flops are the scan flip-flop that the design's registers use, in
+LVT. The logic gates are SLVT in the groups of the lane columns' channels
+and of the south strips, where a fix would land in a datapath cone, and
+LVT in the west band. Every output is left open.
+
+=====================  ===========  =====  ===================================
+Instance suffix        Cell         Count  Threshold voltage
+=====================  ===========  =====  ===================================
+``dff0``, ``dff1``     SDFHx1       2      LVT
+``inv0``, ``inv1``     INVx1        2      SLVT in the channels and south
+                                           strips, LVT in the west band
+``buf0``               BUFx4        1      as the inverters
+``nand0``, ``nand1``   NAND2x1      2      as the inverters
+``nor0``, ``nor1``     NOR2x1       2      as the inverters
+``aoi0``               AOI22x1      1      as the inverters
+``oai0``               OAI22x1      1      as the inverters
+``xor0``               XOR2x1       1      as the inverters
+``tielo``              TIELOx1      1      LVT
+=====================  ===========  =====  ===================================
+
+Groups of ``tck`` stand beside the TAP in the west band, in addition to
+those of ``clk``. Their two flip-flops are DFFASRHQNx1 in LVT, the cell of
+the TAP's own registers, whose asynchronous set and reset a TIEHIx1 cell
+(``tiehi``) holds inactive. Their logic gates and tie-low cell are those
+of a ``clk`` group, in LVT. Like the TAP's registers, these flip-flops
+stay off the chains.
+
+A group of ``clk`` is named ``spare_clk_NN`` and a group of ``tck``
+``spare_tck_NN``, with NN its number. Each cell's instance is the group's
+name followed by the suffix (``spare_clk_07_nand1``), and the checks find
+the spares by these names.
+
+15.4 Placement of the groups
+----------------------------
+
+The groups are spread so that every register and clock gate of the design
+lies within 15 um of a spare group on its own clock and in its own
+region. The regions are the west band, the channel of each lane column
+and the south strip under each column. The rule is counted for ``clk``
+and ``tck`` apart, because a ``tck`` flip-flop cannot stand in for a
+``clk`` register, so the MBIST controller at the north end of the west
+band needs a ``clk`` group near it whatever ``tck`` groups stand there.
+About 45 to 60 groups meet the rule, 540 to 720 cells or about 1.1 to
+1.4% of the placed cells.
+
+The group centres are searched on a grid within each region. Where
+release 3.0's congestion map (run 41) reads 90% or more, in channel 2
+above all, a group takes the nearest cooler site in the same region.
+
+The groups are placed after global placement and before detailed
+placement, and every spare cell is marked dont_touch, so that no later
+step removes or resizes it. The gates and tie cells are fixed at once.
+The flip-flops are fixed once the clock tree is built (section 15.5).
+
+15.5 Chains and clock
+---------------------
+
+The spare flip-flops of ``clk`` are stitched into the 16 chains with the
+design's registers, in placement order and with lockup latches by the
+same rules, and their data input stays on the group's tie. A later fix
+then moves only the data input and the output, and the flip-flop it takes
+is loaded and observed by scan test like any other. With about 100 spare
+flip-flops the chains hold about 353 to 355 registers each, still within
+2% of each other.
+
+A spare flip-flop's clock pin joins the ``clk`` port net before the tree
+is built, so the tree builder takes it as a sink of an ungated leaf and
+balances it with the design's registers. A spare on a clock gate's output
+would be clocked only while that gate is enabled. The tree builder stops
+on a fixed flip-flop, so the spare flip-flops are left free through the
+clock tree stage and fixed after it.
+
+15.6 Revision cells
+-------------------
+
+Each of the four version bits, IDCODE bits 28 to 31, is driven by a tie
+cell of its own, and a tie cell of the other value abuts it. Both cells
+are fixed and marked so that neither synthesis nor the layout folds the
+bit or removes the unloaded cell. The bit's net runs from the driving
+cell to the capture input of the IDCODE register, which keeps the bit as
+a data input. The four pairs stand in one row beside the TAP in the west
+band.
+
+Changing a bit moves one connection on M1 or M2 from the driving cell's
+output to the abutting cell's output, and no base layer changes. Every
+fix with spares touches M1 and M2 too, since the cells' pins are on M1,
+so the revision adds no mask to such a fix. A fix made only on higher
+layers pays for those two masks.
+
+Version 5 is 0101. The pairs are listed below. The cell of the other
+value is ``u_other`` in the same scope as the driving cell.
+
+====  ===================================================  =======  ============  =========
+Bit   Driving cell                                         Kind     Release 3.1   Rehearsal
+====  ===================================================  =======  ============  =========
+28    ``u_tap.u_revision.g_bit[0].g_high.u_drive``         TIEHIx1  1             0
+29    ``u_tap.u_revision.g_bit[1].g_low.u_drive``          TIELOx1  0             1
+30    ``u_tap.u_revision.g_bit[2].g_high.u_drive``         TIEHIx1  1             1
+31    ``u_tap.u_revision.g_bit[3].g_low.u_drive``          TIELOx1  0             0
+====  ===================================================  =======  ============  =========
+
+15.7 Budgets
+------------
+
+A group takes about 1.8 um2. The figures that the spares move are listed
+below against release 3.0's.
+
+==========================================  =====================  ================================
+Figure                                      Release 3.0 (run 43)   Release 3.1, planned
+==========================================  =====================  ================================
+spare groups                                none                   about 45 to 60, 540 to 720 cells
+spare cell area                             none                   about 80 to 110 um2
+standard cells' density beside the tables   61.4%                  about 62.3%
+placed cells and tables over the core       73.52%                 about 74%, under the 82% repair
+                                                                   limit
+clock sinks added                           none                   about 100
+clk insertion at SS                         300.6 ps               under 350 ps
+clk skew at SS, TT and FF                   at most 27.7 ps        under 80 ps
+SLVT share                                  11.16%                 about 11.8%, against the 20%
+                                                                   target
+workload power at TT (estimate)             48.18 mW               0.3 to 0.5 mW more
+static drop, VDD (estimate)                 1.17%                  near 1.2%
+==========================================  =====================  ================================
+
+About 300 of the spare gates are SLVT, which gives the rise in the SLVT
+share. The repair limit and the floorplan check's placed bound of section
+14.7 keep room above these figures, and the grid stays release 3.0's.
+
+A spare gate wired into a path adds about 27 ps at SS, and a detour of up
+to 30 um brings the cost to about 40 ps. A metal-only change cannot
+resize a cell, change its threshold voltage or add a buffer, so a fix
+with spares needs about 40 ps of setup slack at SS on its path. The
+lanes' stage 5 and stage 7 cones have less on release 3.0's layout
+(+23.8 and +31.5 ps at worst, run 41), and a fix there takes a
+base-layer change. Hold at FF (+9.7 ps at worst, run 43) can be padded
+with the spare inverters and buffer.
+
+15.8 Metal-only rehearsal
+-------------------------
+
+Once release 3.1 is signed off, the metal-only ECO flow is tried on its
+final database before the base is taken for the chip. The rehearsal is
+not a release. A scripted stage makes the three changes below, each by
+metal and via shapes alone, and keeps the function but for the version.
+
+====================  =====================================  ==============================================
+Change                Cells                                  Rule
+====================  =====================================  ==============================================
+version 5 to 6        revision pairs of bits 28 and 29       bit 28 from 1 to 0, bit 29 from 0 to 1, IDCODE
+                                                             0x65F75001
+buffer substitution   a spare BUFx4 in channel 2             takes over the loads of an existing buffer in
+                                                             channel 2, its input cut off the group's tie
+register clone        a spare flip-flop in a lane's south    clones a lane register and takes over part of
+                      strip                                  its loads, on a path with at least 40 ps of
+                                                             setup slack at SS
+====================  =====================================  ==============================================
+
+Only the touched nets are routed again, and every other net is held as
+routed, so that neither their neighbours nor the clock trunk on M6 and
+M7 move. Extraction, the GDS and the views follow into a build folder of
+their own. No repair is allowed, so timing judges the used spares as
+placed.
+
+The rehearsal's RTL is release 3.1's at version 6, and its testbench
+patch changes only the expected IDCODE, to 0x65F75001. Its configuration,
+``sfu_metal``, has the locked limits of ``sfu_spares`` and runs the whole
+sign-off. Its frozen table holds the base layers, ports, pins and outline
+equal to release 3.1's final database, and every metal and via layer that
+the changes do not need. The sign-off's DRC checks a draw of the die's
+windows, so further draws run until every window that holds a changed
+shape has been checked, and ``make metal-drc-windows`` reports them.
+
+The stage script stays as the metal-only ECO flow of later releases. The
+rehearsal's run record gives the changed nets, the changed layers and the
+slack on each changed path.
+
+15.9 Sign-off and tests
+-----------------------
+
+Release 3.1 is signed off with the configuration ``sfu_spares``
+(``signoff/sfu_spares.toml``). It includes release 3.1's locked limits,
+the modes at 937.5 MHz, the settings common to all releases and release
+3.0's feed points (``signoff/sfu_compact_bumps.toml``). Its design file
+names the patched copies of the RTL and testbench. Its frozen table starts
+from release 3.0's final DEF and keeps ``ports``, ``pins``, ``pin_order``
+and ``outline``, because release 3.1 takes release 3.0's place on the
+cost-down chip. The sign-off must give SIGNOFF PASS in every mode at SS
+and FF with its figures recorded and the release bars, and ``sfu``,
+``sfu_eco``, ``sfu_1ghz`` and ``sfu_compact`` must still pass on the same
+checkout.
+
+The own checks of section 10 run on release 3.1's final netlist and
+layout as for release 3.0, at 937.5 MHz, with IDCODE 0x55F75001 and with
+chains that carry the spare flip-flops. Release 3.0's final netlist, which
+reads 0x45F75001, is the bad input of the MBIST and TAP check. The SLVT
+share, the placed count and the density beside the tables are reported
+with and without the spares.
+
+The spare check, ``make spares-check``, reads the final DEF and netlist
+and holds the rules below.
+
+===================  ==================================================================
+Item                 Rule
+===================  ==================================================================
+groups               count and kinds of every group by region and threshold voltage,
+                     as section 15.3 gives
+reach                every register and clock gate within 15 um of a group on its own
+                     clock and in its own region
+inputs               every input other than the clock and scan pins on the group's tie
+outputs              every output open
+``clk`` flip-flops   on the ``clk`` tree from an ungated leaf, and on the 16 chains
+``tck`` flip-flops   set and reset on the tie-high cell, off the chains
+revision pairs       four abutting pairs beside the TAP, each bit's net from its
+                     driving cell to the IDCODE register, values 0101
+===================  ==================================================================
+
+Its bad inputs are a layout with one region stripped of its groups, a
+spare input left floating and a netlist in which synthesis folded the
+version bits. Like the checks of section 10, it fails when it cannot run.
+
+The stuck-at estimate leaves the spare gates out of its fault universe,
+since their faults cannot be observed through open outputs, and gives
+their count. The spare flip-flops are on the chains and stay in it.
+
+The tests are listed below.
+
+==============================  ===============================  ===============================================
+Test                            Run on                           Holds
+==============================  ===============================  ===============================================
+bench, 12 runs                  patched RTL and testbench,       release 1.1's runs, reading IDCODE 0x55F75001
+                                synthesized and final netlists
+testbench diff                  patched testbench against        no difference other than the expected IDCODE
+                                release 3.0's
+frozen ports, pins, pin order   final DEF against release        equal to release 3.0's
+and outline                     3.0's final DEF
+die area                        final DEF                        at most 22,190 um2
+static drop                     final layout, release 3.0's      at most 2.4% on each rail
+                                feed points
+scan shift                      final netlist, chain file        every bit of the 16 chains shifted, spare
+                                                                 flip-flops included
+scan capture                    final netlist, chain file,       every chain register, spare flip-flops
+                                synthesized netlist              included, launch and capture 1.0667 ns apart
+MBIST and TAP                   final netlist                    MBIST at 937.5 MHz under TAP control, IDCODE
+                                                                 0x55F75001, release 3.0's netlist failing
+four-state after reset          final netlist                    no unknown control output after reset
+SLVT share                      final DEF and netlist            at most 25%, and under the 20% target
+clock                           final DEF, parasitics            the limits and targets of section 10.6, with
+                                                                 the spare flip-flops among the sinks
+table access                    final netlist, release 3.1's     the rules of section 10.8
+                                chains
+scan enable delay               final layout, SS parasitics      2.5 ns to each pin that ``scan_en`` reaches
+floorplan and scan              floorplan and placed layout      as for release 3.0 (section 14.9)
+spares                          final DEF and netlist            the rules above
+stuck-at estimate               final netlist, chain file        spare gates left out and counted
+rehearsal sign-off              ``sfu_metal``                    SIGNOFF PASS with no repair, base layers and
+                                                                 unneeded metal and via layers frozen
+rehearsal MBIST and TAP         rehearsal's final netlist        IDCODE 0x65F75001, release 3.1's netlist
+                                                                 failing
+rehearsal DRC windows           ``sfu_metal``'s DRC draws        every window with a changed shape checked
+==============================  ===============================  ===============================================
+
+The hand-off views of release 3.1 are built by make into
+``views/release_3.1``. The integration notes give the spare groups'
+places and kinds, the revision pairs' places, the change for each bit and
+the slack that a fix with spares needs. ``make signoff`` from a clean
+checkout builds and signs off all five releases and the rehearsal.
+
+15.10 Results
+-------------
+
+The results of release 3.1 and its rehearsal are given by their run
+records, from run 46 on.
