@@ -4,7 +4,7 @@
 
 COMPACT_HANDOFF      = $(COMPACT)/handoff
 COMPACT_CASES        = $(COMPACT)/handoff_work/compact_cases
-COMPACT_TAP_DOC     ?= doc/interface.rst
+COMPACT_TAP_DOC     ?= doc/release_3.0/interface_tap.rst
 COMPACT_IDCODE      := 0x45F75001
 COMPACT_OUTLINE     ?= 181.872 x 121.500 um
 COMPACT_RELEASE_DIR ?= views/release_3.0
