@@ -2106,8 +2106,10 @@ Instance suffix        Cell         Count  Threshold voltage
 ``tielo``              TIELOx1      1      LVT
 =====================  ===========  =====  ===================================
 
-Groups of ``tck`` stand beside the TAP in the west band, in addition to
-those of ``clk``. Their two flip-flops are DFFASRHQNx1 in LVT, the cell of
+Groups of ``tck`` stand beside the TAP's registers, in addition to those
+of ``clk``. Placement puts the TAP at the north end of lane 1's channel,
+next to its pins, and its TDO register at the north-east corner of the
+west band, so each of these holds one. Their two flip-flops are DFFASRHQNx1 in LVT, the cell of
 the TAP's own registers, whose asynchronous set and reset a TIEHIx1 cell
 (``tiehi``) holds inactive. Their logic gates and tie-low cell are those
 of a ``clk`` group, in LVT. Like the TAP's registers, these flip-flops
@@ -2131,14 +2133,22 @@ band needs a ``clk`` group near it whatever ``tck`` groups stand there.
 About 45 to 60 groups meet the rule, 540 to 720 cells or about 1.1 to
 1.4% of the placed cells.
 
-The group centres are searched on a grid within each region. Where
-release 3.0's congestion map (run 41) reads 90% or more, in channel 2
-above all, a group takes the nearest cooler site in the same region.
+The sinks of each region and clock span a box, which is cut into the
+fewest equal cells whose half diagonal stays within 13.5 um, 1.5 um short
+of the rule, since detailed placement and the lockup latches still move
+the sinks. A cell that holds no sink takes no group. Within its cell a
+group goes to the free place, on a 1.08 um grid, that keeps every corner
+of the cell within reach and has the least placed cell area within 3 um
+of it, so that the groups keep off the crowded gcells, which run 41's
+congestion map found in channel 2 above all.
 
 The groups are placed after global placement and before detailed
-placement, and every spare cell is marked dont_touch, so that no later
-step removes or resizes it. The gates and tie cells are fixed at once.
-The flip-flops are fixed once the clock tree is built (section 15.5).
+placement, on legal sites of two rows, and every cell is fixed there. The
+gates and tie cells are marked dont_touch at once, so that no later step
+removes or resizes them. The flip-flops are marked once the chains are
+stitched through them, since the mark also stops the stitch, then freed
+for the clock tree and fixed and marked again once it is built (section
+15.5).
 
 15.5 Chains and clock
 ---------------------
@@ -2166,8 +2176,8 @@ cell of its own, and a tie cell of the other value abuts it. Both cells
 are fixed and marked so that neither synthesis nor the layout folds the
 bit or removes the unloaded cell. The bit's net runs from the driving
 cell to the capture input of the IDCODE register, which keeps the bit as
-a data input. The four pairs stand in one row beside the TAP in the west
-band.
+a data input. The four pairs stand in one row beside the TAP, one site between
+pairs, in the TAP's own region (the north end of lane 1's channel).
 
 Changing a bit moves one connection on M1 or M2 from the driving cell's
 output to the abutting cell's output, and no base layer changes. Every
