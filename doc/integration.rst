@@ -19,8 +19,10 @@ block has six lanes, two grants a cycle and two write-back ports.
 These notes describe release 1.1, an ECO on release 1.0 that changes the
 block's behaviour in scan test and its IDCODE (section 9), release 2.0,
 the 1.0 GHz speed grade laid out again in release 1.0's outline (section
-10), and release 3.0, release 1.1's logic laid out again in a die 20%
-smaller (section 11). The ECO keeps
+10), release 3.0, release 1.1's logic laid out again in a die 20%
+smaller (section 11), and release 3.1, release 3.0 laid out again with
+spare cells and a version field that metal alone can change (section
+12). The ECO keeps
 the outline, pins, supply grid and clock tree of release 1.0, and the
 figures below are those of release 1.0's layout, run 24 (flow of commit
 618b10f), unless a table names another run.
@@ -912,3 +914,383 @@ views' hold error is at most 8.0 ps (``tms`` and ``tdi`` at SS), so a top
 keeps 8 ps of hold margin at every input of release 3.0, where release
 2.0 asked for 7. The thinnest hold at the top is ``tdi`` at FF, 13.1 ps
 against 17.6 ps in the block.
+
+12. Release 3.1, spare cells and a metal-programmable revision
+==============================================================
+
+Release 3.1 is release 3.0 laid out again in the same outline, with
+groups of spare cells in every standard-cell region and an IDCODE version
+field that a change of metal alone can set. It takes release 3.0's place
+on the cost-down chip, so that a logic fault found after the base masks
+are made can be mended by metal and via shapes, and a tester can read
+which revision it holds. Its function, latencies, cycle counts, ports,
+protocols and port budgets are release 3.0's. The notes of sections 3.1
+to 3.3 and the test modes and rules of section 5 hold as they stand. The
+views are in ``views/release_3.1``, made by ``make spares-release-views``
+from ``make spares-handoff``.
+
+The places and kinds of the spare cells in this section come from the
+spare report of the layout (``build/sfu_spares/reports/spares.txt``), the
+final DEF (``build/sfu_spares/final/sfu_final.def``) and the spare check
+on it (``make spares-check``, output in
+``build/sfu_spares/spare_check/check_sfu_final.log``).
+
+12.1 What changes for a top level
+---------------------------------
+
+The changes that reach a top level are listed below.
+
+==============================  ============================  ================================
+Item                            Release 3.0                   Release 3.1
+==============================  ============================  ================================
+IDCODE                          0x45F75001 (version 4)        0x55F75001 (version 5), the
+                                                              version from revision cells
+                                                              (section 12.5)
+scan chains                     347 and 348 registers,        354 and 355 registers, 110 of
+                                231 lockup latches            them spare flip-flops, 219
+                                                              lockup latches (section 12.6)
+the abstract's obstructions     release 3.0's layout          release 3.1's layout
+timing models, SDC              release 3.0's layout          release 3.1's layout, same
+                                                              clocks, modes and budgets
+standard cells                  release 3.0's                 743 spare cells added,
+                                                              101.54 um2 (section 12.3)
+GDS, netlist, SPEF              release 3.0's                 new, checksums in the manifest
+==============================  ============================  ================================
+
+The two abstracts, ``views/release_3.0/sfu.lef`` and
+``views/release_3.1/sfu.lef``, are equal line for line from the header
+to the last pin, the SIZE statement and every PIN included, and differ in
+their OBS sections only. There the rectangles on M1, M8 and M9 are the
+same, and those on M2 to M7 and on the threshold-voltage layers follow
+release 3.1's cells and routes, so a top level must read release 3.1's
+abstract.
+
+The timing models were written on release 3.1's layout and are read as
+section 7.2 gives. The resolved SDC of each mode differs from release
+3.0's in two lines, which name the registers whose arrival the port
+budgets count from (``gen_lane[0].u_lane.exp_valid4`` for ``clk`` and
+``u_tap.ir_shift[2]`` for ``tck``, in place of
+``gen_lane[2].u_lane.zeros3[4]`` and ``u_tap.dr_shift[9]``). The TAP table,
+``views/release_3.1/sfu_tap.txt``, differs from release 3.0's only in
+its paragraph on the IDCODE, which gives version 5 and the revision
+cells.
+
+12.2 What stays
+---------------
+
+The items below are release 3.0's, and a top level built for release 3.0
+takes release 3.1 in the same place.
+
+==================================  ================================================
+Item                                Release 3.1
+==================================  ================================================
+die, the abstract's SIZE            181.872 x 121.500 um, 22,097 um2
+every pin's shape, layer and place  release 3.0's (section 11.2)
+bump array and offset               four columns by two rows, first VDD bump at
+                                    15.936, 35.750 um (section 11.3)
+power grid and feed points          release 3.0's
+clocks, modes and port budgets      release 3.0's (sections 2, 3.3 and 5.1)
+TAP instructions, MBIST register    section 5.3, with the IDCODE of section 12.5
+==================================  ================================================
+
+The sign-off's frozen check (``signoff/sfu_spares.toml``) holds the ports,
+pins, pin order and outline of release 3.1's final DEF equal to release
+3.0's final DEF, because the chip's wiring reaches the block's pins where
+release 3.0 has them. The bump report of the layout
+(``build/sfu_spares/reports/bumps.txt``) lists the eight centres of
+section 11.3 unchanged, and the sign-off's drop analysis takes release
+3.0's feed points (``signoff/sfu_compact_bumps.toml``).
+
+12.3 Spare groups
+-----------------
+
+A spare group holds two flip-flops, ten logic gates and the tie cells
+that hold their inputs. Every data and enable input is on the group's
+tie-low cell, and every output is open but those of the flip-flops of
+``clk``, which feed the chains. A group of
+``clk`` has the design's scan flip-flop, stitched into the chains and
+clocked from an ungated leaf of the ``clk`` tree. A group of ``tck`` has
+the TAP's own flip-flop, whose asynchronous set and reset are held
+inactive by the group's tie-high cell, and stays off the chains. Every
+spare cell is fixed. The gates and tie cells are marked so that no later
+step removes or resizes them, and the flip-flops were left free while the
+clock tree was built and fixed after it. The tie-low net of a group is
+named ``spare_clk_NN_low`` or ``spare_tck_NN_low``, and the tie-high net
+of a ``tck`` group ``spare_tck_NN_high``.
+
+The cells of a group are listed below. Each instance is named by the
+group's name and the suffix, so group 7 of ``clk`` holds
+``spare_clk_07_dff0`` to ``spare_clk_07_tielo``, and group 0 of ``tck``
+``spare_tck_00_dff0`` to ``spare_tck_00_tiehi``.
+
+=====================  ============  ============  ============
+Suffix                 clk group     tck group     Row
+=====================  ============  ============  ============
+``dff0``, ``dff1``     SDFHx1        DFFASRHQNx1   lower, upper
+``inv0``, ``inv1``     INVx1         INVx1         lower, upper
+``nand0``, ``nand1``   NAND2x1       NAND2x1       lower, upper
+``nor0``, ``nor1``     NOR2x1        NOR2x1        lower, upper
+``aoi0``               AOI22x1       AOI22x1       lower
+``xor0``               XOR2x1        XOR2x1        lower
+``oai0``               OAI22x1       OAI22x1       upper
+``buf0``               BUFx4         BUFx4         upper
+``tielo``              TIELOx1       TIELOx1       upper
+``tiehi``              none          TIEHIx1       lower
+=====================  ============  ============  ============
+
+A group takes two abutting rows, each row's cells in the order of the
+table from the west. A ``clk`` group is 3.348 x 0.540 um and a ``tck``
+group 3.564 x 0.540 um, with ``dff0`` at the group's lower-left corner
+(final DEF). The flip-flops and tie cells are LVT. The gates are SLVT in the ``clk``
+groups of the lane channels and south strips, where a fix lands in a
+datapath cone, and LVT in the west band and in both ``tck`` groups.
+
+The groups are listed below by region, from the spare check on the final
+layout.
+
+==========================  ======  ======  =====  =====  =====  ===============
+Region                      clk     tck     Cells  Flops  Gates  Gate threshold
+                            groups  groups                       voltage
+==========================  ======  ======  =====  =====  =====  ===============
+west band                   7       1       105    16     80     LVT
+lane 1 channel              4       1       66     10     50     SLVT (40), LVT
+                                                                 (10, tck)
+each other channel          4       0       52     8      40     SLVT
+each south strip            4       0       52     8      40     SLVT
+total                       55      2       743    114    570    480 SLVT,
+                                                                 90 LVT
+==========================  ======  ======  =====  =====  =====  ===============
+
+The 59 tie cells (55 tie-low cells of ``clk`` groups, two tie-low and two
+tie-high cells of ``tck`` groups) make up the rest of the 743 cells. The
+``tck`` group ``spare_tck_00`` stands beside the TAP at the north end of
+lane 1's channel, and ``spare_tck_01`` at the north end of the west band
+for the TDO register, which stands alone at the band's north-east corner.
+
+Every register and clock gate of the design lies within 15 um of the
+centre of a group on its own clock and in its own region. The spare check
+reads the worst distance as 13.21 um, from the TDO register to
+``spare_tck_01``, and 12.86 um for a ``clk`` register (lane 0 channel).
+The place of every group is given in section 12.8.
+
+12.4 Fixes with spares
+----------------------
+
+A fix with spares changes metal and via shapes only, so it cannot resize
+a cell, change its threshold voltage or add a buffer beyond the spares
+in place. The needs of such a fix are listed below.
+
+=========================  ======================================================
+Item                       Need
+=========================  ======================================================
+setup at SS                about 40 ps of slack on the path, since a spare gate
+                           adds about 27 ps at SS and a detour of up to 30 um
+                           brings it to about 40 ps (implementation
+                           specification, section 15.7)
+hold at FF                 padded with a group's two inverters in series or its
+                           buffer
+gate inputs                cut off the group's tie-low and joined to the new
+                           nets, the unused inputs left on the tie
+``clk`` register           a spare flip-flop of a group in the register's
+                           region, whose clock, scan input and scan enable stay
+                           as stitched, so the fix moves only its data input off
+                           the tie and takes its output (QN, inverted) to the
+                           new loads
+``tck`` register           a spare flip-flop of a ``tck`` group, whose set and
+                           reset stay on the group's tie-high unless the fix
+                           needs them
+masks                      M1 and M2 in every fix, since the cells' pins are on
+                           M1
+=========================  ======================================================
+
+A spare flip-flop of ``clk`` already lies on the chains and on the tree,
+balanced with the design's registers, so a register added by a fix is
+loaded and observed by scan test and needs no change of the chain file.
+The specification found less than 40 ps of setup slack at SS in the
+lanes' stage 5 and stage 7 cones on release 3.0's layout (section 15.7),
+so a fix there may need a base-layer change. The slack of a path on
+release 3.1 is that of its sign-off timing (section 12.7).
+
+12.5 Revision pairs
+-------------------
+
+Each of the four version bits, IDCODE bits 28 to 31, is driven by a tie
+cell (``u_drive``) that abuts a tie cell of the other value (``u_other``)
+in the same scope. Both cells are LVT, fixed and marked, so that neither
+synthesis nor the layout folds the bit or removes the unloaded cell. The
+bit's net runs from ``u_drive``'s output pin to the capture logic of the
+TAP's IDCODE register, and ``u_other``'s output is open.
+
+The four pairs stand in one row of lane 1's channel, the TAP's region,
+with one site (0.054 um) between pairs. The spare report gives the row's
+lower-left corner at 47.304, 111.780 um, beside the TAP cells' mean
+centre at 48.04, 111.81 um. The cells are listed below with the x of
+each cell's west edge from the final DEF, all on the row at y = 111.780
+um. The scope of bit ``K`` is ``u_tap.u_revision.g_bit[K]``, and ``K`` =
+0 to 3 gives IDCODE bits 28 to 31. Version 5 is 0101, so ``g_bit[0]`` and
+``g_bit[2]`` are ``g_high`` and the others ``g_low``.
+
+====  ===  ===================================  ==============  ==============  ===========  =========
+Bit   K    Cells                                ``u_drive``     ``u_other``     Release 3.1  Rehearsal
+====  ===  ===================================  ==============  ==============  ===========  =========
+28    0    ``g_bit[0].g_high.u_drive``,         TIEHIx1 at      TIELOx1 at      1            0
+           ``u_other``                          47.304          47.466
+29    1    ``g_bit[1].g_low.u_drive``,          TIELOx1 at      TIEHIx1 at      0            1
+           ``u_other``                          47.682          47.844
+30    2    ``g_bit[2].g_high.u_drive``,         TIEHIx1 at      TIELOx1 at      1            1
+           ``u_other``                          48.060          48.222
+31    3    ``g_bit[3].g_low.u_drive``,          TIELOx1 at      TIEHIx1 at      0            0
+           ``u_other``                          48.438          48.600
+====  ===  ===================================  ==============  ==============  ===========  =========
+
+To flip a bit, its net is moved on M1 and M2 from ``u_drive``'s output pin
+(H of TIEHIx1, L of TIELOx1) to the output pin of the abutting
+``u_other``, and ``u_drive``'s output is left open. No base layer
+changes. Because every fix with spares touches M1 and M2, the revision
+adds no mask to such a fix, and a fix made on higher layers alone pays
+for those two. The instances keep release 3.1's names after a flip, so
+the value of a bit is read from the cell that drives its net, not from
+``g_high`` or ``g_low`` in the name.
+
+The metal-only rehearsal on release 3.1, which is not a release, sets
+version 6 (0110, IDCODE 0x65F75001) by flipping ``g_bit[0]`` and
+``g_bit[1]``, bits 28 and 29. Its run record gives the changed nets and
+layers.
+
+12.6 Test
+---------
+
+Release 3.1 was placed and its chains stitched again with the spare
+flip-flops of ``clk``, so they hold the registers in another order than
+release 3.0's, with lockup latches of their own. The 16 chains are listed
+below from ``views/release_3.1/sfu_scan_chains.txt``, 5,667 registers
+(5,557 of the design and 110 spare flip-flops) and 219 lockup latches in
+all.
+
+=====  =========  ================  ==============
+Chain  Registers  Spare flip-flops  Lockup latches
+=====  =========  ================  ==============
+0      355        4                 24
+1      355        10                18
+2      355        0                 21
+3      354        12                13
+4      354        4                 12
+5      354        8                 16
+6      354        6                 11
+7      354        8                 14
+8      354        6                 15
+9      354        10                10
+10     354        6                 11
+11     354        4                 13
+12     354        10                12
+13     354        6                 12
+14     354        10                9
+15     354        6                 8
+=====  =========  ================  ==============
+
+A pattern shifts 355 bits into every chain, in place of the 348 of
+section 5.2. A spare flip-flop's data input is on its group's tie-low, so
+it captures 0 in every capture cycle until a fix uses it. The ``tck``
+spare flip-flops are off the chains. The four registers of section 5.2
+that every load holds at zero stand at the places below in release 3.1's
+chains, counted from ``scan_in``.
+
+==================================  =====  ========
+Register                            Chain  Position
+==================================  =====  ========
+``u_intake.head_valid``             0      281
+``u_intake.next_valid``             1      124
+``u_mbist.mbist_active_reg``        4      27
+``u_mbist.busy_reg``                5      261
+==================================  =====  ========
+
+A tester and the chip's boot code tell release 3.1 apart by its IDCODE,
+and patterns of earlier releases do not apply. The TAP instructions and
+the MBIST register are those of section 5.3.
+
+12.7 Sign-off figures
+---------------------
+
+The sign-off figures of release 3.1 (setup and hold in every mode,
+workload power, static drop, clock insertion delay and skew, and the
+views at a stand-in top) are given in the README and in release 3.1's
+run records, from run 46 on, and take the place of the figures of
+sections 11.3, 11.4 and 11.6. Figures from the layout tool's own
+extraction, such as those of run 46, the first trial, are not sign-off
+figures.
+
+12.8 Group places
+-----------------
+
+The lower-left corner of every group is listed below, in um from the
+die's south-west corner, to 0.01 um as the spare report gives it. The
+final DEF gives each cell's exact place.
+
+================  =======  ======================  ==========  ==========
+Group             Clock    Region                  x (um)      y (um)
+================  =======  ======================  ==========  ==========
+``spare_clk_00``  clk      lane 0 channel          22.79       46.71
+``spare_clk_01``  clk      lane 0 channel          22.79       67.23
+``spare_clk_02``  clk      lane 0 channel          22.79       87.75
+``spare_clk_03``  clk      lane 0 channel          22.79       109.35
+``spare_clk_04``  clk      lane 1 channel          45.79       46.71
+``spare_clk_05``  clk      lane 1 channel          50.33       67.23
+``spare_clk_06``  clk      lane 1 channel          50.33       87.75
+``spare_clk_07``  clk      lane 1 channel          45.79       109.35
+``spare_tck_00``  tck      lane 1 channel          45.58       108.27
+``spare_clk_08``  clk      lane 2 channel          127.22      46.71
+``spare_clk_09``  clk      lane 2 channel          127.22      67.23
+``spare_clk_10``  clk      lane 2 channel          127.22      88.83
+``spare_clk_11``  clk      lane 2 channel          127.22      109.35
+``spare_clk_12``  clk      lane 3 channel          154.44      45.63
+``spare_clk_13``  clk      lane 3 channel          154.44      67.23
+``spare_clk_14``  clk      lane 3 channel          154.44      88.83
+``spare_clk_15``  clk      lane 3 channel          159.19      109.35
+``spare_clk_16``  clk      lane 4 channel          77.33       44.55
+``spare_clk_17``  clk      lane 4 channel          77.54       66.15
+``spare_clk_18``  clk      lane 4 channel          77.54       88.83
+``spare_clk_19``  clk      lane 4 channel          77.54       108.27
+``spare_clk_20``  clk      lane 5 channel          104.54      46.71
+``spare_clk_21``  clk      lane 5 channel          100.01      68.31
+``spare_clk_22``  clk      lane 5 channel          100.01      88.83
+``spare_clk_23``  clk      lane 5 channel          100.01      109.35
+``spare_clk_24``  clk      lane 0 south strip      21.82       7.02
+``spare_clk_25``  clk      lane 0 south strip      21.82       28.62
+``spare_clk_26``  clk      lane 0 south strip      39.10       9.18
+``spare_clk_27``  clk      lane 0 south strip      36.94       28.62
+``spare_clk_28``  clk      lane 1 south strip      51.19       8.10
+``spare_clk_29``  clk      lane 1 south strip      51.08       28.62
+``spare_clk_30``  clk      lane 1 south strip      64.15       7.02
+``spare_clk_31``  clk      lane 1 south strip      63.07       27.54
+``spare_clk_32``  clk      lane 2 south strip      133.92      11.34
+``spare_clk_33``  clk      lane 2 south strip      131.76      28.62
+``spare_clk_34``  clk      lane 2 south strip      145.80      8.10
+``spare_clk_35``  clk      lane 2 south strip      145.80      28.62
+``spare_clk_36``  clk      lane 3 south strip      160.06      8.10
+``spare_clk_37``  clk      lane 3 south strip      157.90      28.62
+``spare_clk_38``  clk      lane 3 south strip      175.82      11.34
+``spare_clk_39``  clk      lane 3 south strip      170.86      28.62
+``spare_clk_40``  clk      lane 4 south strip      72.68       9.45
+``spare_clk_41``  clk      lane 4 south strip      77.33       28.62
+``spare_clk_42``  clk      lane 4 south strip      93.53       8.10
+``spare_clk_43``  clk      lane 4 south strip      91.37       26.46
+``spare_clk_44``  clk      lane 5 south strip      106.70      9.18
+``spare_clk_45``  clk      lane 5 south strip      104.54      28.62
+``spare_clk_46``  clk      lane 5 south strip      118.58      11.34
+``spare_clk_47``  clk      lane 5 south strip      116.42      24.30
+``spare_clk_48``  clk      west band               5.72        9.18
+``spare_clk_49``  clk      west band               5.72        25.38
+``spare_clk_50``  clk      west band               7.88        44.82
+``spare_clk_51``  clk      west band               5.72        57.78
+``spare_clk_52``  clk      west band               10.04       75.06
+``spare_clk_53``  clk      west band               7.88        89.10
+``spare_clk_54``  clk      west band               5.72        108.54
+``spare_tck_01``  tck      west band               1.30        117.18
+================  =======  ======================  ==========  ==========
+
+Two spare flip-flops stand apart from their groups' rows in the final
+DEF, moved by the clock tree stage while they were free (section
+12.3). ``spare_clk_36_dff1`` stands at 159.516, 8.370 um, 0.540
+um west of its place, and ``spare_clk_48_dff0`` at 5.616, 8.640 um, two
+rows below its place. Both stay in their regions, on their chains and on
+the ``clk`` tree.

@@ -306,3 +306,87 @@ of 482 lines and 368 of 368 branches, and the mutant check caught 30 of 30
 drawn mutants and 20 of 20 in control logic, with no survivor. In the same
 step the testbench diff passed on the patched testbench and failed on its
 bad input, and the bench bad input failed as it should.
+
+8. Release 3.1
+==============
+
+Release 3.1 runs the same twelve runs on release 3.0's patched sources
+with release 3.1's patches. Its RTL patch takes the IDCODE version field
+from the revision cells of ``sfu_revision``, set to 5, and its testbench
+patch changes the expected IDCODE to 0x55F75001 and nothing else.
+``make spares-sources`` applies release 1.1's patches, then release
+3.0's and release 3.1's, to a copy in ``build/sfu_spares/src``. The runs
+take the sign-off's own ``+period_ns=1.06667``, as in release 3.0.
+
+``make spares-tb-diff`` holds release 3.1's patched testbench to release
+3.0's, where the IDCODE line alone may differ, and on the current sources
+reports one line in six files, the IDCODE 0x55F75001. The check reads the
+bench's own files (``sfu_tb.sv``, its headers, the table model and the
+cell models). The netlist benches in ``tb/netlist`` are outside it, and
+their patch, ``spares/tb_netlist.patch``, changes their IDCODE alone.
+``make spares-tb-diff-cases`` applies each bad input below to a copy of
+the patched testbench, where the check must refuse it, and gives it a
+testbench folder that does not exist, where the check must stop as unable
+to run. The results below are those of the cases' logs in
+``build/sfu_spares/tb_diff_cases``.
+
+=====================================  ==========================================  ==============================
+Bad input                              Change                                      Result
+=====================================  ==========================================  ==============================
+``spares_tb_extra_change.patch``       capture instruction code 0101 changed to    1 of 2 differences not allowed
+                                       0110, beside the IDCODE
+``spares_tb_idcode_metal.patch``       IDCODE of the rehearsal, 0x65F75001         1 of 1 differences not allowed
+``spares_tb_idcode_release30.patch``   IDCODE left at release 3.0's, 0x45F75001    IDCODE changed in 0 lines, not
+                                                                                   in exactly one
+missing folder                         none                                        cannot run, exit 2
+=====================================  ==========================================  ==============================
+
+The revision cells are kit tie cells, and the bench has no model of its
+own for them, so the bench cases read the kit's cell models.
+``make spares-bench-cases`` runs ``test=mbist`` on an unpatched copy of
+the sources, which must pass, and on a copy with each bad input below,
+which must fail with "IDCODE after power-up reads". Both bad inputs failed so,
+and both unpatched copies passed (logs in
+``build/sfu_spares/bench_cases``).
+
+=====================================  ==========================================  ==============================
+Bad input                              Change                                      First failure reads
+=====================================  ==========================================  ==============================
+``spares_bench_idcode_version.patch``  version field 4, release 3.0's              45f75001
+``spares_bench_revision_drive.patch``  a tie-low cell drives each set version bit  05f75001
+=====================================  ==========================================  ==============================
+
+The partial sign-off run of release 3.1's RTL checks (CI's step
+``ci-spares-rtl``, report in ``build/signoff/ci_spares/report.json``)
+passed the lock, design, bench, coverage and mutant checks. The bench
+check passed 16 of 16 items, the twelve runs among them, and gave 10.667
+cycles an instruction with two or more free ports, 16 cycles with one,
+and a result latency of 10 cycles. Coverage reached 482 of 482 lines and
+368 of 368 branches, and the mutant check caught 30 of 30 drawn mutants
+and 20 of 20 in control logic.
+
+The metal-only rehearsal on release 3.1 has sources of its own, made by
+``make metal-sources`` into ``build/sfu_metal/src`` from release 3.1's
+patches and the rehearsal's. Its RTL patch sets the version to 6, and its
+testbench patches change the expected IDCODE to 0x65F75001 alone.
+``make metal-tb-diff`` holds the rehearsal's patched testbench to release
+3.1's in the same way and reports one line in six files, the IDCODE
+0x65F75001.
+Its bad inputs are listed below with their results, from the logs in
+``build/sfu_metal/tb_diff_cases`` and ``build/sfu_metal/bench_cases``.
+The missing folder again stops the check, and the unpatched copy of the
+bench case passes.
+
+=====================================  ==========================================  ==============================
+Bad input                              Change                                      Result
+=====================================  ==========================================  ==============================
+``metal_tb_extra_change.patch``        BYPASS code 1111 changed to 1110, beside    1 of 2 differences not allowed
+                                       the IDCODE
+``metal_tb_idcode_release31.patch``    IDCODE left at release 3.1's, 0x55F75001    IDCODE changed in 0 lines, not
+                                                                                   in exactly one
+``metal_bench_idcode_version.patch``   version field 5 in the rehearsal's RTL,     first failure reads 55f75001
+                                       run by ``make metal-bench-cases``
+=====================================  ==========================================  ==============================
+
+``make ci-metal-rtl`` runs the sign-off's RTL checks on the rehearsal's
+sources, and the rehearsal's run record gives their results.
