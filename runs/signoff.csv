@@ -63,3 +63,19 @@ sfu_eco,setup_slack_ns,0.025225
 sfu_eco,synth_cells,45383
 sfu_eco,timed_endpoints,49493
 sfu_eco,wire_length_um,286193
+sfu_spares,bench_instruction_cycles,10.667
+sfu_spares,bench_instruction_cycles_one_port,16
+sfu_spares,bench_result_latency,10
+sfu_spares,cell_area_um2,7395.25
+sfu_spares,core_area_um2,21446.8
+sfu_spares,die_area_um2,22097.4
+sfu_spares,excepted_endpoints,248
+sfu_spares,exceptions,10
+sfu_spares,hold_slack_ns,0.009173
+sfu_spares,max_delays_ns,1
+sfu_spares,period_ns,1.06667
+sfu_spares,power_mw,49.0199
+sfu_spares,setup_slack_ns,0.019765
+sfu_spares,synth_cells,44769
+sfu_spares,timed_endpoints,51113
+sfu_spares,wire_length_um,291446
