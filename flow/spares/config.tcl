@@ -23,7 +23,8 @@ set spare_rows_clk {
     {dff1 SDFHx1 L} {inv1 INVx1 V} {nand1 NAND2x1 V} {nor1 NOR2x1 V} {oai0 OAI22x1 V} {buf0 BUFx4 V} {tielo TIELOx1 L}
 }
 # A group of tck beside the TAP: the TAP's own flop, whose set and reset a
-# tie-high cell holds inactive
+# tie-high cell holds inactive. Its gates are LVT wherever it stands, since
+# a fix there lands in the TAP's slow logic.
 set spare_rows_tck {
     {dff0 DFFASRHQNx1 L} {inv0 INVx1 V} {nand0 NAND2x1 V} {nor0 NOR2x1 V} {aoi0 AOI22x1 V} {xor0 XOR2x1 V} {tiehi TIEHIx1 L}
     {dff1 DFFASRHQNx1 L} {inv1 INVx1 V} {nand1 NAND2x1 V} {nor1 NOR2x1 V} {oai0 OAI22x1 V} {buf0 BUFx4 V} {tielo TIELOx1 L}

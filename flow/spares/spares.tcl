@@ -391,7 +391,7 @@ foreach centre $centres {
     set index [dict get $counts $clock]
     dict incr counts $clock
     set group [format "spare_%s_%02d" $clock $index]
-    set vt [dict get $spare_vt [expr {$region eq "west" ? "west" : "lane"}]]
+    set vt [dict get $spare_vt [expr {$region eq "west" || $clock eq "tck" ? "west" : "lane"}]]
     set lines [group_lines [set spare_rows_$clock] [dict get $spare_first_line $clock] $vt]
     set line_masters [lmap line $lines {lmap cell $line {lindex $cell 1}}]
     set place [find_place $x $y $line_masters [dict get $regions $region]]
@@ -400,10 +400,10 @@ foreach centre $centres {
     }
     lassign $place left row_y orients
 
-    set low [net_of ${group}_tielo]
+    set low [net_of ${group}_low]
     set high ""
     if {$clock eq "tck"} {
-        set high [net_of ${group}_tiehi]
+        set high [net_of ${group}_high]
     }
     set members {}
     foreach line $lines orient $orients line_index {0 1} {
