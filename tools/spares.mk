@@ -100,3 +100,68 @@ spares-place: $(SPARES_PNR)/6_detail_place.odb
 spares-global-route: $(SPARES_PNR)/8_global_route.odb
 spares-route: $(SPARES_PNR)/9_detail_route.odb
 spares-layout: $(SPARES_PNR)/11_eco.odb
+
+# ----------------------------------------------------------------------------
+# Failing endpoints by class
+# ----------------------------------------------------------------------------
+#   make spares-timing TC_NETLIST=N.v TC_SPEF=S.spef TC_DIR=DIR
+spares-timing:
+	$(MAKE) --no-print-directory speed-timing SPEED_SDC_DIR=constraints TC_DIR=$(or $(TC_DIR),$(SPARES)/classes) \
+	    TC_NETLIST=$(TC_NETLIST) TC_SPEF=$(TC_SPEF)
+
+# ----------------------------------------------------------------------------
+# GDS and pictures
+# ----------------------------------------------------------------------------
+spares-gds: $(SPARES_FINAL)/sfu_final.gds
+
+ifneq ($(FINAL),$(SPARES_FINAL))
+$(SPARES_FINAL)/sfu_final.gds: $(SPARES_PNR)/11_eco.odb scripts/merge_gds.py
+	FLOW_HOME=$(FLOW_HOME) $(KLAYOUT_PY) scripts/merge_gds.py $(SPARES_FINAL)/sfu_final.def $@ > $(SPARES_LOGS)/gds.log 2>&1 || \
+	    { tail -n 20 $(SPARES_LOGS)/gds.log; exit 1; }
+endif
+
+SPARES_PICTURES = $(IMAGES)/sfu_spares_placement.png $(IMAGES)/sfu_spares_routing.png
+
+spares-pictures: $(SPARES_PICTURES)
+
+# The placement with the spare groups and revision cells marked
+$(IMAGES)/sfu_spares_placement.png: $(SPARES_PNR)/6_detail_place.odb scripts/spares_png.py
+	@mkdir -p $(IMAGES)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/spares_png.py $(SPARES_PNR)/6_detail_place.def $@
+	@$(SHRINK)
+
+$(IMAGES)/sfu_spares_routing.png: $(SPARES_PNR)/11_eco.odb scripts/layout_picture.tcl
+	@mkdir -p $(IMAGES)
+	PICTURE_DEF=$(SPARES_FINAL)/sfu_final.def PICTURE_PNG=$@ PICTURE_MODE=routing $(PICTURE) \
+	    > $(SPARES_LOGS)/picture_routing.log 2>&1
+	@$(SHRINK)
+
+# ----------------------------------------------------------------------------
+# Early sign-off of the placed design
+# ----------------------------------------------------------------------------
+spares-early: $(SPARES_PNR)/6_detail_place.odb
+	signoff run signoff/sfu_spares.toml --early $(SPARES_PNR)/6_detail_place.def --out build/signoff/early_spares
+
+# ----------------------------------------------------------------------------
+# Congestion and density by region
+# ----------------------------------------------------------------------------
+#   make spares-congestion MAP_STAGE=8_global_route
+SPARES_MAP_OUT = $(SPARES_REPORTS)/congestion_$(MAP_STAGE)
+
+spares-congestion: $(SPARES_PNR)/$(MAP_STAGE).odb
+	@rm -f $(SPARES_MAP_OUT).txt $(SPARES_MAP_OUT).txt.csv
+	@MAP_DEF=$(SPARES_PNR)/$(MAP_STAGE).def MAP_OUT=$(SPARES_MAP_OUT).txt FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    timeout 900 $(OPENROAD) -gui -no_init -threads 4 scripts/congestion_map.tcl > $(SPARES_LOGS)/congestion_$(MAP_STAGE).log 2>&1; \
+	grep -q "cannot run" $(SPARES_LOGS)/congestion_$(MAP_STAGE).log && { grep "cannot run" $(SPARES_LOGS)/congestion_$(MAP_STAGE).log; exit 1; }; \
+	tail -n 1 $(SPARES_MAP_OUT).txt 2>/dev/null | grep -q "^beside the tables" || \
+	    { echo "spares-congestion: no verdict in $(SPARES_MAP_OUT).txt (log $(SPARES_LOGS)/congestion_$(MAP_STAGE).log)"; exit 1; }
+	@cat $(SPARES_MAP_OUT).txt
+
+# ----------------------------------------------------------------------------
+# DRC windows
+# ----------------------------------------------------------------------------
+#   make spares-drc-windows SPARES_DRC_RUNS="build/signoff/sfu_spares build/signoff/drc_spares_seed2"
+SPARES_DRC_RUNS ?= build/signoff/sfu_spares
+
+spares-drc-windows:
+	$(KLAYOUT_PY) scripts/drc_windows.py --def $(SPARES_FINAL)/sfu_final.def --expect 50 $(SPARES_DRC_RUNS)
