@@ -60,6 +60,10 @@ if {$settings ne ""} {
     }
 }
 set fixed_core [expr {[info exists core_steps] && [info exists core_row_pairs]}]
+# Spare cells, by instance name, are counted apart in the utilization,
+# density and chain records. They are added after global placement, so a
+# floorplan holds none, and a later stage must hold some.
+set spare_pattern [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
 foreach lef [concat [list $tech_lef] $cell_lefs [list $macro_lef]] {
     if {[catch {read_lef $lef} message]} {
         give_up "cannot read $lef: $message"
@@ -120,6 +124,8 @@ if {$fixed_core} {
 
 set cell_area 0.0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -127,8 +133,16 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
+        if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+            incr spare_count
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
 }
+if {$spare_pattern ne "" && $stage ne "floorplan" && $spare_count == 0} {
+    give_up "no cell matches the spare pattern $spare_pattern"
+}
+set spare_note [expr {$spare_pattern eq "" ? "" : [format ", %d spare cells of %.1f um2 included" $spare_count $spare_area]}]
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 # A netlist too small for the lane columns at the target gets the narrowest
@@ -144,7 +158,7 @@ if {$stage eq "floorplan" && !$fixed_core} {
     record start_utilization 1 [format "%.2f%% of the fixed core, reported, not targeted" [expr {100 * $utilization}]]
 } else {
     record placed_utilization [expr {$utilization <= $max_util_pct / 100.0}] \
-        [format "%.2f%% of the core, limit %g%%" [expr {100 * $utilization}] $max_util_pct]
+        [format "%.2f%% of the core, limit %g%%%s" [expr {100 * $utilization}] $max_util_pct $spare_note]
 }
 
 # Density beside the tables: standard cells over the core less every table
@@ -191,8 +205,10 @@ if {$stage in {placed routed} && $settings ne ""} {
     if {$room <= 0} {
         give_up "the tables and their halos leave no room in the core"
     }
-    record density_beside_tables 1 [format "%.2f%% of the %.1f um2 beside the tables and halos, %.1f um2 of cells" \
-        [expr {100 * $cell_area / $room}] $room $cell_area]
+    record density_beside_tables 1 [format "%.2f%% of the %.1f um2 beside the tables and halos, %.1f um2 of cells%s" \
+        [expr {100 * $cell_area / $room}] $room $cell_area \
+        [expr {$spare_pattern eq "" ? "" : [format ", %.2f%% without the spares" \
+            [expr {100 * ($cell_area - $spare_area) / $room}]]}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -653,10 +669,20 @@ if {$stage in {placed routed}} {
     set chains [trace_scan_chains $block $scan_chains]
     set lengths {}
     set chain_faults {}
+    set spare_flops {}
     foreach entry $chains {
         lassign $entry chain ended cells
         set registers [llength [lsearch -all -index 1 $cells flop]]
         lappend lengths $registers
+        if {$spare_pattern ne ""} {
+            set spares_here 0
+            foreach cell $cells {
+                if {[lindex $cell 1] eq "flop" && [string match $spare_pattern [lindex $cell 0]]} {
+                    incr spares_here
+                }
+            }
+            lappend spare_flops $spares_here
+        }
         if {!$ended} {
             lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
             continue
@@ -682,7 +708,9 @@ if {$stage in {placed routed}} {
     set balanced [expr {$longest - $shortest <= max(1, floor(0.02 * $longest))}]
     record scan_chain_count [expr {[llength $chains] == $scan_chains && $shortest > 0}] \
         "[llength $chains] chains, [expr {[tcl::mathfunc::min {*}$lengths] > 0 ? {none empty} : {some empty}}]"
-    record scan_chain_lengths $balanced "registers $shortest to $longest"
+    record scan_chain_lengths $balanced "registers $shortest to $longest[expr {$spare_pattern eq "" ? "" : \
+        ", [tcl::mathop::+ {*}$spare_flops] spare flops among them, [tcl::mathfunc::min {*}$spare_flops] to\
+        [tcl::mathfunc::max {*}$spare_flops] a chain"}]"
     record scan_chain_ends [expr {[llength $chain_faults] == 0}] \
         [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {; }] : "each ends on a lockup latch at scan_out"}]
 }

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import glob
 import gzip
 import heapq
@@ -1202,15 +1203,30 @@ def simulate_all(simulator, faults, threads, deadline):
     return results
 
 
-def universe(design):
+def universe(design, left_out=frozenset()):
     faults = []
     for index, (cell, name, model) in enumerate(design.cells):
-        if model.kind == "macro":
+        if model.kind == "macro" or index in left_out:
             continue
         for key, (pin, net) in sorted(design.connections[index].items()):
             output = model.cell.pins[pin] == "output"
             faults += [(index, key, net, output, 0), (index, key, net, output, 1)]
     return faults
+
+
+# Cells whose faults no pattern can reach by design, such as spare gates
+# with open outputs, are left out by name, and each pattern must match
+def leave_out(design, patterns):
+    left_out = set()
+    counts = []
+    for pattern in patterns:
+        matched = {index for index, (_, name, model) in enumerate(design.cells)
+                   if model.kind != "macro" and fnmatch.fnmatchcase(name, pattern)}
+        if not matched:
+            fail(f"no cell of the netlist matches '{pattern}' to leave out")
+        counts.append((pattern, len(matched), sum(2 * len(design.connections[index]) for index in matched)))
+        left_out |= matched
+    return left_out, counts
 
 
 def wilson(hits, total, z=1.959964):
@@ -1333,6 +1349,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--report", default="")
     parser.add_argument("--listing", default="")
+    parser.add_argument("--leave-out", action="append", default=[])
     arguments = parser.parse_args()
     started = time.time()
     deadline = started + arguments.timeout
@@ -1348,7 +1365,8 @@ def main():
     design.reach()
 
     # Sample
-    faults = universe(design)
+    left_out, left_counts = leave_out(design, arguments.leave_out)
+    faults = universe(design, left_out)
     generator = np.random.default_rng(arguments.seed)
     count = min(arguments.faults, len(faults))
     picked = sorted(generator.choice(len(faults), size=count, replace=False).tolist())
@@ -1395,11 +1413,18 @@ def main():
     # Report
     lines = []
     add = lines.append
-    pins = sum(len(connected) for index, connected in enumerate(design.connections) if design.cells[index][2].kind != "macro")
-    logic_cells = sum(1 for _, _, model in design.cells if model.kind != "macro")
+    pins = sum(len(connected) for index, connected in enumerate(design.connections)
+               if design.cells[index][2].kind != "macro" and index not in left_out)
+    logic_cells = sum(1 for index, (_, _, model) in enumerate(design.cells) if model.kind != "macro" and index not in left_out)
     add(f"{TAG}: netlist {arguments.netlist}")
     add(f"{TAG}: chains {arguments.chains}, {len(design.scan)} scan registers, {len(design.lockups)} lockup latches")
     add(f"{TAG}: universe {len(faults)} stuck-at faults, uncollapsed, on {pins} connected pins of {logic_cells} cells")
+    for pattern, cells_out, faults_out in left_counts:
+        add(f"{TAG}: left out {cells_out} cells matching '{pattern}', {faults_out} stuck-at faults")
+    if left_out:
+        left_faults = sum(2 * len(design.connections[index]) for index in left_out)
+        add(f"{TAG}: left out {len(left_out)} cells in all, {left_faults} stuck-at faults, "
+            f"{100.0 * left_faults / (left_faults + len(faults)):.2f}% of the faults with them")
     add(f"{TAG}: sample {count} faults (seed {arguments.seed}), {len(simulate)} simulated with "
         f"{arguments.patterns} random patterns")
     add("")
