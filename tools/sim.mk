@@ -5,13 +5,15 @@
 FLOW_HOME    ?= /opt/orfs/flow
 
 # Release whose final netlist is checked: 1.0, 1.1 (the test ECO), 2.0
-# (the 1.0 GHz speed grade) or 3.0 (the compact derivative). Releases 1.1,
-# 2.0 and 3.0 run the patched benches of build/sfu_eco/src,
-# build/sfu_1ghz/src and build/sfu_compact/src.
+# (the 1.0 GHz speed grade), 3.0 (the compact derivative) or 3.1 (the
+# compact derivative with spare cells). Releases 1.1, 2.0, 3.0 and 3.1 run
+# the patched benches of build/sfu_eco/src, build/sfu_1ghz/src,
+# build/sfu_compact/src and build/sfu_spares/src.
 NL_RELEASE     ?= 1.0
 NL_ECO_SRC     := build/sfu_eco/src
 NL_SPEED_SRC   := build/sfu_1ghz/src
 NL_COMPACT_SRC := build/sfu_compact/src
+NL_SPARES_SRC  := build/sfu_spares/src
 ifeq ($(NL_RELEASE),1.1)
 NL_FINAL        ?= build/sfu_eco/final
 NL_WORK         ?= build/nl_eco
@@ -58,8 +60,53 @@ NL_MBIST_EARLIER := tests/cases/bad_mbist_release20.txt
 NL_MIXED_CASE   ?= tests/cases/bad_clock_mixed_lane1.tcl
 NL_MIXED_CORNER ?= fast
 NL_MIXED_SPEF   ?= $(NL_SPEF_FAST)
+else ifeq ($(NL_RELEASE),3.1)
+NL_FINAL        ?= build/sfu_spares/final
+NL_WORK         ?= build/nl_spares
+NL_SPEF_DIR     ?= build/signoff/sfu_spares/parasitics
+NL_SYNTH        ?= build/sfu_spares/synth/sfu_synth.v
+NL_TB           ?= $(NL_SPARES_SRC)/tb
+NL_GATED_TABLES ?= 12
+NL_TB_READY     := $(NL_SPARES_SRC)/applied
+NL_ACCESS_BENCH ?= $(NL_SPARES_SRC)/tb/netlist/sfu_nl_access_tb.sv
+NL_ACCESS_READY := $(NL_SPARES_SRC)/applied
+NL_SDC          ?= constraints/sfu_func.sdc
+NL_SHIFT_SDC    ?= constraints/sfu_shift.sdc
+NL_SLVT_TARGET  ?= 20
+NL_TABLE_GATES  ?= traced
+NL_MBIST_EARLIER := tests/cases/bad_mbist_release30.txt
+# The spare cells are counted apart in the SLVT share. Synthesis never saw
+# the spare flops, so the capture check's reference is synthesis with them
+# added, tied as in the layout.
+NL_SPARE_CELLS  ?= spare_*
+NL_REFERENCE    ?= $(NL_WORK)/reference/sfu_synth_spares.v
+NL_MIXED_CASE   ?= tests/cases/bad_clock_mixed_lane1.tcl
+NL_MIXED_CORNER ?= fast
+NL_MIXED_SPEF   ?= $(NL_SPEF_FAST)
+else ifeq ($(NL_RELEASE),metal)
+# Release 3.1's metal-only rehearsal, whose patched bench expects IDCODE
+# version 6, with release 3.1's own netlist as the MBIST check's bad input
+NL_METAL_SRC    := build/sfu_metal/src
+NL_FINAL        ?= build/sfu_metal/final
+NL_WORK         ?= build/nl_metal
+NL_SPEF_DIR     ?= build/signoff/sfu_metal/parasitics
+NL_SYNTH        ?= build/sfu_metal/synth/sfu_synth.v
+NL_TB           ?= $(NL_METAL_SRC)/tb
+NL_GATED_TABLES ?= 12
+NL_TB_READY     := $(NL_METAL_SRC)/applied
+NL_ACCESS_BENCH ?= $(NL_METAL_SRC)/tb/netlist/sfu_nl_access_tb.sv
+NL_ACCESS_READY := $(NL_METAL_SRC)/applied
+NL_SDC          ?= constraints/sfu_func.sdc
+NL_SHIFT_SDC    ?= constraints/sfu_shift.sdc
+NL_SLVT_TARGET  ?= 20
+NL_TABLE_GATES  ?= traced
+NL_MBIST_EARLIER := tests/cases/bad_mbist_release31.txt
+NL_SPARE_CELLS  ?= spare_*
+NL_MIXED_CASE   ?= tests/cases/bad_clock_mixed_lane1.tcl
+NL_MIXED_CORNER ?= fast
+NL_MIXED_SPEF   ?= $(NL_SPEF_FAST)
 else ifneq ($(NL_RELEASE),1.0)
-$(error NL_RELEASE is $(NL_RELEASE), not 1.0, 1.1, 2.0 or 3.0)
+$(error NL_RELEASE is $(NL_RELEASE), not 1.0, 1.1, 2.0, 3.0, 3.1 or metal)
 endif
 
 NL_FINAL     ?= build/sfu/final
@@ -113,6 +160,7 @@ NL_SCAN_ENABLE = FLOW_HOME=$(FLOW_HOME) NL_DEF=$(1) NL_SPEF=$(2) NL_SDC=$(NL_SHI
                  $(NL_OPENROAD) scripts/scan_enable_delay.tcl
 
 NL_MODELS   = --cells $(NL_CELLS) --macro-model $(NL_MACRO)
+NL_SLVT_SPARES = $(if $(NL_SPARE_CELLS), --spares '$(NL_SPARE_CELLS)')
 CHECK_SCAN  = $(NL_RUN) scripts/check_scan.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) $(NL_MODELS) \
               --bench $(NL_BENCH_DIR)/sfu_nl_scan_tb.sv --timeout $(NL_TIMEOUT)
 CHECK_MBIST = $(NL_RUN) scripts/check_mbist.py --netlist $(NL_NETLIST) $(NL_MODELS) \
@@ -179,10 +227,21 @@ check-xprop: $(NL_CELLS) $(NL_TB_READY)
 	$(CHECK_XPROP) --work $(NL_WORK)/xprop
 
 check-slvt:
-	$(CHECK_SLVT) --def $(NL_DEF) --netlist $(NL_NETLIST)
+	$(CHECK_SLVT)$(NL_SLVT_SPARES) --def $(NL_DEF) --netlist $(NL_NETLIST)
 
 check-capture: $(NL_CELLS) $(NL_TB_READY)
 	$(CHECK_CAPTURE) --work $(NL_WORK)/capture
+
+# The capture check's reference with the layout's spare flops, which
+# synthesis never saw. A new synthesis always brings a new final netlist,
+# so the synthesis netlist is not a prerequisite and a check never starts
+# synthesis.
+ifneq ($(NL_SPARE_CELLS),)
+check-capture check-capture-cases: $(NL_REFERENCE)
+
+$(NL_REFERENCE): $(NL_NETLIST) scripts/capture_reference.py
+	python3 scripts/capture_reference.py --synth $(NL_SYNTH) --final $(NL_NETLIST) --spares '$(NL_SPARE_CELLS)' --out $@
+endif
 
 check-table-access: $(NL_CELLS) $(NL_ACCESS_READY)
 	$(CHECK_TABLE_ACCESS) --netlist $(NL_NETLIST) --work $(NL_WORK)/table_access
@@ -285,6 +344,10 @@ ifneq ($(NL_SLVT_TARGET),)
 	$(call expect_fault,tests/cases/bad_slvt_target.def,$(CHECK_SLVT) --def tests/cases/bad_slvt_target.def)
 endif
 	$(call expect_no_run,slvt_missing_def,$(CHECK_SLVT) --def $(NL_MISSING).def)
+ifneq ($(NL_SPARE_CELLS),)
+	$(call expect_fault,tests/cases/bad_slvt_spares.def,$(CHECK_SLVT)$(NL_SLVT_SPARES) --def tests/cases/bad_slvt_spares.def)
+	$(call expect_no_run,slvt_no_spares,$(CHECK_SLVT)$(NL_SLVT_SPARES) --def tests/cases/bad_slvt_target.def)
+endif
 
 check-capture-cases: $(NL_CELLS) $(NL_TB_READY)
 	$(call expect_fault,tests/cases/bad_capture_chain_swap.txt,$(CHECK_CAPTURE) --work $(NL_WORK)/cases/capture \
@@ -299,6 +362,13 @@ check-capture-cases: $(NL_CELLS) $(NL_TB_READY)
 	$(call expect_no_run,capture_missing_simulator,NL_SIMULATOR='$(NL_MISSING)/simulator {top} {files}' \
 	    python3 scripts/check_capture.py --netlist $(NL_NETLIST) --chains $(NL_CHAINS) --reference $(NL_REFERENCE) \
 	    --cells $(NL_CELLS) --work $(NL_WORK)/cases/capture)
+ifneq ($(NL_SPARE_CELLS),)
+	$(call expect_no_run,capture_synthesis_alone,$(NL_RUN) scripts/check_capture.py --netlist $(NL_NETLIST) \
+	    --chains $(NL_CHAINS) --reference $(NL_SYNTH) --cells $(NL_CELLS) --work $(NL_WORK)/cases/capture)
+	$(call expect_no_run,capture_reference_no_spares,python3 scripts/capture_reference.py --synth $(NL_SYNTH) \
+	    --final $(call case_file,$(NL_MBIST_EARLIER),netlist) --spares '$(NL_SPARE_CELLS)' \
+	    --out $(NL_WORK)/cases/capture/reference_no_spares.v)
+endif
 
 # The weak leaf buffer shows most at the slow corner, and the table edge is
 # held at the typical one
