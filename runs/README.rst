@@ -31,7 +31,10 @@ only the nets it touches. Runs 34 on are of release 2.0 at 1.0 GHz, and
 before extraction and gives the layout's view at global route. Runs 41 on
 are of release 3.0, the compact derivative, and ``signoff.csv`` holds run
 43's figures (``sfu_compact``); run 41 gives the layout's own view after
-extraction.
+extraction. Runs 46 on are of release 3.1, the compact die with spare
+cells, and ``signoff.csv`` holds run 48's figures (``sfu_spares``); runs 46
+and 47 give the layout's own view after extraction, and their cell area
+includes the 743 spare cells.
 
 The runs are listed below.
 
@@ -84,6 +87,9 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 43   2026-12-22 00:49  sign-off     +29.2     0      +9.7     4         0      7,205 um2   73.5%  release 3.0 recorded, SIGNOFF PASS, own checks
 44   2026-12-22 03:32  sign-off     +29.2     0      +9.7     4         0      7,205 um2   73.5%  clean checkout d3448dd, four releases, --release
 45   2026-12-22 02:27  DRC draws    -         -      -        -         0      -           -      release 3.0, seeds 2 to 4, 121 of 247 windows
+46   2026-12-22 04:58  ECO round    +24.4     0      +9.9     2         0      7,393 um2   74.4%  release 3.1, first trial, 57 spare groups, SLVT 22.4%
+47   2026-12-22 05:11  ECO round    +17.2     0      +9.5     1         0      7,395 um2   74.4%  SLVT recovery to 11.8%, tck groups LVT, tie nets renamed
+48   2026-12-22 05:50  sign-off     +19.8     0      +9.2     1         0      7,395 um2   74.4%  release 3.1 recorded, SIGNOFF PASS, own checks
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -141,4 +147,7 @@ Run    Subject
 43     release 3.0 signed off and recorded, and its own checks
 44     four releases rebuilt and signed off from a clean checkout
 45     DRC draws on release 3.0's layout
+46     first layout of release 3.1 with spare groups
+47     release 3.1 with SLVT recovery after global routing
+48     release 3.1 signed off and recorded, and its own checks
 =====  ===========================================================
