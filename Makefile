@@ -36,6 +36,13 @@ include tools/compact.mk
 include tools/compact_bench.mk
 include tools/compact_handoff.mk
 include tools/compact_checks.mk
+include tools/spares.mk
+include tools/spares_bench.mk
+include tools/metal_bench.mk
+include tools/spares_spare_check.mk
+include tools/spares_checks.mk
+include tools/spares_handoff.mk
+include tools/metal.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -66,11 +73,13 @@ ci-place: detail-place check-floorplan check-cases
 check: check-floorplan check-cases
 
 # Continuous integration: the sign-off's checks of the RTL and bench, of
-# release 1.0 and of the patched RTL and bench of releases 1.1, 2.0 and 3.0,
-# the flow through placement and scan stitching of releases 1.0, 2.0 and
-# 3.0 held to the floorplan and scan targets, release 1.0's placed netlist
-# proved equal to the RTL, and the early sign-off of the three placed designs
-ci: ci-rtl ci-place ci-equivalence early ci-speed-rtl ci-speed-place ci-compact-rtl ci-compact-place
+# release 1.0 and of the patched RTL and bench of releases 1.1, 2.0, 3.0
+# and 3.1, the flow through placement and scan stitching of releases 1.0,
+# 2.0, 3.0 and 3.1 held to the floorplan and scan targets, release 1.0's
+# placed netlist proved equal to the RTL, and the early sign-off of the four
+# placed designs
+ci: ci-rtl ci-place ci-equivalence early ci-speed-rtl ci-speed-place ci-compact-rtl ci-compact-place \
+    ci-spares-rtl ci-spares-place
 
 ci-rtl: eco-sources
 	signoff run signoff/sfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -98,6 +107,14 @@ ci-compact-place: $(PNR)/1_floorplan.odb
 	$(MAKE) --no-print-directory compact-place COMPACT_THREADS=4
 	$(MAKE) --no-print-directory compact-check-floorplan compact-check-cases compact-early
 
+# Release 3.1 in continuous integration: its flow through placement with
+# the spare groups and chains, held to the floorplan and scan targets and
+# to the spare check with their bad inputs, and its early sign-off
+ci-spares-place: $(PNR)/1_floorplan.odb
+	$(MAKE) --no-print-directory spares-place SPARES_THREADS=4
+	$(MAKE) --no-print-directory spares-check-floorplan spares-check-floorplan-cases spares-early
+	$(MAKE) --no-print-directory spares-check spares-check-cases SPARES_CHECK_DEF=$(SPARES_PNR)/6_detail_place.def
+
 ci-equivalence: $(PNR)/6_detail_place.odb
 	$(MAKE) --no-print-directory nl-stitched NL_STAGE_DEF=$(PNR)/6_detail_place.def
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(NL_WORK)/stitched/sfu.v EQ_NAME=placed
@@ -107,33 +124,35 @@ ci-equivalence: $(PNR)/6_detail_place.odb
 # ----------------------------------------------------------------------------
 # Release 1.0 from the RTL to the GDS through the ECO round first, since
 # every later release starts from its floorplan or its final layout, and
-# release 1.1's patched sources, which the testbench diffs of releases 2.0
-# and 3.0 read, so that no two chains make them at once. Then
-# three chains side by side, each with a log of its own: release 1.0's
-# sign-off and own checks followed by release 1.1's ECO, release 2.0 laid
-# out again at 1.0 GHz on release 1.0's floorplan, and release 3.0 in the
-# compact outline, each with its sign-off and own checks. The sign-off runs
+# the patched sources of releases 1.1, 3.0 and 3.1, which the testbench
+# diffs of the later releases read, so that no two chains make them at
+# once. Then four chains side by side, each with a log of its own: release
+# 1.0's sign-off and own checks followed by release 1.1's ECO, release 2.0
+# laid out again at 1.0 GHz on release 1.0's floorplan, release 3.0 in the
+# compact outline, and release 3.1 in that outline followed by the
+# metal-only rehearsal on its final database, each with its sign-off and
+# own checks. The sign-off runs
 # take turns, one at a time, for memory, while the other chains build and
 # check. A sign-off's exit status is its verdict: OPEN, with every failure
 # pending, exits 0 and FAIL exits 1. A failed own check fails the target
 # too, and every step runs whatever an earlier one gave. For a release,
-# make signoff SIGNOFF_FLAGS=--release holds all four to the release bars.
+# make signoff SIGNOFF_FLAGS=--release holds all six to the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := build/signoff_chains
 SIGNOFF_RUN    = flock $(SIGNOFF_LOGS)/turn signoff run
 
-signoff: synth $(FINAL)/sfu_final.gds handoff eco-sources
+signoff: synth $(FINAL)/sfu_final.gds handoff eco-sources compact-sources spares-sources
 	@mkdir -p $(SIGNOFF_LOGS)
-	@pids=""; for chain in release_1.0 release_2.0 release_3.0; do \
+	@pids=""; for chain in release_1.0 release_2.0 release_3.0 release_3.1; do \
 	    $(MAKE) --no-print-directory signoff-$$chain > $(SIGNOFF_LOGS)/$$chain.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for chain in release_1.0 release_2.0 release_3.0; do \
+	for chain in release_1.0 release_2.0 release_3.0 release_3.1; do \
 	    echo "== $$chain"; grep -E "^(SIGNOFF|signoff-)" $(SIGNOFF_LOGS)/$$chain.log; \
 	done; \
 	echo "signoff: exit $$status"; exit $$status
 
-.PHONY: signoff-release_1.0 signoff-release_2.0 signoff-release_3.0
+.PHONY: signoff-release_1.0 signoff-release_2.0 signoff-release_3.0 signoff-release_3.1
 
 signoff-release_1.0:
 	@status=0; \
@@ -162,6 +181,20 @@ signoff-release_3.0:
 	$(MAKE) --no-print-directory compact-check-floorplan compact-check-final compact-check-cases compact-handoff-cases || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=3.0 || status=1; \
 	echo "signoff-release_3.0: exit $$status"; exit $$status
+
+# Release 3.1, then the metal-only rehearsal on its final database, which
+# has its own sign-off and no views of its own
+signoff-release_3.1:
+	@status=0; \
+	$(MAKE) --no-print-directory spares-synth spares-layout spares-gds spares-handoff || status=1; \
+	$(MAKE) --no-print-directory spares-tb-diff spares-tb-diff-cases spares-bench-cases || status=1; \
+	$(SIGNOFF_RUN) signoff/sfu_spares.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory spares-own-checks || status=1; \
+	$(MAKE) --no-print-directory metal-synth metal-layout metal-gds metal-handoff || status=1; \
+	$(MAKE) --no-print-directory metal-tb-diff metal-tb-diff-cases metal-bench-cases || status=1; \
+	$(SIGNOFF_RUN) signoff/sfu_metal.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	echo "signoff-release_3.1: releases 3.1 and the rehearsal, exit $$status"; exit $$status
 
 # ----------------------------------------------------------------------------
 # DRC windows
