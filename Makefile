@@ -196,6 +196,30 @@ signoff-release_3.1:
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	echo "signoff-release_3.1: releases 3.1 and the rehearsal, exit $$status"; exit $$status
 
+# The rehearsal's own checks: the stage's bad inputs, the MBIST and TAP
+# check on its netlist with release 3.1's as the bad input, and further DRC
+# draws until every window that holds a changed shape has been checked.
+# The draws are fixed by their seeds, which cover those windows.
+METAL_DRC_SEEDS ?= 2 3
+
+.PHONY: metal-own-checks metal-drc-draws
+
+metal-drc-draws:
+	@mkdir -p $(METAL_LOGS)
+	@for seed in $(METAL_DRC_SEEDS); do \
+	    signoff run signoff/sfu_metal.toml --only drc --seed $$seed -j 3 --out build/signoff/drc_metal_seed$$seed \
+	        > $(METAL_LOGS)/drc_seed$$seed.log 2>&1; tail -n 1 $(METAL_LOGS)/drc_seed$$seed.log; \
+	done
+	$(MAKE) --no-print-directory metal-drc-windows \
+	    METAL_DRC_RUNS="build/signoff/sfu_metal $(foreach seed,$(METAL_DRC_SEEDS),build/signoff/drc_metal_seed$(seed))"
+
+metal-own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory metal-cases || status=1; \
+	$(MAKE) --no-print-directory check-mbist check-mbist-cases NL_RELEASE=metal || status=1; \
+	$(MAKE) --no-print-directory metal-drc-draws || status=1; \
+	echo "metal-own-checks: exit $$status"; exit $$status
+
 # ----------------------------------------------------------------------------
 # DRC windows
 # ----------------------------------------------------------------------------
