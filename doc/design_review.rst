@@ -581,7 +581,8 @@ and passes.
        section 15.5).
      - own scan shift and capture checks on release 3.1's final netlist;
        spare check (make spares-check), flip-flops on the chains
-     - open
+     - closed (run 48: 110 spare flops on the chains of 354 and 355
+       registers, scan and capture pass)
    * - R36
      - A rehearsal that edits only the two tie nets of the version bits
        in the west band exercises no timing. Cutting a spare's input off
@@ -645,7 +646,8 @@ and passes.
        rule is counted on each register's own clock (implementation
        specification, sections 15.3 and 15.4).
      - spare check (make spares-check)
-     - open
+     - closed (run 48: tck groups beside the TAP, worst 13.21 um for tck
+       and 12.86 um for clk)
    * - R40
      - The spares go in after global placement and before the clock
        tree, when no nearest clk leaf exists for a spare flip-flop to
@@ -658,7 +660,8 @@ and passes.
        specification, section 15.5).
      - spare check (make spares-check), flip-flops on the tree; own clock
        check
-     - open
+     - closed (run 48: 114 spare flops on their clock port through
+       buffers only, skew 31.9 ps at SS)
    * - R41
      - Synthesis optimizes through instantiated cells of constant
        function, so without a keep mark the version bits fold as before
@@ -669,7 +672,8 @@ and passes.
        specification, section 15.6).
      - spare check (make spares-check), with a netlist whose version
        bits synthesis folded as its bad input
-     - open
+     - closed (run 48: release 3.0's folded netlist and a folding case
+       fail the revision record)
    * - R42
      - The first spare figures were high. About 45 groups meet the 15 um
        rule and a group takes about 1.8 um2, while 60 to 80 groups would
@@ -681,7 +685,8 @@ and passes.
        specification, section 15.7).
      - release 3.1's first trial (run 46), with groups, cells and density
        by region
-     - open
+     - closed (run 46: 57 groups, 743 cells, 101.5 um2, density 62.95%
+       beside the tables)
    * - R43
      - The requirements ask that every cell serve the function, and
        spares serve none of it. The version bits change on M1 or M2
@@ -695,4 +700,5 @@ and passes.
        (implementation specification, sections 15 and 15.6).
      - implementation specification, section 15; spare counts in release
        3.1's first trial (run 46)
-     - open
+     - closed (run 48 and the README: design cells and spares counted
+       apart)
