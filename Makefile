@@ -192,32 +192,48 @@ signoff-release_3.1:
 	$(MAKE) --no-print-directory spares-own-checks || status=1; \
 	$(MAKE) --no-print-directory metal-synth metal-layout metal-gds metal-handoff || status=1; \
 	$(MAKE) --no-print-directory metal-tb-diff metal-tb-diff-cases metal-bench-cases || status=1; \
+	$(MAKE) --no-print-directory metal-drc-draws > $(SIGNOFF_LOGS)/metal_drc_draws.log 2>&1 & draws=$$!; \
 	$(SIGNOFF_RUN) signoff/sfu_metal.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$draws || status=1; cat $(SIGNOFF_LOGS)/metal_drc_draws.log; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	echo "signoff-release_3.1: releases 3.1 and the rehearsal, exit $$status"; exit $$status
 
 # The rehearsal's own checks: the stage's bad inputs, the MBIST and TAP
 # check on its netlist with release 3.1's as the bad input, and further DRC
 # draws until every window that holds a changed shape has been checked.
-# The draws are fixed by their seeds, which cover those windows.
-METAL_DRC_SEEDS ?= 2 3
+# A draw is fixed by its seed; the draws run three at a time, at three
+# threads each. make signoff starts them as soon as the rehearsal's GDS is
+# made, beside its sign-off; metal-own-checks then finds them done and
+# judges the windows of all the draws and of the sign-off together.
+METAL_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10
+METAL_DRC_FOLDERS = build/signoff/sfu_metal $(foreach seed,$(METAL_DRC_SEEDS),build/signoff/drc_metal_seed$(seed))
 
 .PHONY: metal-own-checks metal-drc-draws
 
 metal-drc-draws:
 	@mkdir -p $(METAL_LOGS)
-	@for seed in $(METAL_DRC_SEEDS); do \
+	@status=0; n=0; pids=""; for seed in $(METAL_DRC_SEEDS); do \
 	    signoff run signoff/sfu_metal.toml --only drc --seed $$seed -j 3 --out build/signoff/drc_metal_seed$$seed \
-	        > $(METAL_LOGS)/drc_seed$$seed.log 2>&1; tail -n 1 $(METAL_LOGS)/drc_seed$$seed.log; \
-	done
-	$(MAKE) --no-print-directory metal-drc-windows \
-	    METAL_DRC_RUNS="build/signoff/sfu_metal $(foreach seed,$(METAL_DRC_SEEDS),build/signoff/drc_metal_seed$(seed))"
+	        > $(METAL_LOGS)/drc_seed$$seed.log 2>&1 & pids="$$pids $$!"; n=$$((n + 1)); \
+	    if [ $$n -eq 3 ]; then for pid in $$pids; do wait $$pid || status=1; done; n=0; pids=""; fi; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(METAL_DRC_SEEDS); do echo "seed $$seed: $$(tail -n 1 $(METAL_LOGS)/drc_seed$$seed.log)"; \
+	    grep -qE "^ *(FAIL|ERROR)|SIGNOFF (FAIL|ERROR)" $(METAL_LOGS)/drc_seed$$seed.log && status=1; \
+	    grep -qE "^ *PASS +drc" $(METAL_LOGS)/drc_seed$$seed.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "metal-drc-draws: FAIL a draw did not pass"; exit 1; fi; \
+	echo "metal-drc-draws: PASS every draw passed"
 
+# The draws are made again unless each log holds a passed drc line
 metal-own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory metal-cases || status=1; \
 	$(MAKE) --no-print-directory check-mbist check-mbist-cases NL_RELEASE=metal || status=1; \
-	$(MAKE) --no-print-directory metal-drc-draws || status=1; \
+	for seed in $(METAL_DRC_SEEDS); do \
+	    grep -qE "^ *PASS +drc" $(METAL_LOGS)/drc_seed$$seed.log 2>/dev/null || \
+	        { $(MAKE) --no-print-directory metal-drc-draws || status=1; break; }; \
+	done; \
+	$(MAKE) --no-print-directory metal-drc-windows METAL_DRC_RUNS="$(METAL_DRC_FOLDERS)" || status=1; \
 	echo "metal-own-checks: exit $$status"; exit $$status
 
 # ----------------------------------------------------------------------------
