@@ -601,7 +601,9 @@ and passes.
      - sfu_metal sign-off; own MBIST and TAP check reading 0x65F75001 on
        the rehearsal's netlist, with release 3.1's netlist as its bad
        input
-     - open
+     - closed (run 49: SIGNOFF PASS, 29 passed, no repair; 11 nets
+       changed, cells added, moved and removed 0; MBIST and TAP check
+       reads 0x65F75001, release 3.1's netlist fails it)
    * - R37
      - When a few nets are routed again, the router also moves their
        neighbours and the clock trunks, and a frozen table of the base
@@ -617,7 +619,9 @@ and passes.
        (implementation specification, section 15.8).
      - frozen check of sfu_metal; DRC windows of the rehearsal (make
        metal-drc-windows)
-     - open
+     - open (run 49: frozen check passed, M6 and V5 and above unchanged;
+       7 of the 9 changed windows checked by the draws judged so far,
+       column 4 rows 11 and 12 left; make signoff judges seeds 2 to 10)
    * - R38
      - A fix that adds one gate to a stage 5 or stage 7 cone takes an LVT
        NAND2 up to 15 um away. That costs about 27 ps at SS, and about
@@ -633,7 +637,9 @@ and passes.
        and 15.8).
      - sfu_metal sign-off, timing at SS and FF with no repair;
        integration notes, section 12; SLVT share check
-     - open
+     - closed (run 49: every changed path keeps +183.4 ps of setup or
+       more at SS and +50.2 ps of hold or more at FF with no repair;
+       run 48: SLVT share 11.81%)
    * - R39
      - A 15 um rule that counts groups of either clock lets the clk MBIST
        controller at the north end of the west band have only tck

@@ -150,4 +150,5 @@ Run    Subject
 46     first layout of release 3.1 with spare groups
 47     release 3.1 with SLVT recovery after global routing
 48     release 3.1 signed off and recorded, and its own checks
+49     metal-only rehearsal on release 3.1, signed off and recorded
 =====  ===========================================================
