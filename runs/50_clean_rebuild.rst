@@ -1,0 +1,68 @@
+.. ============================================================================
+.. 50_clean_rebuild.rst : six sign-offs from a clean checkout, release bars
+.. ============================================================================
+
+=================================================================
+Run 50: releases 1.0 to 3.1 and the rehearsal from a clean checkout
+=================================================================
+
+1. Run
+======
+
+Commit c59c957 was cloned into an empty folder, with ``build`` linked to
+an empty folder outside the checkout, and the whole sign-off ran there
+with the release bars, at the chains' pinned thread counts (layouts at
+eight threads, the rehearsal at four, DRC draws at three):
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release
+
+It started at 17:07. The session that ran it ended before the run did, so
+the run was stopped by hand at the point given in section 2; this record
+gives what had finished by then. It is not a complete run of the target.
+
+2. Result
+=========
+
+.. code-block:: text
+
+   SIGNOFF PASS sfu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sfu_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS sfu_1ghz: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS sfu_compact: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS sfu_spares: 31 passed; not applicable: antenna, levels, faults
+   signoff-release_1.0: releases 1.0 and 1.1, exit 0
+   signoff-release_2.0: exit 0
+   signoff-release_3.0: exit 0
+   tb diff: PASS 6 files, 1 line differs, the IDCODE 0x55F75001 (release 3.1)
+   tb diff: PASS 6 files, 1 line differs, the IDCODE 0x65F75001 (rehearsal)
+   check-own NL_RELEASE=3.1: PASS check-scan check-mbist check-xprop check-slvt check-clock check-capture check-table-access report-scan-enable
+
+Five sign-offs passed with the release bars, each chain's own checks and
+bad inputs of releases 1.0 to 3.0 passed, and release 3.1's own checks
+passed. The rehearsal's sign-off had passed every group through ``ir``
+(``frozen`` 14 of 14, ``slack``, ``corners``, ``lvs``, ``equiv``,
+``routing``, ``gatesim``, ``mutants``, ``drc``, ``power``) when the run
+was stopped; its verdict and the rehearsal's own checks after it were
+not reached.
+
+Final DEF checksums (SHA-256, first bytes), equal to run 44's for
+releases 1.0 to 3.0 and to run 48's for release 3.1:
+
+.. code-block:: text
+
+   release 1.0   216c039d    release 1.1   4c344839
+   release 2.0   cdcaba8b    release 3.0   be617197
+   release 3.1   c7735fd9    rehearsal     fdef3daf
+
+3. DRC windows of the rehearsal
+===============================
+
+The rehearsal's sign-off draw and the draws of seeds 2 to 6 passed. Judged
+together (``make metal-drc-windows``), they checked 7 of the 9 windows that
+hold a changed shape, the same as in run 49; column 4 rows 11 and 12
+(nets ``_008093_`` and ``_008094_``, bit 28's change beside the revision
+pairs) stayed unchecked, and the check failed as it should. Their
+neighbours in column 5, which hold the same two nets, were checked and
+clean.
