@@ -4,7 +4,7 @@
 
 =================================================================
 Run 50: releases 1.0 to 3.1 and the rehearsal from a clean checkout
-=================================================================
+===================================================================
 
 1. Run
 ======
@@ -20,7 +20,8 @@ eight threads, the rehearsal at four, DRC draws at three):
 
 It started at 17:07. The session that ran it ended before the run did, so
 the run was stopped by hand at the point given in section 2; this record
-gives what had finished by then. It is not a complete run of the target.
+gives what had finished by then. It is not a complete run of the target: release 3.1's chain had
+not ended.
 
 2. Result
 =========
@@ -32,6 +33,7 @@ gives what had finished by then. It is not a complete run of the target.
    SIGNOFF PASS sfu_1ghz: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS sfu_compact: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS sfu_spares: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS sfu_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
    signoff-release_1.0: releases 1.0 and 1.1, exit 0
    signoff-release_2.0: exit 0
    signoff-release_3.0: exit 0
@@ -39,13 +41,13 @@ gives what had finished by then. It is not a complete run of the target.
    tb diff: PASS 6 files, 1 line differs, the IDCODE 0x65F75001 (rehearsal)
    check-own NL_RELEASE=3.1: PASS check-scan check-mbist check-xprop check-slvt check-clock check-capture check-table-access report-scan-enable
 
-Five sign-offs passed with the release bars, each chain's own checks and
-bad inputs of releases 1.0 to 3.0 passed, and release 3.1's own checks
-passed. The rehearsal's sign-off had passed every group through ``ir``
-(``frozen`` 14 of 14, ``slack``, ``corners``, ``lvs``, ``equiv``,
-``routing``, ``gatesim``, ``mutants``, ``drc``, ``power``) when the run
-was stopped; its verdict and the rehearsal's own checks after it were
-not reached.
+All six sign-offs passed with the release bars, the rehearsal's with its
+record compared (18 of 18 figures) and no repair step. Each chain's own
+checks and bad inputs of releases 1.0 to 3.0 passed, and release 3.1's
+own checks passed. The run was stopped while the rehearsal's DRC draws of
+seeds 7 to 10 still ran, so the rehearsal's own checks after its
+sign-off (its bad inputs, the MBIST and TAP check on its netlist and the
+window check) and the total time were not reached.
 
 Final DEF checksums (SHA-256, first bytes), equal to run 44's for
 releases 1.0 to 3.0 and to run 48's for release 3.1:

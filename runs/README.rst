@@ -151,5 +151,5 @@ Run    Subject
 47     release 3.1 with SLVT recovery after global routing
 48     release 3.1 signed off and recorded, and its own checks
 49     metal-only rehearsal on release 3.1, signed off and recorded
-50     clean checkout: five sign-offs passed, stopped in the sixth
+50     clean checkout: six sign-offs passed, stopped in DRC draws
 =====  ===========================================================
