@@ -620,8 +620,8 @@ and passes.
      - frozen check of sfu_metal; DRC windows of the rehearsal (make
        metal-drc-windows)
      - open (run 49: frozen check passed, M6 and V5 and above unchanged;
-       7 of the 9 changed windows checked by the draws judged so far,
-       column 4 rows 11 and 12 left; make signoff judges seeds 2 to 10)
+       runs 49 and 50: 7 of the 9 changed windows checked by the
+       sign-off draw and seeds 2 to 7, column 4 rows 11 and 12 left)
    * - R38
      - A fix that adds one gate to a stage 5 or stage 7 cone takes an LVT
        NAND2 up to 15 um away. That costs about 27 ps at SS, and about

@@ -61,10 +61,27 @@ releases 1.0 to 3.0 and to run 48's for release 3.1:
 3. DRC windows of the rehearsal
 ===============================
 
-The rehearsal's sign-off draw and the draws of seeds 2 to 6 passed. Judged
-together (``make metal-drc-windows``), they checked 7 of the 9 windows that
-hold a changed shape, the same as in run 49; column 4 rows 11 and 12
-(nets ``_008093_`` and ``_008094_``, bit 28's change beside the revision
-pairs) stayed unchecked, and the check failed as it should. Their
-neighbours in column 5, which hold the same two nets, were checked and
-clean.
+The rehearsal's sign-off draw and the draws of seeds 2 to 7 passed; seeds
+8 to 10 were running when the run was stopped. Judged together
+(``make metal-drc-windows``), the seven draws checked 7 of the 9 windows
+that hold a changed shape, as in run 49:
+
+.. code-block:: text
+
+   run build/signoff/sfu_metal: 50 windows, 50 new, 50 of 247 covered
+   run build/signoff/drc_metal_seed2: 50 windows, 32 new, 82 of 247 covered
+   run build/signoff/drc_metal_seed3: 50 windows, 24 new, 106 of 247 covered
+   run build/signoff/drc_metal_seed4: 50 windows, 17 new, 123 of 247 covered
+   run build/signoff/drc_metal_seed5: 50 windows, 15 new, 138 of 247 covered
+   run build/signoff/drc_metal_seed6: 50 windows, 8 new, 146 of 247 covered
+   run build/signoff/drc_metal_seed7: 50 windows, 10 new, 156 of 247 covered
+   changed column  4 row 11  unchecked  2 cells and nets: net _008093_ net _008094_
+   changed column  4 row 12  unchecked  1 cells and nets: net _008094_
+   changed: 0 cells added (0 of them fill and decap), 0 removed, 11 nets changed, in 9 windows, 7 checked, 2 unchecked
+   drc windows: FAIL windows with added cells or changed nets that no run checked
+
+Column 4 rows 11 and 12 hold bit 28's change beside the revision pairs;
+their neighbours in column 5, with the same two nets, were checked and
+clean. The draws favour windows dense with cells, and these two lie at
+the die's north-west, so further seeds may not reach them; they stay
+open (review finding R37).
