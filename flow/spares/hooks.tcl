@@ -38,3 +38,17 @@ if {$hook_point eq "cts" && [info commands released_clock_tree_synthesis] eq ""}
 if {$hook_point eq "global_route"} {
     set ::slvt_aim 12.0
 }
+
+# The port registers' group is fitted after the tree and its padding, at
+# the start of the repair behind the tree
+if {$hook_point eq "cts" && [info commands released_repair_design] eq ""} {
+    source [file join flow spares port_group.tcl]
+    rename repair_design released_repair_design
+    proc repair_design {args} {
+        if {![info exists ::port_group_fitted]} {
+            set ::port_group_fitted 1
+            fit_port_group
+        }
+        released_repair_design {*}$args
+    }
+}
