@@ -88,7 +88,7 @@ $(eval $(call spares_stage,4_spares,flow/spares/spares.tcl,$(SPARES_PNR)/4_globa
 $(eval $(call spares_stage,5_scan_stitch,flow/spares/scan_stitch.tcl,$(SPARES_PNR)/4_spares.odb scripts/scan.tcl \
     flow/spares/config.tcl $(SPARES_QUERY)))
 $(eval $(call spares_stage,6_detail_place,flow/detail_place.tcl,$(SPARES_PNR)/5_scan_stitch.odb))
-$(eval $(call spares_stage,7_cts,flow/cts.tcl,$(SPARES_PNR)/6_detail_place.odb scripts/clock_report.tcl \
+$(eval $(call spares_stage,7_cts,flow/cts.tcl,$(SPARES_PNR)/6_detail_place.odb scripts/clock_report.tcl flow/spares/port_group.tcl \
     $(SPARES_QUERY)))
 $(eval $(call spares_stage,8_global_route,flow/speed/global_route.tcl,$(SPARES_PNR)/7_cts.odb flow/speed/config.tcl))
 $(eval $(call spares_stage,9_detail_route,flow/detail_route.tcl,$(SPARES_PNR)/8_global_route.odb))
