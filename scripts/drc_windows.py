@@ -32,36 +32,39 @@ def die_size(def_path):
     return x1 - x0, y1 - y0
 
 
-# A window's file holds every shape that touches it, so rails and straps
-# reach past it and cells stand over its edges. Each layer votes for the
-# windows by the share of its extent that lies in each, weighted by its
-# count of shapes, so that long rails spread their votes evenly and a
-# cell that only touches the window's edge outweighs none of the layers
-# that fill it.
+# A window's file holds every shape that touches it, so rails, straps and
+# the tables' boxes reach past it and cells stand over its edges. Shapes
+# longer than SHORT_UM either way are left out, and the window is the one
+# that holds the centre of the box around the rest. A vote of each layer
+# by its extent, weighted by its count of shapes, was used before; it put
+# a window that lies mostly over a table, whose file holds few shapes of
+# its own, on its neighbour when the neighbour's edge cells outnumbered
+# them (two files on one window in a rehearsal draw, run 53).
+SHORT_UM = 3.0
+
+
 def window_index(path, klayout_db, pitch_x, pitch_y, columns, rows):
     layout = klayout_db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    votes_x = [0.0] * columns
-    votes_y = [0.0] * rows
-    layers = 0
+    short = int(round(SHORT_UM / layout.dbu))
+    box = klayout_db.Box()
+    shapes = 0
     for index in layout.layer_indexes():
-        region = klayout_db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        for votes, low, high, pitch in ((votes_x, box.left, box.right, pitch_x),
-                                        (votes_y, box.bottom, box.top, pitch_y)):
-            span = max(high - low, 1e-6)
-            for number in range(len(votes)):
-                inside = min(high, (number + 1) * pitch) - max(low, number * pitch)
-                if inside > 0:
-                    votes[number] += region.count() * inside / span
-        layers += 1
-    if layers == 0:
-        raise ValueError(f"{path} holds no shapes")
-    column = max(range(columns), key=lambda number: votes_x[number])
-    row = max(range(rows), key=lambda number: votes_y[number])
+        shape = top.begin_shapes_rec(index)
+        while not shape.at_end():
+            extent = shape.shape().bbox().transformed(shape.trans())
+            if extent.width() <= short and extent.height() <= short:
+                box += extent
+                shapes += 1
+            shape.next()
+    if shapes == 0:
+        raise ValueError(f"{path} holds no shape shorter than {SHORT_UM} um")
+    extent = box.to_dtype(layout.dbu)
+    column = int((extent.left + extent.right) / 2.0 // pitch_x)
+    row = int((extent.bottom + extent.top) / 2.0 // pitch_y)
+    if not (0 <= column < columns and 0 <= row < rows):
+        raise ValueError(f"{path}: the centre of its shapes lies off the die")
     return column, row
 
 
