@@ -66,32 +66,32 @@ sfu_eco,wire_length_um,286193
 sfu_metal,bench_instruction_cycles,10.667
 sfu_metal,bench_instruction_cycles_one_port,16
 sfu_metal,bench_result_latency,10
-sfu_metal,cell_area_um2,7395.25
+sfu_metal,cell_area_um2,7381.18
 sfu_metal,core_area_um2,21446.8
 sfu_metal,die_area_um2,22097.4
 sfu_metal,excepted_endpoints,248
 sfu_metal,exceptions,10
-sfu_metal,hold_slack_ns,0.009173
+sfu_metal,hold_slack_ns,0.0094
 sfu_metal,max_delays_ns,1
 sfu_metal,period_ns,1.06667
-sfu_metal,power_mw,49.0201
-sfu_metal,setup_slack_ns,0.019765
+sfu_metal,power_mw,49.0129
+sfu_metal,setup_slack_ns,0.018567
 sfu_metal,synth_cells,46418
 sfu_metal,timed_endpoints,51117
-sfu_metal,wire_length_um,291449
+sfu_metal,wire_length_um,293274
 sfu_spares,bench_instruction_cycles,10.667
 sfu_spares,bench_instruction_cycles_one_port,16
 sfu_spares,bench_result_latency,10
-sfu_spares,cell_area_um2,7395.25
+sfu_spares,cell_area_um2,7381.18
 sfu_spares,core_area_um2,21446.8
 sfu_spares,die_area_um2,22097.4
 sfu_spares,excepted_endpoints,248
 sfu_spares,exceptions,10
-sfu_spares,hold_slack_ns,0.009173
+sfu_spares,hold_slack_ns,0.009401
 sfu_spares,max_delays_ns,1
 sfu_spares,period_ns,1.06667
-sfu_spares,power_mw,49.0199
-sfu_spares,setup_slack_ns,0.019765
+sfu_spares,power_mw,49.0126
+sfu_spares,setup_slack_ns,0.018567
 sfu_spares,synth_cells,44769
 sfu_spares,timed_endpoints,51113
-sfu_spares,wire_length_um,291446
+sfu_spares,wire_length_um,293271

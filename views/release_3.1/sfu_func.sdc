@@ -74,8 +74,8 @@ set_load 5 [all_outputs]
 # Port budgets below count from the register clock pin nearest the
 # mean arrival at SS, TT and FF, found on the routed layout (/opt/signoff/sdc.tcl).
 
-set clk_outside [list -clock clk -reference_pin [get_pins {gen_lane[0].u_lane.exp_valid4$_DFF_P_/CLK}]]
-set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.ir_shift[2]$_SDFFE_PP1P_/CLK}]]
+set clk_outside [list -clock clk -reference_pin [get_pins {gen_pair.u_pair_writeback.gen_stage[4].tag[6]$_DFF_P_/CLK}]]
+set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.dr_shift[2]$_DFFE_PP_/CLK}]]
 set clk_half    [expr {$sfu_clk_period / 2.0}]
 set tck_half    [expr {$tck_period / 2.0}]
 
