@@ -198,14 +198,22 @@ signoff-release_3.1:
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	echo "signoff-release_3.1: releases 3.1 and the rehearsal, exit $$status"; exit $$status
 
-# The rehearsal's own checks: the stage's bad inputs, the MBIST and TAP
-# check on its netlist with release 3.1's as the bad input, and further DRC
-# draws until every window that holds a changed shape has been checked.
-# A draw is fixed by its seed; the draws run three at a time, at three
-# threads each. make signoff starts them as soon as the rehearsal's GDS is
-# made, beside its sign-off; metal-own-checks then finds them done and
-# judges the windows of all the draws and of the sign-off together.
-METAL_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10
+# The rehearsal's own checks: the stage's bad inputs, the window count's
+# bad inputs, the MBIST and TAP check on its netlist with release 3.1's as
+# the bad input, and further DRC draws until every window that holds a
+# changed shape has been checked.
+# A draw is fixed by its seed and the layout; the draws run three at a
+# time, at three threads each. The draws come up seldom on windows that
+# lie mostly over a table, such as those at the north edge where the
+# version bits change: of the sign-off's draw and 13 full draws (seeds 2
+# to 12, 51 and 92), only seed 51 drew column 4, row 11, and only seeds 9
+# and 92 column 4, row 12. These four seeds, with the sign-off's draw,
+# draw every window that holds a changed shape of the rehearsal on
+# release 3.1's layout (run 53). make signoff starts them as soon as the
+# rehearsal's GDS is made, beside its sign-off; metal-own-checks then
+# finds them done and judges the windows of all the draws and of the
+# sign-off together.
+METAL_DRC_SEEDS ?= 11 12 51 92
 METAL_DRC_FOLDERS = build/signoff/sfu_metal $(foreach seed,$(METAL_DRC_SEEDS),build/signoff/drc_metal_seed$(seed))
 
 .PHONY: metal-own-checks metal-drc-draws
@@ -227,7 +235,7 @@ metal-drc-draws:
 # The draws are made again unless each log holds a passed drc line
 metal-own-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory metal-cases || status=1; \
+	$(MAKE) --no-print-directory metal-cases drc-windows-cases || status=1; \
 	$(MAKE) --no-print-directory check-mbist check-mbist-cases NL_RELEASE=metal || status=1; \
 	for seed in $(METAL_DRC_SEEDS); do \
 	    grep -qE "^ *PASS +drc" $(METAL_LOGS)/drc_seed$$seed.log 2>/dev/null || \
@@ -260,12 +268,22 @@ drc-eco-windows:
 	$(DRC_ECO_WINDOWS) $(DRC_ECO_RUNS)
 
 # A run folder without window files must stop the count, and a DEF compared
-# with itself must stop the list of changed windows
+# with itself must stop the list of changed windows. A window that lies
+# mostly over a table, beside a window full of cells whose edge cells its
+# file holds too, must be counted on its own column: the two files must
+# give two windows, columns 16 and 17 of row 9.
 drc-windows-cases:
 	@rm -rf $(BUILD)/drc_windows_case && mkdir -p $(BUILD)/drc_windows_case/drc
 	@$(DRC_WINDOWS) $(BUILD)/drc_windows_case > $(LOGS)/drc_windows_case.log 2>&1; status=$$?; \
 	if [ $$status -eq 2 ]; then echo "drc-windows-cases: an empty run stops the count as it should"; \
 	else echo "drc-windows-cases: an empty run gave exit $$status, not 2"; exit 1; fi
+	@rm -rf $(BUILD)/drc_windows_table && $(KLAYOUT_PY) tests/cases/drc_window_table_edge.py $(BUILD)/drc_windows_table
+	@$(KLAYOUT_PY) scripts/drc_windows.py --def $(BUILD)/drc_windows_table/die.def --expect 2 $(BUILD)/drc_windows_table \
+	    > $(LOGS)/drc_windows_table.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^covered 2 of 247" $(LOGS)/drc_windows_table.log && \
+	    ! grep -qE "^unchecked column 1[67] row  9 " $(LOGS)/drc_windows_table.log; then \
+	    echo "drc-windows-cases: a window over a table is told from its neighbour as it should"; \
+	else echo "drc-windows-cases: a window over a table was not told from its neighbour (exit $$status, $(LOGS)/drc_windows_table.log)"; exit 1; fi
 
 # The release run's draw alone leaves windows of release 1.1's changes
 # unchecked, which must fail, and release 1.0's DEF against itself changes
