@@ -581,8 +581,8 @@ and passes.
        section 15.5).
      - own scan shift and capture checks on release 3.1's final netlist;
        spare check (make spares-check), flip-flops on the chains
-     - closed (run 48: 110 spare flops on the chains of 354 and 355
-       registers, scan and capture pass)
+     - closed (runs 48 and 52: 110 spare flops on the chains of 354 and
+       355 registers, scan and capture pass)
    * - R36
      - A rehearsal that edits only the two tie nets of the version bits
        in the west band exercises no timing. Cutting a spare's input off
@@ -601,9 +601,9 @@ and passes.
      - sfu_metal sign-off; own MBIST and TAP check reading 0x65F75001 on
        the rehearsal's netlist, with release 3.1's netlist as its bad
        input
-     - closed (run 49: SIGNOFF PASS, 29 passed, no repair; 11 nets
-       changed, cells added, moved and removed 0; MBIST and TAP check
-       reads 0x65F75001, release 3.1's netlist fails it)
+     - closed (runs 49 and 53: SIGNOFF PASS, 29 passed, no repair; 11
+       nets changed, cells added, moved and removed 0; MBIST and TAP
+       check reads 0x65F75001, release 3.1's netlist fails it)
    * - R37
      - When a few nets are routed again, the router also moves their
        neighbours and the clock trunks, and a frozen table of the base
@@ -619,9 +619,9 @@ and passes.
        (implementation specification, section 15.8).
      - frozen check of sfu_metal; DRC windows of the rehearsal (make
        metal-drc-windows)
-     - open (run 49: frozen check passed, M6 and V5 and above unchanged;
-       runs 49 and 50: 7 of the 9 changed windows checked by the
-       sign-off draw and seeds 2 to 7, column 4 rows 11 and 12 left)
+     - closed (runs 49 and 53: frozen check passed, M6 and V5 and above
+       unchanged; run 53: the sign-off's draw and seeds 11, 12, 51 and
+       92 checked all 9 changed windows)
    * - R38
      - A fix that adds one gate to a stage 5 or stage 7 cone takes an LVT
        NAND2 up to 15 um away. That costs about 27 ps at SS, and about
@@ -637,9 +637,9 @@ and passes.
        and 15.8).
      - sfu_metal sign-off, timing at SS and FF with no repair;
        integration notes, section 12; SLVT share check
-     - closed (run 49: every changed path keeps +183.4 ps of setup or
-       more at SS and +50.2 ps of hold or more at FF with no repair;
-       run 48: SLVT share 11.81%)
+     - closed (run 53: every changed path keeps +182.8 ps of setup or
+       more at SS and +49.7 ps of hold or more at FF with no repair;
+       run 52: SLVT share 11.86%)
    * - R39
      - A 15 um rule that counts groups of either clock lets the clk MBIST
        controller at the north end of the west band have only tck
@@ -652,8 +652,8 @@ and passes.
        rule is counted on each register's own clock (implementation
        specification, sections 15.3 and 15.4).
      - spare check (make spares-check)
-     - closed (run 48: tck groups beside the TAP, worst 13.21 um for tck
-       and 12.86 um for clk)
+     - closed (run 52: tck groups beside the TAP, worst 13.16 um for tck
+       and 13.00 um for clk)
    * - R40
      - The spares go in after global placement and before the clock
        tree, when no nearest clk leaf exists for a spare flip-flop to
@@ -666,8 +666,8 @@ and passes.
        specification, section 15.5).
      - spare check (make spares-check), flip-flops on the tree; own clock
        check
-     - closed (run 48: 114 spare flops on their clock port through
-       buffers only, skew 31.9 ps at SS)
+     - closed (run 52: 114 spare flops on their clock port through
+       buffers only, skew 32.3 ps at SS)
    * - R41
      - Synthesis optimizes through instantiated cells of constant
        function, so without a keep mark the version bits fold as before
@@ -678,8 +678,8 @@ and passes.
        specification, section 15.6).
      - spare check (make spares-check), with a netlist whose version
        bits synthesis folded as its bad input
-     - closed (run 48: release 3.0's folded netlist and a folding case
-       fail the revision record)
+     - closed (runs 48 and 52: release 3.0's folded netlist and a
+       folding case fail the revision record)
    * - R42
      - The first spare figures were high. About 45 groups meet the 15 um
        rule and a group takes about 1.8 um2, while 60 to 80 groups would
@@ -706,5 +706,5 @@ and passes.
        (implementation specification, sections 15 and 15.6).
      - implementation specification, section 15; spare counts in release
        3.1's first trial (run 46)
-     - closed (run 48 and the README: design cells and spares counted
+     - closed (run 52 and the README: design cells and spares counted
        apart)

@@ -968,8 +968,8 @@ abstract.
 The timing models were written on release 3.1's layout and are read as
 section 7.2 gives. The resolved SDC of each mode differs from release
 3.0's in two lines, which name the registers whose arrival the port
-budgets count from (``gen_lane[0].u_lane.exp_valid4`` for ``clk`` and
-``u_tap.ir_shift[2]`` for ``tck``, in place of
+budgets count from (``gen_pair.u_pair_writeback.gen_stage[4].tag[6]``
+for ``clk`` and ``u_tap.dr_shift[2]`` for ``tck``, in place of
 ``gen_lane[2].u_lane.zeros3[4]`` and ``u_tap.dr_shift[9]``). The TAP table,
 ``views/release_3.1/sfu_tap.txt``, differs from release 3.0's only in
 its paragraph on the IDCODE, which gives version 5 and the revision

@@ -2168,6 +2168,18 @@ would be clocked only while that gate is enabled. The tree builder stops
 on a fixed flip-flop, so the spare flip-flops are left free through the
 clock tree stage and fixed after it.
 
+The branch padding of section 8 balances each branch by the mean of all
+its registers, and with the spare flip-flops in the lane branches the
+port registers' group came to 26.7 ps at SS (run 48), over its 25 ps
+target. Release 3.1's tree stage therefore fits that group after the
+padding and ahead of repair: the buffer or clock gate next to the latest
+port register, or one of the two above it, is sized one step stronger, or
+the one next to the earliest one step weaker, one step at a time, while
+the group narrows, the skew over every register and table does not widen,
+and no table comes closer to its address registers than the padding's 3
+ps. The trunk, taps, pads and the tables' gates are not touched, and no
+table clock is moved on purpose (run 51).
+
 15.6 Revision cells
 -------------------
 
@@ -2370,44 +2382,46 @@ Release 3.1's first trial (run 46) met the floorplan's acceptance rule
 with the spares in it, 2 overflowed gcell edges after repair and no
 detailed-route violation, but global-route repair took the SLVT share to
 22.4%. Release 2.0's SLVT recovery brought it back to 11.8% (run 47), and
-that layout was signed off with its figures recorded in run 48. The
-figures below are run 48's and those of the own checks on its final
-netlist, beside release 3.0's (run 43).
+that layout was signed off in run 48 with the port registers' group at
+26.7 ps, over its 25 ps target. The fit of section 15.5 narrowed the group
+(run 51), and that layout was signed off with its figures recorded in run
+52. The figures below are run 52's and those of the own checks on its
+final netlist, beside release 3.0's (run 43).
 
 =====================================  ======================  ======================
 Figure                                 Release 3.1             Release 3.0
 =====================================  ======================  ======================
 spare groups, clk and tck              55 and 2                none
 spare cells, area                      743, 101.5 um2          none
-worst distance to a group, clk, tck    12.86 um, 13.21 um      -
+worst distance to a group, clk, tck    13.00 um, 13.16 um      -
 starting utilization                   68.00% (run 46)         68.01%
-utilization of the routed core         74.41%                  73.52%
-standard cells beside the tables       62.97% of 11,743 um2    61.4%
-                                       (62.11% without the
+utilization of the routed core         74.34%                  73.52%
+standard cells beside the tables       62.85% of 11,743 um2    61.4%
+                                       (61.99% without the
                                        spares)
-global-route overflow after repair     1 gcell edge (run 47)   4 gcell edges
+global-route overflow after repair     6 gcell edges (run 51)  4 gcell edges
 detailed-route violations              0                       0
-setup, func, capture and mbist, SS     +30.1 ps                +33.6 ps
-setup, shift, SS                       +50.1 ps                +64.8 ps
-setup, every mode, FF                  +19.8 ps                +29.2 ps
-hold, every mode, SS                   +25.2 ps                +25.1 ps
-hold, every mode, FF                   +9.2 ps                 +9.7 ps
-workload power, TT (estimate)          49.02 mW                48.18 mW
-static drop, VDD and VSS (estimate)    1.22%, 0.99%            1.17%, 0.94%
-SLVT share, all cells                  11.81%                  11.16%
-SLVT share, design cells alone         11.04%                  11.16%
-clk insertion at SS                    314.8 ps                300.6 ps
-clk skew at SS, TT and FF              31.9, 24.3, 23.8 ps     27.7, 18.4, 17.9 ps
-port registers' group at SS            26.7 ps                 23.2 ps
-tables after their address, SS         at least +6.8 ps        at least +2.7 ps
+setup, func, capture and mbist, SS     +37.5 ps                +33.6 ps
+setup, shift, SS                       +47.7 ps                +64.8 ps
+setup, every mode, FF                  +18.6 ps                +29.2 ps
+hold, every mode, SS                   +24.0 ps                +25.1 ps
+hold, every mode, FF                   +9.4 ps                 +9.7 ps
+workload power, TT (estimate)          49.01 mW                48.18 mW
+static drop, VDD and VSS (estimate)    1.21%, 0.99%            1.17%, 0.94%
+SLVT share, all cells                  11.86%                  11.16%
+SLVT share, design cells alone         11.08%                  11.16%
+clk insertion at SS                    315.8 ps                300.6 ps
+clk skew at SS, TT and FF              32.3, 24.0, 24.1 ps     27.7, 18.4, 17.9 ps
+port registers' group at SS            22.2 ps                 23.2 ps
+tables after their address, SS         at least +6.4 ps        at least +2.7 ps
 chains                                 354 and 355 registers,  347 and 348 registers
                                        110 spare flops
-placed cells without taps              50,482 and 743 spares   50,073
-wire length                            291,446 um              281,537 um
+placed cells without taps              50,263 and 743 spares   50,073
+wire length                            293,271 um              281,537 um
 =====================================  ======================  ======================
 
 The thinnest setup margin is ``tdo`` at FF. The port registers' group
-misses the 25 ps target of section 8.1 by 1.7 ps at SS, within its 53.3
-ps limit, which the clock check measures and does not enforce. The spares cost about 0.8 mW and 3.5% of
-wire length against release 3.0, more than the 0.3 to 0.5 mW estimated in
-section 15.7. The rehearsal's results are given in its run record.
+meets the 25 ps target of section 8.1 at SS (19.8 ps at TT and FF). The
+spares cost about 0.8 mW and 4.2% of wire length against release 3.0,
+more than the 0.3 to 0.5 mW estimated in section 15.7. The rehearsal's
+results are given in its run record (run 53).

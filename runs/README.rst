@@ -32,8 +32,9 @@ before extraction and gives the layout's view at global route. Runs 41 on
 are of release 3.0, the compact derivative, and ``signoff.csv`` holds run
 43's figures (``sfu_compact``); run 41 gives the layout's own view after
 extraction. Runs 46 on are of release 3.1, the compact die with spare
-cells, and ``signoff.csv`` holds run 48's figures (``sfu_spares``); runs 46
-and 47 give the layout's own view after extraction, and their cell area
+cells, and ``signoff.csv`` holds run 52's figures (``sfu_spares``) and run
+53's (``sfu_metal``, the metal-only rehearsal); runs 46, 47 and 51 give the
+layout's own view after extraction, and the cell area of release 3.1
 includes the 743 spare cells.
 
 The runs are listed below.
@@ -90,6 +91,11 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 46   2026-12-22 04:58  ECO round    +24.4     0      +9.9     2         0      7,393 um2   74.4%  release 3.1, first trial, 57 spare groups, SLVT 22.4%
 47   2026-12-22 05:11  ECO round    +17.2     0      +9.5     1         0      7,395 um2   74.4%  SLVT recovery to 11.8%, tck groups LVT, tie nets renamed
 48   2026-12-22 05:50  sign-off     +19.8     0      +9.2     1         0      7,395 um2   74.4%  release 3.1 recorded, SIGNOFF PASS, own checks
+49   2026-12-22 17:04  sign-off     +19.8     0      +9.2     -         0      7,395 um2   74.4%  rehearsal on run 48, SIGNOFF PASS, 11 nets, no repair
+50   2026-12-22 18:45  sign-off     +19.8     0      +9.2     1         0      7,395 um2   74.4%  clean checkout c59c957, six sign-offs, stopped in draws
+51   2026-12-22 20:30  layout       +8.3      0      +9.5     6         0      -           74.3%  release 3.1, port group fitted after the tree, 22.8 ps
+52   2026-12-22 20:51  sign-off     +18.6     0      +9.4     6         0      7,381 um2   74.3%  release 3.1 recorded again, SIGNOFF PASS, group 22.2 ps
+53   2026-12-22 21:55  sign-off     +18.6     0      +9.4     -         0      7,381 um2   74.3%  rehearsal on run 52, SIGNOFF PASS, 9 of 9 DRC windows
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -152,4 +158,7 @@ Run    Subject
 48     release 3.1 signed off and recorded, and its own checks
 49     metal-only rehearsal on release 3.1, signed off and recorded
 50     clean checkout: six sign-offs passed, stopped in DRC draws
+51     release 3.1's port registers' clock group fitted after the tree
+52     release 3.1 signed off again and recorded, and its own checks
+53     metal-only rehearsal on run 52's layout, its DRC windows closed
 =====  ===========================================================
