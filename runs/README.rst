@@ -96,6 +96,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 51   2026-12-22 20:30  layout       +8.3      0      +9.5     6         0      -           74.3%  release 3.1, port group fitted after the tree, 22.8 ps
 52   2026-12-22 20:51  sign-off     +18.6     0      +9.4     6         0      7,381 um2   74.3%  release 3.1 recorded again, SIGNOFF PASS, group 22.2 ps
 53   2026-12-22 21:55  sign-off     +18.6     0      +9.4     -         0      7,381 um2   74.3%  rehearsal on run 52, SIGNOFF PASS, 9 of 9 DRC windows
+54   2026-12-22 23:38  sign-off     +18.6     0      +9.4     6         0      7,381 um2   74.3%  clean checkout 439433a, six sign-offs, --release, 98 min
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -161,4 +162,5 @@ Run    Subject
 51     release 3.1's port registers' clock group fitted after the tree
 52     release 3.1 signed off again and recorded, and its own checks
 53     metal-only rehearsal on run 52's layout, its DRC windows closed
+54     clean checkout: five releases and the rehearsal signed off in 98 min
 =====  ===========================================================
