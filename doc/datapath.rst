@@ -9,7 +9,7 @@ Transcendental slot: lane datapath
 1. Design
 =========
 
-Each of the four evaluator lanes computes one FP32 result per cycle by
+Each of the six evaluator lanes computes one FP32 result per cycle by
 piecewise quadratic interpolation. The reduced argument selects a segment
 of a table function, and the lane evaluates
 
@@ -227,12 +227,12 @@ for 24-bit units (20 bits), the lane computes
   ``C0 * 2^16`` and adds ``L = m * 2^23``, and the others have ``L = 0``;
 * ``P = floor(T / 2^15)``, a signed number with 29 fraction bits.
 
-Exact results replace ``P`` (section 6.2). A negative ``P`` is taken as 0,
-and a log2 ``P`` of ``2^31`` or more as ``2^31 - 1``. The magnitude ``M``
-has 39 bits. For LOG2 outside the band it is ``{I, F}``, with
-``I = e`` and ``F = P[30:0]`` for ``e >= 0``, and with the one's
-complements ``~e[7:0]`` and ``~P[30:0]`` for ``e < 0``. For the other
-functions ``M = P``.
+Exact results of RCP, RSQ, EXP2 and SIN replace ``P`` (section 6.2). A
+negative ``P`` is taken as 0, and a log2 ``P`` of ``2^31`` or more as
+``2^31 - 1``. The magnitude ``M`` has 39 bits. For LOG2 outside the band
+it is ``{I, F}``, with ``I = e`` and ``F = P[30:0]`` for ``e >= 0``, and
+with the one's complements ``~e[7:0]`` and ``~P[30:0]`` for ``e < 0``.
+For the other functions ``M = P``.
 
 With ``k`` the leading zeros of ``M``, the mantissa is bits 38:15 of
 ``M << k``, the guard bit is bit 14 and the sticky bit is the OR of bits
@@ -319,7 +319,8 @@ The following results are exact. They are checked by the accuracy proof
 * RCP of ``±2^k`` is ``±2^-k``, including subnormal results for ``k = 127``
   and +inf for ``k <= -128``.
 * RSQ of ``2^(2k)`` is ``2^-k``.
-* LOG2 of ``2^k`` is ``k``, for every ``k`` from -149 to 127.
+* LOG2 of ``2^k`` is ``k``, for every ``k`` from -149 to 127, with the fitted
+  tables (word 24 of table B).
 * EXP2 of an integer ``n`` is ``2^n`` for ``-149 <= n <= 127``.
 * SIN of a multiple of 1/2 is +0. SIN of ``n + 1/4`` is +1 and SIN of
   ``n + 3/4`` is -1, for every integer ``n``.
