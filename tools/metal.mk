@@ -64,15 +64,15 @@ endif
 
 # Release 1.0's hand-off script and mode files, as for release 3.1, on the
 # rehearsal's own build folder. The views are built and checked, and none
-# is released. The interface document gives release 3.1's IDCODE, so the
-# rehearsal's TAP table is made from a copy with version 6 in its place.
+# is released. Release 3.1's TAP part gives its IDCODE, so the rehearsal's
+# TAP table is made from a copy with version 6 in its place.
 METAL_TAP_DOC = $(METAL)/interface.rst
 
 METAL_HANDOFF_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL) LAST_STAGE=14_metal \
     SYNTH_NETLIST=$(METAL)/synth/sfu_synth.v HANDOFF_TAP_DOC=$(METAL_TAP_DOC) \
     layout_stage= speed_stage= compact_stage= spares_stage=
 
-$(METAL_TAP_DOC): doc/interface.rst
+$(METAL_TAP_DOC): doc/release_3.1/interface_tap.rst
 	@mkdir -p $(METAL)
 	sed 's/IDCODE is 0x55F75001: version 5 /IDCODE is 0x65F75001: version 6 /' $< > $@
 	@grep -q "IDCODE is 0x65F75001" $@ || { echo "metal-handoff: no IDCODE of release 3.1 to change in $<"; rm -f $@; exit 1; }

@@ -4,7 +4,7 @@
 
 SPARES_HANDOFF      = $(SPARES)/handoff
 SPARES_CASES        = $(SPARES)/handoff_work/spares_cases
-SPARES_TAP_DOC     ?= doc/interface.rst
+SPARES_TAP_DOC     ?= doc/release_3.1/interface_tap.rst
 SPARES_IDCODE      := 0x55F75001
 SPARES_OUTLINE     ?= 181.872 x 121.500 um
 SPARES_RELEASE_DIR ?= views/release_3.1
