@@ -43,6 +43,7 @@ include tools/spares_spare_check.mk
 include tools/spares_checks.mk
 include tools/spares_handoff.mk
 include tools/metal.mk
+include tools/repair.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages

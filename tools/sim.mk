@@ -5,8 +5,8 @@
 FLOW_HOME    ?= /opt/orfs/flow
 
 # Release whose final netlist is checked: 1.0, 1.1 (the test ECO), 2.0
-# (the 1.0 GHz speed grade), 3.0 (the compact derivative) or 3.1 (the
-# compact derivative with spare cells). Releases 1.1, 2.0, 3.0 and 3.1 run
+# (the 1.0 GHz speed grade), 3.0 (the compact derivative), 3.1 (the
+# compact derivative with spare cells) or 3.1.1 (its reset repair). Releases 1.1, 2.0, 3.0 and 3.1 run
 # the patched benches of build/sfu_eco/src, build/sfu_1ghz/src,
 # build/sfu_compact/src and build/sfu_spares/src.
 NL_RELEASE     ?= 1.0
@@ -105,8 +105,32 @@ NL_SPARE_CELLS  ?= spare_*
 NL_MIXED_CASE   ?= tests/cases/bad_clock_mixed_lane1.tcl
 NL_MIXED_CORNER ?= fast
 NL_MIXED_SPEF   ?= $(NL_SPEF_FAST)
+else ifeq ($(NL_RELEASE),3.1.1)
+# Release 3.1.1, the reset repair, laid out by release 3.1's flow with its
+# own mode files, and with release 3.1's netlist as the MBIST check's bad
+# input
+NL_REPAIR_SRC   := build/sfu_repair/src
+NL_FINAL        ?= build/sfu_repair/final
+NL_WORK         ?= build/nl_repair
+NL_SPEF_DIR     ?= build/signoff/sfu_repair/parasitics
+NL_SYNTH        ?= build/sfu_repair/synth/sfu_synth.v
+NL_TB           ?= $(NL_REPAIR_SRC)/tb
+NL_GATED_TABLES ?= 12
+NL_TB_READY     := $(NL_REPAIR_SRC)/applied
+NL_ACCESS_BENCH ?= $(NL_REPAIR_SRC)/tb/netlist/sfu_nl_access_tb.sv
+NL_ACCESS_READY := $(NL_REPAIR_SRC)/applied
+NL_SDC          ?= constraints/repair/sfu_func.sdc
+NL_SHIFT_SDC    ?= constraints/repair/sfu_shift.sdc
+NL_SLVT_TARGET  ?= 20
+NL_TABLE_GATES  ?= traced
+NL_MBIST_EARLIER := tests/cases/bad_mbist_release31_repair.txt
+NL_SPARE_CELLS  ?= spare_*
+NL_REFERENCE    ?= $(NL_WORK)/reference/sfu_synth_spares.v
+NL_MIXED_CASE   ?= tests/cases/bad_clock_mixed_lane1.tcl
+NL_MIXED_CORNER ?= fast
+NL_MIXED_SPEF   ?= $(NL_SPEF_FAST)
 else ifneq ($(NL_RELEASE),1.0)
-$(error NL_RELEASE is $(NL_RELEASE), not 1.0, 1.1, 2.0, 3.0, 3.1 or metal)
+$(error NL_RELEASE is $(NL_RELEASE), not 1.0, 1.1, 2.0, 3.0, 3.1, 3.1.1 or metal)
 endif
 
 NL_FINAL     ?= build/sfu/final
