@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/spares/config.tcl",
     "sdc": [
-      "constraints/sfu_impl.sdc"
+      "constraints/repair/sfu_impl.sdc"
     ]
   },
   "goal": {
