@@ -124,36 +124,39 @@ ci-equivalence: $(PNR)/6_detail_place.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 # Release 1.0 from the RTL to the GDS through the ECO round first, since
-# every later release starts from its floorplan or its final layout, and
-# the patched sources of releases 1.1, 3.0 and 3.1, which the testbench
-# diffs of the later releases read, so that no two chains make them at
-# once. Then four chains side by side, each with a log of its own: release
-# 1.0's sign-off and own checks followed by release 1.1's ECO, release 2.0
-# laid out again at 1.0 GHz on release 1.0's floorplan, release 3.0 in the
-# compact outline, and release 3.1 in that outline followed by the
-# metal-only rehearsal on its final database, each with its sign-off and
-# own checks. The sign-off runs
-# take turns, one at a time, for memory, while the other chains build and
-# check. A sign-off's exit status is its verdict: OPEN, with every failure
-# pending, exits 0 and FAIL exits 1. A failed own check fails the target
-# too, and every step runs whatever an earlier one gave. For a release,
-# make signoff SIGNOFF_FLAGS=--release holds all six to the release bars.
+# every later release starts from its floorplan or its final layout, the
+# patched sources of releases 1.1, 3.0, 3.1 and 3.1.1, which the testbench
+# diffs and bench cases of the later releases read, and release 3.1's
+# layout, whose final DEF release 3.1.1's frozen table reads, so that no
+# two chains make them at once. Then five chains side by side, each with a
+# log of its own: release 1.0's sign-off and own checks followed by
+# release 1.1's ECO, release 2.0 laid out again at 1.0 GHz on release
+# 1.0's floorplan, release 3.0 in the compact outline, release 3.1 in that
+# outline followed by the metal-only rehearsal on its final database, and
+# release 3.1.1 in the same outline, each with its sign-off and own
+# checks. The sign-off runs take turns, one at a time, for memory, while
+# the other chains build and check. A sign-off's exit status is its
+# verdict: OPEN, with every failure pending, exits 0 and FAIL exits 1. A
+# failed own check fails the target too, and every step runs whatever an
+# earlier one gave. For a release, make signoff SIGNOFF_FLAGS=--release
+# holds all seven to the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := build/signoff_chains
 SIGNOFF_RUN    = flock $(SIGNOFF_LOGS)/turn signoff run
 
-signoff: synth $(FINAL)/sfu_final.gds handoff eco-sources compact-sources spares-sources
+signoff: synth $(FINAL)/sfu_final.gds handoff eco-sources compact-sources spares-sources repair-sources
+	$(MAKE) --no-print-directory spares-layout
 	@mkdir -p $(SIGNOFF_LOGS)
-	@pids=""; for chain in release_1.0 release_2.0 release_3.0 release_3.1; do \
+	@pids=""; for chain in release_1.0 release_2.0 release_3.0 release_3.1 release_3.1.1; do \
 	    $(MAKE) --no-print-directory signoff-$$chain > $(SIGNOFF_LOGS)/$$chain.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for chain in release_1.0 release_2.0 release_3.0 release_3.1; do \
+	for chain in release_1.0 release_2.0 release_3.0 release_3.1 release_3.1.1; do \
 	    echo "== $$chain"; grep -E "^(SIGNOFF|signoff-)" $(SIGNOFF_LOGS)/$$chain.log; \
 	done; \
 	echo "signoff: exit $$status"; exit $$status
 
-.PHONY: signoff-release_1.0 signoff-release_2.0 signoff-release_3.0 signoff-release_3.1
+.PHONY: signoff-release_1.0 signoff-release_2.0 signoff-release_3.0 signoff-release_3.1 signoff-release_3.1.1
 
 signoff-release_1.0:
 	@status=0; \
@@ -198,6 +201,16 @@ signoff-release_3.1:
 	wait $$draws || status=1; cat $(SIGNOFF_LOGS)/metal_drc_draws.log; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	echo "signoff-release_3.1: releases 3.1 and the rehearsal, exit $$status"; exit $$status
+
+# Release 3.1.1, whose frozen table reads release 3.1's final DEF, made
+# before the chains start
+signoff-release_3.1.1:
+	@status=0; \
+	$(MAKE) --no-print-directory repair-synth repair-layout repair-gds repair-handoff || status=1; \
+	$(MAKE) --no-print-directory repair-bench-cases || status=1; \
+	$(SIGNOFF_RUN) signoff/sfu_repair.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory repair-own-checks || status=1; \
+	echo "signoff-release_3.1.1: exit $$status"; exit $$status
 
 # The rehearsal's own checks: the stage's bad inputs, the window count's
 # bad inputs, the MBIST and TAP check on its netlist with release 3.1's as

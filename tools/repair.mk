@@ -124,10 +124,16 @@ repair-views-at-top: repair-handoff
 # the simulator reads the bench's includes from the current folder.
 REPAIR_BEFORE_CASES := $(sort $(wildcard tests/cases/repair_before_*.txt))
 REPAIR_BEFORE       := $(REPAIR)/bench_before
+REPAIR_BENCH_CELLS  := $(REPAIR)/bench_cells/asap7_cells.v
+
+ifneq ($(SPARES),$(REPAIR))
+$(REPAIR_BENCH_CELLS): scripts/sim_cells.py $(REPAIR_SRC)/applied
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/sim_cells.py --project-cells $(REPAIR_SRC)/tb/cells $@
+endif
 
 .PHONY: repair-bench-cases
 
-repair-bench-cases: $(REPAIR_SRC)/applied $(SPARES_SRC)/applied $(SPARES_BENCH_CELLS)
+repair-bench-cases: $(REPAIR_SRC)/applied $(SPARES_SRC)/applied $(REPAIR_BENCH_CELLS)
 	@[ -n "$(REPAIR_BEFORE_CASES)" ] || { echo "$@: no case found"; exit 1; }
 	@rm -rf $(REPAIR_BEFORE); status=0; \
 	for case in $(REPAIR_BEFORE_CASES); do \
@@ -142,7 +148,7 @@ repair-bench-cases: $(REPAIR_SRC)/applied $(SPARES_SRC)/applied $(SPARES_BENCH_C
 	    sed -i "s/32'h75F7_5001/32'h55F7_5001/" $$work/release_3.1/tb/sfu_tb_tap.svh; \
 	    for copy in release_3.1 repair; do \
 	        (cd $$work/$$copy && $(RELEASE_BENCH_SIM) $(patsubst $(REPAIR_SRC)/%,%,$(REPAIR_RTL)) tb/sfu_tb.sv \
-	            $(CURDIR)/$(SPARES_BENCH_CELLS) $$run +period_ns=1.066667 > run.log 2>&1); \
+	            $(CURDIR)/$(REPAIR_BENCH_CELLS) $$run +period_ns=1.066667 > run.log 2>&1); \
 	    done; \
 	    found=$$(grep "BENCH FAIL" $$work/release_3.1/run.log | grep -F "$$word" | head -n 1 | cut -c1-120); \
 	    if grep -q "BENCH FAIL" $$work/repair/run.log || [ "$$(tail -n 1 $$work/repair/run.log)" != "BENCH PASS" ]; then \
@@ -153,11 +159,40 @@ repair-bench-cases: $(REPAIR_SRC)/applied $(SPARES_SRC)/applied $(SPARES_BENCH_C
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Reach of the shader reset
+# ----------------------------------------------------------------------------
+# No table pin, table clock gate or MBIST status register may lie behind
+# the shader reset's synchronizer without a register between, on the final
+# layout. Release 3.1's final layout must fail, and a missing layout must
+# stop the check.
+RESET_REACH      = FLOW_HOME=$(FLOW_HOME) timeout 900 $(OPENROAD) -no_init -threads 4 -exit scripts/check_reset_reach.tcl
+RESET_REACH_LOGS = $(REPAIR)/reset_reach
+
+.PHONY: check-reset-reach check-reset-reach-cases
+
+check-reset-reach:
+	@mkdir -p $(RESET_REACH_LOGS)
+	@NL_DEF=$(REPAIR)/final/sfu_final.def $(RESET_REACH) > $(RESET_REACH_LOGS)/final.log 2>&1; status=$$?; \
+	sed -n '/^check reset reach/,$$p; /cannot run/p' $(RESET_REACH_LOGS)/final.log; exit $$status
+
+check-reset-reach-cases:
+	@mkdir -p $(RESET_REACH_LOGS)
+	@log=$(RESET_REACH_LOGS)/release_3.1.log; NL_DEF=$(SPARES)/final/sfu_final.def $(RESET_REACH) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^table_pins *FAIL" $$log; then \
+	    echo "check-reset-reach-cases: release 3.1's layout fails as it should: $$(grep '^table_pins' $$log)"; \
+	else echo "check-reset-reach-cases: release 3.1's layout gave exit $$status (log $$log)"; exit 1; fi
+	@log=$(RESET_REACH_LOGS)/missing.log; NL_DEF=$(REPAIR)/missing.def $(RESET_REACH) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 2 ] && grep -q "cannot run" $$log; then \
+	    echo "check-reset-reach-cases: a missing layout stops the check as it should"; \
+	else echo "check-reset-reach-cases: a missing layout gave exit $$status (log $$log)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 # Release 3.1's checks of the floorplan, the placed and routed layout, the
 # hand-off and the spares on the repair's build folder, with its version,
-# then the netlist checks of release 3.1.1. Every step runs whatever an
+# then the reach of the shader reset and the netlist checks of release
+# 3.1.1. Every step runs whatever an
 # earlier one gave.
 .PHONY: repair-own-checks ci-repair-rtl ci-repair-place
 
@@ -166,6 +201,7 @@ repair-own-checks:
 	$(REPAIR_VIEWS_MAKE) spares-check-floorplan spares-check-final spares-check-floorplan-cases \
 	    spares-handoff-cases || status=1; \
 	$(REPAIR_MAKE) spares-check spares-check-cases SPARES_CHECK_VERSION=7 || status=1; \
+	$(MAKE) --no-print-directory check-reset-reach check-reset-reach-cases || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=3.1.1 || status=1; \
 	echo "repair-own-checks: exit $$status"; exit $$status
 
