@@ -37,8 +37,9 @@ All functional ports are synchronous to the rising edge of ``clk``. Cycle
 "driven in cycle n" is stable before rising edge ``n+1``, where it is
 sampled.
 
-This document describes release 3.1 of the block, the base of the chip's
-cost-down derivative. Release 1.1 differs from release 1.0 in test
+This document describes release 3.1.1 of the block, which repairs the
+reset logic of release 3.1, the base of the chip's cost-down derivative.
+Release 1.1 differs from release 1.0 in test
 alone: no table is enabled while ``scan_en`` is high (section 9.2), and
 the IDCODE carries version 2. Release 3.0, the compact derivative, is
 release 1.1's logic laid out again in a die 20% smaller, with ``clk`` at
@@ -52,6 +53,15 @@ the same pins, with spare cells for repairs made in metal. Its ports and
 their operation are release 3.0's. Its scan chains are its own and also
 hold the spare flip-flops, and its IDCODE carries version 5 (section
 9.3).
+
+Release 3.1.1 is release 3.1 with two faults of the reset logic mended,
+laid out again in the same outline and with the same pins. A TAP reset
+never starts an MBIST run, however many rising edges of ``clk`` fall
+while ``trst_n`` is low (section 8.2). A shader reset that falls between
+two edges changes no table pin before the next edge, and the MBIST status
+takes it at that edge (section 8.1). Its scan chains are its own, and its
+IDCODE carries version 7. Releases 1.0 to 3.1 keep both faults, and the
+integration notes give what avoids them there.
 
 Release 2.0, the speed grade, is the same logic laid out in release 1.0's
 outline for ``clk`` at 1.0 GHz, with chains of its own and the IDCODE
@@ -177,7 +187,8 @@ that its last quad is granted. A configuration packet (table write, mode
 write or reserved) at the head of the queue is applied only when the slot
 is drained, and leaves the queue in the cycle it is applied. The slot is
 drained when no earlier accepted instruction is queued, has an ungranted
-quad, or has a beat between its grant and its write-back. A pair-group
+quad, or has a beat between its grant and its write-back. A beat stops
+counting in the cycle in which it is on write-back. A pair-group
 beat is in flight until its whole quad has left on write-back port 1, so
 operands of its second half that wait in the slot, and results of its
 first half that are held for the write-back, keep the slot from being
@@ -442,12 +453,22 @@ The datapath document lists any further mode registers of the lane.
 ``rst_n`` is low, and within the same cycle that it falls, ``op_ready``,
 ``rd_grant`` and both bits of ``wb_valid`` are low, so no transfer is
 offered or accepted. Packets in the queue and beats in the lanes are
-discarded. This includes a pair-group quad whose second half waits in the
+discarded at the first rising edge of ``clk`` after ``rst_n`` falls. A
+configuration packet applied in the cycle in which ``rst_n`` falls is
+applied at that edge. A high-half table write writes its whole word
+there. A low half and a mode write have no lasting effect, since the
+reset returns the holding and mode registers to their reset values at the
+same edge. No table's chip enable, write enable, address or clock gate
+changes between ``rst_n`` falling and that edge. This includes a pair-group quad whose second half waits in the
 slot or whose first results are held, so no part of a quad granted before
 the reset leaves on either write-back port after it. The mode registers
 and holding registers return to their reset values. The tables and the
-MBIST status keep their contents. An MBIST run that is pending or running
-is ended, and its status reads done and aborted.
+MBIST status keep their contents. The MBIST controller takes the reset
+from a register at that first edge, so that its run state and its status
+change together at the second rising edge after ``rst_n`` falls. An MBIST
+run that is pending or running is then ended, and its status reads done
+and aborted. The March C- sequence accesses no table in the cycle between
+the two edges, so a run that the reset ends writes no further word.
 
 ``clk`` must run while ``rst_n`` is low, for at least four cycles. After
 ``rst_n`` rises, ``op_ready`` rises at the third rising edge of ``clk`` at
@@ -457,6 +478,12 @@ starts afresh, with no pair-group grant counted in the cycle before.
 
 A shader reset alone leaves the TAP working. Its MBIST status stays
 readable, and a run request that has not started is refused (section 9.4).
+A request that the ``clk`` side takes at any of the first three rising
+edges of ``clk`` at which ``rst_n`` is sampled high is refused. One taken
+from the fourth such edge on, one edge after ``op_ready`` rises, starts
+the run. A request taken at the first rising edge after ``rst_n`` falls
+may start a run, which the reset ends at the next edge with the status
+of a refusal.
 
 8.2 TAP reset
 -------------
@@ -476,8 +503,11 @@ flip-flops, asynchronous in assertion and synchronized on release. It sees
 the TAP reset from the moment ``trst_n`` falls up to and including the
 second rising edge of ``clk`` at which ``trst_n`` is sampled high. At each
 rising edge of ``clk`` within that time, the status is cleared if no run
-is waiting or running at that edge, and a request that has reached the
-``clk`` side is answered without a run. The edges are listed below, with
+is waiting or running at that edge, and the answer to the request is set
+back to its value after power-up, as the TAP reset sets the request in
+the TAP. A request made before the TAP reset that has not started is
+thereby withdrawn and never starts a run, whether it has reached the
+``clk`` side or not. The edges are listed below, with
 T1 the first rising edge of ``clk`` at which ``trst_n`` is sampled high
 after it rose.
 
@@ -600,11 +630,11 @@ Code       Name      Length   Data register
 1111       BYPASS    1        captures 0
 =========  ========  =======  ===============================================
 
-The IDCODE is 0x55F75001: version 5 (bits 31:28), part number 0x5F75
+The IDCODE is 0x75F75001: version 7 (bits 31:28), part number 0x5F75
 (bits 27:12), manufacturer field 0x000 (bits 11:1) and bit 0 set. Release
-3.0 read 0x45F75001, release 2.0 0x35F75001, release 1.1 0x25F75001 and
-release 1.0 0x15F75001, with versions 4, 3, 2 and 1 and the same other
-fields. The manufacturer field is a parameter of the top level, set at
+3.1 read 0x55F75001, release 3.0 0x45F75001, release 2.0 0x35F75001,
+release 1.1 0x25F75001 and release 1.0 0x15F75001, with versions 5, 4,
+3, 2 and 1 and the same other fields. The manufacturer field is a parameter of the top level, set at
 chip integration.
 
 Each version bit is driven by a tie cell that abuts a tie cell of the
@@ -616,7 +646,7 @@ metal-only rehearsal on release 3.1, which is not a release, reads
 ------------------
 
 The MBIST register captures the status in Capture-DR and acts on its bit 0
-in Update-DR.
+at the rising edge of ``tck`` that leaves Update-DR.
 
 ======  ===========  ===========================================================
 Bit     Name         Capture value
@@ -649,14 +679,16 @@ is set is ignored. The clk side answers every request, and ``pending``
 clears two or three ``tck`` cycles after the answer.
 
 When a request reaches the clk side while the shader domain is out of
-reset, the TAP reset is not seen (section 8.2) and no run is waiting or
-running, the run starts. Starting clears
-``done``, ``aborted`` and ``fail`` and sets ``busy``, and from then on
-``op_ready`` is low. Packets already in the queue are processed, and the
-March C- sequence begins once the slot has drained and the queue is empty.
-A pair-group quad that is still in flight delays the start until it has
-left on write-back port 1.
-It runs on all twelve tables in parallel, at the functional clock, with
+reset (from the fourth rising edge of ``clk`` at which ``rst_n`` is
+sampled high, section 8.1), the TAP reset is not seen (section 8.2) and
+no run is waiting or running, the run starts. Starting clears ``done``,
+``aborted`` and ``fail`` and sets ``busy``. ``op_ready`` then falls at
+the third rising edge of ``clk`` after the ``tck`` edge that leaves
+Update-DR, or one edge later when the request's synchronizer resolves
+late, and stays low. Packets already in the queue are processed, and the
+March C- sequence begins once the slot has drained and the queue is
+empty. A pair-group quad that is still in flight delays the start until
+it has left on write-back port 1. It runs on all twelve tables in parallel, at the functional clock, with
 all-zero and all-one words, ten operations a word, which takes 2,560
 cycles and a few more to fill and empty its pipeline. At its end ``busy``
 clears, ``done`` sets, the request is answered and ``op_ready`` returns.
@@ -671,8 +703,15 @@ A result is read once ``pending`` and ``busy`` are both clear. ``done``,
 ``aborted`` and ``fail`` do not change from then until the next request
 starts a run, so a TAP read never mixes two runs.
 
-A run overwrites every table. They must be loaded again before the next
-instruction.
+A run overwrites every table. It leaves the mode and holding registers
+unchanged. The tables must be loaded again before the next instruction.
+
+A TAP reset withdraws a request that has not started (section 8.2), and
+``pending`` then reads 0 once the answer has reached the TAP. A run that
+is waiting or running goes on through a TAP reset, with ``busy`` at 1,
+and ``pending`` may read either value until the run ends. A request made
+in that time starts no run of its own. It is answered when that run ends,
+with that run's status.
 
 10. Requests that meet
 ======================
@@ -683,8 +722,8 @@ with the outcome.
 ===============================================  ==================================================
 Case                                             Outcome
 ===============================================  ==================================================
-configuration packet behind an instruction       applied after that instruction's last write-back
-                                                 on either port
+configuration packet behind an instruction       applied in the cycle of that instruction's last
+                                                 write-back on either port
 instruction behind a configuration packet        starts after the packet is applied
 two table writes to one word                     applied in order, the later one stays
 low halves for two tables, then one high half    the high half completes the later low half
@@ -706,5 +745,8 @@ full queue, head leaves in that cycle            op_ready high, a packet is acce
 shader reset during an MBIST run                 run ends, status done and aborted
 TAP reset during an MBIST run                    run finishes, status set as usual, or cleared
                                                  if the run ends before T2 (section 8.2)
+TAP reset with a run request not yet started     request withdrawn, no run (section 8.2)
+shader reset while a table write is applied      the write completes at the first edge, no other
+                                                 word changes (section 8.1)
 shader reset with a run request pending          refused, status done and aborted
 ===============================================  ==================================================

@@ -2425,3 +2425,141 @@ meets the 25 ps target of section 8.1 at SS (19.8 ps at TT and FF). The
 spares cost about 0.8 mW and 4.2% of wire length against release 3.0,
 more than the 0.3 to 0.5 mW estimated in section 15.7. The rehearsal's
 results are given in its run record (run 53).
+
+16. Release 3.1.1
+=================
+
+Release 3.1.1 repairs two faults of the reset logic that releases 1.0 to
+3.1 share, and times at sign-off the paths that the MBIST-active register
+starts. It is release 3.1's RTL with the repair, laid out again by
+release 3.1's flow in release 3.1's outline and with release 3.1's pins,
+and it takes release 3.1's place on the cost-down chip. Releases 1.0 to
+3.1 and the metal-only rehearsal stay as released and keep rebuilding to
+the checksums of run 54.
+
+16.1 Faults
+-----------
+
+The two faults and the untimed paths are listed below. Both faults can
+overwrite table words silently, and no release before 3.1.1 is free of
+them.
+
+==========================  ==================================================  =============================
+Case                        Fault in release 3.1                                Interface rule broken
+==========================  ==================================================  =============================
+TAP reset with no ``clk``   The clk side copies the request synchronizer's      section 8.2: a TAP reset
+edge inside ``trst_n``      output into its answer toggle while it sees the     never starts an MBIST run
+                            TAP reset, through T2. With no ``clk`` edge inside
+                            ``trst_n``, the synchronizer still holds the old
+                            request at T2, so the request and answer differ
+                            at T3 and a whole March C- run starts.
+``rst_n`` falling late in   The apply term of a configuration packet holds      sections 7.1 and 8.1: a
+a table write's apply       the shader reset, which asserts between edges. The  shader reset leaves the
+cycle                       tables' chip enable, write enable, address and      tables and the MBIST
+                            clock-gate enable change as soon as ``rst_n``       status unchanged
+                            falls, within the macro's 50 ps setup window of
+                            the next edge. The MBIST status registers take
+                            ``abort``, ``refuse`` and ``mbist_clear``, each
+                            an AND with the same reset, and can resolve apart.
+MBIST-active register at    Every sign-off mode holds the register constant     the requirements: setup and
+sign-off                    by case analysis, so its switching at the start     hold in every mode at SS
+                            and end of a run, into all twelve macros and their  and FF
+                            clock gates, was timed only by the layout flow's
+                            constraints.
+==========================  ==================================================  =============================
+
+16.2 Repair
+-----------
+
+The repair changes two RTL files and the IDCODE. ``make repair-sources``
+applies release 1.1's, 3.0's and 3.1's patches and then the repair's,
+listed below, to a copy in ``build/sfu_repair/src``, and
+``repair/design.json`` names the patched copies.
+
+============================  =========================================================
+Patch                         Change
+============================  =========================================================
+``repair/rtl.patch``          ``sfu_mbist``: the shader reset through a register
+                              (``reset_seen``) for the run state, the run events and
+                              the status, no March access while it is set, and the
+                              answer toggle cleared with the status while the TAP
+                              reset is seen. ``sfu_intake``: the apply term without
+                              the reset. ``sfu_tap``: version field 7.
+``repair/tb.patch``           expected IDCODE 0x75F75001, and the tests of section 16.4
+``repair/tb_netlist.patch``   netlist benches with IDCODE 0x75F75001
+============================  =========================================================
+
+The MBIST controller's run state, its run events and its status now take
+the shader reset from one register, so that all of them resolve at the
+same edge, the second after ``rst_n`` falls, and a reset that falls close
+to an edge can no longer leave them apart. In the cycle between the two
+edges the March C- sequence accesses no table, so a run that the reset
+ends writes no further word. A request taken at any of the first three
+edges at which ``rst_n`` is sampled high is refused, and one taken from
+the fourth on starts the run, one edge later than in release 3.1.
+
+While the TAP reset is seen, the controller sets its answer toggle to 0,
+the value that the TAP reset gives the request toggle in the TAP, instead
+of copying the request synchronizer. The two toggles then agree however
+many ``clk`` edges fall inside ``trst_n``, and a request made before the
+TAP reset is withdrawn.
+
+A configuration packet in its apply cycle is applied at the edge where the
+reset is first sampled, as any other cycle's packet is. The queue's valid
+bits are cleared at that edge, so no packet is applied later. No signal
+that reaches a table pin or a table's clock gate then depends on the
+reset between edges. The holding and mode registers, which the reset
+clears, still take the reset as before.
+
+No other RTL change is made. The register count rises by one
+(``reset_seen``), which joins a chain.
+
+16.3 Layout and constraints
+---------------------------
+
+Release 3.1.1 runs release 3.1's stage scripts, settings and stage hooks
+unchanged, with its own netlist, in ``build/sfu_repair``. Its spare
+groups, revision pairs and chains are placed and stitched again by those
+stages. Its layout constraints equal release 3.1's and lie in
+``constraints/repair`` beside its four mode files. These are release
+1.0's modes with the MBIST-active register left free in each, so that the
+sign-off times every path the register starts, at SS and FF, as it
+switches. The register lies on a chain and shifts in shift mode too. No
+exception is added.
+
+Release 3.1.1 is signed off with the configuration ``sfu_repair``
+(``signoff/sfu_repair.toml``), which includes its locked limits (release
+3.1's), its modes (``signoff/sfu_repair_modes.toml``), the settings
+common to all releases and release 3.0's feed points. Its frozen table
+starts from release 3.1's final DEF and keeps ``ports``, ``pins``,
+``pin_order`` and ``outline``.
+
+16.4 Tests
+----------
+
+The testbench's patch adds the checks below to existing runs. Each fails
+on release 3.1's RTL and passes on release 3.1.1's, and ``make
+repair-bench-cases`` holds both outcomes for every run named in
+``tests/cases/repair_before_*.txt``.
+
+=========================================  ==============================================
+Check                                      Holds
+=========================================  ==============================================
+TAP reset with ``clk`` stopped low         after a finished run, no run starts,
+throughout ``trst_n``                      ``op_ready`` stays high, the status reads
+                                           clear and results come from the loaded tables
+TAP reset shorter than a ``clk`` period,   the same
+between two edges
+``rst_n`` falling 30 ps before the edge    no table's chip enable, write enable or
+that ends a high half's apply cycle        address changes before that edge, the write
+                                           lands whole or not at all, and no other word
+                                           changes
+=========================================  ==============================================
+
+The own checks of section 10 and the spare check of section 15.9 run on
+release 3.1.1's final netlist and layout as for release 3.1, with IDCODE
+0x75F75001 and release 3.1's final netlist as the MBIST and TAP check's
+bad input. ``make report-register-slack`` gives the setup and hold slack
+of every path from the MBIST-active register in the mbist mode at SS and
+FF, under release 3.1.1's mode file and under release 3.1's, which times
+none.
