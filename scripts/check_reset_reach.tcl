@@ -23,9 +23,10 @@ proc setting {name {default ""}} {
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-set def_file [setting NL_DEF]
-set sdc      [setting NL_SDC constraints/repair/sfu_func.sdc]
-set source   [setting RESET_SOURCE u_shader_reset.stage2*]
+set def_file    [setting NL_DEF]
+set sdc         [setting NL_SDC constraints/repair/sfu_func.sdc]
+set source      [setting RESET_SOURCE u_shader_reset.stage2*]
+set hold_source [setting RESET_HOLD u_intake.reset_seen*]
 foreach file [list $def_file $sdc] {
     if {![file readable $file]} {
         give_up "cannot read $file"
@@ -110,6 +111,39 @@ foreach {name patterns} $kinds {
     }
 }
 puts [format "%-14s       %d reached, all cleared by the reset" others $others]
+
+# ----------------------------------------------------------------------------
+# Table writes held by the registered reset
+# ----------------------------------------------------------------------------
+# The queue's registers may take the reset at the first edge or miss it,
+# as it asserts between edges. Every table's write enable must lie behind
+# the intake's registered copy of the reset, which holds off a write in the
+# cycle after that edge whatever the queue took.
+set write_pins [get_pins -quiet *u_macro/we_in]
+set hold_clock [get_pins -quiet $hold_source/CLK]
+if {[llength $write_pins] == 0} {
+    give_up "no table write enable found"
+}
+if {[llength $hold_clock] != 1} {
+    set failed 1
+    puts [format "%-14s FAIL  %s matches %d registers, not 1" write_hold $hold_source [llength $hold_clock]]
+} else {
+    set held 0
+    foreach pin $write_pins {
+        if {[llength [find_timing_paths -from $hold_clock -to $pin -path_delay max]] == 1} {
+            incr held
+        }
+    }
+    if {$held == [llength $write_pins]} {
+        puts [format "%-14s PASS  %d of %d table write enables behind %s" write_hold $held [llength $write_pins] \
+                  [get_full_name $hold_clock]]
+    } else {
+        set failed 1
+        puts [format "%-14s FAIL  %d of %d table write enables behind %s" write_hold $held [llength $write_pins] \
+                  [get_full_name $hold_clock]]
+    }
+}
+
 if {$failed} {
     puts "reset reach: FAIL"
     exit 1
