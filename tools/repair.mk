@@ -162,9 +162,10 @@ repair-bench-cases: $(REPAIR_SRC)/applied $(SPARES_SRC)/applied $(REPAIR_BENCH_C
 # Reach of the shader reset
 # ----------------------------------------------------------------------------
 # No table pin, table clock gate or MBIST status register may lie behind
-# the shader reset's synchronizer without a register between, on the final
-# layout. Release 3.1's final layout must fail, and a missing layout must
-# stop the check.
+# the shader reset's synchronizer without a register between, and every
+# table's write enable must lie behind the intake's registered copy of the
+# reset, on the final layout. Release 3.1's final layout must fail, and a
+# missing layout must stop the check.
 RESET_REACH      = FLOW_HOME=$(FLOW_HOME) timeout 900 $(OPENROAD) -no_init -threads 4 -exit scripts/check_reset_reach.tcl
 RESET_REACH_LOGS = $(REPAIR)/reset_reach
 
