@@ -74,13 +74,13 @@ ci-place: detail-place check-floorplan check-cases
 check: check-floorplan check-cases
 
 # Continuous integration: the sign-off's checks of the RTL and bench, of
-# release 1.0 and of the patched RTL and bench of releases 1.1, 2.0, 3.0
-# and 3.1, the flow through placement and scan stitching of releases 1.0,
-# 2.0, 3.0 and 3.1 held to the floorplan and scan targets, release 1.0's
-# placed netlist proved equal to the RTL, and the early sign-off of the four
-# placed designs
+# release 1.0 and of the patched RTL and bench of releases 1.1, 2.0, 3.0,
+# 3.1 and 3.1.1, the flow through placement and scan stitching of releases
+# 1.0, 2.0, 3.0, 3.1 and 3.1.1 held to the floorplan and scan targets,
+# release 1.0's placed netlist proved equal to the RTL, and the early
+# sign-off of the five placed designs
 ci: ci-rtl ci-place ci-equivalence early ci-speed-rtl ci-speed-place ci-compact-rtl ci-compact-place \
-    ci-spares-rtl ci-spares-place
+    ci-spares-rtl ci-spares-place ci-repair-rtl ci-repair-place
 
 ci-rtl: eco-sources
 	signoff run signoff/sfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -207,7 +207,7 @@ signoff-release_3.1:
 signoff-release_3.1.1:
 	@status=0; \
 	$(MAKE) --no-print-directory repair-synth repair-layout repair-gds repair-handoff || status=1; \
-	$(MAKE) --no-print-directory repair-bench-cases || status=1; \
+	$(MAKE) --no-print-directory repair-bench-cases repair-bench-patch-cases || status=1; \
 	$(SIGNOFF_RUN) signoff/sfu_repair.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory repair-own-checks || status=1; \
 	echo "signoff-release_3.1.1: exit $$status"; exit $$status

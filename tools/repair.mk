@@ -158,6 +158,16 @@ repair-bench-cases: $(REPAIR_SRC)/applied $(SPARES_SRC)/applied $(REPAIR_BENCH_C
 	    else echo "$$case: release 3.1 fails as it should: $$found"; fi; \
 	done; exit $$status
 
+# A check that release 3.1 passes too is held by a patch of the repair's
+# RTL instead, which must make the named run fail while the unpatched
+# sources pass it
+REPAIR_PATCH_CASES := $(sort $(wildcard tests/cases/repair_bench_*.patch))
+
+.PHONY: repair-bench-patch-cases
+
+repair-bench-patch-cases: $(REPAIR_SRC)/applied $(REPAIR_BENCH_CELLS)
+	$(call release_bench_cases,$(REPAIR_SRC),$(REPAIR_PATCH_CASES),$(REPAIR)/bench_patch_cases,$(REPAIR_RTL),1.066667,$(REPAIR_BENCH_CELLS))
+
 # ----------------------------------------------------------------------------
 # Reach of the shader reset
 # ----------------------------------------------------------------------------
@@ -188,6 +198,17 @@ check-reset-reach-cases:
 	else echo "check-reset-reach-cases: a missing layout gave exit $$status (log $$log)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Stuck-at coverage estimate
+# ----------------------------------------------------------------------------
+# Release 3.1's settings: the spare gates left out of the universe.
+# make coverage-estimate NL_RELEASE=3.1.1 runs on release 3.1.1's final
+# netlist.
+ifeq ($(NL_RELEASE),3.1.1)
+COVERAGE_WORK  ?= build/coverage_repair
+COVERAGE_FLAGS ?= $(SPARES_COVERAGE_FLAGS)
+endif
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 # Release 3.1's checks of the floorplan, the placed and routed layout, the
@@ -211,7 +232,7 @@ repair-own-checks:
 # ----------------------------------------------------------------------------
 ci-repair-rtl: repair-sources spares-sources
 	signoff run signoff/sfu_repair.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_repair
-	$(MAKE) --no-print-directory repair-bench-cases
+	$(MAKE) --no-print-directory repair-bench-cases repair-bench-patch-cases
 
 # Through placement with the spare groups and chains, held to the floorplan,
 # scan and spare targets with their bad inputs, and the early sign-off

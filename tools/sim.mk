@@ -125,6 +125,9 @@ NL_SLVT_TARGET  ?= 20
 NL_TABLE_GATES  ?= traced
 NL_MBIST_EARLIER := tests/cases/bad_mbist_release31_repair.txt
 NL_SPARE_CELLS  ?= spare_*
+# Release 3.1's netlist holds spares, so the capture reference's bad input
+# without them is release 3.0's synthesized netlist
+NL_NO_SPARES    ?= build/sfu_compact/synth/sfu_synth.v
 NL_REFERENCE    ?= $(NL_WORK)/reference/sfu_synth_spares.v
 NL_MIXED_CASE   ?= tests/cases/bad_clock_mixed_lane1.tcl
 NL_MIXED_CORNER ?= fast
@@ -390,7 +393,7 @@ ifneq ($(NL_SPARE_CELLS),)
 	$(call expect_no_run,capture_synthesis_alone,$(NL_RUN) scripts/check_capture.py --netlist $(NL_NETLIST) \
 	    --chains $(NL_CHAINS) --reference $(NL_SYNTH) --cells $(NL_CELLS) --work $(NL_WORK)/cases/capture)
 	$(call expect_no_run,capture_reference_no_spares,python3 scripts/capture_reference.py --synth $(NL_SYNTH) \
-	    --final $(call case_file,$(NL_MBIST_EARLIER),netlist) --spares '$(NL_SPARE_CELLS)' \
+	    --final $(or $(NL_NO_SPARES),$(call case_file,$(NL_MBIST_EARLIER),netlist)) --spares '$(NL_SPARE_CELLS)' \
 	    --out $(NL_WORK)/cases/capture/reference_no_spares.v)
 endif
 
