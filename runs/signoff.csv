@@ -79,6 +79,22 @@ sfu_metal,setup_slack_ns,0.018567
 sfu_metal,synth_cells,46418
 sfu_metal,timed_endpoints,51117
 sfu_metal,wire_length_um,293274
+sfu_repair,bench_instruction_cycles,10.667
+sfu_repair,bench_instruction_cycles_one_port,16
+sfu_repair,bench_result_latency,10
+sfu_repair,cell_area_um2,7347.68
+sfu_repair,core_area_um2,21446.8
+sfu_repair,die_area_um2,22097.4
+sfu_repair,excepted_endpoints,248
+sfu_repair,exceptions,9
+sfu_repair,hold_slack_ns,0.009075
+sfu_repair,max_delays_ns,1
+sfu_repair,period_ns,1.06667
+sfu_repair,power_mw,48.9684
+sfu_repair,setup_slack_ns,0.02554
+sfu_repair,synth_cells,44869
+sfu_repair,timed_endpoints,51180
+sfu_repair,wire_length_um,292570
 sfu_spares,bench_instruction_cycles,10.667
 sfu_spares,bench_instruction_cycles_one_port,16
 sfu_spares,bench_result_latency,10
