@@ -35,7 +35,9 @@ extraction. Runs 46 on are of release 3.1, the compact die with spare
 cells, and ``signoff.csv`` holds run 52's figures (``sfu_spares``) and run
 53's (``sfu_metal``, the metal-only rehearsal); runs 46, 47 and 51 give the
 layout's own view after extraction, and the cell area of release 3.1
-includes the 743 spare cells.
+includes the 743 spare cells. Runs 55 on are of release 3.1.1, the reset
+repair, and ``signoff.csv`` holds run 56's figures (``sfu_repair``); run
+55 gives the sign-off's timing groups alone.
 
 The runs are listed below.
 
@@ -97,6 +99,8 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 52   2026-12-22 20:51  sign-off     +18.6     0      +9.4     6         0      7,381 um2   74.3%  release 3.1 recorded again, SIGNOFF PASS, group 22.2 ps
 53   2026-12-22 21:55  sign-off     +18.6     0      +9.4     -         0      7,381 um2   74.3%  rehearsal on run 52, SIGNOFF PASS, 9 of 9 DRC windows
 54   2026-12-22 23:38  sign-off     +18.6     0      +9.4     6         0      7,381 um2   74.3%  clean checkout 439433a, six sign-offs, --release, 98 min
+55   2026-12-23 07:56  sign-off     +21.8     0      +9.4     2         0      -           74.0%  release 3.1.1 first repair, timing groups pass, review
+56   2026-12-23 09:00  sign-off     +25.5     0      +9.1     2         0      7,348 um2   74.2%  release 3.1.1 recorded, SIGNOFF PASS, --release, own checks
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -163,4 +167,6 @@ Run    Subject
 52     release 3.1 signed off again and recorded, and its own checks
 53     metal-only rehearsal on run 52's layout, its DRC windows closed
 54     clean checkout: five releases and the rehearsal signed off in 98 min
+55     release 3.1.1's first repair, its faults on release 3.1 and its review
+56     release 3.1.1 signed off and recorded, and its own checks
 =====  ===========================================================
