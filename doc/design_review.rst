@@ -243,7 +243,8 @@ reading added R29 to R34.
        during or after its reset without starting a run, and a TAP reset
        while idle only clears the status.
      - bench run test=mbist_reset
-     - closed
+     - closed in release 3.1.1 (R44, R48); releases 1.0 to 3.1 still
+       start a run after a TAP reset with no ``clk`` edge inside it
    * - S3
      - A start under back-to-back traffic never ran, and the previous
        run's pass read as the new result.
@@ -708,3 +709,145 @@ and passes.
        3.1's first trial (run 46)
      - closed (run 52 and the README: design cells and spares counted
        apart)
+
+3. Review of release 3.1.1
+==========================
+
+Releases 1.0 to 3.1 were found after their sign-off to carry the faults
+R44 to R46 and to leave the paths of R47 untimed. Release 3.1.1 repairs
+them (implementation specification, section 16). Its plan was reviewed
+once, by reading and with simulations of the MBIST controller alone,
+against the requirements, the plan and the interface document's
+promises. The reading added R48 to R52. It found the rest to hold: the
+run state and status at the second edge after ``rst_n`` falls, the
+refusal of requests at the first three edges after the reset's release,
+a table write in its apply cycle, TAP resets with no run waiting at
+either parity of earlier requests, both resets together, the scan rules
+with the new register, and the constraints with the MBIST-active
+register free and no exception added. Each row is open until its test or
+run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R44
+     - A TAP reset with no rising edge of ``clk`` while ``trst_n`` is low,
+       after a finished run (the only request since the last TAP reset).
+       The clk side copies the request synchronizer into its answer
+       toggle at T1 and T2, while the synchronizer still holds the old
+       request, so request and answer differ at T3 and a March C- run
+       overwrites every table. This is the case that S2 left open.
+     - serious
+     - The answer toggle takes 0 while the TAP reset is seen, the value
+       that ``trst_n`` gives the request toggle.
+     - bench run test=mbist_reset (TAP resets with ``clk`` stopped,
+       between two edges, across one and two edges); make
+       repair-bench-cases (release 3.1 fails)
+     - closed (runs 55 and 56)
+   * - R45
+     - ``rst_n`` falls 30 ps before the edge that ends a high half's apply
+       cycle. The apply term holds the reset, so the table's chip enable,
+       write enable, address and clock gate change at once, inside the
+       macro's 50 ps setup window, and a word can be written or garbled.
+     - serious
+     - The apply term no longer holds the reset itself: the packet is
+       applied at the first edge.
+     - bench run test=reset (pins watched from the fall of ``rst_n`` to
+       the edge, the word written whole, no other word changed); make
+       repair-bench-cases (release 3.1 fails); reset reach check (no
+       table pin or gate behind the synchronizer, release 3.1's layout
+       fails)
+     - closed (run 55)
+   * - R46
+     - The same late reset reaches the MBIST status registers through
+       ``abort``, ``refuse`` and ``mbist_clear``, each an AND with it, so
+       ``done``, ``aborted`` and the answer toggle can resolve apart, for
+       example an answer without ``done``.
+     - serious
+     - The controller takes the reset from a register at the first edge;
+       its run state and status change together at the second.
+     - reset reach check (no status register behind the synchronizer,
+       release 3.1's layout reaches three); bench run test=mbist_reset
+       (shader reset during a run, refused request)
+     - closed (run 55)
+   * - R47
+     - Every sign-off mode holds the MBIST-active register constant, so
+       its switching at a run's start and end, into all twelve macros and
+       their clock gates, was never timed at sign-off.
+     - serious
+     - The register is left free in every mode file of release 3.1.1, and
+       no exception takes its place.
+     - sign-off of ``sfu_repair`` in every mode at SS and FF; make
+       report-register-slack (944 endpoints timed, none under release
+       3.1's mode file)
+     - closed (runs 55 and 56)
+   * - R48
+     - A TAP reset with no ``clk`` edge inside it, during a run that ends
+       at T2 (one request since the last TAP reset). At T2 the run's end
+       copies the synchronizer's old request into the answer toggle, the
+       TAP reset is no longer seen at T3, and a second run starts. Release
+       3.1 does the same.
+     - serious
+     - The answer toggle takes 0 while the TAP reset is seen in every
+       branch that sets it, also when a run ends or is ended.
+     - bench run test=mbist_reset (run ending at T1, T2 and T3 of a TAP
+       reset, with ``clk`` running and stopped); make repair-bench-cases
+       (release 3.1 fails)
+     - closed (run 56)
+   * - R49
+     - The repair first took the reset out of the apply term. The reset
+       reaches the queue's valid bits and the holding registers at
+       different times, so at the first edge a valid bit can miss it and
+       a high half become the head while the holding register is cleared.
+       In the next cycle that high half is applied and writes its word
+       with a zero low half. Release 3.1's apply term blocked that cycle.
+     - serious
+     - The apply term holds a registered copy of the reset, which holds
+       off any packet in the cycle after the first edge; by the second
+       edge every register has the reset.
+     - reset reach check (every table write enable behind the intake's
+       registered reset); the skew itself is not simulated, since the
+       netlist runs have no delays
+     - closed (run 55)
+   * - R50
+     - The power-up rule asked only for one ``clk`` edge with ``trst_n``
+       low. The status is cleared only when no run is waiting, and only
+       the shader reset clears the run state, so with ``rst_n`` asserted
+       after ``trst_n`` rises the status stays unknown, and a power-up
+       ``busy`` of 1 runs a March until ``rst_n`` comes.
+     - minor
+     - Both resets low together over at least three ``clk`` edges at
+       power-up (two for releases 1.0 to 3.1); interface document,
+       section 8.2, and integration notes, section 3.3.
+     - four-state check after reset on the final netlist (make check-own
+       NL_RELEASE=3.1.1), whose bench holds both resets low together
+     - closed (run 56)
+   * - R51
+     - The interface document said that a request made during a run that
+       outlives a TAP reset starts no run of its own. A request that
+       reaches the clk side at or after that run's last edge starts one.
+     - minor
+     - The document says that a request reaching the clk side before the
+       run ends is answered with that run's status, and a later one starts
+       a run (section 9.4).
+     - document change; no test
+     - closed
+   * - R52
+     - The planned tests do not reach the changed refusal window (a
+       request taken at the third edge after the reset's release refused,
+       at the fourth started) nor the March's idle cycle after a shader
+       reset's first edge, which release 3.1 also passes.
+     - minor
+     - Tests of both, the second with an RTL patch that removes the mask
+       as its bad input.
+     - bench run test=mbist_reset; make repair-bench-cases (release 3.1
+       fails the refusal check); make repair-bench-patch-cases (the
+       RTL without the mask fails the March's check)
+     - closed (run 56)

@@ -167,9 +167,29 @@ tree (implementation specification, section 8.2), so the chains can be
 joined to chains on another branch of the chip's tree.
 
 ``clk`` must run while ``rst_n`` is low, for at least four cycles.
-``trst_n`` must be asserted at power-up with at least one rising edge of
-``clk`` while it is low, which clears the MBIST status. Either reset may
-be applied alone.
+At power-up ``rst_n`` and ``trst_n`` must be low together over at least
+three rising edges of ``clk`` (two for releases 1.0 to 3.1), which clears
+the MBIST status. Either reset may be applied alone.
+
+Releases 1.0 to 3.1 keep two faults of the reset logic, which release
+3.1.1 mends (section 13). A top level that holds one of them avoids both
+as listed below.
+
+==============================================  ==============================================
+Fault in releases 1.0 to 3.1                    What avoids it
+==============================================  ==============================================
+A TAP reset with no rising edge of ``clk``      Give every TAP reset a rising edge of ``clk``
+while ``trst_n`` is low, after a finished       while ``trst_n`` is low, as at power-up.
+MBIST run, starts a whole March C- run at the
+third edge after ``trst_n`` rises, which
+overwrites every table.
+``rst_n`` falling within about 100 ps of the    Load the tables again after every shader reset
+edge that ends a table write's apply cycle      that can have met a table load.
+changes the table's chip enable, write enable,
+address and clock gate between edges, which
+can write or garble a word, and can leave the
+MBIST status's registers resolved apart.
+==============================================  ==============================================
 
 4. Supply
 =========
@@ -1294,3 +1314,193 @@ DEF, moved by the clock tree stage while they were free (section
 um west of its place, and ``spare_clk_48_dff0`` at 5.616, 8.640 um, two
 rows below its place. Both stay in their regions, on their chains and on
 the ``clk`` tree.
+
+13. Release 3.1.1, the reset repair
+===================================
+
+Release 3.1.1 is release 3.1 with the two faults of section 3.3 mended,
+laid out again by release 3.1's flow in release 3.1's outline and with
+release 3.1's pins. It takes release 3.1's place on the cost-down chip.
+Its function, latencies, cycle counts, ports, protocols and port budgets
+are release 3.1's, and the notes of sections 3.1 to 3.3 and 5 hold as
+they stand, but for the resets as given below. The views are in
+``views/release_3.1.1``, made by ``make repair-release-views`` from ``make
+repair-handoff``.
+
+13.1 What changes for a top level
+---------------------------------
+
+The changes that reach a top level are listed below.
+
+==============================  ============================  ================================
+Item                            Release 3.1                   Release 3.1.1
+==============================  ============================  ================================
+IDCODE                          0x55F75001 (version 5)        0x75F75001 (version 7)
+TAP reset with no ``clk`` edge  starts an MBIST run after a   starts no run; a request not
+inside ``trst_n``               finished run                  yet started is withdrawn
+``rst_n`` falling late in a     table pins change between     table pins change only at clock
+table write's apply cycle       edges                         edges; the write is made whole
+                                                              at the first edge
+MBIST request after ``rst_n``   refused at the first two      refused at the first three,
+rises                           edges with ``rst_n`` high,    starts from the fourth
+                                starts from the third
+scan chains                     354 and 355 registers         354 and 355 registers, their
+                                                              own order (section 13.3)
+the abstract's obstructions     release 3.1's layout          release 3.1.1's layout
+timing models, SDC              MBIST-active register held    register left free in every
+                                in each mode                  mode, same clocks and budgets
+GDS, netlist, SPEF              release 3.1's                 new, checksums in the manifest
+==============================  ============================  ================================
+
+The outline, every pin's shape, layer and place, the bump array, the
+power grid and feed points, the tables' places and the spare groups'
+kinds are release 3.1's (section 12.2), and the sign-off's frozen check
+holds the ports, pins, pin order and outline equal to release 3.1's final
+DEF. The spare groups stand in the same regions, at the places of section
+13.4, with one group of ``tck`` more.
+
+13.2 Resets
+-----------
+
+A shader reset discards the queue and the lanes' beats at the first
+rising edge of ``clk`` after ``rst_n`` falls, as before. A configuration
+packet in its apply cycle is applied at that edge, so a high half's table
+word is written whole, no table pin or table clock gate changes between
+the fall of ``rst_n`` and that edge, and no packet is applied in the
+cycle after it. The MBIST controller takes
+the reset from a register at the same edge and acts on it at the next:
+a run that is waiting or running ends there with ``done`` and
+``aborted``, and the March C- sequence makes no access in the cycle
+between. A request that reaches the ``clk`` side at any of the first
+three rising edges of ``clk`` at which ``rst_n`` is sampled high is
+refused, and one from the fourth on starts the run.
+
+A TAP reset clears the MBIST status when no run is waiting or running,
+as before, and withdraws any request that has not started, however many
+rising edges of ``clk`` fall while ``trst_n`` is low, also when a run ends
+while it is seen. Only power-up needs ``clk`` edges inside ``trst_n``,
+three with ``rst_n`` low as well (section 3.3).
+
+13.3 Test
+---------
+
+The chains of release 3.1.1 hold 5,669 registers (5,559 of the design,
+with the two reset registers of the intake and the MBIST controller, and
+110 spare flip-flops) and 230 lockup latches, from
+``views/release_3.1.1/sfu_scan_chains.txt``.
+
+=====  =========  ================  ==============
+Chain  Registers  Spare flip-flops  Lockup latches
+=====  =========  ================  ==============
+0      355        2                 25
+1      355        12                22
+2      355        0                 18
+3      355        12                15
+4      355        4                 11
+5      354        12                21
+6      354        2                 11
+7      354        8                 14
+8      354        6                 12
+9      354        6                 10
+10     354        10                15
+11     354        4                 14
+12     354        12                14
+13     354        4                 11
+14     354        12                9
+15     354        4                 8
+=====  =========  ================  ==============
+
+The four registers of section 5.2 that every load holds at zero stand at
+the places below, counted from ``scan_in``. The two reset registers need
+no rule. A one in the intake's (``u_intake.reset_seen``, chain 0,
+position 319) holds off a configuration packet in the launch cycle, and a
+one in the MBIST controller's (``u_mbist.reset_seen``, chain 5, position
+109) clears the MBIST run state at the launch edge and keeps the March
+from any table access in the launch cycle.
+
+==================================  =====  ========
+Register                            Chain  Position
+==================================  =====  ========
+``u_intake.next_valid``             0      318
+``u_intake.head_valid``             1      12
+``u_mbist.busy_reg``                5      92
+``u_mbist.mbist_active_reg``        5      107
+==================================  =====  ========
+
+Patterns of release 3.1 do not apply. The TAP instructions and the MBIST
+register are those of section 5.3, with the IDCODE above.
+
+13.4 Group places
+-----------------
+
+The lower-left corner of every spare group is listed below from the spare
+report of release 3.1.1's layout (``build/sfu_repair/reports/spares.txt``),
+in um from the die's south-west corner, to 0.01 um. The layout holds 55
+groups of ``clk`` and 3 of ``tck``, 757 cells of 103.4 um2, one ``tck``
+group more than release 3.1, since the TAP stands in lane 1's channel and
+its TDO register in the west band. The revision pairs stand at 47.682,
+105.570 um, beside the TAP. Every spare flip-flop stands at its group's
+place in the final DEF.
+
+================  =======  ======================  ==========  ==========
+Group             Clock    Region                  x (um)      y (um)
+================  =======  ======================  ==========  ==========
+``spare_clk_00``  clk      lane 0 channel          22.79       48.87
+``spare_clk_01``  clk      lane 0 channel          22.79       68.31
+``spare_clk_02``  clk      lane 0 channel          22.79       88.83
+``spare_clk_03``  clk      lane 0 channel          22.79       109.35
+``spare_clk_04``  clk      lane 1 channel          45.58       45.63
+``spare_clk_05``  clk      lane 1 channel          45.58       66.15
+``spare_clk_06``  clk      lane 1 channel          45.58       88.83
+``spare_clk_07``  clk      lane 1 channel          45.58       108.27
+``spare_tck_00``  tck      lane 1 channel          50.11       99.63
+``spare_tck_01``  tck      lane 1 channel          50.11       114.75
+``spare_clk_08``  clk      lane 2 channel          127.22      46.71
+``spare_clk_09``  clk      lane 2 channel          127.22      67.23
+``spare_clk_10``  clk      lane 2 channel          127.22      87.75
+``spare_clk_11``  clk      lane 2 channel          127.22      109.35
+``spare_clk_12``  clk      lane 3 channel          154.44      45.63
+``spare_clk_13``  clk      lane 3 channel          154.44      67.23
+``spare_clk_14``  clk      lane 3 channel          154.44      87.75
+``spare_clk_15``  clk      lane 3 channel          154.44      108.27
+``spare_clk_16``  clk      lane 4 channel          72.79       48.87
+``spare_clk_17``  clk      lane 4 channel          77.54       68.31
+``spare_clk_18``  clk      lane 4 channel          72.79       88.83
+``spare_clk_19``  clk      lane 4 channel          72.79       109.35
+``spare_clk_20``  clk      lane 5 channel          104.76      45.63
+``spare_clk_21``  clk      lane 5 channel          104.76      66.15
+``spare_clk_22``  clk      lane 5 channel          104.76      88.83
+``spare_clk_23``  clk      lane 5 channel          104.76      109.35
+``spare_clk_24``  clk      lane 0 south strip      22.79       7.29
+``spare_clk_25``  clk      lane 0 south strip      22.79       28.89
+``spare_clk_26``  clk      lane 0 south strip      38.02       12.42
+``spare_clk_27``  clk      lane 0 south strip      32.62       25.38
+``spare_clk_28``  clk      lane 1 south strip      51.19       7.02
+``spare_clk_29``  clk      lane 1 south strip      47.74       28.62
+``spare_clk_30``  clk      lane 1 south strip      61.99       7.02
+``spare_clk_31``  clk      lane 1 south strip      61.99       21.06
+``spare_clk_32``  clk      lane 2 south strip      127.44      10.26
+``spare_clk_33``  clk      lane 2 south strip      130.68      28.62
+``spare_clk_34``  clk      lane 2 south strip      144.72      8.10
+``spare_clk_35``  clk      lane 2 south strip      143.64      28.62
+``spare_clk_36``  clk      lane 3 south strip      160.06      8.10
+``spare_clk_37``  clk      lane 3 south strip      156.82      28.62
+``spare_clk_38``  clk      lane 3 south strip      175.82      11.34
+``spare_clk_39``  clk      lane 3 south strip      172.48      23.49
+``spare_clk_40``  clk      lane 4 south strip      80.57       8.10
+``spare_clk_41``  clk      lane 4 south strip      78.41       26.46
+``spare_clk_42``  clk      lane 4 south strip      93.53       9.18
+``spare_clk_43``  clk      lane 4 south strip      90.29       19.98
+``spare_clk_44``  clk      lane 5 south strip      100.98      9.18
+``spare_clk_45``  clk      lane 5 south strip      104.54      28.62
+``spare_clk_46``  clk      lane 5 south strip      116.42      11.34
+``spare_clk_47``  clk      lane 5 south strip      117.50      25.38
+``spare_clk_48``  clk      west band               6.80        10.26
+``spare_clk_49``  clk      west band               10.04       27.54
+``spare_clk_50``  clk      west band               8.96        42.66
+``spare_clk_51``  clk      west band               5.72        59.94
+``spare_clk_52``  clk      west band               10.04       77.22
+``spare_clk_53``  clk      west band               7.88        91.26
+``spare_clk_54``  clk      west band               5.72        110.70
+``spare_tck_02``  tck      west band               1.30        117.18
+================  =======  ======================  ==========  ==========

@@ -459,7 +459,8 @@ applied at that edge. A high-half table write writes its whole word
 there. A low half and a mode write have no lasting effect, since the
 reset returns the holding and mode registers to their reset values at the
 same edge. No table's chip enable, write enable, address or clock gate
-changes between ``rst_n`` falling and that edge. This includes a pair-group quad whose second half waits in the
+changes between ``rst_n`` falling and that edge, and no configuration
+packet is applied in the cycle after it, whatever the queue took there. This includes a pair-group quad whose second half waits in the
 slot or whose first results are held, so no part of a quad granted before
 the reset leaves on either write-back port after it. The mode registers
 and holding registers return to their reset values. The tables and the
@@ -524,11 +525,14 @@ T3 and later                              no         kept
 
 A run that ends at edge E while the TAP reset is seen has set its status
 at E, and that status is cleared at edge E+1 if E+1 is T2 or earlier. A
-run that ends at T2 or later keeps its status. A request can start a run
-at T3 at the earliest.
+run that ends at T2 or later keeps its status. A run that ends while the
+TAP reset is seen sets its answer back with the request, so no run
+follows it. A request can start a run at T3 at the earliest.
 
-``trst_n`` must be asserted at power-up, with at least one rising edge of
-``clk`` while it is low, so that the MBIST status starts cleared.
+At power-up, ``rst_n`` and ``trst_n`` must be low together over at least
+three rising edges of ``clk``. The shader reset then clears the MBIST run
+state before the TAP reset clears the status, so that the status starts
+cleared.
 
 9. Test
 =======
@@ -709,9 +713,10 @@ unchanged. The tables must be loaded again before the next instruction.
 A TAP reset withdraws a request that has not started (section 8.2), and
 ``pending`` then reads 0 once the answer has reached the TAP. A run that
 is waiting or running goes on through a TAP reset, with ``busy`` at 1,
-and ``pending`` may read either value until the run ends. A request made
-in that time starts no run of its own. It is answered when that run ends,
-with that run's status.
+and ``pending`` may read either value until the run ends. A request that
+reaches the clk side before that run ends starts no run of its own and
+is answered with that run's status. One that reaches it later starts a
+run.
 
 10. Requests that meet
 ======================

@@ -2482,9 +2482,10 @@ Patch                         Change
 ``repair/rtl.patch``          ``sfu_mbist``: the shader reset through a register
                               (``reset_seen``) for the run state, the run events and
                               the status, no March access while it is set, and the
-                              answer toggle cleared with the status while the TAP
-                              reset is seen. ``sfu_intake``: the apply term without
-                              the reset. ``sfu_tap``: version field 7.
+                              answer toggle at 0 while the TAP reset is seen.
+                              ``sfu_intake``: the apply term with a registered copy
+                              of the reset in place of the reset. ``sfu_tap``:
+                              version field 7.
 ``repair/tb.patch``           expected IDCODE 0x75F75001, and the tests of section 16.4
 ``repair/tb_netlist.patch``   netlist benches with IDCODE 0x75F75001
 ============================  =========================================================
@@ -2498,21 +2499,29 @@ ends writes no further word. A request taken at any of the first three
 edges at which ``rst_n`` is sampled high is refused, and one taken from
 the fourth on starts the run, one edge later than in release 3.1.
 
-While the TAP reset is seen, the controller sets its answer toggle to 0,
-the value that the TAP reset gives the request toggle in the TAP, instead
-of copying the request synchronizer. The two toggles then agree however
-many ``clk`` edges fall inside ``trst_n``, and a request made before the
-TAP reset is withdrawn.
+While the TAP reset is seen, the controller's answer toggle takes 0, the
+value that the TAP reset gives the request toggle in the TAP, wherever it
+would copy the request synchronizer: when the status is cleared, and when
+a run ends or is ended. The two toggles then agree however many ``clk``
+edges fall inside ``trst_n``, also when a run ends at T1 or T2, and a
+request made before the TAP reset is withdrawn.
 
 A configuration packet in its apply cycle is applied at the edge where the
-reset is first sampled, as any other cycle's packet is. The queue's valid
-bits are cleared at that edge, so no packet is applied later. No signal
-that reaches a table pin or a table's clock gate then depends on the
-reset between edges. The holding and mode registers, which the reset
-clears, still take the reset as before.
+reset is first sampled, as any other cycle's packet is. The reset asserts
+between edges and reaches the queue's registers at different times, so at
+that edge a valid bit may miss it and the next packet become the head,
+while the holding registers are cleared. The apply term therefore holds a
+registered copy of the reset (the intake's own ``reset_seen``), which
+holds off any packet in the cycle after that edge. By the second edge
+every register has taken the reset. No signal that reaches a table's chip
+enable, write enable, address or clock gate then depends on the reset
+between edges. The holding and mode registers, which the reset clears,
+still take the reset as before, and the holding registers' low half of
+the write data changes only after the first edge, when no table is
+written.
 
-No other RTL change is made. The register count rises by one
-(``reset_seen``), which joins a chain.
+No other RTL change is made. The register count rises by two (the two
+``reset_seen`` registers), which join the chains.
 
 16.3 Layout and constraints
 ---------------------------
@@ -2537,10 +2546,13 @@ starts from release 3.1's final DEF and keeps ``ports``, ``pins``,
 16.4 Tests
 ----------
 
-The testbench's patch adds the checks below to existing runs. Each fails
-on release 3.1's RTL and passes on release 3.1.1's, and ``make
-repair-bench-cases`` holds both outcomes for every run named in
-``tests/cases/repair_before_*.txt``.
+The testbench's patch adds the checks below to existing runs. Each but
+the March's idle cycle fails on release 3.1's RTL and passes on release
+3.1.1's, and ``make repair-bench-cases`` holds both outcomes for every run
+named in ``tests/cases/repair_before_*.txt``. Release 3.1 ends a run at
+the reset's first edge and passes the March's check too, so ``make
+repair-bench-patch-cases`` holds it with an RTL patch that drops the
+March's mask.
 
 =========================================  ==============================================
 Check                                      Holds
@@ -2550,16 +2562,68 @@ throughout ``trst_n``                      ``op_ready`` stays high, the status r
                                            clear and results come from the loaded tables
 TAP reset shorter than a ``clk`` period,   the same
 between two edges
+TAP reset whose T1, T2 or T3 is a run's    no second run, the status cleared after T1
+last edge                                  and kept after T2 and T3
+request taken at the third and the fourth  refused at the third, started at the fourth
+edge after ``rst_n`` is released
+shader reset in a running March            no table accessed at the second edge after
+                                           ``rst_n`` falls
 ``rst_n`` falling 30 ps before the edge    no table's chip enable, write enable or
 that ends a high half's apply cycle        address changes before that edge, the write
-                                           lands whole or not at all, and no other word
-                                           changes
+                                           lands whole, and no other word changes
 =========================================  ==============================================
 
 The own checks of section 10 and the spare check of section 15.9 run on
 release 3.1.1's final netlist and layout as for release 3.1, with IDCODE
 0x75F75001 and release 3.1's final netlist as the MBIST and TAP check's
-bad input. ``make report-register-slack`` gives the setup and hold slack
-of every path from the MBIST-active register in the mbist mode at SS and
-FF, under release 3.1.1's mode file and under release 3.1's, which times
-none.
+bad input. ``make check-reset-reach`` reads the final layout and fails
+when the shader reset's synchronizer reaches a table pin, a table clock
+gate or an MBIST status register without a register between, or when a
+table's write enable does not lie behind the intake's registered reset.
+Release 3.1's final layout is its bad input. ``make report-register-slack``
+gives the setup and hold slack of every path from the MBIST-active
+register in the mbist mode at SS and FF, under release 3.1.1's mode file
+and under release 3.1's, which times none.
+
+16.5 Results
+------------
+
+The first repair (run 55) showed both faults on release 3.1 with the new
+tests and passed the sign-off's timing groups, and its review added R48
+to R52 (review record, section 3). The second repair was laid out again
+and signed off with its figures recorded and the release bars in run 56.
+The figures below are run 56's and those of the own checks on its final
+netlist, beside release 3.1's (run 52).
+
+=====================================  ======================  ======================
+Figure                                 Release 3.1.1           Release 3.1
+=====================================  ======================  ======================
+spare groups, clk and tck              55 and 3                55 and 2
+spare cells, area                      757, 103.4 um2          743, 101.5 um2
+starting utilization                   68.04%                  68.00%
+utilization of the routed core         74.19%                  74.34%
+global-route overflow after repair     2 gcell edges           6 gcell edges
+detailed-route violations              0                       0
+setup, func, capture and mbist, SS     +29.4 ps                +37.5 ps
+setup, shift, SS                       +60.0 ps                +47.7 ps
+setup, every mode, FF                  +25.5 ps                +18.6 ps
+hold, every mode, SS                   +24.8 ps                +24.0 ps
+hold, every mode, FF                   +9.1 ps                 +9.4 ps
+MBIST-active register, worst setup     +214.3 ps (SS)          not timed
+and hold                               +25.3 ps (FF)
+exceptions                             9                       10
+workload power, TT (estimate)          48.97 mW                49.01 mW
+static drop, VDD and VSS (estimate)    1.21%, 0.99%            1.21%, 0.99%
+SLVT share, all cells                  11.81%                  11.86%
+clk insertion at SS                    311.3 ps                315.8 ps
+clk skew at SS, TT and FF              28.3, 26.5, 27.7 ps     32.3, 24.0, 24.1 ps
+port registers' group at SS            12.2 ps                 22.2 ps
+tables after their address, SS         at least +2.3 ps        at least +6.4 ps
+chains                                 354 and 355 registers,  354 and 355 registers,
+                                       110 spare flops         110 spare flops
+placed cells without taps              50,524 and 757 spares   50,263 and 743 spares
+wire length                            292,570 um              293,271 um
+=====================================  ======================  ======================
+
+The thinnest setup margin is again ``tdo`` at FF, and the tables' margin
+at SS, an estimate on their typical view, is the thinnest clock figure.

@@ -390,3 +390,68 @@ Bad input                              Change                                   
 
 ``make ci-metal-rtl`` runs the sign-off's RTL checks on the rehearsal's
 sources, and the rehearsal's run record gives their results.
+
+9. Release 3.1.1
+================
+
+Release 3.1.1 runs the same twelve runs on release 3.1's patched sources
+with release 3.1.1's patches, which ``make repair-sources`` applies to a
+copy in ``build/sfu_repair/src``. Its testbench patch changes the expected
+IDCODE to 0x75F75001 and adds the checks below to two existing runs, so
+no testbench diff holds it to release 3.1's. The table model keeps each
+table's chip enable, write enable and address in its package as they
+change, not only at its clock edges, and can watch them over a window
+that the bench opens and closes.
+
+=========================================  ==============  ===============================================
+Check                                      Run             Holds
+=========================================  ==============  ===============================================
+TAP reset after a finished run: ``clk``    test=           no run starts: ``op_ready`` stays high for 60
+stopped low through ``trst_n``, or         mbist_reset     cycles, ``busy`` never reads 1, the status
+``trst_n`` low 0.1 to 0.5 ns between two                   reads all clear, and every function's vectors
+edges, or across one or two edges                          compute on the tables loaded before
+TAP reset whose T1, T2 or T3 is a run's    test=           no second run, and the status cleared after T1
+last edge, ``clk`` running or stopped      mbist_reset     and kept (done alone) after T2 and T3
+request taken at the third and at the      test=           refused at the third (done and aborted, no
+fourth edge after ``rst_n`` is released    mbist_reset     run), started at the fourth
+shader reset in a running March            test=           no table accessed at the second edge after
+                                           mbist_reset     ``rst_n`` falls, run ended done and aborted
+``rst_n`` falling 30 ps before the edge    test=reset      no chip enable, write enable or address of any
+that ends a high half's apply cycle                        table changes before that edge, the word
+(lane 0, table A, word 5)                                  lands whole, no other word changes, traffic
+                                                           resumes on the kept tables
+=========================================  ==============  ===============================================
+
+The runs of the first, second, third and fifth checks fail on release
+3.1's RTL, which ``make repair-bench-cases`` holds: it runs each case of
+``tests/cases/repair_before_*.txt`` on release 3.1's RTL with release
+3.1's IDCODE, where the named run must fail with the case's message, and
+on the repair's, where it must pass. Release 3.1 passes the fourth check
+too, since it ends the run at the first edge. ``make
+repair-bench-patch-cases`` therefore applies
+``tests/cases/repair_bench_march_mask.patch``, which drops the March's
+mask in the repaired RTL, and the run must fail there with "table
+accessed in the cycle after a shader reset". The results of the cases
+are listed below (logs in ``build/sfu_repair/bench_before`` and
+``build/sfu_repair/bench_patch_cases``).
+
+=================================  ===============  ==================================================
+Case                               Run              First failure on release 3.1 or the patched RTL
+=================================  ===============  ==================================================
+``repair_before_tap_reset.txt``    test=            TAP reset started an MBIST run: TAP reset with clk
+                                   mbist_reset      stopped, op_ready fell at edge T3 after trst_n rose
+``repair_before_refusal.txt``      test=            request taken at the third edge after the release
+                                   mbist_reset      of rst_n started a run
+``repair_before_reset.txt``        test=reset       table pins changed after rst_n fell: table A of
+                                                    lane 0 from enable 1 write 1 address 5 to enable 0
+                                                    write 0 address 165
+``repair_bench_march_mask.patch``  test=            table accessed in the cycle after a shader reset:
+                                   mbist_reset      12 tables at the second rising edge of clk
+=================================  ===============  ==================================================
+
+The TAP resets at a run's end also fail on release 3.1 for T1 and T2,
+which the first check's failures hide under the bench's failure limit
+unless ``+fail_limit`` is raised. The request check places the ``tck``
+edge that leaves Update-DR in the middle of a ``clk`` cycle and fails the
+run with a "bench:" message when its own placement is off, so a change of
+the TAP sequence's length is reported rather than passed.
