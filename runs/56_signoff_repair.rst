@@ -97,7 +97,8 @@ scan input                   1       +832.7 / +935.0      +82.7 / +25.3
 =============================
 
 Every own check passed on the final netlist and layout, and every bad
-input failed or stopped as it should.
+input that ran failed or stopped as it should (section 5 gives those
+that did not run).
 
 ===============================  ==============================================
 Check                            Result
@@ -150,6 +151,14 @@ simulator.
 
 5. Not checked
 ==============
+
+The bad inputs of the table-access and scan_en checks read release 1.0's
+final netlist and sign-off parasitics, which were not built in this
+build folder, so they stopped as unable to run, and the later bad inputs
+of ``make repair-own-checks`` after them were not reached; every check
+itself passed, and the other bad inputs failed as they should. ``make
+signoff`` from a clean checkout, which builds release 1.0 first, was not
+run with release 3.1.1's chain.
 
 The views were not timed at a stand-in top for release 3.1.1; the
 integration notes' figures of section 12 for release 3.1 stand for the
