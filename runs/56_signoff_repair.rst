@@ -149,6 +149,10 @@ when the bench's failure limit was raised. The mbist_reset run now
 simulates 97,706 cycles, and the twelve runs took 3.4 s in the sign-off's
 simulator.
 
+CI's twelve steps (``.ci/run``) passed in a clean clone of commit 740070a
+with an empty HOME and an empty build folder in 8 minutes: 12 passed, 0
+failed.
+
 5. Not checked
 ==============
 
