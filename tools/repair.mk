@@ -91,11 +91,11 @@ $(IMAGES)/sfu_repair_routing.png: $(REPAIR)/pnr/11_eco.odb scripts/layout_pictur
 # Hand-off
 # ----------------------------------------------------------------------------
 # Release 3.1's hand-off rules with the repair's IDCODE, release folder and
-# parasitics. The interface document describes release 3.1.1, so its TAP
-# sections give the table. The mode files lie beside the layout's SDC, so
+# parasitics. Its TAP table comes from release 3.1.1's TAP part, since the
+# interface document describes releases 3.1.1 and 2.0.1 together. The mode files lie beside the layout's SDC, so
 # release 2.0's hand-off script, which reads them there, writes the
 # resolved SDC and the timing models.
-REPAIR_VIEWS_MAKE = $(REPAIR_MAKE) SPARES_IDCODE=$(REPAIR_IDCODE) SPARES_TAP_DOC=doc/interface.rst \
+REPAIR_VIEWS_MAKE = $(REPAIR_MAKE) SPARES_IDCODE=$(REPAIR_IDCODE) SPARES_TAP_DOC=doc/release_3.1.1/interface_tap.rst \
     SPARES_RELEASE_DIR=views/release_3.1.1 SPARES_SPEF_DIR=build/signoff/sfu_repair/parasitics \
     HANDOFF_SCRIPT=flow/speed/handoff.tcl STANDIN_SDC_DIR=constraints/repair \
     HANDOFF_INPUTS="flow/speed/handoff.tcl flow/handoff.tcl flow/config.tcl flow/session.tcl tools/pnr_hooks.tcl \
