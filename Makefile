@@ -44,6 +44,7 @@ include tools/spares_checks.mk
 include tools/spares_handoff.mk
 include tools/metal.mk
 include tools/repair.mk
+include tools/speed_repair.mk
 
 # ----------------------------------------------------------------------------
 # Layout stages
