@@ -6,9 +6,9 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 # Release whose final netlist is checked: 1.0, 1.1 (the test ECO), 2.0
 # (the 1.0 GHz speed grade), 3.0 (the compact derivative), 3.1 (the
-# compact derivative with spare cells) or 3.1.1 (its reset repair). Releases 1.1, 2.0, 3.0 and 3.1 run
-# the patched benches of build/sfu_eco/src, build/sfu_1ghz/src,
-# build/sfu_compact/src and build/sfu_spares/src.
+# compact derivative with spare cells), 3.1.1 (its reset repair) or 2.0.1
+# (the reset repair in release 1.0's outline). Releases after 1.0 run the
+# patched benches of their own build folders' src/.
 NL_RELEASE     ?= 1.0
 NL_ECO_SRC     := build/sfu_eco/src
 NL_SPEED_SRC   := build/sfu_1ghz/src
@@ -132,8 +132,34 @@ NL_REFERENCE    ?= $(NL_WORK)/reference/sfu_synth_spares.v
 NL_MIXED_CASE   ?= tests/cases/bad_clock_mixed_lane1.tcl
 NL_MIXED_CORNER ?= fast
 NL_MIXED_SPEF   ?= $(NL_SPEF_FAST)
+else ifeq ($(NL_RELEASE),2.0.1)
+# Release 2.0.1, the reset repair in release 1.0's outline, laid out by
+# release 2.0's flow with its own 1.0 GHz mode files, and with release
+# 2.0's netlist as the MBIST check's bad input. The same layout is signed
+# off at 937.5 MHz; these checks run on the 1.0 GHz sign-off's parasitics.
+NL_SPEED_REPAIR_SRC := build/sfu_1ghz_repair/src
+NL_FINAL        ?= build/sfu_1ghz_repair/final
+NL_WORK         ?= build/nl_1ghz_repair
+NL_SPEF_DIR     ?= build/signoff/sfu_1ghz_repair/parasitics
+NL_REFERENCE    ?= build/sfu_1ghz_repair/synth/sfu_synth.v
+NL_TB           ?= $(NL_SPEED_REPAIR_SRC)/tb
+NL_GATED_TABLES ?= 12
+NL_TB_READY     := $(NL_SPEED_REPAIR_SRC)/applied
+NL_ACCESS_BENCH ?= $(NL_SPEED_REPAIR_SRC)/tb/netlist/sfu_nl_access_tb.sv
+NL_ACCESS_READY := $(NL_SPEED_REPAIR_SRC)/applied
+NL_SDC          ?= constraints/1ghz_repair/sfu_func.sdc
+NL_SHIFT_SDC    ?= constraints/1ghz_repair/sfu_shift.sdc
+NL_SLVT_TARGET  ?= 20
+NL_TABLE_GATES  ?= traced
+NL_MBIST_EARLIER := tests/cases/bad_mbist_release20_repair.txt
+# Release 2.0's case on lane 2 (19 ps at SS) leaves this layout's port
+# registers within the plan's 25 ps, so the mixed branch is made on lane 1
+# and judged at FF, as for release 3.0
+NL_MIXED_CASE   ?= tests/cases/bad_clock_mixed_lane1.tcl
+NL_MIXED_CORNER ?= fast
+NL_MIXED_SPEF   ?= $(NL_SPEF_FAST)
 else ifneq ($(NL_RELEASE),1.0)
-$(error NL_RELEASE is $(NL_RELEASE), not 1.0, 1.1, 2.0, 3.0, 3.1, 3.1.1 or metal)
+$(error NL_RELEASE is $(NL_RELEASE), not 1.0, 1.1, 2.0, 3.0, 3.1, 3.1.1, 2.0.1 or metal)
 endif
 
 NL_FINAL     ?= build/sfu/final

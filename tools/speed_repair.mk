@@ -147,3 +147,135 @@ speed-repair-handoff-cases: speed-repair-handoff
 speed-repair-views-at-top: speed-repair-handoff
 	$(SPEED_REPAIR_VIEWS_MAKE) speed-views-at-top
 	$(SPEED_REPAIR_ECO_VIEWS_MAKE) speed-views-at-top
+
+# ----------------------------------------------------------------------------
+# Floorplan checks and pictures
+# ----------------------------------------------------------------------------
+# Release 2.0's floorplan check and its bad inputs, held to release 1.0's
+# power grid stage
+.PHONY: speed-repair-check-floorplan speed-repair-check-cases
+
+speed-repair-check-floorplan: speed-repair-synth
+	$(SPEED_REPAIR_MAKE) speed-check-floorplan
+
+speed-repair-check-cases: speed-repair-synth
+	$(SPEED_REPAIR_MAKE) speed-check-cases
+
+SPEED_REPAIR_PICTURES = $(IMAGES)/sfu_1ghz_repair_placement.png $(IMAGES)/sfu_1ghz_repair_routing.png
+
+speed-repair-pictures: $(SPEED_REPAIR_PICTURES)
+
+$(IMAGES)/sfu_1ghz_repair_placement.png: $(SPEED_REPAIR)/pnr/6_detail_place.odb scripts/layout_picture.tcl
+	@mkdir -p $(IMAGES)
+	PICTURE_DEF=$(SPEED_REPAIR)/pnr/6_detail_place.def PICTURE_PNG=$@ PICTURE_MODE=placement $(PICTURE) \
+	    > $(SPEED_REPAIR)/logs/picture_placement.log 2>&1
+	@$(SHRINK)
+
+$(IMAGES)/sfu_1ghz_repair_routing.png: $(SPEED_REPAIR)/pnr/11_eco.odb scripts/layout_picture.tcl
+	@mkdir -p $(IMAGES)
+	PICTURE_DEF=$(SPEED_REPAIR)/final/sfu_final.def PICTURE_PNG=$@ PICTURE_MODE=routing $(PICTURE) \
+	    > $(SPEED_REPAIR)/logs/picture_routing.log 2>&1
+	@$(SHRINK)
+
+# ----------------------------------------------------------------------------
+# Reach of the shader reset
+# ----------------------------------------------------------------------------
+# Release 3.1.1's check on release 2.0.1's final layout, with its 1.0 GHz
+# functional mode file. Release 2.0's final layout must fail, and a missing
+# layout must stop the check.
+SPEED_REPAIR_REACH      = NL_SDC=$(SPEED_REPAIR_SDC_DIR)/sfu_func.sdc $(RESET_REACH)
+SPEED_REPAIR_REACH_LOGS = $(SPEED_REPAIR)/reset_reach
+
+.PHONY: speed-repair-check-reset-reach speed-repair-check-reset-reach-cases
+
+speed-repair-check-reset-reach:
+	@mkdir -p $(SPEED_REPAIR_REACH_LOGS)
+	@NL_DEF=$(SPEED_REPAIR)/final/sfu_final.def $(SPEED_REPAIR_REACH) > $(SPEED_REPAIR_REACH_LOGS)/final.log 2>&1; \
+	status=$$?; sed -n '/^check reset reach/,$$p; /cannot run/p' $(SPEED_REPAIR_REACH_LOGS)/final.log; exit $$status
+
+speed-repair-check-reset-reach-cases:
+	@mkdir -p $(SPEED_REPAIR_REACH_LOGS)
+	@log=$(SPEED_REPAIR_REACH_LOGS)/release_2.0.log; NL_DEF=$(SPEED_FINAL)/sfu_final.def $(SPEED_REPAIR_REACH) > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^table_pins *FAIL" $$log; then \
+	    echo "$@: release 2.0's layout fails as it should: $$(grep '^table_pins' $$log)"; \
+	else echo "$@: release 2.0's layout gave exit $$status (log $$log)"; exit 1; fi
+	@log=$(SPEED_REPAIR_REACH_LOGS)/missing.log; NL_DEF=$(SPEED_REPAIR)/missing.def $(SPEED_REPAIR_REACH) > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 2 ] && grep -q "cannot run" $$log; then echo "$@: a missing layout stops the check as it should"; \
+	else echo "$@: a missing layout gave exit $$status (log $$log)"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Paths of the MBIST-active register
+# ----------------------------------------------------------------------------
+# Setup and hold slack from the register in the mbist mode at SS and FF on
+# each sign-off run's layout and parasitics, under the repair's mode file
+# and under the mode file of the release it replaces, which holds the
+# register and times none. A register that is not there must stop the
+# report.
+#   make speed-repair-register-slack
+# $(1) sign-off run folder, $(2) repair's mode file, $(3) replaced release's mode file
+define speed_repair_slack
+for sdc in $(2) $(3); do for corner in SS FF; do \
+    log=$(1)/register_slack_$$(basename $$(dirname $$sdc))_$$corner.txt; \
+    $(call REGISTER_SLACK_AT,$(1),u_mbist.mbist_active_reg*,$$sdc,$$corner) > $$log 2>&1 || status=1; \
+    echo "== $(1) $$sdc $$corner"; sed -n '/^register slack: from/,$$p' $$log; grep "cannot run" $$log; \
+done; done
+endef
+REGISTER_SLACK_AT = FLOW_HOME=$(FLOW_HOME) SLACK_ODB=$(1)/layout/final.odb SLACK_FROM='$(2)' \
+                    SLACK_SDC=$(3) SLACK_CORNER=$(4) SLACK_SPEF=$(1)/parasitics/$(4).spef \
+                    timeout 900 $(OPENROAD) -no_init -threads 4 -exit scripts/register_slack.tcl
+
+.PHONY: speed-repair-register-slack
+
+speed-repair-register-slack:
+	@status=0; \
+	$(call speed_repair_slack,build/signoff/sfu_1ghz_repair,$(SPEED_REPAIR_SDC_DIR)/sfu_mbist.sdc,constraints/1ghz/sfu_mbist.sdc); \
+	$(call speed_repair_slack,build/signoff/sfu_eco_repair,constraints/eco_repair/sfu_mbist.sdc,constraints/sfu_mbist.sdc); \
+	log=build/signoff/sfu_1ghz_repair/register_slack_missing.txt; \
+	$(call REGISTER_SLACK_AT,build/signoff/sfu_1ghz_repair,u_mbist.missing_reg*,$(SPEED_REPAIR_SDC_DIR)/sfu_mbist.sdc,SS) \
+	    > $$log 2>&1; \
+	if [ $$? -eq 2 ] && grep -q "cannot run" $$log; then echo "a missing register stops the report as it should"; \
+	else echo "a missing register did not stop the report (log $$log)"; status=1; fi; exit $$status
+
+# ----------------------------------------------------------------------------
+# Stuck-at coverage estimate
+# ----------------------------------------------------------------------------
+# make coverage-estimate NL_RELEASE=2.0.1 runs on release 2.0.1's final
+# netlist
+ifeq ($(NL_RELEASE),2.0.1)
+COVERAGE_WORK ?= build/coverage_1ghz_repair
+endif
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# Release 2.0's floorplan checks and hand-off cases on the repair's build
+# folders, the reach of the shader reset, the netlist checks of release
+# 2.0.1 and the MBIST-active register's slack. Every step runs whatever an
+# earlier one gave.
+.PHONY: speed-repair-own-checks ci-speed-repair-rtl ci-speed-repair-place
+
+speed-repair-own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory speed-repair-check-floorplan speed-repair-check-cases || status=1; \
+	$(MAKE) --no-print-directory speed-repair-handoff-cases || status=1; \
+	$(MAKE) --no-print-directory speed-repair-check-reset-reach speed-repair-check-reset-reach-cases || status=1; \
+	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=2.0.1 || status=1; \
+	$(MAKE) --no-print-directory speed-repair-register-slack || status=1; \
+	echo "speed-repair-own-checks: exit $$status"; exit $$status
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci-speed-repair-rtl: speed-repair-sources
+	signoff run signoff/sfu_1ghz_repair.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_1ghz_repair
+	signoff run signoff/sfu_eco_repair.toml --only lock,design,bench --out build/signoff/ci_eco_repair
+	$(MAKE) --no-print-directory speed-repair-bench-cases speed-repair-bench-patch-cases
+
+# Through placement, held to the floorplan and scan targets and release
+# 1.0's outline and pins with their bad inputs, and the early sign-off
+ci-speed-repair-place: $(PNR)/2_pdn.odb
+	$(MAKE) --no-print-directory speed-repair-place SPEED_REPAIR_THREADS=4
+	$(MAKE) --no-print-directory speed-repair-check-floorplan speed-repair-check-cases SPEED_REPAIR_THREADS=4
+	$(MAKE) --no-print-directory speed-repair-early SPEED_REPAIR_THREADS=4
