@@ -76,12 +76,12 @@ check: check-floorplan check-cases
 
 # Continuous integration: the sign-off's checks of the RTL and bench, of
 # release 1.0 and of the patched RTL and bench of releases 1.1, 2.0, 3.0,
-# 3.1 and 3.1.1, the flow through placement and scan stitching of releases
-# 1.0, 2.0, 3.0, 3.1 and 3.1.1 held to the floorplan and scan targets,
-# release 1.0's placed netlist proved equal to the RTL, and the early
-# sign-off of the five placed designs
+# 3.1, 3.1.1 and 2.0.1, the flow through placement and scan stitching of
+# releases 1.0, 2.0, 3.0, 3.1, 3.1.1 and 2.0.1 held to the floorplan and
+# scan targets, release 1.0's placed netlist proved equal to the RTL, and
+# the early sign-off of the six placed designs
 ci: ci-rtl ci-place ci-equivalence early ci-speed-rtl ci-speed-place ci-compact-rtl ci-compact-place \
-    ci-spares-rtl ci-spares-place ci-repair-rtl ci-repair-place
+    ci-spares-rtl ci-spares-place ci-repair-rtl ci-repair-place ci-speed-repair-rtl ci-speed-repair-place
 
 ci-rtl: eco-sources
 	signoff run signoff/sfu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -132,7 +132,8 @@ ci-equivalence: $(PNR)/6_detail_place.odb
 # two chains make them at once. Then five chains side by side, each with a
 # log of its own: release 1.0's sign-off and own checks followed by
 # release 1.1's ECO, release 2.0 laid out again at 1.0 GHz on release
-# 1.0's floorplan, release 3.0 in the compact outline, release 3.1 in that
+# 1.0's floorplan followed by release 2.0.1, its reset repair laid out by
+# the same flow and signed off at 1.0 GHz and at 937.5 MHz, release 3.0 in the compact outline, release 3.1 in that
 # outline followed by the metal-only rehearsal on its final database, and
 # release 3.1.1 in the same outline, each with its sign-off and own
 # checks. The sign-off runs take turns, one at a time, for memory, while
@@ -140,7 +141,7 @@ ci-equivalence: $(PNR)/6_detail_place.odb
 # verdict: OPEN, with every failure pending, exits 0 and FAIL exits 1. A
 # failed own check fails the target too, and every step runs whatever an
 # earlier one gave. For a release, make signoff SIGNOFF_FLAGS=--release
-# holds all seven to the release bars.
+# holds all nine to the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := build/signoff_chains
 SIGNOFF_RUN    = flock $(SIGNOFF_LOGS)/turn signoff run
@@ -176,7 +177,12 @@ signoff-release_2.0:
 	$(SIGNOFF_RUN) signoff/sfu_1ghz.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory speed-check-floorplan speed-check-cases || status=1; \
 	$(MAKE) --no-print-directory check-own check-own-cases NL_RELEASE=2.0 || status=1; \
-	echo "signoff-release_2.0: exit $$status"; exit $$status
+	$(MAKE) --no-print-directory speed-repair-synth speed-repair-layout speed-repair-gds speed-repair-handoff || status=1; \
+	$(MAKE) --no-print-directory speed-repair-bench-cases speed-repair-bench-patch-cases || status=1; \
+	$(SIGNOFF_RUN) signoff/sfu_1ghz_repair.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/sfu_eco_repair.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory speed-repair-own-checks || status=1; \
+	echo "signoff-release_2.0: releases 2.0 and 2.0.1, exit $$status"; exit $$status
 
 signoff-release_3.0:
 	@status=0; \
