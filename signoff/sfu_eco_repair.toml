@@ -53,3 +53,65 @@ corners = ["SS", "FF"]
 start  = "build/sfu/final/sfu_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0.1 replaces releases 1.1 and 2.0 in release 1.0's outline, whose wiring reaches the block's pins where release 1.0 has them"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Release 2.0.1's views at 937.5 MHz in views/release_2.0.1_937mhz/ must equal the views that make
+# speed-repair-handoff has just built from its layout. make
+# speed-repair-release-views copies them.
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu.lef"
+built     = "build/sfu_eco_repair/handoff/sfu.lef"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_func_SS.lib"
+built     = "build/sfu_eco_repair/handoff/sfu_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_func_TT.lib"
+built     = "build/sfu_eco_repair/handoff/sfu_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_func_FF.lib"
+built     = "build/sfu_eco_repair/handoff/sfu_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_shift_SS.lib"
+built     = "build/sfu_eco_repair/handoff/sfu_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_shift_TT.lib"
+built     = "build/sfu_eco_repair/handoff/sfu_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_shift_FF.lib"
+built     = "build/sfu_eco_repair/handoff/sfu_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_func.sdc"
+built     = "build/sfu_eco_repair/handoff/sfu_func.sdc"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_shift.sdc"
+built     = "build/sfu_eco_repair/handoff/sfu_shift.sdc"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_capture.sdc"
+built     = "build/sfu_eco_repair/handoff/sfu_capture.sdc"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_mbist.sdc"
+built     = "build/sfu_eco_repair/handoff/sfu_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_scan_chains.txt"
+built     = "build/sfu_eco_repair/handoff/sfu_scan_chains.txt"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/sfu_tap.txt"
+built     = "build/sfu_eco_repair/handoff/sfu_tap.txt"
+
+[[rebuilt]]
+committed = "views/release_2.0.1_937mhz/MANIFEST.txt"
+built     = "build/sfu_eco_repair/handoff/MANIFEST.txt"
