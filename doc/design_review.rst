@@ -851,3 +851,78 @@ run exists and passes.
        fails the refusal check); make repair-bench-patch-cases (the
        RTL without the mask fails the March's check)
      - closed (run 56)
+
+4. Review of release 2.0.1
+==========================
+
+Release 2.0.1 brings release 3.1.1's mend of R44 to R46 and its timing of
+R47 to the two chips in release 1.0's outline, which took releases 1.1
+and 2.0 (implementation specification, section 17). Its plan was
+reviewed once, by reading, against the requirements, release 3.1.1's
+plan and rows R44 to R52, and the sources of releases 1.1 and 2.0. The
+reading added R53 to R56. It found the rest to hold: no release from 1.1
+to 3.1 changes the intake or the MBIST controller, so the mend's two
+hunks apply to release 2.0's sources unchanged and leave both files equal
+to release 3.1.1's (compared byte for byte in run 57); release 2.0's RTL
+is release 1.1's but for the IDCODE, so one layout carries both chips'
+logic; and release 3.1.1's tests use no spare or revision cell, so its
+testbench patch applies to release 2.0's testbench but for the IDCODE.
+Each row is open until its test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R53
+     - One layout at 1.0 GHz takes release 1.1's place at 937.5 MHz. A
+       sign-off at 1.0 GHz alone would not hold it to release 1.1's
+       limits and modes at 937.5 MHz, and views written at 1.0 GHz give
+       a top at 937.5 MHz mode files of the other clock. The timing
+       models written under the two clocks differ only in rounding
+       (14 values of each functional model, by 0.01 ps).
+     - minor
+     - A second sign-off configuration, ``sfu_eco_repair``, with release
+       1.1's limits and 937.5 MHz mode files that leave the MBIST-active
+       register free, and a second set of views from the same layout
+       under those mode files.
+     - ``signoff run signoff/sfu_eco_repair.toml --release``; views in
+       ``views/release_2.0.1_937mhz`` under ``[[rebuilt]]``
+     - closed (runs 57 and 58)
+   * - R54
+     - The tests of R44 to R46 were shown to fail on release 3.1 only. On
+       release 1.1 at 937.5 MHz and release 2.0 at 1.0 GHz the clock
+       period moves the place of the late shader reset against the edge.
+     - serious
+     - Run each case of release 3.1.1 on release 1.1's RTL at 937.5 MHz,
+       on release 2.0's at the 1.0 GHz bench period, and on the repair at
+       both.
+     - make speed-repair-bench-cases (releases 1.1 and 2.0 fail, the
+       repair passes at both clocks); make speed-repair-bench-patch-cases
+     - closed (run 57)
+   * - R55
+     - Release 2.0's own bad input for a clock branch of mixed threshold
+       voltage (lane 2, about 19 ps at SS) leaves release 2.0.1's port
+       registers within the plan's 25 ps, so the clock check passes it.
+     - minor
+     - The mixed branch is made on lane 1 and judged at FF, as for
+       releases 3.0 to 3.1.1 (49.0 ps over the target).
+     - make check-own-cases NL_RELEASE=2.0.1
+     - closed (run 57)
+   * - R56
+     - The chips that took releases 1.1 and 2.0 have test programs for
+       those releases' chains and IDCODEs. Release 2.0.1's chains are its
+       own, with the two reset registers among them, and its IDCODE is
+       new, so neither program applies.
+     - minor
+     - The integration notes give the new chains' counts, the places of
+       the registers that every load must hold at zero, and the IDCODE;
+       patterns are made again from ``sfu_scan_chains.txt``.
+     - integration notes, section 14.3; own scan, capture and MBIST
+       checks on the final netlist
+     - closed (run 57)

@@ -22,7 +22,10 @@ the 1.0 GHz speed grade laid out again in release 1.0's outline (section
 10), release 3.0, release 1.1's logic laid out again in a die 20%
 smaller (section 11), and release 3.1, release 3.0 laid out again with
 spare cells and a version field that metal alone can change (section
-12). The ECO keeps
+12). Release 3.1.1 mends two faults of the reset logic on the cost-down
+chip (section 13), and release 2.0.1 mends them on the chips in release
+1.0's outline, where it takes the place of releases 1.1 and 2.0 (section
+14). The ECO keeps
 the outline, pins, supply grid and clock tree of release 1.0, and the
 figures below are those of release 1.0's layout, run 24 (flow of commit
 618b10f), unless a table names another run.
@@ -171,9 +174,9 @@ At power-up ``rst_n`` and ``trst_n`` must be low together over at least
 three rising edges of ``clk`` (two for releases 1.0 to 3.1), which clears
 the MBIST status. Either reset may be applied alone.
 
-Releases 1.0 to 3.1 keep two faults of the reset logic, which release
-3.1.1 mends (section 13). A top level that holds one of them avoids both
-as listed below.
+Releases 1.0 to 3.1 keep two faults of the reset logic, which releases
+3.1.1 and 2.0.1 mend (sections 13 and 14). A top level that still holds
+one of them avoids both as listed below.
 
 ==============================================  ==============================================
 Fault in releases 1.0 to 3.1                    What avoids it
@@ -1504,3 +1507,146 @@ Group             Clock    Region                  x (um)      y (um)
 ``spare_clk_54``  clk      west band               5.72        110.70
 ``spare_tck_02``  tck      west band               1.30        117.18
 ================  =======  ======================  ==========  ==========
+
+14. Release 2.0.1, the reset repair in release 1.0's outline
+============================================================
+
+Release 2.0.1 is release 2.0 with the two faults of section 3.3 mended,
+laid out again by release 2.0's flow for ``clk`` at 1.0 GHz, in release
+1.0's outline and with release 1.0's pins, pin order, table places,
+power grid and bumps. One layout serves both chips in that outline, and
+it is signed off at each chip's clock. Its function, latencies, cycle
+counts, ports, protocols and port budgets are release 2.0's, and the
+notes of sections 3.1 to 3.3, 5 and 10 hold as they stand, but for the
+resets, which behave as in section 13.2. Its figures are those of runs 57
+and 58 on the scripts and sources of the commit that the README names.
+
+The release that each chip takes is listed below.
+
+=================================  ===============  ===============  ==============================
+Chip                               Took             Takes now        Views
+=================================  ===============  ===============  ==============================
+release 1.0's outline, ``clk`` at  release 1.1      release 2.0.1    ``views/release_2.0.1_937mhz``
+937.5 MHz
+release 1.0's outline, ``clk`` at  release 2.0      release 2.0.1    ``views/release_2.0.1_1ghz``
+1.0 GHz
+cost-down chip, ``clk`` at         release 3.1      release 3.1.1    ``views/release_3.1.1``
+937.5 MHz
+=================================  ===============  ===============  ==============================
+
+Both sets of release 2.0.1's views come from the one layout, made by
+``make speed-repair-release-views`` from ``make speed-repair-handoff``.
+Their abstract, GDS, netlist, parasitics, chains and TAP table are equal;
+their SDC files give the chip's clock, and their functional timing models
+differ from each other only in rounding.
+
+14.1 What changes for a top level
+---------------------------------
+
+The changes that reach a top level are listed below.
+
+==============================  ============================  ============================  ==============================
+Item                            Release 1.1                   Release 2.0                   Release 2.0.1
+==============================  ============================  ============================  ==============================
+IDCODE                          0x25F75001 (version 2)        0x35F75001 (version 3)        0x85F75001 (version 8)
+TAP reset with no ``clk`` edge  starts an MBIST run after a   same                          starts no run; a request not
+inside ``trst_n``               finished run                                                yet started is withdrawn
+``rst_n`` falling late in a     table pins change between     same                          table pins change only at clock
+table write's apply cycle       edges                                                       edges; the write is made whole
+                                                                                            at the first edge
+MBIST request after ``rst_n``   refused at the first two      same                          refused at the first three,
+rises                           edges with ``rst_n`` high                                   starts from the fourth
+scan chains                     release 1.0's order, 347 and  its own order, 347 and 348    its own order, 347 and 348
+                                348 registers                 registers                     registers (section 14.3)
+the abstract's obstructions     release 1.0's layout          release 2.0's layout          release 2.0.1's layout
+timing models, SDC              MBIST-active register held    held, 1.0 GHz                 register left free in every
+                                in each mode, 937.5 MHz                                     mode, at the chip's clock
+GDS, netlist, SPEF              release 1.1's                 release 2.0's                 new, checksums in the manifests
+==============================  ============================  ============================  ==============================
+
+The outline, every pin's shape, layer and place, the bumps, the power
+grid and the tables' places are release 1.0's, and both sign-offs' frozen
+checks hold the ports, pins, pin order and outline equal to release 1.0's
+final DEF. A tester and the chip's boot code tell release 2.0.1 from the
+releases it replaces by the IDCODE. Patterns of releases 1.1 and 2.0 must
+not be loaded into it.
+
+14.2 Resets
+-----------
+
+The shader reset and the TAP reset behave as in section 13.2: a packet
+in its apply cycle is applied whole at the first edge after ``rst_n``
+falls and none in the cycle after; the MBIST controller acts on the reset
+at the second edge; a request reaching the ``clk`` side at the first
+three edges with ``rst_n`` sampled high is refused; and a TAP reset never
+starts a run, however many ``clk`` edges fall inside it. Only power-up
+needs ``clk`` edges inside ``trst_n``, three with ``rst_n`` low as well
+(section 3.3).
+
+14.3 Test
+---------
+
+The chains of release 2.0.1 hold 5,559 registers (release 2.0's 5,557
+and the two reset registers of the intake and the MBIST controller) and
+198 lockup latches, from the views' ``sfu_scan_chains.txt``: chains 0 to
+6 hold 348 registers and chains 7 to 15 hold 347. The four registers of
+section 5.2 that every load holds at zero, and the two reset registers,
+stand at the places below, counted from ``scan_in``. The reset registers
+need no rule, as in section 13.3.
+
+==================================  =====  ========
+Register                            Chain  Position
+==================================  =====  ========
+``u_intake.head_valid``             1      119
+``u_intake.reset_seen``             1      120
+``u_intake.next_valid``             1      121
+``u_mbist.reset_seen``              3      95
+``u_mbist.mbist_active_reg``        3      103
+``u_mbist.busy_reg``                5      119
+==================================  =====  ========
+
+The TAP instructions and the MBIST register are those of section 5.3,
+with the IDCODE above.
+
+14.4 Clock, power and views at a top
+------------------------------------
+
+The clock figures at the block's registers are listed below, from the
+project's clock check and the sign-off's clocks check on the 1.0 GHz
+sign-off's parasitics (run 57). The 937.5 MHz sign-off reads the same
+layout and parasitics.
+
+============  ===============  ===========  ===========
+Corner        Mean arrival     Insertion    Skew
+============  ===============  ===========  ===========
+SS            263.4 ps         302.9 ps     31.6 ps
+TT            204.8 ps         230.0 ps     18.2 ps
+FF            174.0 ps         195.0 ps     16.8 ps
+============  ===============  ===========  ===========
+
+The workload power at TT is 50.94 mW at 1.0 GHz and 49.02 mW at 937.5
+MHz, against 50.82 mW for release 2.0 and 48.45 mW for release 1.1, with
+1.5 mW added to each table, and the static drop 0.97% and 0.94% on the
+worst rail. Both rest on the tables' typical view and are estimates.
+17.78% of the cells are SLVT, as in release 2.0 (release 1.1: 11.52%),
+so the chip that took release 1.1 draws more leakage.
+
+``make speed-repair-views-at-top`` times both sets of views in the
+stand-in top of section 7.3 with their own mode files. The thinnest
+figures at the top are listed below in ps; every other port group keeps
+more. They equal release 2.0's within a few ps (section 10.2), and at
+937.5 MHz the setup of the ``clk`` groups rises by the 66.7 ps of period.
+
+=====================  ======  ==============  ==============
+Ports                  Check   1.0 GHz, top    937.5 MHz, top
+=====================  ======  ==============  ==============
+write-back group, SS   setup   83.2            149.9
+``scan_out``, FF       setup   14.8            14.8
+``tdo``, FF            setup   17.8            17.8
+``rd_data``, FF        hold    17.4            17.4
+``tms``, ``tdi``, FF   hold    7.5             7.5
+=====================  ======  ==============  ==============
+
+The views' own hold error reaches -6.6 ps at SS for ``tms`` and ``tdi``,
+so the top keeps 7 ps of hold margin at every input of the block, as for
+release 2.0.

@@ -37,8 +37,11 @@ All functional ports are synchronous to the rising edge of ``clk``. Cycle
 "driven in cycle n" is stable before rising edge ``n+1``, where it is
 sampled.
 
-This document describes release 3.1.1 of the block, which repairs the
-reset logic of release 3.1, the base of the chip's cost-down derivative.
+This document describes releases 3.1.1 and 2.0.1 of the block, which
+repair the reset logic: release 3.1.1 that of release 3.1, the base of
+the chip's cost-down derivative, and release 2.0.1 that of releases 1.1
+and 2.0 in release 1.0's outline. Both behave as given here and differ in
+the IDCODE alone (section 9.3).
 Release 1.1 differs from release 1.0 in test
 alone: no table is enabled while ``scan_en`` is high (section 9.2), and
 the IDCODE carries version 2. Release 3.0, the compact derivative, is
@@ -66,6 +69,14 @@ integration notes give what avoids them there.
 Release 2.0, the speed grade, is the same logic laid out in release 1.0's
 outline for ``clk`` at 1.0 GHz, with chains of its own and the IDCODE
 0x35F75001.
+
+Release 2.0.1 is release 2.0 with the same two faults mended, laid out
+again for ``clk`` at 1.0 GHz in release 1.0's outline and with release
+1.0's pins. It serves both chips in that outline: the one that took
+release 1.1, with ``clk`` at 937.5 MHz, and the one that took release
+2.0, at 1.0 GHz. Its ports and their operation are release 2.0's but for
+the resets (sections 8.1 and 8.2). Its scan chains are its own, and its
+IDCODE carries version 8.
 
 2. Ports
 ========
@@ -634,17 +645,22 @@ Code       Name      Length   Data register
 1111       BYPASS    1        captures 0
 =========  ========  =======  ===============================================
 
-The IDCODE is 0x75F75001: version 7 (bits 31:28), part number 0x5F75
-(bits 27:12), manufacturer field 0x000 (bits 11:1) and bit 0 set. Release
-3.1 read 0x55F75001, release 3.0 0x45F75001, release 2.0 0x35F75001,
-release 1.1 0x25F75001 and release 1.0 0x15F75001, with versions 5, 4,
-3, 2 and 1 and the same other fields. The manufacturer field is a parameter of the top level, set at
-chip integration.
+The IDCODE is 0x75F75001 on release 3.1.1 and 0x85F75001 on release
+2.0.1: version 7 or 8 (bits 31:28), part number 0x5F75 (bits 27:12),
+manufacturer field 0x000 (bits 11:1) and bit 0 set. Release 3.1 read
+0x55F75001, release 3.0 0x45F75001, release 2.0 0x35F75001, release 1.1
+0x25F75001 and release 1.0 0x15F75001, with versions 5, 4, 3, 2 and 1
+and the same other fields. The manufacturer field is a parameter of the
+top level, set at chip integration. Each release's hand-off builds its
+TAP table from its own copy of this section and section 9.4
+(Transcendental slot: interface, release 3.1.1, TAP part, and release
+2.0.1, TAP part), which give its IDCODE alone.
 
-Each version bit is driven by a tie cell that abuts a tie cell of the
-other value, so a change of metal alone can set a later version. The
-metal-only rehearsal on release 3.1, which is not a release, reads
-0x65F75001 (version 6, with bits 28 and 29 changed).
+On release 3.1.1 each version bit is driven by a tie cell that abuts a
+tie cell of the other value, so a change of metal alone can set a later
+version. The metal-only rehearsal on release 3.1, which is not a release,
+reads 0x65F75001 (version 6, with bits 28 and 29 changed). Release
+2.0.1's version bits are constants of its RTL.
 
 9.4 MBIST register
 ------------------

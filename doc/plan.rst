@@ -2627,3 +2627,145 @@ wire length                            292,570 um              293,271 um
 
 The thinnest setup margin is again ``tdo`` at FF, and the tables' margin
 at SS, an estimate on their typical view, is the thinnest clock figure.
+
+17. Release 2.0.1
+=================
+
+Release 2.0.1 brings the repair of section 16 to the two chips in release
+1.0's outline. It is release 2.0's RTL with the repair, laid out again by
+release 2.0's flow at 1.0 GHz in release 1.0's outline and with release
+1.0's pins, pin order, table places, power grid and bumps, and it is
+signed off twice: at 1.0 GHz under release 2.0's limits and at 937.5 MHz
+under release 1.1's. It takes the place of both releases. Releases 1.0
+to 3.1.1 and the metal-only rehearsal stay as released.
+
+17.1 Chips and releases
+-----------------------
+
+The chips and the release that each takes are listed below.
+
+=================================  ====================  =============  ==============================
+Chip                               Release before        Release now    Sign-off configuration
+=================================  ====================  =============  ==============================
+release 1.0's outline, 937.5 MHz   1.1 (views in         2.0.1          ``sfu_eco_repair``
+                                   ``views/``)
+release 1.0's outline, 1.0 GHz     2.0                   2.0.1          ``sfu_1ghz_repair``
+cost-down chip, 937.5 MHz          3.1                   3.1.1          ``sfu_repair``
+=================================  ====================  =============  ==============================
+
+Release 2.0's RTL is release 1.1's but for the IDCODE, and releases 1.1
+to 3.1 leave the intake and the MBIST controller as release 1.0 has them.
+So both faults of section 16.1 stand in releases 1.1 and 2.0 with the
+causes given there, and one layout with the repair carries the logic of
+both chips. It is laid out at 1.0 GHz, which holds it at 937.5 MHz too;
+its second sign-off holds it to release 1.1's limits and mode files.
+
+17.2 Repair
+-----------
+
+``make speed-repair-sources`` applies release 1.1's and release 2.0's
+patches and then the repair's, listed below, to a copy in
+``build/sfu_1ghz_repair/src``. ``speed_repair/design.json`` names the
+patched copies for the 1.0 GHz configuration and
+``speed_repair/design_eco.json`` for the 937.5 MHz one, which differ in
+the clock and the bench's period.
+
+==================================  =========================================================
+Patch                               Change
+==================================  =========================================================
+``speed_repair/rtl.patch``          release 3.1.1's hunks of ``sfu_mbist`` and ``sfu_intake``
+                                    (section 16.2), unchanged; ``sfu_tap``: version field 8
+``speed_repair/tb.patch``           release 3.1.1's testbench patch (section 16.4), with the
+                                    expected IDCODE 0x85F75001
+``speed_repair/tb_netlist.patch``   netlist benches with IDCODE 0x85F75001
+==================================  =========================================================
+
+After the patches, ``sfu_intake.v`` and ``sfu_mbist.v`` equal release
+3.1.1's byte for byte. No other RTL change is made; the register count
+rises by the two ``reset_seen`` registers, which join the chains.
+
+17.3 Layout and constraints
+---------------------------
+
+Release 2.0.1 runs release 2.0's make rules, stage scripts, settings and
+stage hooks unchanged, with its own netlist, in ``build/sfu_1ghz_repair``
+(``make speed-repair-layout``). Its layout constraints equal release
+2.0's and lie in ``constraints/1ghz_repair`` beside the 1.0 GHz sign-off's
+four mode files. ``constraints/eco_repair`` holds the 937.5 MHz mode
+files. Both sets are release 2.0's and release 1.1's modes with the
+MBIST-active register left free in each, as in section 16.3, and add no
+exception. No ECO round or metal change was made for release 2.0.1, so no
+such script of it stands outside the build.
+
+Both configurations start their frozen table from release 1.0's final
+DEF and keep ``ports``, ``pins``, ``pin_order`` and ``outline``, include
+release 1.0's bump array, and list their own views under
+``[[rebuilt]]``. The hand-off is made twice from the one layout
+(``make speed-repair-handoff``): at 1.0 GHz into
+``views/release_2.0.1_1ghz`` and at 937.5 MHz into
+``views/release_2.0.1_937mhz``, through a build folder of its own whose
+layout, synthesis and sources are links to the layout's. The abstract,
+chains, TAP table and shift models of the two sets are equal, and their
+functional models differ in rounding only.
+
+17.4 Tests
+----------
+
+The checks of section 16.4 run in release 2.0.1's bench at both clocks.
+``make speed-repair-bench-cases`` holds each case of release 3.1.1 to fail
+on release 1.1's RTL at 937.5 MHz and on release 2.0's at the 1.0 GHz
+bench period, and to pass on release 2.0.1's at both, and ``make
+speed-repair-bench-patch-cases`` holds the March's mask (testbench
+document, section 10).
+
+The own checks of section 10 run on release 2.0.1's final netlist with
+the 1.0 GHz sign-off's parasitics and IDCODE 0x85F75001, with release
+2.0's final netlist as the MBIST and TAP check's bad input, and release
+2.0's floorplan check and bad inputs hold it to release 1.0's power grid
+stage. ``make speed-repair-check-reset-reach`` runs release 3.1.1's
+reset reach check on its final layout, with release 2.0's final layout as
+the bad input, and ``make speed-repair-register-slack`` times the
+MBIST-active register's paths on both sign-off runs, under the repair's
+mode files and under those of the release that each replaces.
+
+17.5 Results
+------------
+
+Release 2.0.1 was laid out once, signed off with its figures recorded
+(run 57) and signed off with the release bars (run 58). The figures below
+are those runs' and those of the own checks on its final netlist, beside
+release 2.0's (run 38) and release 1.1's (runs 24 and 29), in ps where no
+unit is given.
+
+=====================================  ===============  ===============  ===============  ===============
+Figure                                 2.0.1, 1.0 GHz   2.0              2.0.1, 937.5     1.1
+                                                                         MHz
+=====================================  ===============  ===============  ===============  ===============
+setup, func, capture and mbist, SS     +28.5            +16.6            +71.5 (tdo;      +25.2 (every
+                                                                         registers        mode)
+                                                                         +95.2)
+setup, shift, SS                       +71.5            +69.1            +71.5
+setup, every mode, FF                  +32.0 (tdo)      +30.6            +32.0 (tdo)
+hold, every mode, SS                   +22.9            +24.5            +22.9            +26.2
+hold, every mode, FF                   +9.1             +9.6             +9.1             +9.2
+MBIST-active register, worst setup     +118.9 (SS),     not timed        +185.6 (SS),     not timed
+and hold                               +20.3 (FF)                        +20.3 (FF)
+exceptions                             9                10               9                10
+workload power, TT (estimate)          50.94 mW         50.82 mW         49.02 mW         48.45 mW
+static drop, VDD and VSS (estimate)    0.97%, 0.67%     0.97%            0.94%, 0.65%     0.93%
+SLVT share                             17.78%           17.77%           17.78%           11.52%
+clk insertion at SS                    302.9            313.8            302.9            309.1
+clk skew at SS, TT and FF              31.6, 18.2,      39.1, 22.6,      same             24.9, 20.8,
+                                       16.8             18.4                              23.9
+port registers' group at SS            21.7             25.4             21.7             20.5
+tables after their address, SS         at least +3.5    at least +3.4    same
+chains                                 347 and 348      347 and 348      same             347 and 348
+wire length                            277,120 um       281,491 um       same             286,193 um
+=====================================  ===============  ===============  ===============  ===============
+
+Blank cells were not recorded for that release; a single figure of
+release 2.0 or 1.1 is its worst rail or mode. The 937.5 MHz sign-off
+reads the same layout and parasitics, so its hold, clock and layout
+figures equal the 1.0 GHz ones. At both clocks the worst setup is
+``tdo`` at FF (+32.0 ps), whose budget is half the ``tck`` period, and
+in shift mode ``tdo`` at SS (+71.5 ps).

@@ -455,3 +455,45 @@ unless ``+fail_limit`` is raised. The request check places the ``tck``
 edge that leaves Update-DR in the middle of a ``clk`` cycle and fails the
 run with a "bench:" message when its own placement is off, so a change of
 the TAP sequence's length is reported rather than passed.
+
+10. Release 2.0.1
+=================
+
+Release 2.0.1 runs the same twelve runs on release 2.0's patched sources
+with release 2.0.1's patches, which ``make speed-repair-sources`` applies
+to a copy in ``build/sfu_1ghz_repair/src``. Its testbench patch is
+release 3.1.1's with the expected IDCODE 0x85F75001, so the checks of
+section 9 run unchanged on it. The 1.0 GHz configuration runs the bench
+at 0.995 ns, as release 2.0's does (section 6), and the 937.5 MHz
+configuration at the bench's own period.
+
+``make speed-repair-bench-cases`` runs each case of
+``tests/cases/repair_before_*.txt`` with release 2.0.1's testbench on
+four copies: release 1.1's RTL at 937.5 MHz and release 2.0's at 0.995
+ns, each with its own IDCODE, where the named run must fail with the
+case's message, and release 2.0.1's at both periods, where it must pass.
+``make speed-repair-bench-patch-cases`` applies
+``tests/cases/repair_bench_march_mask.patch`` to release 2.0.1's sources
+and runs it at 0.995 ns. The results are listed below (run 57, logs in
+``build/sfu_1ghz_repair/bench_before`` and
+``build/sfu_1ghz_repair/bench_patch_cases``).
+
+=================================  ===============  ==================================================
+Case                               Run              First failure on releases 1.1 and 2.0, or on the
+                                                    patched RTL
+=================================  ===============  ==================================================
+``repair_before_tap_reset.txt``    test=            TAP reset started an MBIST run: TAP reset with clk
+                                   mbist_reset      stopped, op_ready fell at edge T3 after trst_n
+                                                    rose, with nothing queued (both releases)
+``repair_before_refusal.txt``      test=            request taken at the third edge after the release
+                                   mbist_reset      of rst_n started a run (both releases)
+``repair_before_reset.txt``        test=reset       table pins changed after rst_n fell: table A of
+                                                    lane 0 from enable 1 write 1 address 5 to enable 0
+                                                    write 0 address 165 (both releases)
+``repair_bench_march_mask.patch``  test=            table accessed in the cycle after a shader reset:
+                                   mbist_reset      12 tables at the second rising edge of clk
+=================================  ===============  ==================================================
+
+The late shader reset falls 30 ps before the edge at either period, so
+both clocks place it inside the macro's setup window. Release 2.0.1's copies
+passed each run at both periods.

@@ -37,7 +37,10 @@ cells, and ``signoff.csv`` holds run 52's figures (``sfu_spares``) and run
 layout's own view after extraction, and the cell area of release 3.1
 includes the 743 spare cells. Runs 55 on are of release 3.1.1, the reset
 repair, and ``signoff.csv`` holds run 56's figures (``sfu_repair``); run
-55 gives the sign-off's timing groups alone.
+55 gives the sign-off's timing groups alone. Runs 57 on are of release
+2.0.1, the reset repair in release 1.0's outline, and ``signoff.csv``
+holds its figures at 1.0 GHz (``sfu_1ghz_repair``) and at 937.5 MHz
+(``sfu_eco_repair``) from run 57; their WNS is the worse of the two.
 
 The runs are listed below.
 
@@ -101,6 +104,8 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 54   2026-12-22 23:38  sign-off     +18.6     0      +9.4     6         0      7,381 um2   74.3%  clean checkout 439433a, six sign-offs, --release, 98 min
 55   2026-12-23 07:56  sign-off     +21.8     0      +9.4     2         0      -           74.0%  release 3.1.1 first repair, timing groups pass, review
 56   2026-12-23 09:00  sign-off     +25.5     0      +9.1     2         0      7,348 um2   74.2%  release 3.1.1 recorded, SIGNOFF PASS, --release, own checks
+57   2026-12-25 22:20  sign-off     +28.5     0      +9.1     2         0      7,392 um2   59.1%  release 2.0.1 at 1.0 GHz and 937.5 MHz recorded, own checks
+58   2026-12-25 23:33  sign-off     +28.5     0      +9.1     2         0      7,392 um2   59.1%  release 2.0.1, both configurations --release, SIGNOFF PASS
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -169,4 +174,6 @@ Run    Subject
 54     clean checkout: five releases and the rehearsal signed off in 98 min
 55     release 3.1.1's first repair, its faults on release 3.1 and its review
 56     release 3.1.1 signed off and recorded, and its own checks
+57     release 2.0.1 laid out, signed off at both clocks and recorded, own checks
+58     release 2.0.1 signed off with the release bars at both clocks
 =====  ===========================================================

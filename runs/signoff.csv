@@ -31,6 +31,22 @@ sfu_1ghz,setup_slack_ns,0.016617
 sfu_1ghz,synth_cells,45184
 sfu_1ghz,timed_endpoints,50589
 sfu_1ghz,wire_length_um,281491
+sfu_1ghz_repair,bench_instruction_cycles,10.667
+sfu_1ghz_repair,bench_instruction_cycles_one_port,16
+sfu_1ghz_repair,bench_result_latency,10
+sfu_1ghz_repair,cell_area_um2,7391.91
+sfu_1ghz_repair,core_area_um2,27010.3
+sfu_1ghz_repair,die_area_um2,27739.3
+sfu_1ghz_repair,excepted_endpoints,248
+sfu_1ghz_repair,exceptions,9
+sfu_1ghz_repair,hold_slack_ns,0.009065
+sfu_1ghz_repair,max_delays_ns,1
+sfu_1ghz_repair,period_ns,1
+sfu_1ghz_repair,power_mw,50.9361
+sfu_1ghz_repair,setup_slack_ns,0.028519
+sfu_1ghz_repair,synth_cells,45626
+sfu_1ghz_repair,timed_endpoints,50612
+sfu_1ghz_repair,wire_length_um,277120
 sfu_compact,bench_instruction_cycles,10.667
 sfu_compact,bench_instruction_cycles_one_port,16
 sfu_compact,bench_result_latency,10
@@ -63,6 +79,22 @@ sfu_eco,setup_slack_ns,0.025225
 sfu_eco,synth_cells,45383
 sfu_eco,timed_endpoints,49493
 sfu_eco,wire_length_um,286193
+sfu_eco_repair,bench_instruction_cycles,10.667
+sfu_eco_repair,bench_instruction_cycles_one_port,16
+sfu_eco_repair,bench_result_latency,10
+sfu_eco_repair,cell_area_um2,7391.91
+sfu_eco_repair,core_area_um2,27010.3
+sfu_eco_repair,die_area_um2,27739.3
+sfu_eco_repair,excepted_endpoints,248
+sfu_eco_repair,exceptions,9
+sfu_eco_repair,hold_slack_ns,0.009065
+sfu_eco_repair,max_delays_ns,1
+sfu_eco_repair,period_ns,1.06667
+sfu_eco_repair,power_mw,49.0227
+sfu_eco_repair,setup_slack_ns,0.03196
+sfu_eco_repair,synth_cells,45626
+sfu_eco_repair,timed_endpoints,50612
+sfu_eco_repair,wire_length_um,277120
 sfu_metal,bench_instruction_cycles,10.667
 sfu_metal,bench_instruction_cycles_one_port,16
 sfu_metal,bench_result_latency,10
