@@ -42,9 +42,12 @@ document.
 The block is built in ASAP7 as one flat level, ``sfu``, at 937.5 MHz in
 releases 1.0 and 1.1, at 1.0 GHz in release 2.0 (section 13), and at
 937.5 MHz in the smaller outline of release 3.0 (section 14). Release
-3.1, the current release, is release 3.0 laid out again in the same
-outline with spare cells and a version field that metal alone can change
-(section 15). The block has full scan in 16 chains, an IEEE 1149.1 TAP
+3.1 is release 3.0 laid out again in the same outline with spare cells
+and a version field that metal alone can change (section 15). The
+current releases, 3.1.1 and 2.0.1, mend two faults of the reset logic:
+release 3.1.1 on the cost-down chip in release 3.1's outline, and
+release 2.0.1 on the chips in release 1.0's outline at 937.5 MHz and
+1.0 GHz (sections 16 and 17). The block has full scan in 16 chains, an IEEE 1149.1 TAP
 on ``tck`` and a March C- MBIST for its twelve macros. The number of
 lanes is the parameter ``LANES`` of ``sfu``, and only the value 6 is
 built and signed off (section 9.2).
@@ -659,8 +662,8 @@ start or a run past its time limit stops it with exit code 2, and a fault
 found gives exit code 1. Both fail the target.
 
 The checks, their inputs and their limits are listed below. The last two
-hold rules of release 1.1, which release 2.0 keeps, and are part of
-``make check-own`` for those two releases only.
+hold rules of release 1.1, which every later release keeps, and are part
+of ``make check-own`` for every release after 1.0.
 
 ======================  =========================  ==================================  ============================================
 Target                  Script                     Inputs                              Limit
@@ -668,7 +671,8 @@ Target                  Script                     Inputs                       
 ``check-scan``          ``check_scan.py``          final netlist, scan chain file      chain lengths within 2%, a lockup latch
                                                                                        before every scan_out, every bit shifted
 ``check-mbist``         ``check_mbist.py``         final netlist                       IDCODE 0x15F75001 (release 1.1:
-                                                                                       0x25F75001, release 2.0: 0x35F75001),
+                                                                                       0x25F75001, release 2.0: 0x35F75001,
+                                                                                       each later release its own),
                                                                                        BYPASS, MBIST fail bits exactly as
                                                                                        expected
 ``check-xprop``         ``check_xprop.py``         final netlist                       no unknown control output after reset
