@@ -106,6 +106,7 @@ Run  Date              Stage        WNS (ps)  TNS    Hold     Overflow  DRC    C
 56   2026-12-23 09:00  sign-off     +25.5     0      +9.1     2         0      7,348 um2   74.2%  release 3.1.1 recorded, SIGNOFF PASS, --release, own checks
 57   2026-12-25 22:20  sign-off     +28.5     0      +9.1     2         0      7,392 um2   59.1%  release 2.0.1 at 1.0 GHz and 937.5 MHz recorded, own checks
 58   2026-12-25 23:33  sign-off     +28.5     0      +9.1     2         0      7,392 um2   59.1%  release 2.0.1, both configurations --release, SIGNOFF PASS
+59   2026-12-26 01:50  sign-off     +28.5     0      +9.1     2         0      7,392 um2   59.1%  clean checkout 1f646ea, nine sign-offs, --release, 154 min
 ===  ================  ===========  ========  =====  =======  ========  =====  ==========  =====  ===============================================
 
 2. Records
@@ -176,4 +177,5 @@ Run    Subject
 56     release 3.1.1 signed off and recorded, and its own checks
 57     release 2.0.1 laid out, signed off at both clocks and recorded, own checks
 58     release 2.0.1 signed off with the release bars at both clocks
+59     clean checkout: seven releases and the rehearsal signed off in 154 min
 =====  ===========================================================
